@@ -1,0 +1,612 @@
+Interface of the L2C correlator
+===============================
+
+This note gives everything that can be seen at the ports of ``l2c_corr`` and
+of ``corr_tile``: the signals and their timing, the records on the streams,
+the registers and the channel context. The testbench is written from it and
+from ``plan.rst``. Bit fields are written ``[msb:lsb]``. Fields that are not
+named are reserved, are written as 0 and read as 0.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Clock
+     - Meaning
+   * - ``clk_core``
+     - in
+     - 
+     - core clock, 900 MHz
+   * - ``clk_smp``
+     - in
+     - 
+     - sample clock from the front end, 16.368 MHz
+   * - ``clk_ring``
+     - in
+     - 
+     - register ring clock, 50 MHz
+   * - ``rst_core_n``, ``rst_smp_n``, ``rst_ring_n``
+     - in
+     - async
+     - active-low resets, asserted asynchronously, released through a
+       synchronizer in their own domain
+   * - ``smp_data[3:0]``, ``smp_strobe``
+     - in
+     - ``clk_smp``
+     - one complex sample when ``smp_strobe`` is 1
+   * - ``ring_in_data[7:0]``, ``ring_in_valid``
+     - in
+     - ``clk_ring``
+     - register ring input, one byte a cycle while valid
+   * - ``ring_out_data[7:0]``, ``ring_out_valid``
+     - out
+     - ``clk_ring``
+     - register ring output
+   * - ``aid_data[63:0]``, ``aid_valid``, ``aid_ready``
+     - in, in, out
+     - ``clk_core``
+     - L1 aid words, valid/ready
+   * - ``meas_data[63:0]``, ``meas_valid``, ``meas_ready``
+     - out, out, in
+     - ``clk_core``
+     - measurement words, valid/ready
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 
+     - 0 in mode ``func``, 1 in mode ``shift``
+   * - ``scan_in[59:0]``, ``scan_out[59:0]``
+     - in, out
+     - by chain
+     - scan chains (table below)
+
+Every top input goes to a flop on its own clock, and every top output comes
+from one. A valid/ready pair transfers a word in each cycle in which both are
+1 at the clock edge.
+
+Scan chains
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Chains
+   * - ``[11:0]``, ``[23:12]``, ``[35:24]``, ``[47:36]``
+     - ``u_tile0`` to ``u_tile3``, chains 0 to 11 of each tile
+   * - ``[57:48]``
+     - top registers on ``clk_core``
+   * - ``[58]``
+     - top registers on ``clk_smp``
+   * - ``[59]``
+     - top registers on ``clk_ring``
+
+Chains are stitched after placement. In the RTL the top's own scan outputs
+are tied to 0 and the tiles' scan pins are wired straight to the top's.
+
+Samples
+-------
+
+A sample is taken on each rising edge of ``clk_smp`` at which ``smp_strobe``
+is 1. ``smp_data[3:2]`` is I and ``smp_data[1:0]`` is Q. In each pair the upper
+bit is the sign (1 is negative) and the lower bit the magnitude (0 is 1, 1
+is 3), so a component is one of -3, -1, +1, +3. The strobe may be 1 on every
+cycle.
+
+Samples are counted from 0 after the core reset. Sample ``k`` is held in
+buffer word ``w = k / 64`` at bits ``[4(k%64)+3 : 4(k%64)]``. The sample
+count is the number of samples that have entered the buffer writer. The word
+count (``rpl_wptr`` at the tiles) is the number of words written to the
+buffer. A word is written once its 64 samples are in.
+
+While ``rst_smp_n`` or ``rst_core_n`` is asserted, strobed samples are
+dropped. Samples are also dropped, eight at a time, while the crossing FIFO
+is full, which is counted in ``SMP_OVERFLOW``.
+
+L1 aid
+------
+
+An aid record is four 64-bit words on ``aid_``. It opens a search window for
+one channel. ``aid_ready`` is 0 while the core is in reset and for at least
+the first cycle after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - ``[5:0]``
+     - channel, 0 to 47 (channel ``c`` is local channel ``c % 12`` of tile ``c / 12``); 48 to 63 drop the record
+   * - 0
+     - ``[7:6]``
+     - replica mode of the search: 0 combined, 1 CM only, 2 CL only, 3 combined
+   * - 0
+     - ``[15:8]``
+     - ``N - 1``, where ``N`` is the number of milliseconds summed without coherence
+   * - 0
+     - ``[31:16]``
+     - ``W0``, the word number of the first millisecond
+   * - 0
+     - ``[63:32]``
+     - code NCO phase at the window's first replica sample
+   * - 1
+     - ``[26:0]``, ``[40:27]``, ``[41]``
+     - CM register state, CM chip count (0 to 10,229), chip parity (0: the current chip is CM)
+   * - 1
+     - ``[63:42]``
+     - Doppler bin step, in carrier NCO units
+   * - 2
+     - ``[26:0]``, ``[46:27]``
+     - CL register state, CL chip count (0 to 767,249)
+   * - 3
+     - ``[31:0]``, ``[63:32]``
+     - carrier NCO frequency of the window centre, code NCO frequency
+
+``aid_in`` sends the record to the owning tile as one ``SEARCH`` command. A
+record for a channel above 47 is dropped and counted in ``AID_DROPS``. What
+the tile does with a window for a busy channel is in *Search commands* below.
+The CM and CL initial states (for the short cycle) are not in the aid record:
+they are context word 4, written through the register ring.
+
+Measurements
+------------
+
+Records on ``meas_`` are sequences of 64-bit words. Word 0 of every record is
+the header. The words of one record are contiguous in the stream, but the
+stream may pause (``meas_valid`` 0) inside a record.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[63:60]``
+     - type: 1 tracking measurement (5 words), 2 search result (4 words)
+   * - ``[59:54]``
+     - global channel, 0 to 47
+   * - ``[53:46]``
+     - reset epoch (``STATUS[7:0]``)
+   * - ``[45:30]``
+     - records dropped since the last record that went out, saturating at 65,535
+   * - ``[29]``
+     - stale: a word of the pass or window was answered stale
+   * - ``[15:0]``
+     - word number of the pass (tracking) or ``W0`` (search)
+
+.. list-table:: Tracking measurement
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 1
+     - ``[31:0]``, ``[63:32]``
+     - new carrier NCO frequency, new code NCO frequency (as sent to the tile)
+   * - 2
+     - ``[31:0]``, ``[63:32]``
+     - carrier NCO phase and code NCO phase at the pass's first replica sample
+   * - 3
+     - ``[31:16]``, ``[15:0]``, ``[63:48]``, ``[47:32]``
+     - CL prompt I and Q, CM prompt I and Q (16-bit, as in the tracking record)
+   * - 4
+     - ``[15:0]``, ``[31:16]``, ``[47:32]``, ``[61:48]``, ``[62]``
+     - PLL error, FLL error, DLL error, CM chip count and chip parity at the pass's first replica sample
+
+.. list-table:: Search result
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 1
+     - ``[31:0]``, ``[63:32]``
+     - peak bin power, sum of all bins shifted right by 9
+   * - 2
+     - ``[7:0]``, ``[15:8]``, ``[63:32]``
+     - column of the peak, Doppler bin of the peak, tile cycle stamp of the window's last pass
+   * - 3
+     - ``[31:0]``, ``[35:32]``
+     - tile pass count at the window's last pass, tile number
+
+A tracking measurement goes out after each loop update, and a search result
+after each search window. The measurement FIFO holds 16 words. A record that
+does not fit in the free space when it is offered is dropped whole and
+counted; tracking updates are applied to the tile all the same. The count
+goes out in the header of the next record that is written, and then starts
+again from 0. ``MEAS_DROPS`` keeps the total.
+
+Register ring
+-------------
+
+The ring carries packets of 7 bytes on consecutive cycles with
+``ring_in_valid`` 1. Packets are separated by at least one idle cycle, and a
+node may see at most one packet every 8 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Field
+   * - 0
+     - ``[7:4]`` operation, ``[3:0]`` node
+   * - 1, 2
+     - address ``[7:0]``, ``[15:8]``
+   * - 3 to 6
+     - data ``[7:0]`` to ``[31:24]``
+
+This block is node 1. Every byte that enters is sent on with a latency of two
+``clk_ring`` cycles, in order and with its valid. A packet for another node
+passes unchanged. A packet for node 1 passes with its operation replaced:
+
+.. list-table::
+   :header-rows: 1
+
+   * - In
+     - Out
+     - Meaning
+   * - 1 write
+     - 9 taken, or 10 refused
+     - a write is refused while the previous access has not finished, or while the core is in reset
+   * - 2 read
+     - 11 data, or 12 busy
+     - the data bytes are replaced by the result of the previous read
+       (11), or are passed unchanged while that read has not finished (12);
+       the new read is taken in either case unless one is still running
+   * - other
+     - unchanged
+     - 
+
+So a read is answered by the next read packet that reaches the node. A read
+taken while the core is in reset, or lost to a core reset, finishes with data
+0. The core side serves one access at a time, in the order taken.
+
+While ``rst_ring_n`` is asserted ``ring_out_valid`` is 0 and input bytes are
+dropped. A ring reset alone drops the packet in flight and a pending read
+result. An access already handed to the core finishes there.
+
+Top registers
+-------------
+
+The register bus has 16-bit addresses and 32-bit data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - ``0x0000``
+     - ``ID``
+     - R
+     - ``0x4C320000 | COLUMNS``
+   * - ``0x0002``
+     - ``LOOP_GAINS``
+     - RW
+     - shifts ``kp [3:0]``, ``ki [7:4]``, ``kf [11:8]``, ``kd [15:12]``; reset ``0x00002436``
+   * - ``0x0003``
+     - ``STATUS``
+     - R
+     - ``[7:0]`` reset epoch
+   * - ``0x0004``
+     - ``SAMPLE_COUNT``
+     - R
+     - samples that have entered the buffer writer
+   * - ``0x0005``
+     - ``MEAS_DROPS``
+     - R
+     - records dropped at the measurement FIFO, saturating at ``0xFFFF``
+   * - ``0x0006``
+     - ``SMP_OVERFLOW``
+     - R
+     - FIFO entries dropped, saturating at ``0xFFFF``
+   * - ``0x0007``
+     - ``AID_DROPS``
+     - R
+     - aid records dropped for a channel above 47, saturating at ``0xFFFF``
+   * - ``0x1000 + 4c + 2k + h``
+     - loop state
+     - RW
+     - half ``h`` (0 low, 1 high) of loop state word ``k`` of channel ``c``
+   * - ``0x2000 + 0x400t + r``
+     - tile register
+     - RW
+     - tile ``t`` register ``r`` (``r`` below ``0x100``)
+   * - ``0x2100 + 0x400t + 16c + 2k + h``
+     - tile context
+     - RW
+     - half ``h`` of context word ``k`` of local channel ``c`` of tile ``t``
+
+A 64-bit word (loop state or context) is written low half first: a write of
+the low half is held at the top, and a write of the high half writes both
+halves. A read of either half reads the word afresh. Reads of unmapped
+addresses return 0 and writes to them are ignored.
+
+Loop state words, per channel:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - ``[31:0]``
+     - carrier frequency integrator ``f_int``
+   * - 0
+     - ``[47:32]``, ``[63:48]``
+     - previous CL prompt I and Q
+   * - 1
+     - ``[15:0]``
+     - word number of the previous tracking pass
+   * - 1
+     - ``[16]``
+     - previous prompt valid
+
+The host writes ``f_int`` with the starting carrier frequency and clears bit
+16 of word 1 before it sets a channel to tracking.
+
+Tile ports
+----------
+
+Every tile output comes from a flop and every tile input goes straight to a
+flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``clk_core``, ``rst_core_n``
+     - in
+     - core clock; reset, active low, synchronous to ``clk_core``
+   * - ``rpl_frame``
+     - in
+     - 1 for one cycle in eight: the tile's request timing
+   * - ``rpl_req``, ``rpl_addr[15:0]``
+     - out
+     - request for word ``rpl_addr``
+   * - ``rpl_valid``, ``rpl_stale``, ``rpl_data[255:0]``
+     - in
+     - a word for this tile, and whether it was stale
+   * - ``rpl_wptr[15:0]``
+     - in
+     - number of words written, modulo 65,536
+   * - ``cmd_valid``, ``cmd_data[31:0]``, ``cmd_ready``
+     - in, in, out
+     - command words
+   * - ``evt_valid``, ``evt_data[31:0]``, ``evt_ready``
+     - out, out, in
+     - event words
+   * - ``scan_en``, ``test_mode``, ``scan_in[11:0]``, ``scan_out[11:0]``
+     - in, in, in, out
+     - scan
+
+Replay timing
+~~~~~~~~~~~~~
+
+Cycles are counted at the tile's pins. If ``rpl_frame`` is 1 in cycle ``t``,
+a tile that wants a word has ``rpl_req`` 1 and ``rpl_addr`` set in cycle
+``t+2`` only. The word comes back with ``rpl_valid`` 1 in cycle ``t+7``. The
+top drives ``rpl_frame`` so that tile ``k``'s request reaches the buffer in
+slot ``2k`` of the 8-cycle frame. A request outside that cycle is ignored.
+
+``rpl_stale`` is 1 with ``rpl_valid`` when the word was not yet written, or
+had been overwritten: with ``d = (wptr - addr) mod 65536`` at the cycle of the
+buffer read, the word is good only for ``1 <= d <= 1024``. The data of a stale
+word is undefined.
+
+A tile starts a pass on words ``W`` to ``W+63`` only when
+``(rpl_wptr - W) mod 65536`` is between 64 and 32,767.
+
+Commands
+~~~~~~~~
+
+A command is a header word followed by its data words, all on ``cmd_``. The
+tile applies a command after its last word, in the order received.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode ``[31:28]``
+     - Name
+     - Header fields
+     - Data words
+   * - 1
+     - ``CTX_WRITE``
+     - channel ``[27:24]``, word ``[22:20]``
+     - low half, high half
+   * - 2
+     - ``CTX_READ``
+     - channel ``[27:24]``, word ``[22:20]``, half ``[19]``
+     - none; answered by a ``READ`` event
+   * - 3
+     - ``REG_WRITE``
+     - register ``[7:0]``
+     - value
+   * - 4
+     - ``REG_READ``
+     - register ``[7:0]``
+     - none; answered by a ``READ`` event
+   * - 5
+     - ``LOOP``
+     - channel ``[27:24]``
+     - carrier NCO frequency, code NCO frequency (context word 1)
+   * - 6
+     - ``SEARCH``
+     - channel ``[27:24]``, replica mode ``[17:16]``, ``N-1`` ``[15:8]``
+     - aid words 0 to 3 as eight 32-bit halves, low half first
+
+Other opcodes are consumed without effect. A channel above 11 makes a
+context command have no effect (a read returns 0).
+
+Events
+~~~~~~
+
+An event record is a header word and its data words on ``evt_``, contiguous.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type ``[31:28]``
+     - Name
+     - Header fields
+     - Data words
+   * - 1
+     - ``TRACK``
+     - channel ``[27:24]``, stale ``[23]``, word number ``[15:0]``
+     - early CL, prompt CL, late CL, prompt CM as ``{I[15:0], Q[15:0]}``;
+       carrier NCO phase; code NCO phase; ``{parity[14], CM count[13:0]}``
+   * - 2
+     - ``SEARCH``
+     - channel ``[27:24]``, stale ``[23]``, ``W0`` ``[15:0]``
+     - peak power; ``{bin[15:8], column[7:0]}``; sum of bins shifted right by 9; cycle stamp; pass count
+   * - 3
+     - ``READ``
+     - the request's header bits ``[27:0]``
+     - the value (32 bits)
+
+The phases and counts of a ``TRACK`` record are those the pass started from
+(context words 0 and 2). Correlation sums are shifted right by 1 and kept to
+16 bits.
+
+``cmd_ready`` does not depend on ``evt_ready``, and ``evt_ready`` is not held
+back for ``cmd_ready``, so neither stream can stop the other.
+
+Tile registers
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Name
+     - Access
+     - Content
+   * - ``0x00``
+     - ``TILE_ID``
+     - R
+     - ``{channels 12 [15:8], COLUMNS [7:0]}``
+   * - ``0x01``
+     - ``TILE_CTRL``
+     - RW
+     - ``[0]`` run: passes start only while 1; reset 0
+   * - ``0x02``
+     - ``PASS_COUNT``
+     - R
+     - passes completed since reset
+   * - ``0x03``
+     - ``CYCLE_COUNT``
+     - R
+     - core cycles since reset
+   * - ``0x04``
+     - ``SEARCH_DROPS``
+     - R
+     - ``SEARCH`` commands dropped because their channel's window was running
+   * - ``0x05``
+     - ``STALE_PASSES``
+     - R
+     - passes that met a stale word
+
+Counters wrap at 2^32, except the drop counters, which saturate.
+
+Channel context
+~~~~~~~~~~~~~~~
+
+Each local channel has eight 64-bit words at addresses ``8c`` to ``8c+7`` of
+the context SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+     - Written by
+   * - 0
+     - ``[31:0]``, ``[63:32]``
+     - carrier NCO phase, code NCO phase
+     - host, ``SEARCH``, pass write-back
+   * - 1
+     - ``[31:0]``, ``[63:32]``
+     - carrier NCO frequency, code NCO frequency
+     - host, ``LOOP``, ``SEARCH``
+   * - 2
+     - ``[26:0]``, ``[40:27]``, ``[41]``
+     - CM state, CM count, parity
+     - host, ``SEARCH``, pass write-back
+   * - 3
+     - ``[26:0]``, ``[46:27]``
+     - CL state, CL count
+     - host, ``SEARCH``, pass write-back
+   * - 4
+     - ``[26:0]``, ``[53:27]``
+     - CM initial state, CL initial state
+     - host
+   * - 5
+     - ``[1:0]``, ``[3:2]``, ``[15:8]``, ``[31:16]``
+     - mode (0 idle, 1 search, 2 track, 3 idle), replica mode, ``N-1``, ``W0`` of the window or next tracking word
+     - host, ``SEARCH``, pass write-back (tracking word)
+   * - 6
+     - ``[7:0]``, ``[15:8]``, ``[16]``, ``[17]``
+     - millisecond ``m``, Doppler bin ``d``, window done, window stale
+     - ``SEARCH``, pass write-back
+   * - 7
+     - ``[31:0]``, ``[53:32]``
+     - carrier frequency of the window centre, Doppler bin step
+     - host, ``SEARCH``
+
+Contexts are not cleared by reset. The host writes word 5 last when it sets
+up a channel, because the mode in it starts the passes.
+
+Search commands
+~~~~~~~~~~~~~~~
+
+A ``SEARCH`` command writes words 0, 1, 2, 3, 5, 6 and 7 of its channel
+(word 6 to 0, carrier phase 0, mode 1) unless that channel's window is the
+one running, in which case it is dropped whole and counted in
+``SEARCH_DROPS``. A channel that was tracking stops tracking. Windows of
+several channels wait in channel order behind the running one.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A tile requests a word in the slot in which it is being written
+     - Cannot happen: writes use odd slots, reads even ones. A word not yet
+       written is answered stale.
+   * - A word is overwritten during a pass that replays it
+     - Each word's age is judged at its own read; the pass is marked stale
+       if any of its words was.
+   * - ``LOOP`` and a host context write to word 1 of one channel
+     - Applied in the order they reach ``cmd_``. When both are offered to a
+       tile in the same cycle, the ``LOOP`` command goes first, so the host's
+       value stays.
+   * - Host write and pass write-back of one context word
+     - The write-back is made when the pass ends. A write accepted before
+       that is overwritten for words 0, 2, 3, 5 and 6. The host sets mode
+       to idle and waits one pass (600 cycles) before it rewrites them.
+   * - Context read during a pass of that channel
+     - Returns the value before or after the write-back; the order is free.
+   * - Aid record for a channel whose window is running
+     - Dropped at the tile and counted in ``SEARCH_DROPS``.
+   * - Aid record for a tracking channel, or one waiting to search
+     - Applied: the channel searches with the new window.
+   * - Measurement FIFO full
+     - The record is dropped and counted. Tracking records are never held
+       back by it.
+   * - Register access from the ring during a pass
+     - Served; a context access waits for the context SRAM, which passes
+       use first, at most 40 cycles.
+   * - Two tracking records of one tile queued at the top
+     - Handled in arrival order; a third waits in the tile.

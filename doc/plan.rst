@@ -1,0 +1,387 @@
+L2C correlator: specification
+=============================
+
+The L2C correlator searches for and tracks the GPS L2C signal on 48 channels.
+The top, ``l2c_corr``, writes samples from the RF front end into a 16 ms
+circular buffer. Four identical hardened tiles, ``corr_tile``, replay
+buffered milliseconds far faster than real time through an array of
+``COLUMNS`` code-phase columns each. A loop engine at the top closes the
+carrier and code loops of every tracked channel. The block is built on ASAP7
+with RVT and LVT cells only, at 900 MHz at the slow corner (0.63 V, 100 C).
+
+Ports, records, registers and the channel context are in ``interface.rst``.
+References in brackets are to sections of *Design & Realization of a Low
+Power DSP Architecture for GPS Receivers* (E. Firouzi). The L2C code facts
+come from IS-GPS-200, Table 3-IIa.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Own cells (estimate)
+     - Macros
+   * - ``l2c_corr``
+     - 1
+     - 17,000
+     - 4 x ``fakeram7_256x256`` (sample buffer), 1 x ``fakeram7_128x64`` (loop state)
+   * - ``corr_tile``
+     - ``u_tile0`` to ``u_tile3``
+     - 26,000 each
+     - 2 x ``fakeram_256x64`` (power bins), 1 x ``fakeram7_128x64`` (contexts)
+
+``COLUMNS`` is set in ``rtl/common/l2c_pkg.sv``. It is a multiple of 4 from
+24 to 40, and is chosen after the first synthesis as the value that brings a
+tile nearest 26,000 cells (``runs/``). Channel ``c`` lives in tile ``c / 12``
+as local channel ``c % 12``.
+
+Sample buffer and replay
+------------------------
+
+Samples are 4 bits (``interface.rst``). ``smp_front`` packs eight of them
+into a 32-bit entry, sample ``i`` of the entry at bits ``[4i+3:4i]``, and
+passes it through a 4-entry asynchronous FIFO with Gray-coded pointers into
+``clk_core``. ``buf_writer`` places eight entries into a 256-bit word (entry
+``e`` at bits ``[32e+31:32e]``) and writes it into the buffer in the next odd
+slot. The buffer holds 1,024 words in four ``fakeram7_256x256``: word ``w``
+is at row ``w[9:2]`` of bank ``w[1:0]``.
+
+``replay_ctrl`` runs an 8-cycle slot frame. The buffer is read in slot
+``2k`` for tile ``k`` and written only in odd slots, so one SRAM access is made
+in each cycle. A tile requests one word in each of its slots while it runs a
+pass. The read pipeline has five registers from the tile's request register
+to its staging register:
+
+1. top request register (one per tile),
+2. SRAM address register (inside the macro),
+3. bank output register, after the 4:1 bank mux,
+4. replay bus register, in the routing column west of the tiles,
+5. tile staging register.
+
+The latency is therefore 5 cycles, one below the specification's 6. The
+sixth cycle is kept for a repeater stage on the replay bus. The tile's
+requests follow ``rpl_frame`` alone, and it starts on a word when
+``rpl_valid`` brings it, so any fixed latency up to 8 cycles keeps one word
+per 8 cycles with a single staged word. The stale test of ``interface.rst``
+is made in the slot of the read, against the word count of that cycle.
+
+Passes
+------
+
+A pass correlates one buffered millisecond: 64 consecutive words, 4,096
+samples, starting at a word boundary. The tile consumes 8 samples a cycle, so
+a pass lasts 512 cycles and passes follow each other with no idle cycle. In
+cycle ``t`` of a pass (0 to 511) the tile uses samples ``8t`` to ``8t+7``.
+
+A pass has a channel, a kind (search or tracking), a start word ``W``, a
+carrier phase and frequency, and a code state. The sample at index ``n`` of
+the pass (0 to 4,095) is sample ``n % 64`` of word ``W + n / 64``.
+
+Carrier wipe-off
+~~~~~~~~~~~~~~~~
+
+The carrier NCO is a 32-bit phase accumulator [4.6.2]. Sample ``n`` of the
+pass uses phase ``p(n) = (p0 + n * f) mod 2^32``, where ``p0`` is the pass's
+carrier phase and ``f`` its frequency. The table index is ``p(n)[31:29]``,
+and the table holds a multi-level cosine and sine at the centre of each of
+the eight sectors, in place of the reference's 1-bit table [4.6.3]:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - cos ``c``
+     - 2
+     - 1
+     - -1
+     - -2
+     - -2
+     - -1
+     - 1
+     - 2
+   * - sin ``s``
+     - 1
+     - 2
+     - 2
+     - 1
+     - -1
+     - -2
+     - -2
+     - -1
+
+A rotator lane multiplies the sample by ``exp(-j p)``:
+``I' = I c + Q s`` and ``Q' = Q c - I s``. Both lie in -9 to 9 (5 bits).
+
+Replica
+~~~~~~~
+
+The L2C code generator is the 27-stage register of IS-GPS-200 with taps 3,
+4, 5, 6, 9, 11, 13, 16, 19, 21, 24 and 27. As a number ``x``, one step is
+``x' = (x >> 1) ^ ((x & 1) * 0o445112474)``, and the chip is ``x & 1``, with
+chip 0 read as +1 and chip 1 as -1. The CM code is short-cycled at 10,230
+chips and the CL code at 767,250: the step from count 10,229 (CM) or 767,249
+(CL) loads the initial state and count 0. The states reached from the
+initial states of IS-GPS-200 after 10,229 and 767,249 steps are its end
+states, which the tests check for PRN 1 to 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - PRN
+     - CM initial
+     - CM end
+     - CL initial
+     - CL end
+   * - 1
+     - 742417664
+     - 552566002
+     - 624145772
+     - 267724236
+   * - 2
+     - 756014035
+     - 034445034
+     - 506610362
+     - 167516066
+   * - 3
+     - 002747144
+     - 723443711
+     - 220360016
+     - 771756405
+
+The transmitted chip stream alternates CM and CL chips at 1.023 Mchip/s. The
+generator state is the code NCO phase ``q`` (32 bits), the parity ``p`` (0:
+the current chip is CM), the CM register and count, and the CL register and
+count. While ``p`` is 0 the CM register holds the current chip and the CL
+register the next CL chip; while ``p`` is 1 the other way round. The replica
+sample is the current chip, with a flag that says whether it is CM or CL.
+After each sample ``q`` grows by the code frequency ``g``; on a carry out of
+bit 31 the chip advances: with ``p`` 0 the CM register steps and ``p``
+becomes 1, with ``p`` 1 the CL register steps and ``p`` becomes 0. The nominal
+``g`` is ``2^30``. ``g`` must stay below ``3 * 2^29``, so that a cycle of 8
+samples never crosses more than three chips.
+
+Column ``j`` multiplies sample ``n`` of the pass by the replica sample
+``r(n - 2j)``: columns lie half a chip (2 samples) apart, and column 0 is the
+earliest. The generator of a pass starts ``8P`` samples before the pass,
+where ``P = (2 * COLUMNS + 5) / 8`` (integer division; 8 for 32 columns), so
+its first sample is ``r(-8P)``. The code state in the channel context is the
+state at that first sample. The generator makes 8 replica samples a cycle,
+so the replica window, ``8P + 8`` samples long, holds ``r(8t - 8P)`` to
+``r(8t + 7)`` in cycle ``t``.
+
+Two generators work on alternate passes. While one runs the current pass,
+the other makes the next pass's first ``8P`` samples during the current
+pass's last ``P`` cycles into a shadow window, and the windows swap at the
+pass boundary. The state left in a generator after the pass is the state at
+``r(4096 - 8P)``, which is the start state of a pass on the next 64 words.
+
+Each column masks the replica by its mode: combined (every chip), CM only
+(0 on CL chips) or CL only (0 on CM chips). In a search pass every column
+takes the channel's replica mode. In a tracking pass columns 0, 1 and 2 are
+CL only, and give early, prompt and late. Group 1 (columns 4 to 7) then takes
+group 0's replica window, so column 5 sees prompt's delay, and it is CM only.
+
+Correlation sums
+~~~~~~~~~~~~~~~~
+
+For column ``j`` the pass gives the accumulate-and-dump sums [4.6.1]
+
+``SI(j) = sum over n of m(j, n) * r(n - 2j) * I'(n)`` and the same
+``SQ(j)`` with ``Q'``, where ``m`` is 0 or 1 by the column's mask. Each sum
+fits in 17 bits (at most 4,096 x 9). At the end of a pass the sums move to the
+dump registers and the accumulators restart with the next pass's first sum.
+
+Search
+~~~~~~
+
+A search window covers ``COLUMNS`` code phases, ``D = 512 / COLUMNS``
+Doppler bins (integer division; 16 for 32 columns) and ``N`` milliseconds.
+Its passes run millisecond by millisecond, bin by bin: pass ``(m, d)``
+starts at word ``W0 + 64m`` with carrier phase 0 and frequency
+``fc + (d - D/2) * step``, where ``fc`` is the window centre and ``D/2``
+rounds down. Every bin of a millisecond starts from the same code state; the
+pass ``(m, D-1)`` writes back the state it ends in, for millisecond ``m+1``.
+
+The power of column ``j`` is ``a^2 + b^2`` with ``a = SI(j) >>> 5`` and
+``b = SQ(j) >>> 5`` (arithmetic shifts). Bin ``d * COLUMNS + j`` is kept in
+the bin SRAMs (bin ``b`` at row ``b[7:0]`` of SRAM ``b[8]``) as a 32-bit sum
+of the powers of its ``N`` passes; the first millisecond writes, later ones
+add. After the window's last pass the tile sends a ``SEARCH`` event with the
+largest bin (the lowest index wins a tie), its column and bin, and the sum of
+all bins of the window shifted right by 9. It also carries the tile's
+``CYCLE_COUNT`` in the last cycle of the window's last pass (the cycle stamp)
+and ``PASS_COUNT`` counting that pass, from which the bench measures the time
+between passes. A pass that met a stale word marks the whole window stale.
+The window's channel then has word 6 marked done, and the next window may
+start.
+
+Tracking
+~~~~~~~~
+
+A tracked channel has one pass for every 64 new words, on words ``W`` to
+``W+63`` with ``W`` from context word 5, which the pass then advances by 64.
+The pass starts from the carrier phase and code state in the context, and
+writes back the state it ends in. Its ``TRACK`` event carries the early,
+prompt and late CL sums (columns 0 to 2) and the CM prompt (column 5).
+
+Scheduling
+~~~~~~~~~~
+
+At each pass boundary ``chan_seq`` chooses the next pass:
+
+1. a tracking pass, if none of the last three passes was one, for the first
+   channel after the last tracked one (in channel order, wrapping) whose
+   mode is track and whose next 64 words are written;
+2. else the next pass of the running search window, if its words are written;
+   when no window runs, the lowest channel whose mode is search and whose
+   window is not done starts one;
+3. else no pass; the choice is made again at the next slot.
+
+Passes run only while ``TILE_CTRL[0]`` is 1.
+
+Loop engine
+-----------
+
+The engine takes one ``TRACK`` record at a time, from a queue of two records
+per tile, tiles served in turn. It reads the channel's two loop state words,
+computes the update below, writes the state back, sends a ``LOOP`` command to
+the tile and offers a tracking measurement. An update takes at most 300
+cycles. A stale record changes nothing but clears the previous-prompt valid
+bit. It sends no ``LOOP`` command, and its measurement carries the stale
+flag, with words 1 and 4 set to 0.
+
+All values are two's complement; ``>>>`` is an arithmetic shift, and sums
+wrap at 32 bits. ``E``, ``P``, ``L`` and ``C`` are the record's 16-bit early,
+prompt and late CL and prompt CM values.
+
+Discriminators. ``cordic(x, y)`` gives an angle ``a`` (16 bits, ``2^16`` a
+turn) and a magnitude ``r`` for integers ``|x|, |y| < 2^17``:
+
+.. code-block:: text
+
+   if x < 0:  x, y, a = -x, -y, 32768   else a = 0
+   for i in 0 .. 13:
+       if y >= 0:  x, y, a = x + (y >>> i), y - (x >>> i), a + T[i]
+       else:       x, y, a = x - (y >>> i), y + (x >>> i), a - T[i]
+   angle = a mod 2^16, read as signed;  magnitude r = x
+   T = 8192 4836 2555 1297 651 326 163 81 41 20 10 5 3 1
+
+The PLL error is the four-quadrant arctangent of the CL prompt,
+``tp = cordic(PI, PQ).angle``, because the pilot carries no data and the
+Costas discriminators of [2.10.1] do not apply. The FLL error [2.10.2] uses the
+previous CL prompt ``(I0, Q0)`` when the previous-prompt bit is set and the
+previous pass was on word ``W - 64``, and is 0 otherwise:
+
+.. code-block:: text
+
+   dot   = (I0*PI + Q0*PQ) >>> 15
+   cross = (I0*PQ - Q0*PI) >>> 15
+   tf    = cordic(dot, cross).angle
+
+The DLL error [2.11.1] is the normalised early-minus-late envelope,
+``e = ((rE - rL) * 2^15) / (rE + rL)``, computed without overflow, truncated
+toward zero, limited to -32767 to 32767, and 0 when the denominator is 0,
+with ``rE`` and ``rL`` the cordic magnitudes of ``E`` and ``L``. The FLL products are made on one pipelined multiplier, and ``e`` by a
+serial divider.
+
+Update [2.10.3, 2.12]. With the shifts of ``LOOP_GAINS``:
+
+.. code-block:: text
+
+   f_int = f_int + ((tp << 4) >>> ki) + ((tf << 4) >>> kf)
+   carr  = f_int + ((tp << 4) >>> kp)
+   code  = 2^30 + ((carr * 3579139) >>> 32) + ((e << 4) >>> kd)
+
+``tp << 4`` turns a phase error over one pass into NCO frequency units
+(``2^32 / 4096`` per turn), and ``3579139 = round(2^32 / 1200)`` scales the
+carrier Doppler to code Doppler, since the L2 carrier is 1,200 times the
+interleaved chip rate. ``carr`` and ``code`` go to context word 1. The state
+written back is ``f_int``, the prompt ``(PI, PQ)``, ``W`` and the valid bit.
+
+Events at the top
+-----------------
+
+``evt_router`` sorts each tile's events. ``TRACK`` records go to that tile's
+tracking queue of two records; the tile's event port stops only while that
+queue is full. ``SEARCH`` records become search results in the measurement
+FIFO, or are dropped and counted when it is full. ``READ`` records answer the
+register bus. A tracking record never waits behind a search result.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+   * - ``clk_core``
+     - ``clk_core``
+     - 1.111 ns
+     - 10 ns
+   * - ``clk_smp``
+     - ``clk_smp``
+     - 61.095 ns
+     - 10 ns
+   * - ``clk_ring``
+     - ``clk_ring``
+     - 20 ns
+     - 10 ns
+
+The three clocks are asynchronous to each other. Each reset port asserts its
+domain at once and is released through a two-flop synchronizer in that
+domain; every other flop has a synchronous reset. The crossings are the
+sample FIFO (``clk_smp`` to ``clk_core``) and the ring handshake (``clk_ring``
+to ``clk_core`` and back). Their pointer, synchronizer and handshake flops
+take an asynchronous clear from both domains' reset ports, so both halves of
+a crossing clear together even with one clock stopped.
+
+A reset of one domain alone does this at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_core_n``
+     - The top and all tiles restart: sample count, word count and epoch
+       are 0, the FIFOs and queues are empty, the loop gains take their reset
+       value. ``aid_ready`` and ``meas_valid`` are 0 until the reset has
+       been released through the synchronizer. Samples are dropped meanwhile.
+       Ring packets for this node are refused or answered busy. The buffer,
+       contexts and loop state keep their contents but are not relied on.
+   * - ``rst_smp_n``
+     - The sample FIFO empties and the packed samples in flight are lost.
+       The buffer writer drops its partial word, so the sample count returns
+       to ``64 x`` the word count, and adds one to the reset epoch. Written
+       words and every other port are unaffected.
+   * - ``rst_ring_n``
+     - ``ring_out_valid`` is 0 and bytes in flight are lost. The core side
+       finishes an access it has taken; its result is not returned.
+
+The reset epoch (``STATUS[7:0]``) counts the sample-domain resets seen since
+the core reset, so a host can tell that the sample count has lost real time.
+It is in every measurement header.
+
+Modes
+-----
+
+Mode ``func`` has ``scan_en`` and ``test_mode`` at 0. Mode ``shift`` has both
+at 1, and every clock port carries the 100 MHz shift clock. Scan is full scan;
+a chain never mixes clock domains and holds at most 600 flops. Clock gates
+are ICG cells behind the ``clk_gate`` wrapper, with the test enable on
+``test_mode``. In ``shift`` every SRAM wrapper holds ``ce_in`` low, and
+nothing relies on SRAM contents after reset.
