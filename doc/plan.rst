@@ -83,11 +83,11 @@ the pass (0 to 4,095) is sample ``n % 64`` of word ``W + n / 64``.
 Carrier wipe-off
 ~~~~~~~~~~~~~~~~
 
-The carrier NCO is a 32-bit phase accumulator [4.6.2]. Sample ``n`` of the
+The carrier NCO is a 32-bit phase accumulator [4.6.3]. Sample ``n`` of the
 pass uses phase ``p(n) = (p0 + n * f) mod 2^32``, where ``p0`` is the pass's
 carrier phase and ``f`` its frequency. The table index is ``p(n)[31:29]``,
 and the table holds a multi-level cosine and sine at the centre of each of
-the eight sectors, in place of the reference's 1-bit table [4.6.3]:
+the eight sectors, in place of the reference's 1-bit carrier [4.6.2]:
 
 .. list-table::
    :header-rows: 1
@@ -162,7 +162,7 @@ states, which the tests check for PRN 1 to 3:
 The transmitted chip stream alternates CM and CL chips at 1.023 Mchip/s. The
 generator state is the code NCO phase ``q`` (32 bits), the parity ``p`` (0:
 the current chip is CM), the CM register and count, and the CL register and
-count. While ``p`` is 0 the CM register holds the current chip and the CL
+count. The code NCO is a plain 32-bit accumulator [4.6.4]. While ``p`` is 0 the CM register holds the current chip and the CL
 register the next CL chip; while ``p`` is 1 the other way round. The replica
 sample is the current chip, with a flag that says whether it is CM or CL.
 After each sample ``q`` grows by the code frequency ``g``; on a carry out of
@@ -195,7 +195,7 @@ group 0's replica window, so column 5 sees prompt's delay, and it is CM only.
 Correlation sums
 ~~~~~~~~~~~~~~~~
 
-For column ``j`` the pass gives the accumulate-and-dump sums [4.6.1]
+For column ``j`` the pass gives the accumulate-and-dump sums [4.6.6]
 
 ``SI(j) = sum over n of m(j, n) * r(n - 2j) * I'(n)`` and the same
 ``SQ(j)`` with ``Q'``, where ``m`` is 0 or 1 by the column's mask. Each sum

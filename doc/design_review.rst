@@ -1,0 +1,138 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it
+and got only the requirements and the plan. Each row is a fault shown with a
+failing case. The plan carries every fix. The last column names the bench run
+(``+test=NAME`` of ``tb/l2c_tb.sv``) or flow run that covers the row. R12 to
+R15 came up while the specification was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - 48 tracked channels on one 64-word grid sent 48 tracking dumps in
+       6,144 cycles to a serial loop engine that took up to 18,000 cycles
+       each. The event ports blocked and the last tile ran about 107 of
+       1,760 search passes per millisecond.
+     - serious
+     - At most one tracking pass in any four. One update takes at most 300
+       cycles. A two-record tracking queue per tile, and a tracking record
+       never waits behind a search result.
+     - ``many_tracks``: every update applied within the millisecond, search
+       rate within 1% of a search-only stretch.
+   * - R2
+     - At a pass boundary column 31 needs the next channel's replica 62
+       samples before the pass starts, while a single generator still makes
+       the old pass. Either the first samples of the late columns use the
+       wrong code, or a pass takes at least 520 cycles.
+     - serious
+     - Two generators on alternate passes; the idle one pre-rolls the next
+       window into a shadow register, swapped at the boundary.
+     - ``back_to_back`` (two PRNs and code phases, results equal to the
+       bench model) and the ``pass_cycles`` figure of ``workload``.
+   * - R3
+     - A tile that requested word n+1 three cycles after word n arrived
+       worked only at latency 5. One more repeater stage moved its requests
+       out of its slot.
+     - serious
+     - Requests follow ``rpl_frame`` alone, in every slot of a running pass;
+       a word is used when ``rpl_valid`` brings it.
+     - Latency assertion in ``replay_ctrl`` in every run; ``pass_cycles``.
+   * - R4
+     - No tile port carried the write pointer, so a tracking pass could
+       start on words not yet written and replay samples 16 ms old. A 10-bit
+       address also hid overwritten words.
+     - serious
+     - ``rpl_wptr`` carries the word count, ``rpl_addr`` is 16 bits and the
+       top answers unwritten or overwritten words stale.
+     - ``stale``: sample stream paused while channels track, and a window
+       forced 16 ms behind.
+   * - R5
+     - A 20 ns ``rst_smp_n`` pulse cleared the sample half of the FIFO only
+       at the next 61 ns edge while the core half had been released, so
+       stale entries were popped and the sample count jumped by 64 unflagged.
+       A stopped clock never reset its half.
+     - serious
+     - Crossing flops clear asynchronously from both domains' reset ports;
+       each half leaves reset through its own synchronizer. A reset epoch in
+       status and in every measurement.
+     - ``resets``: each reset alone, short and long, in mid-traffic, and an
+       access in the first cycle after it ends.
+   * - R6
+     - With ``meas_ready`` low the measurement FIFO filled, a search result
+       blocked a tile's event port and every loop coasted.
+     - serious
+     - Search results and measurements are dropped and counted when the FIFO
+       is full; tracking records have their own path.
+     - ``meas_stall``: loops keep updating, drop counts match.
+   * - R7
+     - At 40 columns the bins needed 640 words against 512; with groups of
+       8, 28 or 36 columns left code phases unsearched.
+     - serious
+     - ``512 / COLUMNS`` Doppler bins a window; columns in groups of 4.
+     - Bench at the chosen ``COLUMNS``; synthesis and a short bench run at
+       24 and 40 recorded in ``runs/``.
+   * - R8
+     - Over the east buffer SRAMs only M6 runs horizontally, and 308 replay
+       wires could not enter the 10 um tile channel.
+     - serious
+     - The east SRAMs leave a gap in line with the tile channel, a 10 um
+       routing column holds the replay register, and the tiles' replay pins
+       sit near their west ends.
+     - Top global route with no overflow, congestion map in ``runs/``.
+   * - R9
+     - Margins of 6 um had 288 usable tracks for 264 ``cmd_``/``evt_``
+       wires, with 270 um runs needing repeaters.
+     - serious
+     - Margins of 8 um with rows, and 32-bit ``cmd_``/``evt_``.
+     - Top global route with no overflow; slew clean at the slow corner.
+   * - R10
+     - In ``shift`` the 10 ns clock met the sample port's 24 ns input delay:
+       about -14 ns.
+     - minor
+     - The 24 ns budget binds in ``func`` only; ``shift`` uses the 3 ns test
+       budget.
+     - Sign-off timing in ``shift`` at both levels.
+   * - R11
+     - In ``shift`` the SRAM enables toggled and wrote garbage into all 17
+       macros.
+     - minor
+     - Every SRAM wrapper holds ``ce_in`` low in test mode; nothing relies on
+       SRAM contents after reset.
+     - Scan shift simulation, then a reset and a functional run.
+   * - R12
+     - The SRAM macros give read data only in the cycle after an enabled
+       access. A unit that kept reading ``rd_out`` later would see the macro
+       model's undefined value.
+     - serious
+     - Read data is captured in the cycle after the access; the simulation
+       models drive X at other times.
+     - Every bench run (X propagates into the checked records).
+   * - R13
+     - The CM prompt needs the prompt's delay, but each column has its own
+       fixed delay, so no column could give it beside early, prompt and late.
+     - serious
+     - In a tracking pass group 1 takes group 0's replica window, and
+       column 5 is CM only at the prompt's delay.
+     - ``model_trk`` (bit-exact tracking records) and ``track``.
+   * - R14
+     - A ring read must answer within the packet, but a tile register read
+       can take many core cycles, and the ring has no back pressure.
+     - serious
+     - A read packet returns the result of the previous read, or a busy
+       code.
+     - Ring accesses in ``resets`` and ``aid_burst``.
+   * - R15
+     - A host write to a context word and a pass write-back of the same word
+       had no defined order.
+     - minor
+     - The write-back wins for words a pass writes; the host sets the
+       channel idle and waits one pass before rewriting them.
+     - ``aid_burst`` (busy channel) and ``stale``.
