@@ -1,0 +1,160 @@
+// Read half of the sample FIFO, word assembly, buffer writes and the sample counters.
+module buf_writer (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             smp_seen_n,        // sample reset port, released through a clk_core bridge
+  input  logic             rst_smp_port_n,
+  input  logic             rst_core_port_n,
+  input  logic             test_mode,
+
+  // FIFO
+  input  logic [2:0]       wr_gray,
+  output logic [2:0]       rd_gray,
+  input  logic [3:0][33:0] entries,
+
+  // BUFFER WRITE
+  input  logic             slot_odd,
+  output logic             wr_en,
+  output logic [1:0]       wr_bank,
+  output logic [7:0]       wr_row,
+  output logic [255:0]     wr_data,
+
+  // COUNTS
+  output logic [15:0]      word_count,        // words written, rpl_wptr
+  output logic [31:0]      sample_count,
+  output logic [7:0]       epoch,
+  output logic [15:0]      overflow
+);
+
+  // FIFO READ SIDE
+  logic       fifo_rst_n;
+  logic [2:0] wr_gray_sync;
+  logic [2:0] rd_ptr;
+  logic       word_full;
+  logic       pop;
+
+  assign fifo_rst_n = rst_n && smp_seen_n;
+
+  cdc_sync #(.WIDTH(3)) u_wr_sync (
+    .clk       (clk),
+    .rst_a_n   (rst_smp_port_n),
+    .rst_b_n   (rst_core_port_n),
+    .test_mode (test_mode),
+    .d         (wr_gray),
+    .q         (wr_gray_sync)
+  );
+
+  assign wr_en = word_full && slot_odd;
+  assign pop = fifo_rst_n && (rd_ptr ^ (rd_ptr >> 1)) != wr_gray_sync && (!word_full || wr_en);
+
+  always_ff @(posedge clk) begin
+    if (!fifo_rst_n) begin
+      rd_ptr <= '0;
+    end else if (pop) begin
+      rd_ptr <= rd_ptr + 3'd1;
+    end
+  end
+
+  cdc_sync #(.WIDTH(3)) u_rd_publish (
+    .clk       (clk),
+    .rst_a_n   (rst_core_port_n),
+    .rst_b_n   (rst_smp_port_n),
+    .test_mode (test_mode),
+    .d         ((rd_ptr ^ (rd_ptr >> 1)) & {3{fifo_rst_n}}),
+    .q         (rd_gray)
+  );
+
+  // SAMPLE COUNT
+  logic [33:0] entry;
+  logic [28:0] entry_count;                   // sample count / 8
+  logic [2:0]  slot;
+
+  assign entry = entries[rd_ptr[1:0]];
+  assign slot = entry_count[2:0];
+  assign sample_count = {entry_count, 3'b000};
+
+  // A sample reset drops the partial word, so the count returns to a whole number of words.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_count <= '0;
+    end else if (!smp_seen_n) begin
+      entry_count[2:0] <= '0;
+    end else if (pop) begin
+      entry_count <= entry_count + 29'd1;
+    end
+  end
+
+  // SMP_OVERFLOW saturates at 0xFFFF.
+  logic [16:0] overflow_sum;
+
+  assign overflow_sum = 17'(overflow) + 17'(entry[33:32]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      overflow <= '0;
+    end else if (pop) begin
+      overflow <= overflow_sum[15:0] | {16{overflow_sum[16]}};
+    end
+  end
+
+  // RESET EPOCH
+  logic smp_seen_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      smp_seen_q <= 1'b0;
+    end else begin
+      smp_seen_q <= smp_seen_n;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      epoch <= '0;
+    end else if (smp_seen_q && !smp_seen_n) begin
+      epoch <= epoch + 8'd1;
+    end
+  end
+
+  // WORD ASSEMBLY
+  for (genvar e = 0; e < 8; e++) begin : g_slot
+    logic        slot_clk;
+    logic [31:0] slot_data;
+
+    clk_gate u_gate (
+      .clk       (clk),
+      .enable    (pop && slot == 3'(e)),
+      .test_mode (test_mode),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_data <= entry[31:0];
+    end
+
+    assign wr_data[32 * e +: 32] = slot_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_full <= 1'b0;
+    end else if (pop && slot == 3'd7) begin
+      word_full <= 1'b1;
+    end else if (wr_en) begin
+      word_full <= 1'b0;
+    end
+  end
+
+  // BUFFER WRITE
+  assign wr_bank = word_count[1:0];
+  assign wr_row = word_count[9:2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_count <= '0;
+    end else if (wr_en) begin
+      word_count <= word_count + 16'd1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,90 @@
+// Serial CORDIC in vectoring mode: angle and magnitude, one iteration a cycle.
+module loop_cordic (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               start,
+  input  logic signed [17:0] x_in,
+  input  logic signed [17:0] y_in,
+  output logic               done,       // one cycle, results held until the next start
+  output logic signed [15:0] angle,      // 2^16 is a full turn
+  output logic        [18:0] magnitude
+);
+
+  localparam int LAST = 13;
+
+  logic signed [19:0] x;
+  logic signed [19:0] y;
+  logic        [15:0] a;
+  logic        [3:0]  iteration;
+  logic               busy;
+
+  logic signed [19:0] x_start;
+  logic signed [19:0] y_start;
+  logic signed [19:0] x_shifted;
+  logic signed [19:0] y_shifted;
+  logic        [15:0] step_angle;
+
+  // ARCTANGENT TABLE
+  always_comb begin
+    case (iteration)
+      4'd0:    step_angle = 16'd8192;
+      4'd1:    step_angle = 16'd4836;
+      4'd2:    step_angle = 16'd2555;
+      4'd3:    step_angle = 16'd1297;
+      4'd4:    step_angle = 16'd651;
+      4'd5:    step_angle = 16'd326;
+      4'd6:    step_angle = 16'd163;
+      4'd7:    step_angle = 16'd81;
+      4'd8:    step_angle = 16'd41;
+      4'd9:    step_angle = 16'd20;
+      4'd10:   step_angle = 16'd10;
+      4'd11:   step_angle = 16'd5;
+      4'd12:   step_angle = 16'd3;
+      default: step_angle = 16'd1;
+    endcase
+  end
+
+  // START VECTOR
+  // A vector in the left half-plane is turned by half a turn first.
+  assign x_start = x_in[17] ? -20'(x_in) : 20'(x_in);
+  assign y_start = x_in[17] ? -20'(y_in) : 20'(y_in);
+
+  assign x_shifted = x >>> iteration;
+  assign y_shifted = y >>> iteration;
+
+  // ITERATIONS
+  always_ff @(posedge clk) begin
+    if (start) begin
+      x <= x_start;
+      y <= y_start;
+      a <= x_in[17] ? 16'h8000 : 16'h0000;
+      iteration <= '0;
+    end else if (busy) begin
+      if (!y[19]) begin
+        x <= x + y_shifted;
+        y <= y - x_shifted;
+        a <= a + step_angle;
+      end else begin
+        x <= x - y_shifted;
+        y <= y + x_shifted;
+        a <= a - step_angle;
+      end
+      iteration <= iteration + 4'd1;
+    end
+  end
+
+  // CONTROL
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      busy <= start || (busy && iteration != 4'(LAST));
+      done <= busy && iteration == 4'(LAST);
+    end
+  end
+
+  assign angle = a;
+  assign magnitude = x[18:0];
+
+endmodule

@@ -1,0 +1,215 @@
+// Measurement FIFO: whole records in or dropped, header drop count and epoch, the meas_ port.
+module meas_out
+  import l2c_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     port_rst_n,        // copy of rst_n that only gates meas_valid
+  input  logic                     test_mode,
+  input  logic [7:0]               epoch,
+
+  // TRACKING MEASUREMENTS
+  input  logic                     mrec_valid,
+  input  logic [319:0]             mrec_words,
+  output logic                     mrec_ready,
+
+  // SEARCH RESULTS
+  input  logic [TILES-1:0]         srch_valid,
+  input  logic [TILES-1:0][255:0]  srch_words,
+  output logic [TILES-1:0]         srch_done,
+  input  logic [TILES-1:0]         srch_lost,
+
+  // MEASUREMENT PORT
+  output logic [63:0]              meas_data,
+  output logic                     meas_valid,
+  input  logic                     meas_ready,
+
+  output logic [15:0]              drops_total
+);
+
+  localparam int DEPTH = 16;
+
+  // SOURCE CHOICE
+  logic       busy;
+  logic       from_loop;
+  logic [1:0] from_tile;
+  logic [2:0] index;
+  logic       offer;
+  logic       offer_loop;
+  logic [1:0] offer_tile;
+  logic [2:0] offer_length;
+  logic [4:0] count;
+  logic       fits;
+  logic       write;
+  logic       last;
+  logic       drop;
+
+  always_comb begin
+    offer_loop = mrec_valid;
+    offer_tile = '0;
+    for (int t = TILES - 1; t >= 0; t--) begin
+      if (srch_valid[t]) begin
+        offer_tile = 2'(t);
+      end
+    end
+  end
+
+  assign offer = !busy && (mrec_valid || |srch_valid);
+  assign offer_length = offer_loop ? 3'd5 : 3'd4;
+  assign fits = 5'(offer_length) <= 5'(DEPTH) - count;
+  assign drop = offer && !fits;
+
+  assign write = busy;
+  assign last = index == (from_loop ? 3'd4 : 3'd3);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else if (offer && fits) begin
+      busy <= 1'b1;
+    end else if (write && last) begin
+      busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (offer) begin
+      from_loop <= offer_loop;
+      from_tile <= offer_tile;
+      index <= '0;
+    end else if (write) begin
+      index <= index + 3'd1;
+    end
+  end
+
+  assign mrec_ready = (drop && offer_loop) || (write && last && from_loop);
+
+  for (genvar t = 0; t < TILES; t++) begin : g_done
+    assign srch_done[t] = (drop && !offer_loop && offer_tile == 2'(t))
+                       || (write && last && !from_loop && from_tile == 2'(t));
+  end
+
+  // DROP COUNTS
+  // Drops are added one cycle after they happen. No header can be written in that cycle, because
+  // a header follows its own offer by one cycle and that offer was the dropped one.
+  logic [15:0] drops_pending;                 // records dropped since the last header written
+  logic [2:0]  drops_now;
+  logic [2:0]  drops_q;
+  logic [16:0] pending_sum;
+  logic [16:0] total_sum;
+
+  always_comb begin
+    drops_now = 3'(drop);
+    for (int t = 0; t < TILES; t++) begin
+      drops_now = drops_now + 3'(srch_lost[t]);
+    end
+  end
+
+  assign pending_sum = 17'(drops_pending & {16{!(write && index == 3'd0)}}) + 17'(drops_q);
+  assign total_sum = 17'(drops_total) + 17'(drops_q);
+
+  // Both counts saturate at 0xFFFF.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drops_q <= '0;
+      drops_pending <= '0;
+      drops_total <= '0;
+    end else begin
+      drops_q <= drops_now;
+      drops_pending <= pending_sum[15:0] | {16{pending_sum[16]}};
+      drops_total <= total_sum[15:0] | {16{total_sum[16]}};
+    end
+  end
+
+  // WORD TO WRITE
+  logic [63:0] word;
+  logic [63:0] record_word;
+
+  always_comb begin
+    if (!from_loop) begin
+      record_word = srch_words[from_tile][64 * index[1:0] +: 64];
+    end else if (index[2]) begin
+      record_word = mrec_words[319:256];
+    end else begin
+      record_word = mrec_words[64 * index[1:0] +: 64];
+    end
+  end
+
+  always_comb begin
+    word = record_word;
+    if (index == 3'd0) begin
+      word[53:46] = epoch;
+      word[45:30] = drops_pending;
+    end
+  end
+
+  // STORAGE
+  logic [3:0]             wr_ptr;
+  logic [3:0]             rd_ptr;
+  logic [DEPTH-1:0][63:0] store;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_ptr <= '0;
+    end else if (write) begin
+      wr_ptr <= wr_ptr + 4'd1;
+    end
+  end
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic        entry_clk;
+    logic [63:0] entry;
+
+    clk_gate u_gate (
+      .clk       (clk),
+      .enable    (write && wr_ptr == 4'(i)),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= word;
+    end
+
+    assign store[i] = entry;
+  end
+
+  // PORT
+  // meas_ready is registered at the port, so a word is shown for one cycle and the next cycle
+  // learns whether it was taken. A word stays in the store until then, so the store plus the
+  // port register hold 16 words.
+  logic        valid_q;
+  logic        shown_q;
+  logic        ready_q;
+  logic        taken;
+  logic [3:0]  rd_next;
+
+  assign taken = shown_q && ready_q;
+  assign rd_next = rd_ptr + 4'(taken);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_q <= 1'b0;
+      shown_q <= 1'b0;
+      ready_q <= 1'b0;
+      rd_ptr <= '0;
+      count <= '0;
+    end else begin
+      valid_q <= !valid_q && count != 5'(taken);
+      shown_q <= valid_q;
+      ready_q <= meas_ready;
+      rd_ptr <= rd_next;
+      count <= count + 5'(write) - 5'(taken);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!valid_q) begin
+      meas_data <= store[rd_next];
+    end
+  end
+
+  // meas_valid falls with the reset at once, not at the next edge.
+  assign meas_valid = valid_q && port_rst_n;
+
+endmodule

@@ -1,0 +1,227 @@
+// Register ring node 1: byte pass-through, packet decode and the handshake to clk_core.
+module ring_if (
+  input  logic        clk,                // clk_ring
+  input  logic        rst_n,
+  input  logic        core_alive,         // core reset port, released through a clk_ring bridge
+  input  logic        rst_ring_port_n,
+  input  logic        rst_core_port_n,
+  input  logic        test_mode,
+
+  // RING
+  input  logic [7:0]  ring_in_data,
+  input  logic        ring_in_valid,
+  output logic [7:0]  ring_out_data,
+  output logic        ring_out_valid,
+
+  // HANDSHAKE TO THE REGISTER BUS
+  output logic        req,
+  output logic        hs_write,
+  output logic [15:0] hs_addr,
+  output logic [31:0] hs_wdata,
+  input  logic        ack,
+  input  logic [31:0] hs_rdata
+);
+
+  localparam logic [3:0] NODE = 4'd1;
+  localparam logic [3:0] OP_WRITE = 4'd1;
+  localparam logic [3:0] OP_READ = 4'd2;
+  localparam logic [3:0] OP_TAKEN = 4'd9;
+  localparam logic [3:0] OP_REFUSED = 4'd10;
+  localparam logic [3:0] OP_DATA = 4'd11;
+  localparam logic [3:0] OP_BUSY = 4'd12;
+
+  // INPUT FLOPS
+  logic [7:0] in_data;
+  logic       in_valid;
+
+  always_ff @(posedge clk) begin
+    in_data <= ring_in_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= ring_in_valid;
+    end
+  end
+
+  // PACKET POSITION
+  logic [2:0] position;                   // byte number, 7 for any byte past the packet
+  logic       first;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !in_valid) begin
+      position <= '0;
+    end else if (position != 3'd7) begin
+      position <= position + 3'd1;
+    end
+  end
+
+  assign first = in_valid && position == 3'd0;
+
+  // DECISION ON BYTE 0
+  logic        pend_valid;                // taken, not yet handed to the core
+  logic        pend_write;
+  logic        hs_req;
+  logic        read_busy;                 // a read taken and not finished
+  logic [31:0] result;
+  logic        write_packet;
+  logic        read_packet;
+  logic        take_write;
+  logic        take_read;
+
+  assign write_packet = first && in_data[3:0] == NODE && in_data[7:4] == OP_WRITE;
+  assign read_packet = first && in_data[3:0] == NODE && in_data[7:4] == OP_READ;
+  assign take_write = write_packet && core_alive && !pend_valid && !hs_req;
+  assign take_read = read_packet && !read_busy && !pend_valid;
+
+  logic packet_write;
+  logic packet_read;
+  logic packet_answer;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !in_valid) begin
+      packet_write <= 1'b0;
+      packet_read <= 1'b0;
+      packet_answer <= 1'b0;
+    end else if (first) begin
+      packet_write <= take_write;
+      packet_read <= take_read;
+      packet_answer <= read_packet && !read_busy;
+    end
+  end
+
+  // OUTPUT BYTE
+  logic [7:0] out_byte;
+  logic       out_valid;
+  logic       data_byte;
+  logic [1:0] data_index;
+
+  assign data_byte = position >= 3'd3 && position <= 3'd6;
+  assign data_index = 2'(position - 3'd3);
+
+  always_comb begin
+    out_byte = in_data;
+    if (write_packet) begin
+      out_byte[7:4] = take_write ? OP_TAKEN : OP_REFUSED;
+    end
+    if (read_packet) begin
+      out_byte[7:4] = read_busy ? OP_BUSY : OP_DATA;
+    end
+    if (packet_answer && data_byte) begin
+      out_byte = result[8 * data_index +: 8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ring_out_data <= out_byte;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= in_valid;
+    end
+  end
+
+  // ring_out_valid falls with the reset at once, not at the next edge.
+  assign ring_out_valid = out_valid && rst_n;
+
+  // CAPTURE
+  logic [15:0] packet_addr;
+  logic [31:0] packet_data;
+  logic        packet_end;
+
+  always_ff @(posedge clk) begin
+    if ((packet_write || packet_read) && position == 3'd1) begin
+      packet_addr[7:0] <= in_data;
+    end
+    if ((packet_write || packet_read) && position == 3'd2) begin
+      packet_addr[15:8] <= in_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (packet_write && data_byte) begin
+      packet_data[8 * data_index +: 8] <= in_data;
+    end
+  end
+
+  assign packet_end = in_valid && position == 3'd6 && (packet_write || packet_read);
+
+  // HANDSHAKE
+  logic ack_sync;
+
+  cdc_sync #(.WIDTH(1)) u_ack_sync (
+    .clk       (clk),
+    .rst_a_n   (rst_core_port_n),
+    .rst_b_n   (rst_ring_port_n),
+    .test_mode (test_mode),
+    .d         (ack),
+    .q         (ack_sync)
+  );
+
+  // While the core is in reset nothing is handed over, and a read that is taken, waiting or
+  // running finishes at once with data 0.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pend_valid <= 1'b0;
+      hs_req <= 1'b0;
+      read_busy <= 1'b0;
+      result <= '0;
+    end else if (!core_alive) begin
+      if ((hs_req && !hs_write) || (pend_valid && !pend_write) || (packet_end && packet_read)) begin
+        result <= '0;
+        read_busy <= 1'b0;
+      end else if (take_read) begin
+        read_busy <= 1'b1;
+      end
+      hs_req <= 1'b0;
+      pend_valid <= 1'b0;
+    end else begin
+      if (take_read) begin
+        read_busy <= 1'b1;
+      end
+      if (hs_req && ack_sync) begin
+        hs_req <= 1'b0;
+        if (!hs_write) begin
+          result <= hs_rdata;
+          read_busy <= 1'b0;
+        end
+      end else if (!hs_req && !ack_sync && pend_valid) begin
+        hs_req <= 1'b1;
+        pend_valid <= 1'b0;
+      end
+      if (packet_end) begin
+        pend_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (packet_end) begin
+      pend_write <= packet_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!hs_req && pend_valid) begin
+      hs_write <= pend_write;
+      hs_addr <= packet_addr;
+      hs_wdata <= packet_data;
+    end
+  end
+
+  // Published through flops that either reset port clears at once.
+  cdc_sync #(.WIDTH(1)) u_req_publish (
+    .clk       (clk),
+    .rst_a_n   (rst_ring_port_n),
+    .rst_b_n   (rst_core_port_n),
+    .test_mode (test_mode),
+    .d         (hs_req && rst_n && core_alive),
+    .q         (req)
+  );
+
+endmodule

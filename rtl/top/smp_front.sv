@@ -1,0 +1,129 @@
+// Sample input flops, packing into 32-bit entries and the write half of the sample FIFO.
+module smp_front (
+  input  logic             clk,               // clk_smp
+  input  logic             rst_n,             // sample domain, held while either reset port is asserted
+  input  logic             rst_smp_port_n,
+  input  logic             rst_core_port_n,
+  input  logic             test_mode,
+
+  // SAMPLE PORT
+  input  logic [3:0]       smp_data,
+  input  logic             smp_strobe,
+
+  // FIFO
+  output logic [2:0]       wr_gray,           // published write pointer
+  input  logic [2:0]       rd_gray,           // published read pointer, from clk_core
+  output logic [3:0][33:0] entries            // {drops before the entry, eight samples}
+);
+
+  // INPUT FLOPS
+  logic [3:0] sample_q;
+  logic       strobe_q;
+
+  always_ff @(posedge clk) begin
+    sample_q <= smp_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      strobe_q <= 1'b0;
+    end else begin
+      strobe_q <= smp_strobe;
+    end
+  end
+
+  // PACKING
+  logic [2:0]  pack_count;
+  logic [27:0] pack_data;
+  logic        entry_done;
+
+  assign entry_done = strobe_q && pack_count == 3'd7;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pack_count <= '0;
+    end else if (strobe_q) begin
+      pack_count <= pack_count + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (strobe_q) begin
+      pack_data <= {sample_q, pack_data[27:4]};
+    end
+  end
+
+  // POINTERS
+  logic [2:0] wr_ptr;
+  logic [2:0] rd_gray_sync;
+  logic [2:0] rd_ptr;
+  logic       full;
+  logic       write;
+
+  cdc_sync #(.WIDTH(3)) u_rd_sync (
+    .clk       (clk),
+    .rst_a_n   (rst_core_port_n),
+    .rst_b_n   (rst_smp_port_n),
+    .test_mode (test_mode),
+    .d         (rd_gray),
+    .q         (rd_gray_sync)
+  );
+
+  assign rd_ptr[2] = rd_gray_sync[2];
+  assign rd_ptr[1] = rd_gray_sync[2] ^ rd_gray_sync[1];
+  assign rd_ptr[0] = rd_gray_sync[2] ^ rd_gray_sync[1] ^ rd_gray_sync[0];
+
+  assign full = wr_ptr[2] != rd_ptr[2] && wr_ptr[1:0] == rd_ptr[1:0];
+  assign write = entry_done && !full;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_ptr <= '0;
+    end else if (write) begin
+      wr_ptr <= wr_ptr + 3'd1;
+    end
+  end
+
+  // The pointer seen by clk_core is held in flops that either reset port clears at once, so both
+  // halves of the FIFO agree even while this clock is stopped. Its input is forced to 0 until the
+  // domain leaves reset.
+  cdc_sync #(.WIDTH(3)) u_wr_publish (
+    .clk       (clk),
+    .rst_a_n   (rst_smp_port_n),
+    .rst_b_n   (rst_core_port_n),
+    .test_mode (test_mode),
+    .d         ((wr_ptr ^ (wr_ptr >> 1)) & {3{rst_n}}),
+    .q         (wr_gray)
+  );
+
+  // OVERFLOW
+  logic [1:0] drops;                          // entries lost since the last one written, saturating
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || write) begin
+      drops <= '0;
+    end else if (entry_done) begin
+      drops <= drops + 2'(drops != 2'd3);
+    end
+  end
+
+  // ENTRIES
+  for (genvar i = 0; i < 4; i++) begin : g_entry
+    logic        entry_clk;
+    logic [33:0] entry;
+
+    clk_gate u_gate (
+      .clk       (clk),
+      .enable    (write && wr_ptr[1:0] == 2'(i)),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= {drops, sample_q, pack_data};
+    end
+
+    assign entries[i] = entry;
+  end
+
+endmodule
