@@ -64,7 +64,10 @@ Top ports
      - scan chains (table below)
 
 Every top input goes to a flop on its own clock, and every top output comes
-from one. A valid/ready pair transfers a word in each cycle in which both are
+from one. While a domain's reset is asserted its outputs are 0 from the first
+clock edge after the assertion, so a word offered at that edge is dropped and
+no transfer is accepted afterwards until the reset has been released through
+the synchronizer. A valid/ready pair transfers a word in each cycle in which both are
 1 at the clock edge.
 
 Scan chains
@@ -261,9 +264,11 @@ passes unchanged. A packet for node 1 passes with its operation replaced:
      - unchanged
      - 
 
-So a read is answered by the next read packet that reaches the node. A read
-taken while the core is in reset, or lost to a core reset, finishes with data
-0. The core side serves one access at a time, in the order taken.
+So a read is answered by the next read packet that reaches the node. While
+the core is in reset, writes are refused, and a read that is taken finishes at
+once with data 0, as does a read lost to a core reset. After any reset the
+previous result is 0. A read that arrives while a write is running waits
+behind it. The core side serves one access at a time, in the order taken.
 
 While ``rst_ring_n`` is asserted ``ring_out_valid`` is 0 and input bytes are
 dropped. A ring reset alone drops the packet in flight and a pending read
@@ -288,7 +293,7 @@ The register bus has 16-bit addresses and 32-bit data.
    * - ``0x0002``
      - ``LOOP_GAINS``
      - RW
-     - shifts ``kp [3:0]``, ``ki [7:4]``, ``kf [11:8]``, ``kd [15:12]``; reset ``0x00002436``
+     - shifts ``kp [3:0]``, ``ki [7:4]``, ``kf [11:8]``, ``kd [15:12]``; reset ``0x00003442``
    * - ``0x0003``
      - ``STATUS``
      - R
@@ -304,7 +309,9 @@ The register bus has 16-bit addresses and 32-bit data.
    * - ``0x0006``
      - ``SMP_OVERFLOW``
      - R
-     - FIFO entries dropped, saturating at ``0xFFFF``
+     - FIFO entries dropped, saturating at ``0xFFFF``; losses are carried with
+       the next entry that fits, so a run of more than three lost entries
+       counts as three
    * - ``0x0007``
      - ``AID_DROPS``
      - R
@@ -393,14 +400,16 @@ Replay timing
 
 Cycles are counted at the tile's pins. If ``rpl_frame`` is 1 in cycle ``t``,
 a tile that wants a word has ``rpl_req`` 1 and ``rpl_addr`` set in cycle
-``t+2`` only. The word comes back with ``rpl_valid`` 1 in cycle ``t+7``. The
-top drives ``rpl_frame`` so that tile ``k``'s request reaches the buffer in
+``t+2`` only. The word comes back with ``rpl_valid`` 1 in cycle ``t+6``, and
+the staging register holds it from ``t+7``. A tile must work with any fixed
+latency up to 8 cycles, since a repeater stage may be added. The top drives ``rpl_frame`` so that tile ``k``'s request reaches the buffer in
 slot ``2k`` of the 8-cycle frame. A request outside that cycle is ignored.
 
 ``rpl_stale`` is 1 with ``rpl_valid`` when the word was not yet written, or
 had been overwritten: with ``d = (wptr - addr) mod 65536`` at the cycle of the
-buffer read, the word is good only for ``1 <= d <= 1024``. The data of a stale
-word is undefined.
+buffer read, the word is good only for ``1 <= d <= min(1024, n)``, where
+``n`` is the number of words written since the core reset. The data of a
+stale word is undefined.
 
 A tile starts a pass on words ``W`` to ``W+63`` only when
 ``(rpl_wptr - W) mod 65536`` is between 64 and 32,767.
@@ -449,7 +458,11 @@ context command have no effect (a read returns 0).
 Events
 ~~~~~~
 
-An event record is a header word and its data words on ``evt_``, contiguous.
+An event record is a header word and its data words on ``evt_``. No word of
+another record comes between them, but ``evt_valid`` may be 0 between them. A
+tile takes a command word and gives an event word at most every other cycle.
+A tile holds one ``READ`` answer; a read that arrives while it waits is not
+answered.
 
 .. list-table::
    :header-rows: 1
@@ -555,7 +568,8 @@ the context SRAM.
      - host, ``SEARCH``, pass write-back (tracking word)
    * - 6
      - ``[7:0]``, ``[15:8]``, ``[16]``, ``[17]``
-     - millisecond ``m``, Doppler bin ``d``, window done, window stale
+     - millisecond and bin of the window's next pass, window done, window
+       stale; a window starts from millisecond 0 and bin 0
      - ``SEARCH``, pass write-back
    * - 7
      - ``[31:0]``, ``[53:32]``
@@ -593,15 +607,21 @@ Where requests meet
        tile in the same cycle, the ``LOOP`` command goes first, so the host's
        value stays.
    * - Host write and pass write-back of one context word
-     - The write-back is made when the pass ends. A write accepted before
-       that is overwritten for words 0, 2, 3, 5 and 6. The host sets mode
-       to idle and waits one pass (600 cycles) before it rewrites them.
+     - The write-back is made when the pass ends, and only while the
+       channel is still in the mode the pass ran in. A write that changes
+       the mode cancels the write-back; another write accepted before it is
+       overwritten for words 0, 2, 3, 5 and 6. The host sets the mode to
+       idle before it rewrites them.
    * - Context read during a pass of that channel
      - Returns the value before or after the write-back; the order is free.
    * - Aid record for a channel whose window is running
      - Dropped at the tile and counted in ``SEARCH_DROPS``.
    * - Aid record for a tracking channel, or one waiting to search
      - Applied: the channel searches with the new window.
+   * - ``LOOP`` for a channel that has switched to search
+     - Applied: it overwrites word 1, the window's frequencies. The host
+       leaves two passes between the last tracking update of a channel and
+       an aid record for it.
    * - Measurement FIFO full
      - The record is dropped and counted. Tracking records are never held
        back by it.
@@ -610,3 +630,10 @@ Where requests meet
        use first, at most 40 cycles.
    * - Two tracking records of one tile queued at the top
      - Handled in arrival order; a third waits in the tile.
+   * - Host write to a channel's loop state during its update
+     - The update's write-back may overwrite it, and a read returns the value
+       before or after. The host changes loop state only while the channel
+       is not tracking.
+   * - ``LOOP``, register-bus and ``SEARCH`` commands for one tile in the same
+       cycle
+     - Sent whole, in that order.

@@ -122,6 +122,9 @@ the eight sectors, in place of the reference's 1-bit carrier [4.6.2]:
 
 A rotator lane multiplies the sample by ``exp(-j p)``:
 ``I' = I c + Q s`` and ``Q' = Q c - I s``. Both lie in -9 to 9 (5 bits).
+A positive carrier frequency wipes off a signal whose ``I + jQ`` turns
+counterclockwise, that is a positive Doppler with no spectral inversion in
+the front end.
 
 Replica
 ~~~~~~~
@@ -185,6 +188,9 @@ the other makes the next pass's first ``8P`` samples during the current
 pass's last ``P`` cycles into a shadow window, and the windows swap at the
 pass boundary. The state left in a generator after the pass is the state at
 ``r(4096 - 8P)``, which is the start state of a pass on the next 64 words.
+A search pass that directly follows its window's pass ``(m, D-1)`` continues
+on the same generator and window, with no pre-roll. Otherwise the other
+generator pre-rolls as soon as the next pass's context is loaded.
 
 Each column masks the replica by its mode: combined (every chip), CM only
 (0 on CL chips) or CL only (0 on CM chips). In a search pass every column
@@ -248,6 +254,12 @@ At each pass boundary ``chan_seq`` chooses the next pass:
    window is not done starts one;
 3. else no pass; the choice is made again at the next slot.
 
+The choice is made between cycles 384 and 469 of the running pass, or at each
+slot while no pass runs. A stretch of 512 cycles in which no pass runs counts
+as a pass that is not a tracking pass, so a lone tracked channel is not held
+back. A core reset makes every channel idle, whatever its word 5 holds, so
+the host writes word 5 of each channel it uses again after a core reset.
+
 Passes run only while ``TILE_CTRL[0]`` is 1.
 
 Loop engine
@@ -257,8 +269,10 @@ The engine takes one ``TRACK`` record at a time, from a queue of two records
 per tile, tiles served in turn. It reads the channel's two loop state words,
 computes the update below, writes the state back, sends a ``LOOP`` command to
 the tile and offers a tracking measurement. An update takes at most 300
-cycles. A stale record changes nothing but clears the previous-prompt valid
-bit. It sends no ``LOOP`` command, and its measurement carries the stale
+cycles. An update uses ``LOOP_GAINS`` as it was when its record was taken,
+and the next record is taken once the ``LOOP`` command and the measurement of
+the last one have been accepted. A stale record changes nothing but clears the
+previous-prompt valid bit (word 1 keeps its word number). It sends no ``LOOP`` command, and its measurement carries the stale
 flag, with words 1 and 4 set to 0.
 
 All values are two's complement; ``>>>`` is an arithmetic shift, and sums
@@ -289,6 +303,9 @@ previous pass was on word ``W - 64``, and is 0 otherwise:
    cross = (I0*PQ - Q0*PI) >>> 15
    tf    = cordic(dot, cross).angle
 
+The products and their sums are exact; the 32-bit wrap below applies to
+``f_int``, ``carr`` and ``code`` only. Note that ``cordic(0, 0)`` gives the
+angle 18181.
 The DLL error [2.11.1] is the normalised early-minus-late envelope,
 ``e = ((rE - rL) * 2^15) / (rE + rL)``, computed without overflow, truncated
 toward zero, limited to -32767 to 32767, and 0 when the denominator is 0,
@@ -302,6 +319,13 @@ Update [2.10.3, 2.12]. With the shifts of ``LOOP_GAINS``:
    f_int = f_int + ((tp << 4) >>> ki) + ((tf << 4) >>> kf)
    carr  = f_int + ((tp << 4) >>> kp)
    code  = 2^30 + ((carr * 3579139) >>> 32) + ((e << 4) >>> kd)
+
+The reset value of ``LOOP_GAINS`` (``kp`` 2, ``ki`` 4, ``kf`` 4, ``kd`` 3) pulls in
+a 50 Hz and a quarter-chip error within about 20 ms at 45 dB-Hz in the
+reference model (``model/loop_study.py``). Note that the FLL error is coarse
+at low signal levels, because ``dot`` and ``cross`` keep only a few bits
+after the shift by 15: at 40 dB-Hz the model locks in 13 of 32 trials, and
+the frequency integrator carries a bias of a few hertz.
 
 ``tp << 4`` turns a phase error over one pass into NCO frequency units
 (``2^32 / 4096`` per turn), and ``3579139 = round(2^32 / 1200)`` scales the
@@ -343,7 +367,8 @@ Clocks and resets
 
 The three clocks are asynchronous to each other. Each reset port asserts its
 domain at once and is released through a two-flop synchronizer in that
-domain; every other flop has a synchronous reset. The crossings are the
+domain. Every other control flop has a synchronous reset, and datapath
+registers that are always loaded before use have none. The crossings are the
 sample FIFO (``clk_smp`` to ``clk_core``) and the ring handshake (``clk_ring``
 to ``clk_core`` and back). Their pointer, synchronizer and handshake flops
 take an asynchronous clear from both domains' reset ports, so both halves of

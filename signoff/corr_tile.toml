@@ -1,0 +1,49 @@
+include = "signoff/corr_tile.limits.toml"
+design = "designs/corr_tile.json"
+
+[files]
+synth = "build/corr_tile/synth/corr_tile.v"
+def = "build/corr_tile/pnr/6_final.def"
+gds = "build/corr_tile/pnr/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/corr_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/corr_tile_shift.sdc"]
+
+# PORT BUDGETS
+# The tile's share of each path across its pins (doc/budgets.rst).
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.667]
+output_ns = [0.0, 0.667]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after placement"
