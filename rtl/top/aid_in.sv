@@ -4,7 +4,6 @@ module aid_in
 (
   input  logic                clk,
   input  logic                rst_n,
-  input  logic                port_rst_n,   // copy of rst_n that only gates aid_ready
   input  logic                test_mode,
 
   // AID PORT
@@ -30,8 +29,7 @@ module aid_in
     data_q <= aid_data;
   end
 
-  // aid_ready falls with the reset at once, not at the next edge.
-  assign aid_ready = ready_q && port_rst_n;
+  assign aid_ready = ready_q;
 
   // RECORD
   logic [1:0]      stored;                    // words of the record already in the buffer

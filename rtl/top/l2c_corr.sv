@@ -50,17 +50,6 @@ module l2c_corr
     .rst_out_n (core_rst_n)
   );
 
-  // A second bridge of the core reset drives only the gating of aid_ready and meas_valid, so those
-  // outputs stay clear of the reset tree.
-  logic core_port_rst_n;
-
-  rst_sync u_core_port_rst (
-    .clk       (clk_core),
-    .rst_in_n  (rst_core_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_port_rst_n)
-  );
-
   rst_sync u_smp_seen (
     .clk       (clk_core),
     .rst_in_n  (rst_smp_n),
@@ -234,7 +223,6 @@ module l2c_corr
   meas_out u_meas_out (
     .clk         (clk_core),
     .rst_n       (core_rst_n),
-    .port_rst_n  (core_port_rst_n),
     .test_mode   (test_mode),
     .epoch       (epoch),
     .mrec_valid  (mrec_valid),
@@ -302,7 +290,6 @@ module l2c_corr
   aid_in u_aid_in (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
-    .port_rst_n (core_port_rst_n),
     .test_mode  (test_mode),
     .aid_data   (aid_data),
     .aid_valid  (aid_valid),

@@ -4,7 +4,6 @@ module meas_out
 (
   input  logic                     clk,
   input  logic                     rst_n,
-  input  logic                     port_rst_n,        // copy of rst_n that only gates meas_valid
   input  logic                     test_mode,
   input  logic [7:0]               epoch,
 
@@ -209,7 +208,6 @@ module meas_out
     end
   end
 
-  // meas_valid falls with the reset at once, not at the next edge.
-  assign meas_valid = valid_q && port_rst_n;
+  assign meas_valid = valid_q;
 
 endmodule

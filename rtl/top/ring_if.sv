@@ -126,8 +126,7 @@ module ring_if (
     end
   end
 
-  // ring_out_valid falls with the reset at once, not at the next edge.
-  assign ring_out_valid = out_valid && rst_n;
+  assign ring_out_valid = out_valid;
 
   // CAPTURE
   logic [15:0] packet_addr;

@@ -69,11 +69,13 @@ module sample_buffer (
   );
 
   // BANK OUTPUT REGISTER
-  logic [1:0] bank_q;
-  logic       out_clk;
+  // The bank select is held in one copy per 32-bit slice, so that no register drives the whole
+  // 256-bit mux along the SRAM channel.
+  logic [7:0][1:0] bank_q;
+  logic            out_clk;
 
   always_ff @(posedge clk) begin
-    bank_q <= rd_bank;
+    bank_q <= {8{rd_bank}};
   end
 
   clk_gate u_out_gate (
@@ -83,8 +85,10 @@ module sample_buffer (
     .gated_clk (out_clk)
   );
 
-  always_ff @(posedge out_clk) begin
-    rd_data <= bank_rdata[bank_q];
+  for (genvar slice = 0; slice < 8; slice++) begin : g_slice
+    always_ff @(posedge out_clk) begin
+      rd_data[32*slice +: 32] <= bank_rdata[bank_q[slice]][32*slice +: 32];
+    end
   end
 
 endmodule
