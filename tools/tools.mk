@@ -1,0 +1,19 @@
+# TOOL COMMANDS
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+EQUIV ?= eqcheck
+VERILATE ?= $(SIM) verilate
+
+# The machine is shared, so thread counts are pinned.
+SYNTH_THREADS ?= 2
+PNR_THREADS ?= 2
+SIM_THREADS ?= 2
+TOOL_ENV = TMPDIR=/tmp
+
+# SYNTHESIS
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_RUN = $(TOOL_ENV) $(SYNTH) $(SYNTH_SCRIPT)
+
+# SIMULATION
+SIM_BUILD_FLAGS = --binary --timing -Wno-fatal -j $(SIM_THREADS)
