@@ -1,0 +1,146 @@
+include tools/tools.mk
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+BUILD := build
+BLOCKS := corr_tile l2c_corr
+BLOCK ?= corr_tile
+PYTHON ?= python3
+ASAP7_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+
+TECH_TCL := $(BUILD)/tech/tech.tcl
+STAMPS := $(BUILD)/stamps
+
+# CONTENT STAMPS
+# A stamp holds one hash over its input files and settings, and is rewritten
+# only when that hash changes. Targets depend on stamps, not on the sources,
+# because a new checkout gives every source a new date while build/ stays.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) /dev/null; echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# RTL
+PACKAGE := rtl/common/l2c_pkg.sv
+COMMON_RTL := $(filter-out $(PACKAGE),$(sort $(wildcard rtl/common/*.sv)))
+TILE_RTL := $(sort $(wildcard rtl/tile/*.sv))
+TOP_RTL := $(sort $(wildcard rtl/top/*.sv))
+
+# COLUMNS=N synthesizes from a copy of the package with that column count.
+COLUMNS ?=
+VARIANT := $(if $(COLUMNS),-columns$(COLUMNS))
+
+# TECHNOLOGY
+.PHONY: tech
+tech: $(TECH_TCL)
+
+$(STAMPS)/tech.sha: FORCE
+	$(call stamp,scripts/tech_setup.py,$(ASAP7_PLATFORM))
+
+$(TECH_TCL): $(STAMPS)/tech.sha
+	$(PYTHON) scripts/tech_setup.py --platform $(ASAP7_PLATFORM) --out $(BUILD)/tech
+
+# SYNTHESIS
+# The top reads the tile as a macro: its timing view once the tile has one,
+# else a black box with the tile's ports.
+TILE_VIEW_LIB = $(wildcard $(BUILD)/corr_tile/views/corr_tile_ss.lib)
+
+SYNTH_SOURCES_corr_tile = $(COMMON_RTL) $(TILE_RTL)
+SYNTH_SOURCES_l2c_corr = $(COMMON_RTL) $(if $(TILE_VIEW_LIB),,$(TILE_RTL)) $(TOP_RTL)
+SYNTH_BLACKBOXES_l2c_corr = $(if $(TILE_VIEW_LIB),,corr_tile)
+SYNTH_EXTRA_LIBS_l2c_corr = $(TILE_VIEW_LIB)
+SYNTH_RESETS_corr_tile = rst_core_n
+SYNTH_RESETS_l2c_corr = rst_core_n rst_smp_n rst_ring_n
+
+define synth_rules
+SYNTH_DIR_$(1) := $(BUILD)/$(1)/synth$(VARIANT)
+SYNTH_NETLIST_$(1) := $$(SYNTH_DIR_$(1))/$(1).v
+SYNTH_PACKAGE_$(1) := $(if $(COLUMNS),$$(SYNTH_DIR_$(1))/l2c_pkg.sv,$(PACKAGE))
+SYNTH_INPUTS_$(1) = $(PACKAGE) $$(SYNTH_SOURCES_$(1)) constraints/$(1)_func.sdc \
+                    $(SYNTH_SCRIPT) $$(SYNTH_EXTRA_LIBS_$(1)) $(STAMPS)/tech.sha
+
+.PHONY: synth-$(1)
+synth-$(1): $$(SYNTH_NETLIST_$(1))
+
+$(STAMPS)/synth-$(1)$(VARIANT).sha: FORCE $(STAMPS)/tech.sha
+	$$(call stamp,$$(SYNTH_INPUTS_$(1)),$(COLUMNS) $$(SYNTH_BLACKBOXES_$(1)) $$(SYNTH_RESETS_$(1)))
+
+$$(SYNTH_NETLIST_$(1)): $(STAMPS)/synth-$(1)$(VARIANT).sha $(TECH_TCL)
+	@mkdir -p $$(SYNTH_DIR_$(1))
+	$(if $(COLUMNS),sed -E 's/(localparam int COLUMNS = )[0-9]+;/\1$(COLUMNS);/' $(PACKAGE) > $$(SYNTH_PACKAGE_$(1)))
+	$(if $(COLUMNS),grep -q 'COLUMNS = $(COLUMNS);' $$(SYNTH_PACKAGE_$(1)))
+	SYNTH_TOP=$(1) SYNTH_DIR=$$(SYNTH_DIR_$(1)) TECH_TCL=$(TECH_TCL) \
+	SYNTH_RTL="$$(SYNTH_PACKAGE_$(1)) $$(SYNTH_SOURCES_$(1))" \
+	SYNTH_SDC=constraints/$(1)_func.sdc SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_BLACKBOXES="$$(SYNTH_BLACKBOXES_$(1))" SYNTH_EXTRA_LIBS="$$(SYNTH_EXTRA_LIBS_$(1))" \
+	SYNTH_RESETS="$$(SYNTH_RESETS_$(1))" \
+	$(SYNTH_RUN) > $$(SYNTH_DIR_$(1))/synth.log 2>&1 \
+	  || { tail -n 30 $$(SYNTH_DIR_$(1))/synth.log; exit 1; }
+	@cat $$(SYNTH_DIR_$(1))/stat.txt
+endef
+
+$(foreach block,$(BLOCKS),$(eval $(call synth_rules,$(block))))
+
+.PHONY: synth synth-all
+synth: synth-$(BLOCK)
+synth-all: $(addprefix synth-,$(BLOCKS))
+
+# VT MIX
+# Each level is counted in its latest netlist, routed if there is one. A
+# level without any netlist fails the count.
+VT_NETLISTS = $(foreach block,$(BLOCKS),$(firstword $(wildcard $(BUILD)/$(block)/pnr/6_final.v) $(BUILD)/$(block)/synth/$(block).v))
+
+.PHONY: vt-mix test-vt-mix
+vt-mix:
+	$(PYTHON) scripts/vt_mix.py --out $(BUILD)/vt_mix $(VT_NETLISTS)
+
+# The count must refuse a netlist that holds an SLVT cell.
+test-vt-mix:
+	! $(PYTHON) scripts/vt_mix.py --out $(BUILD)/vt_mix_test tests/cases/vt_mix_slvt.v
+
+# SIMULATION
+SIM_DIR := $(BUILD)/sim
+SIM_SOURCES = $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(shell find rtl -name '*.sv'))) \
+              $(sort $(wildcard tb/macros/*.sv tb/cells/*.sv)) $(sort $(wildcard tb/*.sv))
+
+.PHONY: sim
+sim: $(SIM_DIR)/Vl2c_tb
+
+$(STAMPS)/$(notdir $(SIM_DIR)).sha: FORCE
+	$(call stamp,$(SIM_SOURCES),$(VERILATE) $(SIM_BUILD_FLAGS))
+
+$(SIM_DIR)/Vl2c_tb: $(STAMPS)/$(notdir $(SIM_DIR)).sha
+	@mkdir -p $(SIM_DIR)
+	$(TOOL_ENV) $(VERILATE) $(SIM_BUILD_FLAGS) --top-module l2c_tb -Mdir $(SIM_DIR) $(SIM_SOURCES) \
+	  > $(SIM_DIR)/build.log 2>&1 || { tail -n 30 $(SIM_DIR)/build.log; exit 1; }
+
+# PLACE AND ROUTE
+ifneq ($(wildcard flow/flow.mk),)
+include flow/flow.mk
+else
+FLOW_TARGETS := $(foreach block,$(BLOCKS),floorplan-$(block) gpl-$(block) place-$(block)) views-corr_tile
+.PHONY: $(FLOW_TARGETS)
+$(FLOW_TARGETS):
+	@echo "$@: flow/flow.mk is missing" >&2; exit 1
+endif
+
+# HOUSEKEEPING
+.PHONY: clean help
+clean:
+	rm -rf $(BUILD)/*
+
+help:
+	@echo "make tech                  ASAP7 set-up, RVT and LVT only, in $(BUILD)/tech"
+	@echo "make synth BLOCK=name      synthesis of corr_tile or l2c_corr (also synth-NAME, synth-all)"
+	@echo "make synth-corr_tile COLUMNS=24"
+	@echo "                           the tile from a copy of the package with another column count"
+	@echo "make vt-mix                cells by threshold voltage in each level's latest netlist"
+	@echo "make test-vt-mix           the count fails on tests/cases/vt_mix_slvt.v"
+	@echo "make sim                   testbench build in $(SIM_DIR)"
+	@echo "make floorplan-NAME, gpl-NAME, place-NAME, views-corr_tile"
+	@echo "make clean"
