@@ -1,0 +1,106 @@
+# PLACE AND ROUTE
+PNR_RUN ?= $(TOOL_ENV) $(PNR) -exit
+OPENROAD ?= openroad
+PNR_VIEW_CORNERS := ss tt ff
+TILE_VIEWS := $(BUILD)/corr_tile/views
+TILE_VIEW_FILES := $(TILE_VIEWS)/corr_tile.lef $(addprefix $(TILE_VIEWS)/corr_tile_,$(addsuffix .lib,$(PNR_VIEW_CORNERS)))
+
+FLOW_COMMON := flow/lib/common.tcl
+
+# Files that each stage reads, apart from the databases
+FLOW_INPUTS_floorplan = flow/lib/floorplan.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl
+FLOW_INPUTS_scan = flow/lib/scan.tcl
+FLOW_INPUTS_gpl = flow/lib/gpl.tcl flow/$(1)/place.tcl constraints/$(1)_func.sdc
+FLOW_INPUTS_place = flow/lib/place.tcl flow/lib/reports.tcl constraints/$(1)_func.sdc
+FLOW_INPUTS_image = flow/lib/image.tcl
+FLOW_INPUTS_views = flow/lib/views.tcl constraints/$(1)_func.sdc
+FLOW_INPUTS_check = scripts/check_floorplan.py
+
+# $(call pnr_stamp_rule,BLOCK,STAGE). The netlist is a build output with a
+# true date, so only its path goes into the stamp.
+define pnr_stamp_rule
+$(STAMPS)/pnr-$(1)-$(2).sha: FORCE
+	$$(call stamp,$(FLOW_COMMON) flow/$(1)/setup.tcl $(call FLOW_INPUTS_$(2),$(1)),$(PNR) $(SYNTH_NETLIST_$(1)))
+endef
+
+# $(call pnr_run,BLOCK,SCRIPT,LOG,EXTRA_ENVIRONMENT)
+define pnr_run
+	@mkdir -p $(BUILD)/$(1)/pnr/logs
+	FLOW_BLOCK=$(1) FLOW_BLOCK_DIR=$(BUILD)/$(1) FLOW_TECH=$(TECH_TCL) FLOW_THREADS=$(PNR_THREADS) \
+	FLOW_NETLIST=$(SYNTH_NETLIST_$(1)) FLOW_SDC=constraints/$(1)_func.sdc FLOW_TILE_VIEWS=$(TILE_VIEWS) $(4) \
+	$(PNR_RUN) $(2) > $(BUILD)/$(1)/pnr/logs/$(3).log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$(1)/pnr/logs/$(3).log; exit 1; }
+endef
+
+# $(call pnr_image,BLOCK,STAGE)
+define pnr_image
+	FLOW_BLOCK=$(1) FLOW_BLOCK_DIR=$(BUILD)/$(1) FLOW_TECH=$(TECH_TCL) FLOW_TILE_VIEWS=$(TILE_VIEWS) \
+	FLOW_STAGE=$(2) QT_QPA_PLATFORM=offscreen $(TOOL_ENV) $(OPENROAD) -exit -no_init flow/lib/image.tcl \
+	  > $(BUILD)/$(1)/pnr/logs/$(2)_image.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$(1)/pnr/logs/$(2)_image.log; exit 1; }
+endef
+
+define pnr_rules
+PNR_DIR_$(1) := $(BUILD)/$(1)/pnr
+PNR_UPSTREAM_$(1) := $(SYNTH_NETLIST_$(1)) $(TECH_TCL) $(if $(filter l2c_corr,$(1)),$(TILE_VIEW_FILES))
+
+$(foreach stage,floorplan scan gpl place image check,$(eval $(call pnr_stamp_rule,$(1),$(stage))))
+
+.PHONY: floorplan-$(1) gpl-$(1) place-$(1)
+floorplan-$(1): $$(PNR_DIR_$(1))/reports/1_floorplan.png
+gpl-$(1): $$(PNR_DIR_$(1))/3_1_gpl.odb
+place-$(1): $$(PNR_DIR_$(1))/reports/3_place.png $$(PNR_DIR_$(1))/reports/3_place_check.rpt
+
+$$(PNR_DIR_$(1))/1_floorplan.odb: $(STAMPS)/pnr-$(1)-floorplan.sha $$(PNR_UPSTREAM_$(1))
+	$$(call pnr_run,$(1),flow/lib/floorplan.tcl,1_floorplan)
+
+$$(PNR_DIR_$(1))/2_scan.odb: $(STAMPS)/pnr-$(1)-scan.sha $$(PNR_DIR_$(1))/1_floorplan.odb
+	$$(call pnr_run,$(1),flow/lib/scan.tcl,2_scan)
+
+$$(PNR_DIR_$(1))/3_1_gpl.odb: $(STAMPS)/pnr-$(1)-gpl.sha $$(PNR_DIR_$(1))/2_scan.odb
+	$$(call pnr_run,$(1),flow/lib/gpl.tcl,3_1_gpl)
+
+$$(PNR_DIR_$(1))/3_place.odb: $(STAMPS)/pnr-$(1)-place.sha $$(PNR_DIR_$(1))/3_1_gpl.odb
+	$$(call pnr_run,$(1),flow/lib/place.tcl,3_place)
+
+$$(PNR_DIR_$(1))/reports/%.png: $(STAMPS)/pnr-$(1)-image.sha $$(PNR_DIR_$(1))/%.odb
+	$$(call pnr_image,$(1),$$*)
+
+$$(PNR_DIR_$(1))/reports/3_place_check.rpt: $(STAMPS)/pnr-$(1)-check.sha $$(PNR_DIR_$(1))/3_place.odb
+	$(PYTHON) scripts/check_floorplan.py --def $$(PNR_DIR_$(1))/3_place.def --setup flow/$(1)/setup.tcl \
+	  --tech $(TECH_TCL) $(if $(filter l2c_corr,$(1)),--lef $(TILE_VIEWS)/corr_tile.lef) --report $$@.new \
+	  && mv $$@.new $$@
+endef
+
+$(foreach block,$(BLOCKS),$(eval $(call pnr_rules,$(block))))
+
+# CHECKER CASE
+# A DEF with one fault of each kind, which the floorplan check must find.
+.PHONY: test-check-floorplan
+test-check-floorplan: $(TECH_TCL)
+	@mkdir -p $(BUILD)/tests
+	-$(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan/bad_tile.def \
+	  --setup flow/corr_tile/setup.tcl --tech $(TECH_TCL) > $(BUILD)/tests/check_floorplan.txt
+	grep '^FAIL ' $(BUILD)/tests/check_floorplan.txt | diff tests/cases/floorplan/bad_tile.expected -
+
+# TILE VIEWS
+# The abstract and one timing view a corner come from the latest tile
+# database. Each corner has a session of its own, and the SDC drops its
+# driving cells, which would be counted into every arc of the view.
+TILE_DB = $(or $(lastword $(wildcard $(addprefix $(PNR_DIR_corr_tile)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb))),$(PNR_DIR_corr_tile)/3_place.odb)
+
+$(eval $(call pnr_stamp_rule,corr_tile,views))
+
+.PHONY: views-corr_tile
+views-corr_tile: $(TILE_VIEW_FILES)
+
+$(TILE_VIEWS)/corr_tile_views.sdc: $(STAMPS)/pnr-corr_tile-views.sha
+	@mkdir -p $(@D)
+	grep -v set_driving_cell constraints/corr_tile_func.sdc > $@
+
+$(TILE_VIEWS)/corr_tile.lef: $(STAMPS)/pnr-corr_tile-views.sha $(TILE_DB)
+	$(call pnr_run,corr_tile,flow/lib/views.tcl,views_lef,FLOW_STAGE=$(basename $(notdir $(TILE_DB))))
+
+$(TILE_VIEWS)/corr_tile_%.lib: $(STAMPS)/pnr-corr_tile-views.sha $(TILE_DB) $(TILE_VIEWS)/corr_tile_views.sdc
+	$(call pnr_run,corr_tile,flow/lib/views.tcl,views_$*,FLOW_STAGE=$(basename $(notdir $(TILE_DB))) \
+	  FLOW_CORNER=$* FLOW_SDC=$(TILE_VIEWS)/corr_tile_views.sdc)

@@ -1,0 +1,111 @@
+proc setting {name {default ""}} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+set block [setting FLOW_BLOCK]
+set block_dir [setting FLOW_BLOCK_DIR build/$block]
+set pnr_dir $block_dir/pnr
+set report_dir $pnr_dir/reports
+file mkdir $pnr_dir $report_dir
+
+source [setting FLOW_TECH build/tech/tech.tcl]
+source $flow_dir/$block/setup.tcl
+set_thread_count [setting FLOW_THREADS 2]
+
+# Tile views that the top reads as a macro
+set tile_views [setting FLOW_TILE_VIEWS build/corr_tile/views]
+
+proc read_views {corner} {
+    global TECH_LEF CELL_LEFS MACRO_LEFS block tile_views
+    read_lef $TECH_LEF
+    foreach lef [concat $CELL_LEFS $MACRO_LEFS] {
+        read_lef $lef
+    }
+    if {$block eq "l2c_corr"} {
+        read_lef $tile_views/corr_tile.lef
+    }
+
+    set corner_name [string toupper $corner]
+    foreach lib [concat [set ::LIBS_$corner_name] [set ::MACRO_LIBS_$corner_name]] {
+        read_liberty $lib
+    }
+    if {$block eq "l2c_corr"} {
+        read_liberty $tile_views/corr_tile_$corner.lib
+    }
+}
+
+proc load_stage {name {corner ss}} {
+    global pnr_dir
+    read_views $corner
+    read_db $pnr_dir/$name.odb
+}
+
+proc save_stage {name {with_def 0}} {
+    global pnr_dir
+    write_db $pnr_dir/$name.odb
+    if {$with_def} {
+        write_def $pnr_dir/$name.def
+    }
+}
+
+proc read_constraints {} {
+    global RC_TCL block
+    read_sdc [setting FLOW_SDC constraints/${block}_func.sdc]
+    source $RC_TCL
+}
+
+# Snap a length down to a pitch, keeping micron units
+proc snap {value pitch} {
+    return [expr {floor($value / $pitch + 1e-6) * $pitch}]
+}
+
+# Round to the 1 nm manufacturing grid
+proc on_grid {value} {
+    return [expr {round($value * 1000) / 1000.0}]
+}
+
+# Macro instances of one master, in name order
+proc macros_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+# Port names matching glob patterns, buses in bit order
+proc ports_matching {args} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        foreach pattern $args {
+            if {[string match $pattern [$bterm getName]]} {
+                lappend names [$bterm getName]
+                break
+            }
+        }
+    }
+    return [lsort -dictionary $names]
+}
+
+proc master_size {master_name} {
+    set master [[ord::get_db] findMaster $master_name]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+proc site_size {site_name} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach lib [[ord::get_db] getLibs] {
+        set site [$lib findSite $site_name]
+        if {$site ne "NULL"} {
+            return [list [expr {double([$site getWidth]) / $dbu}] [expr {double([$site getHeight]) / $dbu}]]
+        }
+    }
+    error "site $site_name is in no library"
+}

@@ -1,0 +1,33 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/lib/reports.tcl
+
+load_stage 3_1_gpl
+read_constraints
+set_dont_use $DONT_USE
+set_routing_layers -signal $routing_layers
+
+# SCAN STITCHING
+# Chains are stitched here, by location, after this first global placement.
+# Until then every SI pin stays on the tie net of the scan stage, whose
+# dont_touch has to be cleared before its pins move.
+
+# DESIGN REPAIR
+# The func SDC holds scan_en and test_mode by case analysis, under which
+# repair leaves their nets alone. They are freed for this step so that both
+# get a buffer tree.
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 $test_ports
+
+# DETAILED PLACEMENT
+set_placement_padding -global -left $cell_padding -right $cell_padding
+detailed_placement
+optimize_mirroring
+improve_placement
+check_placement -verbose
+
+save_stage 3_place 1
+
+stage_reports 3_place
