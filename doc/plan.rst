@@ -34,8 +34,11 @@ Levels
      - 2 x ``fakeram_256x64`` (power bins), 1 x ``fakeram7_128x64`` (contexts)
 
 ``COLUMNS`` is set in ``rtl/common/l2c_pkg.sv``. It is a multiple of 4 from
-24 to 40, and is chosen after the first synthesis as the value that brings a
-tile nearest 26,000 cells (``runs/``). Channel ``c`` lives in tile ``c / 12``
+24 to 40, chosen after the first synthesis as the value that brings a tile
+nearest 26,000 cells. The first synthesis gave 26,585 cells at 24 columns,
+31,151 at 32 and 35,371 at 40 (``runs/synth_columns.rst``), so ``COLUMNS``
+is 24. A tile then searches 24 hypotheses a pass, with 21 Doppler bins a
+window, a pre-roll ``P`` of 6 cycles and a replica window of 56 samples. Channel ``c`` lives in tile ``c / 12``
 as local channel ``c % 12``.
 
 Sample buffer and replay

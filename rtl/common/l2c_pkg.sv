@@ -2,7 +2,7 @@
 package l2c_pkg;
 
   // SIZING
-  localparam int COLUMNS = 32;                    // code-phase columns per tile, multiple of 4
+  localparam int COLUMNS = 24;                    // code-phase columns per tile, multiple of 4
   localparam int GROUPS = COLUMNS / 4;
   localparam int PREROLL = (2 * COLUMNS + 5) / 8; // generator cycles ahead of a pass
   localparam int WINDOW = 8 * PREROLL + 8;        // replica samples held per cycle
