@@ -14,6 +14,15 @@ sdc = ["constraints/l2c_corr_func.sdc"]
 name = "shift"
 sdc = ["constraints/l2c_corr_shift.sdc"]
 
+# SCAN PORTS IN FUNCTIONAL MODE
+# The chains carry no data while scan_en is 0, but every port keeps a budget
+# so that nothing is left unconstrained.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
 # SHIFT MODE PORTS
 # Functional ports carry the test budget while the chains shift.
 [[timing.port]]
