@@ -1,10 +1,15 @@
 # OUTLINE
+# Flops count at the size of the scan flops that replace them after the
+# floorplan, because the utilization is that of the full-scan tile.
 set odb_block [ord::get_db_block]
 set dbu [$odb_block getDbUnitsPerMicron]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$odb_block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^DFFHQNx([0-9])_(ASAP7_75t_[A-Z]+)$} [$master getName] -> drive flavour]} {
+        set master [[ord::get_db] findMaster SDFHx${drive}_$flavour]
+    }
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
