@@ -9,5 +9,10 @@ source $flow_dir/$block/floorplan.tcl
 # POWER GRID
 source $flow_dir/$block/pdn.tcl
 
+# Every supply pin must be on its net, and each net in one piece.
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
 save_stage 1_floorplan 1
 tee -file $report_dir/1_floorplan_area.rpt {report_design_area}

@@ -10,4 +10,4 @@ source $flow_dir/$block/place.tcl
 global_placement -timing_driven -routability_driven -density $place_density \
     -pad_left $cell_padding -pad_right $cell_padding
 
-save_stage 3_1_gpl
+save_stage 3_1_gpl 1
