@@ -58,7 +58,11 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
-synthesize -removed $out/removed.txt
+file delete -force $out/stages
+synthesize -removed $out/removed.txt -stages $out/stages
+
+# EQUIVALENCE REFERENCE
+write_reference -findings $out/reference.findings $out/reference.v
 
 # REPORTS
 write_netlist $out/$top.v
