@@ -129,6 +129,8 @@ $(FLOW_TARGETS):
 	@echo "$@: flow/flow.mk is missing" >&2; exit 1
 endif
 
+include tools/equiv.mk
+
 # HOUSEKEEPING
 .PHONY: clean help
 clean:
