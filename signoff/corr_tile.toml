@@ -15,7 +15,7 @@ name = "shift"
 sdc = ["constraints/corr_tile_shift.sdc"]
 
 # PORT BUDGETS
-# The tile's share of each path across its pins (doc/budgets.rst).
+# The tile's share of each path across its pins (doc/plan.rst, Tile port budgets).
 [[timing.port]]
 name = "*"
 modes = ["func"]
