@@ -3,7 +3,8 @@ module chan_seq
   import l2c_pkg::*;
 (
   input  logic                     clk,
-  input  logic                     rst_core_n,
+  input  logic                     rst_n,
+  input  logic                     rst_words_n,      // copy of rst_n for the channel word table
   input  logic                     test_mode,
 
   input  logic [15:0]              rpl_wptr,
@@ -287,7 +288,7 @@ module chan_seq
 
   // SEQUENCER
   always_ff @(posedge clk) begin
-    if (!rst_core_n) begin
+    if (!rst_n) begin
       scan_state <= SCAN_IDLE;
       scan_step <= 4'd0;
       last_tracked <= 4'(LAST_CHANNEL);
@@ -483,12 +484,18 @@ module chan_seq
       if (mem_ce && mem_we && mem_addr[6:3] <= 4'(LAST_CHANNEL)) begin
         if (mem_addr[2:0] == 3'd5) begin
           chan_mode[mem_addr[6:3]] <= mem_wdata[1:0];
-          chan_word[mem_addr[6:3]] <= mem_wdata[31:16];
         end
         if (mem_addr[2:0] == 3'd6 && !writeback_access) begin
           chan_done[mem_addr[6:3]] <= mem_wdata[16];
         end
       end
+    end
+  end
+
+  // The word numbers take a reset copy of their own, to keep the load on rst_n down.
+  always_ff @(posedge clk) begin
+    if (rst_words_n && mem_ce && mem_we && mem_addr[6:3] <= 4'(LAST_CHANNEL) && mem_addr[2:0] == 3'd5) begin
+      chan_word[mem_addr[6:3]] <= mem_wdata[31:16];
     end
   end
 
@@ -539,7 +546,7 @@ module chan_seq
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_core_n) begin
+    if (!rst_n) begin
       current_generator <= 1'b0;
       current_active <= 1'b0;
       current_held <= 1'b0;
@@ -654,7 +661,7 @@ module chan_seq
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_core_n) begin
+    if (!rst_n) begin
       command_locked <= 1'b0;
     end else if (ctx_gnt) begin
       command_locked <= ctx_lock;
@@ -679,15 +686,13 @@ module chan_seq
   assign unused_state = ^carrier_freq[31:20];
 
   // CHECKS
-  always_ff @(posedge clk) begin
-    if (rst_core_n) begin
-      assert (!(writeback_access && (load_issue || command_locked)))
-        else $error("context write-back meets another access");
-      assert (!(data_start && current_held && !handover))
-        else $error("pass starts before the previous one is handed to the dump unit");
-      assert (!(data_start && !next_requested))
-        else $error("pass starts without its requests");
-    end
-  end
+  // A check judges the state eight edges after it starts, so that nothing before the first reset
+  // is judged when a simulation starts from random values.
+  assert property (@(posedge clk) disable iff (!rst_n) ##8 ~(writeback_access && (load_issue || command_locked)))
+    else $error("context write-back meets another access");
+  assert property (@(posedge clk) disable iff (!rst_n) ##8 ~(data_start && current_held && ~handover))
+    else $error("pass starts before the previous one is handed to the dump unit");
+  assert property (@(posedge clk) disable iff (!rst_n) ##8 ~(data_start && ~next_requested))
+    else $error("pass starts without its requests");
 
 endmodule

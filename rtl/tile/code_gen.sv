@@ -3,7 +3,7 @@ module code_gen
   import l2c_pkg::*;
 (
   input  logic        clk,
-  input  logic        rst_core_n,
+  input  logic        rst_n,
   input  logic        test_mode,
 
   // CONTEXT LOAD
@@ -30,19 +30,23 @@ module code_gen
   endfunction
 
   // FREQUENCY, MULTIPLES AND INITIAL STATES
+  // The lane sums need only bits 33:0 of the multiples. One adder builds them in the three cycles
+  // after a load of word 1, with freq7 as its running sum (f, 3f, 5f, then 7f), so that the adder
+  // input has no select in front of it.
   logic [31:0] freq;
-  logic [34:0] freq3;
-  logic [34:0] freq5;
-  logic [34:0] freq7;
+  logic [33:0] freq3;
+  logic [33:0] freq5;
+  logic [33:0] freq7;
   logic [26:0] cm_init;
   logic [26:0] cl_init;
   logic [1:0]  multiple_count;
-  logic [34:0] multiple_base;
-  logic [34:0] multiple_sum;
+  logic [33:0] multiple_sum;
+  logic        freq_load;
   logic        setup_enable;
   logic        setup_clk;
 
-  assign setup_enable = (load && (load_word == 3'd1 || load_word == 3'd4)) || multiple_count != 2'd0;
+  assign freq_load = load && load_word == 3'd1;
+  assign setup_enable = freq_load || (load && load_word == 3'd4) || multiple_count != 2'd0;
 
   clk_gate u_setup_gate (
     .clk       (clk),
@@ -51,19 +55,14 @@ module code_gen
     .gated_clk (setup_clk)
   );
 
-  always_comb begin
-    case (multiple_count)
-      2'd1:    multiple_base = {3'd0, freq};
-      2'd2:    multiple_base = freq3;
-      default: multiple_base = freq5;
-    endcase
-  end
-
-  assign multiple_sum = multiple_base + {2'd0, freq, 1'b0};
+  assign multiple_sum = freq7 + {1'b0, freq, 1'b0};
 
   always_ff @(posedge setup_clk) begin
-    if (load && load_word == 3'd1) begin
+    if (freq_load) begin
       freq <= load_data[63:32];
+      freq7 <= {2'd0, load_data[63:32]};
+    end else if (multiple_count != 2'd0) begin
+      freq7 <= multiple_sum;
     end
     if (load && load_word == 3'd4) begin
       cm_init <= load_data[26:0];
@@ -75,15 +74,12 @@ module code_gen
     if (multiple_count == 2'd2) begin
       freq5 <= multiple_sum;
     end
-    if (multiple_count == 2'd3) begin
-      freq7 <= multiple_sum;
-    end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_core_n) begin
+    if (!rst_n) begin
       multiple_count <= 2'd0;
-    end else if (load && load_word == 3'd1) begin
+    end else if (freq_load) begin
       multiple_count <= 2'd1;
     end else if (multiple_count != 2'd0) begin
       multiple_count <= multiple_count + 2'd1;
@@ -94,21 +90,22 @@ module code_gen
 
   // CHIP ADVANCES
   // advance[k] counts the chips crossed before sample k+1, which the frequency limit keeps below 4.
-  logic [35:0] multiple [8];
+  // The same limit keeps every lane sum below 2^34.
+  logic [33:0] multiple [8];
   logic [1:0]  advance [8];
-  logic [35:0] lane_sum [8];
+  logic [33:0] lane_sum [8];
 
-  assign multiple[0] = {4'd0, freq};
-  assign multiple[1] = {3'd0, freq, 1'b0};
-  assign multiple[2] = {1'b0, freq3};
-  assign multiple[3] = {2'd0, freq, 2'd0};
-  assign multiple[4] = {1'b0, freq5};
-  assign multiple[5] = {freq3, 1'b0};
-  assign multiple[6] = {1'b0, freq7};
-  assign multiple[7] = {1'b0, freq, 3'd0};
+  assign multiple[0] = {2'd0, freq};
+  assign multiple[1] = {1'b0, freq, 1'b0};
+  assign multiple[2] = freq3;
+  assign multiple[3] = {freq, 2'd0};
+  assign multiple[4] = freq5;
+  assign multiple[5] = {freq3[32:0], 1'b0};
+  assign multiple[6] = freq7;
+  assign multiple[7] = {freq[30:0], 3'd0};
 
   for (genvar k = 0; k < 8; k++) begin : g_advance
-    assign lane_sum[k] = {4'd0, phase} + multiple[k];
+    assign lane_sum[k] = {2'd0, phase} + multiple[k];
     assign advance[k] = lane_sum[k][33:32];
   end
 
@@ -212,9 +209,5 @@ module code_gen
       endcase
     end
   end
-
-  logic unused_sum;
-  assign unused_sum = ^{lane_sum[0][35:34], lane_sum[1][35:34], lane_sum[2][35:34], lane_sum[3][35:34],
-                         lane_sum[4][35:34], lane_sum[5][35:34], lane_sum[6][35:34], lane_sum[7][35:34]};
 
 endmodule

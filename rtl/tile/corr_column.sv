@@ -1,19 +1,18 @@
 // One code-phase column: sign selects, two-stage adder tree, accumulators and dump registers.
-module corr_column
-  import l2c_pkg::*;
-(
+module corr_column (
   input  logic        clk,
   input  logic        dump_clk,
 
   input  logic [31:0] in_i,           // lane k at [4k+3:4k], value 2e+1
   input  logic [31:0] in_q,
   input  logic [15:0] replica,        // lane k at [2k+1:2k] as {CL flag, chip}
-  input  logic [1:0]  mask,
+  input  logic        take_cm,        // the column's mask lets CM chips through
+  input  logic        take_cl,
   input  logic        tree_valid,     // block in the second adder level
   input  logic        acc_first,      // first block of a pass in the accumulators
 
-  output logic [16:0] dump_i,
-  output logic [16:0] dump_q
+  output logic [15:0] dump_i,         // sums shifted right by 1
+  output logic [15:0] dump_q
 );
 
   // SIGN SELECT
@@ -29,7 +28,7 @@ module corr_column
 
     assign chip = replica[2*k];
     assign cl_chip = replica[2*k+1];
-    assign use_lane[k] = (mask == MASK_CM) ? !cl_chip : ((mask == MASK_CL) ? cl_chip : 1'b1);
+    assign use_lane[k] = cl_chip ? take_cl : take_cm;
     assign term_i[k] = !use_lane[k] ? 4'sd0 : (in_i[4*k+3:4*k] ^ {4{chip}});
     assign term_q[k] = !use_lane[k] ? 4'sd0 : (in_q[4*k+3:4*k] ^ {4{chip}});
   end
@@ -64,9 +63,10 @@ module corr_column
     acc_q <= (acc_first ? 17'sd0 : acc_q) + 17'(sum_q);
   end
 
+  // Bit 0 of a sum is read nowhere, because both records use sums shifted right by 1 or more.
   always_ff @(posedge dump_clk) begin
-    dump_i <= acc_i;
-    dump_q <= acc_q;
+    dump_i <= acc_i[16:1];
+    dump_q <= acc_q[16:1];
   end
 
 endmodule

@@ -37,6 +37,32 @@ module corr_tile
   logic unused_scan;
   assign unused_scan = ^{scan_en, scan_in};
 
+  // RESET TREE
+  // The reset port goes to one flop, which feeds one copy per unit. Every unit, the port flops
+  // included, therefore enters and leaves reset two cycles after the pin. The copies are equal
+  // registers and must not be merged.
+  logic rst_port_n;
+  logic rst_replay_n;
+  logic rst_pipeline_n;
+  logic rst_replica_n;
+  logic rst_array_n;
+  logic rst_sequencer_n;
+  logic rst_words_n;
+  logic rst_dump_n;
+  logic rst_interface_n;
+
+  always_ff @(posedge clk_core) begin
+    rst_port_n <= rst_core_n;
+    rst_replay_n <= rst_port_n;
+    rst_pipeline_n <= rst_port_n;
+    rst_replica_n <= rst_port_n;
+    rst_array_n <= rst_port_n;
+    rst_sequencer_n <= rst_port_n;
+    rst_words_n <= rst_port_n;
+    rst_dump_n <= rst_port_n;
+    rst_interface_n <= rst_port_n;
+  end
+
   // REPLAY INPUT
   logic        slot;
   logic        follow_slot;
@@ -51,7 +77,8 @@ module corr_tile
 
   replay_in u_replay_in (
     .clk            (clk_core),
-    .rst_core_n     (rst_core_n),
+    .rst_n          (rst_replay_n),
+    .rst_port_n     (rst_port_n),
     .test_mode      (test_mode),
     .rpl_frame      (rpl_frame),
     .rpl_req        (rpl_req),
@@ -90,7 +117,7 @@ module corr_tile
   assign pass_done = data_active && data_cycle == 9'd511;
 
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
+    if (!rst_pipeline_n) begin
       stage_valid <= '0;
       stage_last <= '0;
       stage_first <= '0;
@@ -144,58 +171,65 @@ module corr_tile
   );
 
   // REPLICA
-  logic                replica_load;
-  logic                replica_load_generator;
-  logic [2:0]          replica_load_word;
-  logic [63:0]         replica_load_data;
-  logic                replica_preroll;
-  logic                replica_preroll_generator;
-  logic [1:0]          generator_ready;
-  logic                snapshot;
-  logic                snapshot_generator;
-  logic [31:0]         snap_phase;
-  logic                snap_parity;
-  logic [26:0]         snap_cm_state;
-  logic [13:0]         snap_cm_count;
-  logic [26:0]         snap_cl_state;
-  logic [19:0]         snap_cl_count;
-  logic [2*WINDOW-1:0] window;
+  // No column reads the window entries below FIRST_USED, so they are not stored.
+  localparam int FIRST_USED = 8 * PREROLL - 2 * COLUMNS + 2;
 
-  replica_gen u_replica_gen (
-    .clk           (clk_core),
-    .rst_core_n    (rst_core_n),
-    .test_mode     (test_mode),
-    .load          (replica_load),
-    .load_generator      (replica_load_generator),
-    .load_word     (replica_load_word),
-    .load_data     (replica_load_data),
-    .preroll       (replica_preroll),
-    .preroll_generator   (replica_preroll_generator),
-    .generator_ready     (generator_ready),
-    .run_valid     (stage_valid[2]),
-    .run_first     (stage_first[2]),
-    .run_continue  (stage_continue[2]),
-    .run_generator       (stage_generator[2]),
-    .window        (window),
-    .snapshot      (snapshot),
-    .snapshot_generator  (snapshot_generator),
-    .snap_phase    (snap_phase),
-    .snap_parity   (snap_parity),
-    .snap_cm_state (snap_cm_state),
-    .snap_cm_count (snap_cm_count),
-    .snap_cl_state (snap_cl_state),
-    .snap_cl_count (snap_cl_count)
+  logic                           replica_load;
+  logic                           replica_load_generator;
+  logic [2:0]                     replica_load_word;
+  logic [63:0]                    replica_load_data;
+  logic                           replica_preroll;
+  logic                           replica_preroll_generator;
+  logic [1:0]                     generator_ready;
+  logic                           snapshot;
+  logic                           snapshot_generator;
+  logic [31:0]                    snap_phase;
+  logic                           snap_parity;
+  logic [26:0]                    snap_cm_state;
+  logic [13:0]                    snap_cm_count;
+  logic [26:0]                    snap_cl_state;
+  logic [19:0]                    snap_cl_count;
+  logic [2*WINDOW-1:2*FIRST_USED] window;
+
+  replica_gen #(
+    .FIRST_USED (FIRST_USED)
+  ) u_replica_gen (
+    .clk                (clk_core),
+    .rst_n              (rst_replica_n),
+    .test_mode          (test_mode),
+    .load               (replica_load),
+    .load_generator     (replica_load_generator),
+    .load_word          (replica_load_word),
+    .load_data          (replica_load_data),
+    .preroll            (replica_preroll),
+    .preroll_generator  (replica_preroll_generator),
+    .generator_ready    (generator_ready),
+    .run_valid          (stage_valid[2]),
+    .run_first          (stage_first[2]),
+    .run_continue       (stage_continue[2]),
+    .run_generator      (stage_generator[2]),
+    .window             (window),
+    .snapshot           (snapshot),
+    .snapshot_generator (snapshot_generator),
+    .snap_phase         (snap_phase),
+    .snap_parity        (snap_parity),
+    .snap_cm_state      (snap_cm_state),
+    .snap_cm_count      (snap_cm_count),
+    .snap_cl_state      (snap_cl_state),
+    .snap_cl_count      (snap_cl_count)
   );
 
   // CORRELATOR ARRAY
   logic        dump;
   logic [5:0]  read_column;
-  logic [16:0] read_si;
-  logic [16:0] read_sq;
+  logic [15:0] read_si;
+  logic [15:0] read_sq;
 
-  corr_array u_corr_array (
+  corr_array #(
+    .FIRST_USED (FIRST_USED)
+  ) u_corr_array (
     .clk          (clk_core),
-    .rst_core_n   (rst_core_n),
+    .rst_n        (rst_array_n),
     .test_mode    (test_mode),
     .rot_i        (rot_i),
     .rot_q        (rot_q),
@@ -238,65 +272,66 @@ module corr_tile
   logic [31:0]              done_stamp;
 
   chan_seq u_chan_seq (
-    .clk             (clk_core),
-    .rst_core_n      (rst_core_n),
-    .test_mode       (test_mode),
-    .rpl_wptr        (rpl_wptr),
-    .run             (run),
-    .cycle_count     (cycle_count),
-    .ctx_req         (ctx_req),
-    .ctx_lock        (ctx_lock),
-    .ctx_we          (ctx_we),
-    .ctx_addr        (ctx_addr),
-    .ctx_wdata       (ctx_wdata),
-    .ctx_gnt         (ctx_gnt),
-    .ctx_rdata       (ctx_rdata),
-    .search_running  (search_running),
-    .slot            (slot),
-    .follow_slot     (follow_slot),
-    .pass_requested  (pass_requested),
-    .pass_go         (pass_go),
-    .pass_word       (pass_word),
-    .data_start      (data_start),
-    .data_active     (data_active),
-    .data_cycle      (data_cycle),
-    .pass_stale      (pass_stale),
-    .pass_generator        (pass_generator),
-    .pass_continue   (pass_continue),
-    .pass_track      (pass_track),
-    .pass_replica_mode       (pass_replica_mode),
-    .start_phase     (start_phase),
-    .start_freq      (start_freq),
-    .carrier_freq    (carrier_freq),
-    .replica_load        (replica_load),
+    .clk                       (clk_core),
+    .rst_n                     (rst_sequencer_n),
+    .rst_words_n               (rst_words_n),
+    .test_mode                 (test_mode),
+    .rpl_wptr                  (rpl_wptr),
+    .run                       (run),
+    .cycle_count               (cycle_count),
+    .ctx_req                   (ctx_req),
+    .ctx_lock                  (ctx_lock),
+    .ctx_we                    (ctx_we),
+    .ctx_addr                  (ctx_addr),
+    .ctx_wdata                 (ctx_wdata),
+    .ctx_gnt                   (ctx_gnt),
+    .ctx_rdata                 (ctx_rdata),
+    .search_running            (search_running),
+    .slot                      (slot),
+    .follow_slot               (follow_slot),
+    .pass_requested            (pass_requested),
+    .pass_go                   (pass_go),
+    .pass_word                 (pass_word),
+    .data_start                (data_start),
+    .data_active               (data_active),
+    .data_cycle                (data_cycle),
+    .pass_stale                (pass_stale),
+    .pass_generator            (pass_generator),
+    .pass_continue             (pass_continue),
+    .pass_track                (pass_track),
+    .pass_replica_mode         (pass_replica_mode),
+    .start_phase               (start_phase),
+    .start_freq                (start_freq),
+    .carrier_freq              (carrier_freq),
+    .replica_load              (replica_load),
     .replica_load_generator    (replica_load_generator),
-    .replica_load_word   (replica_load_word),
-    .replica_load_data   (replica_load_data),
-    .replica_preroll     (replica_preroll),
+    .replica_load_word         (replica_load_word),
+    .replica_load_data         (replica_load_data),
+    .replica_preroll           (replica_preroll),
     .replica_preroll_generator (replica_preroll_generator),
-    .generator_ready       (generator_ready),
-    .snapshot        (snapshot),
-    .snapshot_generator    (snapshot_generator),
-    .snap_phase      (snap_phase),
-    .snap_parity     (snap_parity),
-    .snap_cm_state   (snap_cm_state),
-    .snap_cm_count   (snap_cm_count),
-    .snap_cl_state   (snap_cl_state),
-    .snap_cl_count   (snap_cl_count),
-    .dump_idle       (dump_idle),
-    .handover        (handover),
-    .done_track      (done_track),
-    .done_channel    (done_channel),
-    .done_word       (done_word),
-    .done_bin        (done_bin),
-    .done_first_ms   (done_first_ms),
-    .done_last_ms    (done_last_ms),
-    .done_last       (done_last),
-    .done_stale      (done_stale),
-    .done_phase      (done_phase),
-    .done_code_phase (done_code_phase),
-    .done_code_count (done_code_count),
-    .done_stamp      (done_stamp)
+    .generator_ready           (generator_ready),
+    .snapshot                  (snapshot),
+    .snapshot_generator        (snapshot_generator),
+    .snap_phase                (snap_phase),
+    .snap_parity               (snap_parity),
+    .snap_cm_state             (snap_cm_state),
+    .snap_cm_count             (snap_cm_count),
+    .snap_cl_state             (snap_cl_state),
+    .snap_cl_count             (snap_cl_count),
+    .dump_idle                 (dump_idle),
+    .handover                  (handover),
+    .done_track                (done_track),
+    .done_channel              (done_channel),
+    .done_word                 (done_word),
+    .done_bin                  (done_bin),
+    .done_first_ms             (done_first_ms),
+    .done_last_ms              (done_last_ms),
+    .done_last                 (done_last),
+    .done_stale                (done_stale),
+    .done_phase                (done_phase),
+    .done_code_phase           (done_code_phase),
+    .done_code_count           (done_code_count),
+    .done_stamp                (done_stamp)
   );
 
   // DUMP UNIT
@@ -308,7 +343,7 @@ module corr_tile
 
   dump_unit u_dump_unit (
     .clk             (clk_core),
-    .rst_core_n      (rst_core_n),
+    .rst_n           (rst_dump_n),
     .test_mode       (test_mode),
     .pass_end        (pass_end),
     .acc_last        (stage_valid[6] && stage_last[6]),
@@ -341,7 +376,7 @@ module corr_tile
   // COMMANDS, EVENTS AND REGISTERS
   tile_if u_tile_if (
     .clk            (clk_core),
-    .rst_core_n     (rst_core_n),
+    .rst_n          (rst_interface_n),
     .test_mode      (test_mode),
     .cmd_valid      (cmd_valid),
     .cmd_data       (cmd_data),

@@ -3,7 +3,7 @@ module dump_unit
   import l2c_pkg::*;
 (
   input  logic        clk,
-  input  logic        rst_core_n,
+  input  logic        rst_n,
   input  logic        test_mode,
 
   // PASS HAND-OVER
@@ -28,8 +28,8 @@ module dump_unit
   // ARRAY
   output logic        dump,
   output logic [5:0]  read_column,
-  input  logic [16:0] read_si,
-  input  logic [16:0] read_sq,
+  input  logic [15:0] read_si,        // sums shifted right by 1
+  input  logic [15:0] read_sq,
 
   // RECORD
   output logic        record_valid,
@@ -40,6 +40,11 @@ module dump_unit
 );
 
   localparam int LAST_STEP = 2 * COLUMNS + 5;
+  // The bin base of a pass is a multiple of COLUMNS, so its low BASE_ZEROS bits are always 0 and
+  // only the bits above them are held.
+  localparam int BASE_ZEROS = $clog2(COLUMNS & -COLUMNS);
+  localparam int BASE_BITS = 9 - BASE_ZEROS;
+  localparam int BASE_STEP = COLUMNS >> BASE_ZEROS;
 
   typedef enum logic [1:0] {
     UNIT_FREE,
@@ -64,7 +69,7 @@ module dump_unit
   logic [3:0]  held_channel;
   logic [15:0] held_word;
   logic [4:0]  held_bin;
-  logic [8:0]  held_bin_base;
+  logic [8:BASE_ZEROS] held_bin_base;    // bin times COLUMNS, above its zero bits
   logic        held_first_ms;
   logic        held_last_ms;
   logic        held_last;
@@ -88,7 +93,7 @@ module dump_unit
     held_channel <= pass_channel;
     held_word <= pass_word;
     held_bin <= pass_bin;
-    held_bin_base <= 9'(pass_bin * COLUMNS);
+    held_bin_base <= BASE_BITS'(pass_bin * BASE_STEP);
     held_first_ms <= pass_first_ms;
     held_last_ms <= pass_last_ms;
     held_last <= pass_last;
@@ -102,7 +107,7 @@ module dump_unit
 
   // CONTROL
   always_ff @(posedge clk) begin
-    if (!rst_core_n) begin
+    if (!rst_n) begin
       state <= UNIT_FREE;
       handover_wait <= 1'b0;
       sums_pending <= 1'b0;
@@ -149,34 +154,45 @@ module dump_unit
 
   // POWER OF EACH COLUMN
   // Each column takes two steps, SI in the even one and SQ in the odd one, through one squarer.
-  logic [16:0]        operand;
+  // The array gives sums already shifted right by 1, so a shift by 4 makes the shift by 5.
+  // Magnitudes stay at or below 1152, so squares fit 21 bits. Bit 1 of a square is always 0, so
+  // the square registers leave it out and it is put back as a constant.
+  logic [15:0]        operand;
   logic signed [11:0] scaled;
   logic [10:0]        magnitude;
   logic [10:0]        square_in;
-  logic [8:0]         square_high;    // magnitudes stay at or below 1152, so squares fit 21 bits
+  logic [8:0]         high_product;
+  logic [11:0]        low_product;
+  logic [20:0]        square_sum;
+  logic [7:0]         square_high;
   logic [10:0]        square_cross;
-  logic [11:0]        square_low;
-  logic [20:0]        square_out;
-  logic [20:0]        square_a;
+  logic [10:0]        square_low;
+  logic [19:0]        square_out;
+  logic [19:0]        square_a;
   logic [21:0]        power;
 
   assign operand = step[0] ? read_sq : read_si;
-  assign scaled = 12'(signed'(operand) >>> 5);
+  assign scaled = 12'(signed'(operand) >>> 4);
   assign magnitude = scaled[11] ? 11'(-scaled) : 11'(scaled);
+  assign high_product = square_in[10:6] * square_in[10:6];
+  assign low_product = square_in[5:0] * square_in[5:0];
+  assign square_sum = {square_high[7:1], 1'b0, square_high[0], 12'd0}
+                    + {3'd0, square_cross, 7'd0}
+                    + {9'd0, square_low[10:1], 1'b0, square_low[0]};
 
   always_ff @(posedge clk) begin
     square_in <= magnitude;
-    square_high <= square_in[10:6] * square_in[10:6];
+    square_high <= {high_product[8:2], high_product[0]};
     square_cross <= square_in[10:6] * square_in[5:0];
-    square_low <= square_in[5:0] * square_in[5:0];
-    square_out <= {square_high, 12'd0} + {3'd0, square_cross, 7'd0} + {9'd0, square_low};
+    square_low <= {low_product[11:2], low_product[0]};
+    square_out <= {square_sum[20:2], square_sum[0]};
   end
 
   always_ff @(posedge clk) begin
     if (step[0]) begin
       square_a <= square_out;
     end else begin
-      power <= {1'b0, square_a} + {1'b0, square_out};
+      power <= {1'b0, square_a[19:1], 1'b0, square_a[0]} + {1'b0, square_out[19:1], 1'b0, square_out[0]};
     end
   end
 
@@ -187,6 +203,7 @@ module dump_unit
   logic        write_now;
   logic [5:0]  read_index;
   logic [5:0]  write_index;
+  logic [8:0]  bin_base;
   logic [8:0]  read_bin;
   logic [8:0]  write_bin;
   logic        read_bank;
@@ -197,8 +214,9 @@ module dump_unit
   assign in_bins = state == UNIT_BINS;
   assign read_index = 6'((step - 7'd4) >> 1);
   assign write_index = 6'((step - 7'd7) >> 1);
-  assign read_bin = held_bin_base + 9'(read_index);
-  assign write_bin = held_bin_base + 9'(write_index);
+  assign bin_base = {held_bin_base, BASE_ZEROS'(0)};
+  assign read_bin = bin_base + 9'(read_index);
+  assign write_bin = bin_base + 9'(write_index);
   assign read_now = in_bins && !held_first_ms && !step[0] && step >= 7'd4 && step <= 7'(2 * COLUMNS + 2);
   assign write_now = in_bins && step[0] && step >= 7'd7 && step <= 7'(LAST_STEP);
 
@@ -253,7 +271,7 @@ module dump_unit
   assign record_valid = state == UNIT_RECORD;
   assign record_track = held_track;
   assign header = {held_track ? EVT_TRACK : EVT_SEARCH, held_channel, held_stale, 7'd0, held_word};
-  assign column_word = {read_si[16:1], read_sq[16:1]};
+  assign column_word = {read_si, read_sq};
 
   always_comb begin
     if (in_bins) begin
@@ -292,14 +310,15 @@ module dump_unit
   end
 
   logic unused_bank;
-  assign unused_bank = ^{bank_rdata[0][63:32], bank_rdata[1][63:32], read_si[0], read_sq[0]};
+  assign unused_bank = ^{bank_rdata[0][63:32], bank_rdata[1][63:32]};
+
+  logic unused_square;
+  assign unused_square = high_product[1] ^ low_product[1] ^ square_sum[1];
 
   // CHECKS
-  always_ff @(posedge clk) begin
-    if (rst_core_n) begin
-      assert (!(acc_last && sums_pending))
-        else $error("pass sums complete while the previous sums wait for the dump");
-    end
-  end
+  // A check judges the state eight edges after it starts, so that nothing before the first reset
+  // is judged when a simulation starts from random values.
+  assert property (@(posedge clk) disable iff (!rst_n) ##8 ~(acc_last && sums_pending))
+    else $error("pass sums complete while the previous sums wait for the dump");
 
 endmodule

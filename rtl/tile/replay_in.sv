@@ -1,7 +1,8 @@
 // Replay requests in the tile's slots and the staged word, eight samples a cycle.
 module replay_in (
   input  logic         clk,
-  input  logic         rst_core_n,
+  input  logic         rst_n,
+  input  logic         rst_port_n,     // reset one cycle ahead of rst_n, for the checks
   input  logic         test_mode,
 
   // REPLAY PORT
@@ -35,7 +36,7 @@ module replay_in (
   logic         staging_clk;
 
   always_ff @(posedge clk) begin
-    if (!rst_core_n) begin
+    if (!rst_n) begin
       frame_q <= 1'b0;
       valid_q <= 1'b0;
     end else begin
@@ -68,7 +69,7 @@ module replay_in (
   assign pass_requested = frame_q && !request_active && pass_go;
 
   always_ff @(posedge clk) begin
-    if (!rst_core_n) begin
+    if (!rst_n) begin
       rpl_req <= 1'b0;
       request_active <= 1'b0;
       request_count <= 6'd0;
@@ -91,7 +92,7 @@ module replay_in (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_core_n) begin
+    if (!rst_n) begin
       rpl_addr <= 16'd0;
     end else if (frame_q && (request_active || pass_go)) begin
       rpl_addr <= request_active ? request_word : pass_word;
@@ -119,7 +120,7 @@ module replay_in (
   assign pass_stale = stale_seen;
 
   always_ff @(posedge clk) begin
-    if (!rst_core_n) begin
+    if (!rst_n) begin
       pass_pending <= 1'b0;
       running <= 1'b0;
       running_cycle <= 9'd0;
@@ -154,13 +155,15 @@ module replay_in (
   end
 
   // CHECKS
-  always_ff @(posedge clk) begin
-    if (rst_core_n) begin
-      assert (!(running && valid_q && running_cycle[2:0] != 3'd0))
-        else $error("replay word out of step with the pass");
-      assert (!(running && running_cycle[2:0] == 3'd0 && !valid_q))
-        else $error("replay word missing during a pass");
-    end
-  end
+  // A check judges the state eight edges after it starts, so that nothing before the first reset
+  // is judged when a simulation starts from random values. The replay source drops the words in
+  // flight when it enters reset, while a running pass goes on until rst_n, so the checks stop
+  // one cycle earlier, with rst_port_n.
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_port_n)
+                   ##8 ~(running && valid_q && running_cycle[2:0] != 3'd0))
+    else $error("replay word out of step with the pass");
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_port_n)
+                   ##8 ~(running && running_cycle[2:0] == 3'd0 && ~valid_q))
+    else $error("replay word missing during a pass");
 
 endmodule

@@ -3,7 +3,7 @@ module tile_if
   import l2c_pkg::*;
 (
   input  logic                     clk,
-  input  logic                     rst_core_n,
+  input  logic                     rst_n,
   input  logic                     test_mode,
 
   // COMMAND PORT
@@ -50,7 +50,7 @@ module tile_if
   logic        word_in;
 
   always_ff @(posedge clk) begin
-    if (!rst_core_n) begin
+    if (!rst_n) begin
       cmd_valid_q <= 1'b0;
       ready_shown <= 1'b0;
     end else begin
@@ -100,8 +100,20 @@ module tile_if
     .gated_clk (data_clk)
   );
 
-  always_ff @(posedge data_clk) begin
-    data[data_index] <= cmd_data_q;
+  // Data word 5 is the high half of aid word 2, in which only bits 14:0 (the top of the CL count)
+  // are read.
+  for (genvar d = 0; d < 8; d++) begin : g_data
+    localparam int WIDTH = (d == 5) ? 15 : 32;
+
+    logic [WIDTH-1:0] value;
+
+    always_ff @(posedge data_clk) begin
+      if (data_index == 3'(d)) begin
+        value <= cmd_data_q[WIDTH-1:0];
+      end
+    end
+
+    assign data[d] = 32'(value);
   end
 
   // APPLY
@@ -224,7 +236,7 @@ module tile_if
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_core_n) begin
+    if (!rst_n) begin
       cmd_state <= CMD_RECEIVE;
       cmd_ready <= 1'b0;
       remaining <= 4'd0;
@@ -280,7 +292,7 @@ module tile_if
   // One response waits at a time. A read that finds the slot full is not answered, because
   // the command port must never wait on the event port.
   logic        read_pending;
-  logic [31:0] read_header;
+  logic [27:0] read_fields;
   logic [31:0] read_value;
 
   // EVENT PORT
@@ -319,7 +331,7 @@ module tile_if
     if (fetch_source == SOURCE_DUMP) begin
       fetch_word = record_word;
     end else if (fetch_index == 3'd0) begin
-      fetch_word = read_header;
+      fetch_word = {EVT_READ, read_fields};
     end else begin
       fetch_word = read_value;
     end
@@ -330,7 +342,7 @@ module tile_if
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_core_n) begin
+    if (!rst_n) begin
       evt_valid <= 1'b0;
       evt_data <= 32'd0;
       evt_shown <= 1'b0;
@@ -359,14 +371,14 @@ module tile_if
 
   always_ff @(posedge clk) begin
     if (read_post && !read_pending) begin
-      read_header <= {EVT_READ, header[27:0]};
+      read_fields <= header[27:0];
       read_value <= read_post_value;
     end
   end
 
   // COUNTERS
   always_ff @(posedge clk) begin
-    if (!rst_core_n) begin
+    if (!rst_n) begin
       cycle_count <= 32'd0;
       pass_count <= 32'd0;
       stale_passes <= 32'd0;
@@ -380,8 +392,5 @@ module tile_if
       end
     end
   end
-
-  logic unused_data;
-  assign unused_data = ^{data[5][31:15]};
 
 endmodule
