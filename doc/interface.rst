@@ -372,7 +372,8 @@ flop.
      - Meaning
    * - ``clk_core``, ``rst_core_n``
      - in
-     - core clock; reset, active low, synchronous to ``clk_core``
+     - core clock; reset, active low, synchronous to ``clk_core``; the tile
+       enters and leaves reset two cycles after its pin
    * - ``rpl_frame``
      - in
      - 1 for one cycle in eight: the tile's request timing
