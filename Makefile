@@ -130,6 +130,7 @@ $(FLOW_TARGETS):
 endif
 
 include tools/equiv.mk
+include flow/scan.mk
 
 # HOUSEKEEPING
 .PHONY: clean help
@@ -145,4 +146,6 @@ help:
 	@echo "make test-vt-mix           the count fails on tests/cases/vt_mix_slvt.v"
 	@echo "make sim                   testbench build in $(SIM_DIR)"
 	@echo "make floorplan-NAME, gpl-NAME, place-NAME, views-corr_tile"
+	@echo "make scan-sim-NAME         scan shift through every chain of a placed level"
+	@echo "make test-scan-sim         the scan shift fails on a tile netlist with a broken chain"
 	@echo "make clean"

@@ -85,7 +85,7 @@ set_output_delay {*}$core -min 0 $meas_outputs
 # rest of the tile's 667 ps for the route from the port to the tile pin.
 set core_scan_inputs {}
 set core_scan_outputs {}
-for {set chain 0} {$chain < 58} {incr chain} {
+for {set chain 0} {$chain < 60} {incr chain} {
     lappend core_scan_inputs "scan_in\[$chain\]"
     lappend core_scan_outputs "scan_out\[$chain\]"
 }
@@ -93,11 +93,11 @@ set_input_delay {*}$core -max 400 [get_ports $core_scan_inputs]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_inputs]
 set_output_delay {*}$core -max 400 [get_ports $core_scan_outputs]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_outputs]
-set_input_delay {*}$smp -max 400 [get_ports {scan_in[58]}]
-set_input_delay {*}$smp -min 0 [get_ports {scan_in[58]}]
-set_output_delay {*}$smp -max 400 [get_ports {scan_out[58]}]
-set_output_delay {*}$smp -min 0 [get_ports {scan_out[58]}]
-set_input_delay {*}$ring -max 400 [get_ports {scan_in[59]}]
-set_input_delay {*}$ring -min 0 [get_ports {scan_in[59]}]
-set_output_delay {*}$ring -max 400 [get_ports {scan_out[59]}]
-set_output_delay {*}$ring -min 0 [get_ports {scan_out[59]}]
+set_input_delay {*}$smp -max 400 [get_ports {scan_in[60]}]
+set_input_delay {*}$smp -min 0 [get_ports {scan_in[60]}]
+set_output_delay {*}$smp -max 400 [get_ports {scan_out[60]}]
+set_output_delay {*}$smp -min 0 [get_ports {scan_out[60]}]
+set_input_delay {*}$ring -max 400 [get_ports {scan_in[61]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[61]}]
+set_output_delay {*}$ring -max 400 [get_ports {scan_out[61]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[61]}]

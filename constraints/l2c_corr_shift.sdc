@@ -58,7 +58,7 @@ source /opt/signoff/sdc.tcl
 
 set core_inputs {aid_data* aid_valid meas_ready}
 set core_outputs {aid_ready meas_data* meas_valid}
-for {set chain 0} {$chain < 58} {incr chain} {
+for {set chain 0} {$chain < 60} {incr chain} {
     lappend core_inputs "scan_in\[$chain\]"
     lappend core_outputs "scan_out\[$chain\]"
 }
@@ -69,15 +69,15 @@ set_output_delay {*}$core -max 3000 [get_ports $core_outputs]
 set_output_delay {*}$core -min 0 [get_ports $core_outputs]
 
 set smp [at_mean_arrival clk_smp]
-set smp_inputs [get_ports {smp_data* smp_strobe scan_in[58]}]
+set smp_inputs [get_ports {smp_data* smp_strobe scan_in[60]}]
 set_input_delay {*}$smp -max 3000 $smp_inputs
 set_input_delay {*}$smp -min 0 $smp_inputs
-set_output_delay {*}$smp -max 3000 [get_ports {scan_out[58]}]
-set_output_delay {*}$smp -min 0 [get_ports {scan_out[58]}]
+set_output_delay {*}$smp -max 3000 [get_ports {scan_out[60]}]
+set_output_delay {*}$smp -min 0 [get_ports {scan_out[60]}]
 
 set ring [at_mean_arrival clk_ring]
-set ring_inputs [get_ports {ring_in_data* ring_in_valid scan_in[59]}]
-set ring_outputs [get_ports {ring_out_data* ring_out_valid scan_out[59]}]
+set ring_inputs [get_ports {ring_in_data* ring_in_valid scan_in[61]}]
+set ring_outputs [get_ports {ring_out_data* ring_out_valid scan_out[61]}]
 set_input_delay {*}$ring -max 3000 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max 3000 $ring_outputs

@@ -58,7 +58,7 @@ Top ports
      - in
      - 
      - 0 in mode ``func``, 1 in mode ``shift``
-   * - ``scan_in[59:0]``, ``scan_out[59:0]``
+   * - ``scan_in[61:0]``, ``scan_out[61:0]``
      - in, out
      - by chain
      - scan chains (table below)
@@ -80,11 +80,11 @@ Scan chains
      - Chains
    * - ``[11:0]``, ``[23:12]``, ``[35:24]``, ``[47:36]``
      - ``u_tile0`` to ``u_tile3``, chains 0 to 11 of each tile
-   * - ``[57:48]``
-     - top registers on ``clk_core``
-   * - ``[58]``
+   * - ``[59:48]``
+     - top registers on ``clk_core``, 12 chains
+   * - ``[60]``
      - top registers on ``clk_smp``
-   * - ``[59]``
+   * - ``[61]``
      - top registers on ``clk_ring``
 
 Chains are stitched after placement. In the RTL the top's own scan outputs

@@ -7,9 +7,8 @@ set_dont_use $DONT_USE
 set_routing_layers -signal $routing_layers
 
 # SCAN STITCHING
-# Chains are stitched here, by location, after this first global placement.
-# Until then every SI pin stays on the tie net of the scan stage, whose
-# dont_touch has to be cleared before its pins move.
+# Chains are stitched by location after this first global placement.
+source $flow_dir/lib/scan_stitch.tcl
 
 # DESIGN REPAIR
 # The func SDC holds scan_en and test_mode by case analysis, under which

@@ -11,7 +11,7 @@ package l2c_pkg;
   localparam int TILE_CHANNELS = 12;
   localparam int CHANNELS = TILES * TILE_CHANNELS;
   localparam int TILE_SCAN_CHAINS = 12;
-  localparam int TOP_SCAN_CHAINS = 60;
+  localparam int TOP_SCAN_CHAINS = 62;
 
   // CODE GENERATOR
   localparam logic [26:0] CODE_FEEDBACK = 27'o445112474;

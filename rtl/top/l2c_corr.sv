@@ -489,6 +489,6 @@ module l2c_corr
   );
 
   // Chains of the top's own flops are stitched after placement.
-  assign scan_out[59:48] = '0;
+  assign scan_out[TOP_SCAN_CHAINS-1:48] = '0;
 
 endmodule
