@@ -1,0 +1,2194 @@
+module l2c_tb;
+  import l2c_pkg::*;
+  import l2c_ref_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // DESIGN PORTS
+  logic                       clk_core;
+  logic                       clk_smp;
+  logic                       clk_ring;
+  logic                       rst_core_n;
+  logic                       rst_smp_n;
+  logic                       rst_ring_n;
+  logic [3:0]                 smp_data;
+  logic                       smp_strobe;
+  logic [7:0]                 ring_in_data;
+  logic                       ring_in_valid;
+  logic [7:0]                 ring_out_data;
+  logic                       ring_out_valid;
+  logic [63:0]                aid_data;
+  logic                       aid_valid;
+  logic                       aid_ready;
+  logic [63:0]                meas_data;
+  logic                       meas_valid;
+  logic                       meas_ready;
+  logic                       scan_en;
+  logic                       test_mode;
+  logic [TOP_SCAN_CHAINS-1:0] scan_in;
+  logic [TOP_SCAN_CHAINS-1:0] scan_out;
+
+  l2c_corr dut (
+    .clk_core       (clk_core),
+    .clk_smp        (clk_smp),
+    .clk_ring       (clk_ring),
+    .rst_core_n     (rst_core_n),
+    .rst_smp_n      (rst_smp_n),
+    .rst_ring_n     (rst_ring_n),
+    .smp_data       (smp_data),
+    .smp_strobe     (smp_strobe),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid),
+    .aid_data       (aid_data),
+    .aid_valid      (aid_valid),
+    .aid_ready      (aid_ready),
+    .meas_data      (meas_data),
+    .meas_valid     (meas_valid),
+    .meas_ready     (meas_ready),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // REGISTER MAP
+  localparam bit [15:0] REG_ID = 16'h0000;
+  localparam bit [15:0] REG_LOOP_GAINS = 16'h0002;
+  localparam bit [15:0] REG_STATUS = 16'h0003;
+  localparam bit [15:0] REG_SAMPLE_COUNT = 16'h0004;
+  localparam bit [15:0] REG_MEAS_DROPS = 16'h0005;
+  localparam bit [15:0] REG_SMP_OVERFLOW = 16'h0006;
+  localparam bit [15:0] REG_AID_DROPS = 16'h0007;
+  localparam bit [7:0] TILE_ID = 8'h00;
+  localparam bit [7:0] TILE_CTRL = 8'h01;
+  localparam bit [7:0] TILE_PASS_COUNT = 8'h02;
+  localparam bit [7:0] TILE_CYCLE_COUNT = 8'h03;
+  localparam bit [7:0] TILE_SEARCH_DROPS = 8'h04;
+  localparam bit [7:0] TILE_STALE_PASSES = 8'h05;
+  localparam bit [15:0] GAINS_RESET = 16'h3442;
+  localparam bit [15:0] GAINS_OTHER = 16'h2242;   // kp 2, ki 4, kf 2, kd 2
+
+  bit [15:0] loop_gains = GAINS_RESET;   // LOOP_GAINS as the bench last wrote it
+
+  // CLOCKS
+  real core_period = 1.111;
+  real smp_period = 61.095;
+  real ring_period = 20.0;
+  real fast_smp = 0.5;      // clk_smp period where a run needs samples quickly
+  real fill_smp = 0.3;      // clk_smp period for the long fill of the stale run
+  real fast_ring = 1.0;
+  longint cycle = 0;
+
+  initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period)) begin
+      core_period = period;
+    end
+    clk_core = 1'b0;
+    forever begin
+      #(core_period / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  // clk_smp and clk_ring stop low while nothing needs them, to save simulation time. A run
+  // that needs every clock running sets clocks_always.
+  bit clocks_always = 1'b0;
+  logic smp_active;
+  bit ring_active = 1'b0;
+  int smp_tail = 0;
+  int ring_tail = 0;
+
+  initial begin
+    clk_smp = 1'b0;
+    forever begin
+      if (!clk_smp && !(clocks_always || smp_active || smp_tail > 0)) begin
+        wait (clocks_always || smp_active || smp_tail > 0);
+      end
+      #(smp_period / 2.0);
+      clk_smp = ~clk_smp;
+    end
+  end
+
+  initial begin
+    clk_ring = 1'b0;
+    forever begin
+      if (!clk_ring && !(clocks_always || ring_active || ring_tail > 0)) begin
+        wait (clocks_always || ring_active || ring_tail > 0);
+      end
+      #(ring_period / 2.0);
+      clk_ring = ~clk_ring;
+    end
+  end
+
+  always @(posedge clk_smp) begin
+    if (smp_tail > 0) smp_tail--;
+  end
+
+  always @(posedge clk_ring) begin
+    if (ring_tail > 0) ring_tail--;
+  end
+
+  always @(posedge clk_core) begin
+    cycle <= cycle + 1;
+  end
+
+  task automatic set_clocks(real smp, real ring);
+    smp_period = smp;
+    ring_period = ring;
+  endtask
+
+  task automatic core_wait(int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  // FAILURES
+  bit    judging = 1'b0;   // outputs are judged only once a reset has acted
+  string test_name;
+
+  function automatic void fail(string text);
+    bench_report::fail(text, cycle);
+  endfunction
+
+  function automatic void expect_equal(string what, longint got, longint expected);
+    bench_report::expect_equal(what, got, expected, cycle);
+  endfunction
+
+  // RESETS
+  // Edges of each domain since its reset port fell and since it rose again. A pulse shorter
+  // than a clock period still clears them.
+  int core_since_assert = 100;
+  int core_since_release = 100;
+  int ring_since_assert = 100;
+  int ring_since_release = 100;
+
+  always @(negedge rst_core_n) begin
+    core_since_assert = 0;
+    core_since_release = 0;
+  end
+
+  always @(negedge rst_ring_n) begin
+    ring_since_assert = 0;
+    ring_since_release = 0;
+  end
+
+  function automatic int saturate(int value);
+    return (value < 100) ? value + 1 : 100;
+  endfunction
+
+  // SAMPLE DRIVER
+  bit     smp_feed = 1'b0;
+  bit     smp_preloaded = 1'b0;   // samples already in the array, from a case file
+  longint smp_count = 0;          // sample count of the design, as the bench follows it
+  longint smp_limit = 0;
+  int     smp_every = 1;
+  int     smp_phase = 0;
+
+  // Strobes are made on the falling edge for the rising edge that follows. After a reset the
+  // first counted strobe meets the third rising edge, the first after the synchronizer.
+  int smp_since_release = 100;
+
+  always @(negedge rst_smp_n or negedge rst_core_n) begin
+    smp_since_release = 0;
+  end
+
+  always @(posedge clk_smp) begin
+    smp_since_release = (rst_smp_n && rst_core_n) ? saturate(smp_since_release) : 0;
+  end
+
+  always @(negedge clk_smp) begin
+    bit [3:0] value;
+    if (!rst_smp_n || !rst_core_n || smp_since_release < 2) begin
+      smp_strobe = smp_feed;
+      smp_data = 4'(handshake_random());
+    end else if (smp_active && smp_phase == 0) begin
+      value = smp_preloaded ? samples[smp_count] : next_sample();
+      samples[smp_count] = value;
+      smp_data = value;
+      smp_strobe = 1'b1;
+      smp_count++;
+    end else begin
+      smp_strobe = 1'b0;
+    end
+    smp_phase = (smp_phase + 1 < smp_every) ? smp_phase + 1 : 0;
+    if (smp_active) smp_tail = 8;
+  end
+
+  assign smp_active = smp_feed && smp_count < smp_limit;
+
+  // Feeds samples up to a count and waits until they have been strobed.
+  task automatic feed_to(longint count);
+    int guard;
+    smp_limit = count;
+    smp_feed = 1'b1;
+    guard = 0;
+    while (smp_count < count && guard < 2000000) begin
+      @(posedge clk_core);
+      guard++;
+    end
+    if (smp_count < count) begin
+      fail($sformatf("sample feed stuck at %0d of %0d", smp_count, count));
+    end
+    core_wait(40);
+  endtask
+
+  function automatic longint words_written();
+    return smp_count / 64;
+  endfunction
+
+  // RING HOST
+  // One process drives the ring and serves every access, so the packet code exists once.
+  // The tasks below post a job and wait for it.
+  localparam int JOB_RAW = 0;
+  localparam int JOB_WRITE = 1;
+  localparam int JOB_READ = 2;
+  localparam int JOB_OTHER = 3;
+
+  bit        ring_lock = 1'b0;
+  bit [7:0]  ring_received [$];
+  int        ring_packets = 0;
+  int        ring_foreign = 0;
+  bit        job_pending = 1'b0;
+  int        job_kind = 0;
+  bit [3:0]  job_op = '0;
+  bit [3:0]  job_node = '0;
+  bit [15:0] job_address = '0;
+  bit [31:0] job_data = '0;
+  bit [3:0]  job_answer = '0;
+  bit [31:0] job_result = '0;
+
+  always @(posedge clk_ring) begin
+    if (judging && rst_ring_n && ring_out_valid === 1'b1) begin
+      ring_received.push_back(ring_out_data);
+    end
+  end
+
+  initial begin
+    bit [3:0] op;
+    bit [3:0] node;
+    bit [15:0] address;
+    bit [31:0] data;
+    bit [55:0] bytes;
+    bit [3:0] answer;
+    bit [31:0] answer_data;
+    bit other;
+    bit done;
+    int step;
+    int tries;
+    int waited;
+
+    forever begin
+      wait (job_pending);
+      ring_active = 1'b1;
+      other = (job_kind == JOB_OTHER) || (job_kind != JOB_RAW && ring_packets % 9 == 8);
+      step = 0;
+      tries = 0;
+      done = 1'b0;
+      while (!done) begin
+        // Choose the packet
+        if (other) begin
+          node = 4'(handshake_random());
+          op = 4'(handshake_random());
+          if (node == 4'd1 && (op == 4'd1 || op == 4'd2)) op = 4'd9;
+          address = 16'(handshake_random());
+          data = handshake_random();
+        end else if (job_kind == JOB_WRITE) begin
+          {op, node, address, data} = {4'd1, 4'd1, job_address, job_data};
+        end else if (job_kind == JOB_READ) begin
+          {op, node, address, data} = {4'd2, 4'd1, job_address, handshake_random()};
+        end else begin
+          {op, node, address, data} = {job_op, job_node, job_address, job_data};
+        end
+
+        // Send it and collect what comes back
+        bytes = {data, address, op, node};
+        @(negedge clk_ring);
+        ring_received.delete();
+        for (int k = 0; k < 7; k++) begin
+          ring_in_valid = 1'b1;
+          ring_in_data = bytes[8*k +: 8];
+          @(negedge clk_ring);
+        end
+        ring_in_valid = 1'b0;
+        ring_in_data = 8'(handshake_random());
+        waited = 0;
+        while (ring_received.size() < 7 && waited < 16) begin
+          @(posedge clk_ring);
+          waited++;
+        end
+        answer = 4'd0;
+        answer_data = '0;
+        if (ring_received.size() != 7) begin
+          fail($sformatf("ring returned %0d bytes for a packet of 7", ring_received.size()));
+        end else begin
+          answer = ring_received[0][7:4];
+          answer_data = {ring_received[6], ring_received[5], ring_received[4], ring_received[3]};
+          if (ring_received[0][3:0] != node || {ring_received[2], ring_received[1]} != address) begin
+            fail("ring packet came back with another node or address");
+          end
+        end
+        ring_packets++;
+        tries++;
+
+        // Interpret the answer
+        if (other) begin
+          if (answer != op || answer_data != data) begin
+            fail($sformatf("ring packet op %0d for node %0d was changed", op, node));
+          end
+          ring_foreign++;
+          other = 1'b0;
+          done = (job_kind == JOB_OTHER);
+        end else if (job_kind == JOB_RAW) begin
+          done = 1'b1;
+        end else if (job_kind == JOB_WRITE) begin
+          if (answer == 4'd9 || answer != 4'd10 || tries >= 400) begin
+            done = 1'b1;
+            if (answer != 4'd9) fail($sformatf("ring write to 0x%04h answered %0d", address, answer));
+            if (answer_data != data) fail("ring write answer changed the data bytes");
+          end
+        end else begin
+          // A read answers with the previous result: it is sent until taken, then once more.
+          if (answer == 4'd12 && answer_data != data) begin
+            fail("busy read answer changed the data bytes");
+          end
+          if (answer == 4'd11) begin
+            step++;
+            tries = 0;
+            done = (step == 2);
+          end else if (answer != 4'd12 || tries >= 400) begin
+            fail($sformatf("ring read of 0x%04h answered %0d", address, answer));
+            done = 1'b1;
+          end
+        end
+      end
+      job_answer = answer;
+      job_result = answer_data;
+      ring_tail = 12;
+      ring_active = 1'b0;
+      job_pending = 1'b0;
+    end
+  end
+
+  task automatic ring_job(int kind, bit [3:0] op, bit [3:0] node, bit [15:0] address, bit [31:0] data);
+    if (ring_lock || job_pending) begin
+      fail("ring used by two processes at once");
+    end
+    job_kind = kind;
+    job_op = op;
+    job_node = node;
+    job_address = address;
+    job_data = data;
+    job_pending = 1'b1;
+    wait (!job_pending);
+  endtask
+
+  task automatic ring_send(input bit [3:0] op, input bit [3:0] node, input bit [15:0] address,
+                           input bit [31:0] data, output bit [3:0] answer, output bit [31:0] answer_data);
+    ring_job(JOB_RAW, op, node, address, data);
+    answer = job_answer;
+    answer_data = job_result;
+  endtask
+
+  task automatic ring_other_packet();
+    ring_job(JOB_OTHER, 4'd0, 4'd0, 16'd0, 32'd0);
+  endtask
+
+  task automatic ring_write(input bit [15:0] address, input bit [31:0] value);
+    ring_job(JOB_WRITE, 4'd1, 4'd1, address, value);
+    if (address == REG_LOOP_GAINS) begin
+      loop_gains = value[15:0];
+    end
+  endtask
+
+  task automatic ring_read(input bit [15:0] address, output bit [31:0] value);
+    ring_job(JOB_READ, 4'd2, 4'd1, address, 32'd0);
+    value = job_result;
+  endtask
+
+  task automatic ring_write64(input bit [15:0] address, input bit [63:0] value);
+    ring_write(address, value[31:0]);
+    ring_write(address + 16'd1, value[63:32]);
+  endtask
+
+  task automatic ring_read64(input bit [15:0] address, output bit [63:0] value);
+    bit [31:0] low;
+    bit [31:0] high;
+    ring_read(address, low);
+    ring_read(address + 16'd1, high);
+    value = {high, low};
+  endtask
+
+  function automatic bit [15:0] tile_reg_address(int tile, bit [7:0] register);
+    return 16'h2000 + 16'(tile) * 16'h400 + 16'(register);
+  endfunction
+
+  function automatic bit [15:0] ctx_address(int channel, int word);
+    return 16'h2100 + 16'(channel / TILE_CHANNELS) * 16'h400 + 16'(16 * (channel % TILE_CHANNELS) + 2 * word);
+  endfunction
+
+  function automatic bit [15:0] state_address(int channel, int word);
+    return 16'h1000 + 16'(4 * channel + 2 * word);
+  endfunction
+
+  task automatic read_tile_reg(int tile, bit [7:0] register, output bit [31:0] value);
+    ring_read(tile_reg_address(tile, register), value);
+  endtask
+
+  task automatic tile_run(int tile, bit run);
+    ring_write(tile_reg_address(tile, TILE_CTRL), {31'd0, run});
+  endtask
+
+  // RING MONITOR
+  // Every byte leaves two ring edges after it entered. The operation of a node 1 write or
+  // read is replaced, and the data of a read answered 11 carries the previous result.
+  bit       ring_pipe_valid [3];
+  bit [7:0] ring_pipe_data [3];
+  int       ring_pipe_index [3];
+  bit [7:0] ring_pipe_header [3];
+  int       ring_in_index = 0;
+  bit [7:0] ring_in_header = '0;
+  bit       ring_in_last = 1'b0;
+  bit [3:0] ring_answer = '0;
+
+  always @(posedge clk_ring) begin
+    bit expected_valid;
+    bit [7:0] expected;
+    bit [7:0] header;
+    int index;
+    bit ok;
+
+    if (ring_in_valid === 1'b1) begin
+      ring_in_index = ring_in_last ? ring_in_index + 1 : 0;
+      if (ring_in_index == 0) begin
+        ring_in_header = ring_in_data;
+      end
+    end
+    ring_in_last = (ring_in_valid === 1'b1);
+    ring_pipe_valid[0] = (ring_in_valid === 1'b1);
+    ring_pipe_data[0] = ring_in_data;
+    ring_pipe_index[0] = ring_in_index;
+    ring_pipe_header[0] = ring_in_header;
+
+    if (judging && ring_since_assert >= 1 && (!rst_ring_n || ring_since_release <= 3)
+        && ring_out_valid !== 1'b0) begin
+      fail("ring_out_valid is 1 in ring reset or for bytes that entered before its end");
+    end
+    if (judging && rst_ring_n && ring_since_release >= 4) begin
+      expected_valid = ring_pipe_valid[2];
+      expected = ring_pipe_data[2];
+      header = ring_pipe_header[2];
+      index = ring_pipe_index[2];
+      if (ring_out_valid !== expected_valid) begin
+        fail($sformatf("ring_out_valid is %b two edges after ring_in_valid %b", ring_out_valid, expected_valid));
+      end else if (expected_valid) begin
+        ok = (ring_out_data === expected);
+        if (header[3:0] == 4'd1 && header[7:4] == 4'd1) begin
+          if (index == 0) begin
+            ok = ring_out_data === 8'h91 || ring_out_data === 8'hA1;
+          end
+        end else if (header[3:0] == 4'd1 && header[7:4] == 4'd2) begin
+          if (index == 0) begin
+            ok = ring_out_data === 8'hB1 || ring_out_data === 8'hC1;
+            ring_answer = ring_out_data[7:4];
+          end else if (index >= 3 && ring_answer == 4'd11) begin
+            ok = 1'b1;
+          end
+        end
+        if (!ok) begin
+          fail($sformatf("ring byte %0d of a packet with header 0x%02h left as 0x%02h, entered as 0x%02h",
+                         index, header, ring_out_data, expected));
+        end
+      end
+    end
+
+    ring_since_assert = saturate(ring_since_assert);
+    ring_since_release = rst_ring_n ? saturate(ring_since_release) : 0;
+    for (int k = 2; k > 0; k--) begin
+      ring_pipe_valid[k] = ring_pipe_valid[k-1];
+      ring_pipe_data[k] = ring_pipe_data[k-1];
+      ring_pipe_index[k] = ring_pipe_index[k-1];
+      ring_pipe_header[k] = ring_pipe_header[k-1];
+    end
+  end
+
+  // AID DRIVER
+  bit         aid_pending = 1'b0;
+  bit [255:0] aid_job_record = '0;
+  bit         aid_job_hold = 1'b0;
+  int         aid_records = 0;
+
+  // Inputs change on the falling edge, because a change made on the rising edge can reach the
+  // design in that same edge in this simulator.
+  initial begin
+    bit taken;
+    int waited;
+    forever begin
+      wait (aid_pending);
+      @(negedge clk_core);
+      for (int k = 0; k < 4; k++) begin
+        aid_data = aid_job_record[64*k +: 64];
+        aid_valid = 1'b1;
+        waited = 0;
+        do begin
+          taken = (aid_ready === 1'b1);
+          @(negedge clk_core);
+          waited++;
+        end while (!taken && waited < 20000);
+        if (!taken) begin
+          fail("aid word not taken in 20000 cycles");
+        end
+      end
+      if (!aid_job_hold) begin
+        aid_valid = 1'b0;
+      end
+      aid_records++;
+      aid_pending = 1'b0;
+    end
+  end
+
+  task automatic aid_send(input bit [255:0] record, input bit hold);
+    if (aid_pending) begin
+      fail("aid port used by two processes at once");
+    end
+    aid_job_record = record;
+    aid_job_hold = hold;
+    aid_pending = 1'b1;
+    wait (!aid_pending);
+  endtask
+
+  function automatic bit [255:0] aid_record(window_t win);
+    return {aid_word(win, 3), aid_word(win, 2), aid_word(win, 1), aid_word(win, 0)};
+  endfunction
+
+  // MODEL STATE
+  int          epoch_low = 0;          // epochs accepted in headers
+  int          epoch_high = 0;
+  bit          drops_allowed = 1'b0;
+  int          drops_reported = 0;
+
+  bit          track_on [CHANNELS];
+  track_ctx_t  track_ctx [CHANNELS];
+  code_init_t  track_init [CHANNELS];
+  loop_state_t track_loop [CHANNELS];
+  int          track_seen [CHANNELS];
+  int          track_skipped [CHANNELS];
+  int          track_stale_word [CHANNELS];   // pass expected stale, or -1
+  int          track_total = 0;
+  int          track_log_channel [$];
+  int          track_log_pll [$];
+  int          track_log_fll [$];
+  int          track_log_dll [$];
+  bit [319:0]  track_log_words [$];
+
+  bit             window_pending [CHANNELS];
+  window_t        window_expect [CHANNELS];
+  code_init_t     window_init [CHANNELS];
+  bit             window_stale [CHANNELS];
+  search_result_t window_result [CHANNELS];
+  int             search_seen [CHANNELS];
+  int             search_total = 0;
+  bit [255:0]     search_log_words [$];
+  longint         tile_stamps [TILES][$];
+  longint         tile_counts [TILES][$];
+
+  function automatic void model_reset();
+    for (int c = 0; c < CHANNELS; c++) begin
+      track_on[c] = 1'b0;
+      track_seen[c] = 0;
+      track_skipped[c] = 0;
+      track_stale_word[c] = -1;
+      window_pending[c] = 1'b0;
+      window_stale[c] = 1'b0;
+      search_seen[c] = 0;
+    end
+    for (int t = 0; t < TILES; t++) begin
+      tile_stamps[t].delete();
+      tile_counts[t].delete();
+    end
+    loop_gains = GAINS_RESET;
+    epoch_low = 0;
+    epoch_high = 0;
+  endfunction
+
+  // MEASUREMENT MONITOR
+  int        meas_policy = 1;   // 0 always ready, 1 random, 2 held low
+  bit [63:0] meas_words [5];
+  int        meas_index = 0;
+  int        meas_length = 0;
+
+  always @(posedge clk_core) begin
+    bit [3:0] kind;
+    if (judging) begin
+      if (!rst_core_n || core_since_assert == 0) begin
+        meas_index = 0;
+      end else if (meas_valid === 1'b1 && meas_ready === 1'b1) begin
+        if (meas_index == 0) begin
+          kind = meas_data[63:60];
+          meas_length = (kind == MEAS_TRACK) ? 5 : (kind == MEAS_SEARCH) ? 4 : 0;
+          if (meas_length == 0) begin
+            fail($sformatf("measurement header of type %0d", kind));
+          end
+        end
+        if (meas_length != 0) begin
+          meas_words[meas_index] = meas_data;
+          meas_index++;
+          if (meas_index == meas_length) begin
+            handle_record();
+            meas_index = 0;
+          end
+        end
+      end
+
+      if (core_since_assert >= 1 && (!rst_core_n || core_since_release <= 2)) begin
+        if (meas_valid !== 1'b0) begin
+          fail("meas_valid is 1 in core reset");
+        end
+        if (aid_ready !== 1'b0) begin
+          fail("aid_ready is 1 in core reset or in the first cycle after it");
+        end
+      end
+    end
+
+    core_since_assert = saturate(core_since_assert);
+    core_since_release = rst_core_n ? saturate(core_since_release) : 0;
+  end
+
+  always @(negedge clk_core) begin
+    case (meas_policy)
+      0: meas_ready = 1'b1;
+      1: meas_ready = (handshake_random() % 10) < 7;
+      default: meas_ready = 1'b0;
+    endcase
+  end
+
+  function automatic void handle_record();
+    bit [63:0] header;
+    int channel;
+    int epoch;
+    int drops;
+    header = meas_words[0];
+    channel = int'(header[59:54]);
+    epoch = int'(header[53:46]);
+    drops = int'(header[45:30]);
+    if (channel >= CHANNELS) begin
+      fail($sformatf("measurement for channel %0d", channel));
+      return;
+    end
+    if (epoch < epoch_low || epoch > epoch_high) begin
+      fail($sformatf("header epoch %0d, expected %0d to %0d", epoch, epoch_low, epoch_high));
+    end
+    drops_reported += drops;
+    if (drops != 0 && !drops_allowed) begin
+      fail($sformatf("header reports %0d dropped records", drops));
+    end
+    if (header[28:16] != '0) begin
+      fail("reserved header bits are set");
+    end
+    if (header[63:60] == MEAS_TRACK) begin
+      check_track(channel);
+    end else begin
+      check_search(channel);
+    end
+  endfunction
+
+  // Runs the model over one tracking pass of a channel, with its loop update.
+  function automatic void model_track_pass(int channel, bit stale, output track_result_t result);
+    track_ctx_t next;
+    loop_state_t loop_next;
+    track_pass(track_ctx[channel], track_init[channel], result, next);
+    if (stale) begin
+      track_loop[channel].valid = 1'b0;
+    end else begin
+      loop_update(track_loop[channel], loop_gains, track_ctx[channel].word, result, loop_next);
+      track_loop[channel] = loop_next;
+      next.carrier_freq = result.carrier_freq;
+      next.code_freq = result.code_freq;
+    end
+    track_ctx[channel] = next;
+  endfunction
+
+  function automatic void check_track(int channel);
+    bit [63:0] header;
+    bit [15:0] word;
+    bit stale;
+    bit stale_expected;
+    int guard;
+    track_ctx_t start;
+    track_result_t result;
+    bit [63:0] expected [5];
+
+    header = meas_words[0];
+    word = header[15:0];
+    stale = header[29];
+    track_seen[channel]++;
+    track_total++;
+    track_log_words.push_back({meas_words[4], meas_words[3], meas_words[2], meas_words[1], meas_words[0]});
+    if (!track_on[channel]) begin
+      fail($sformatf("tracking measurement for channel %0d, which does not track", channel));
+      return;
+    end
+    if (longint'(word) + 64 > words_written()) begin
+      fail($sformatf("tracking pass on words %0d to %0d ran before they were written", word, word + 63));
+    end
+
+    // Passes whose records were dropped
+    guard = 0;
+    while (track_ctx[channel].word != word && guard < 256) begin
+      model_track_pass(channel, 1'b0, result);
+      track_skipped[channel]++;
+      guard++;
+    end
+    if (track_ctx[channel].word != word) begin
+      fail($sformatf("channel %0d tracking record for word %0d, model is at word %0d", channel, word,
+                     track_ctx[channel].word));
+      track_on[channel] = 1'b0;
+      return;
+    end
+
+    stale_expected = (track_stale_word[channel] == int'(word));
+    if (stale != stale_expected) begin
+      fail($sformatf("channel %0d pass on word %0d has stale %b, expected %b", channel, word, stale, stale_expected));
+    end
+    start = track_ctx[channel];
+    model_track_pass(channel, stale, result);
+
+    expected[0] = {MEAS_TRACK, 6'(channel), 24'd0, stale, 13'd0, word};
+    expected[1] = stale ? 64'd0 : {result.code_freq, result.carrier_freq};
+    expected[2] = {start.code.phase, start.carrier_phase};
+    expected[3] = {result.cm_i, result.cm_q, result.prompt_i, result.prompt_q};
+    expected[4] = stale ? 64'd0 : {1'b0, start.code.parity, start.code.cm_count, result.dll_error,
+                                   result.fll_error, result.pll_error};
+    if ((header & ~64'h003F_FFFF_C000_0000) != expected[0]) begin
+      fail($sformatf("channel %0d tracking header 0x%016h, expected 0x%016h", channel, header, expected[0]));
+    end
+    for (int k = 1; k < 5; k++) begin
+      if (stale && k == 3) continue;
+      if (meas_words[k] != expected[k]) begin
+        fail($sformatf("channel %0d pass on word %0d: record word %0d is 0x%016h, expected 0x%016h",
+                       channel, word, k, meas_words[k], expected[k]));
+      end
+    end
+
+    track_log_channel.push_back(channel);
+    track_log_pll.push_back(signed16(meas_words[4][15:0]));
+    track_log_fll.push_back(signed16(meas_words[4][31:16]));
+    track_log_dll.push_back(signed16(meas_words[4][47:32]));
+  endfunction
+
+  function automatic void check_search(int channel);
+    bit [63:0] header;
+    bit stale;
+    int tile;
+    window_t win;
+    search_result_t result;
+
+    header = meas_words[0];
+    stale = header[29];
+    tile = channel / TILE_CHANNELS;
+    search_seen[channel]++;
+    search_total++;
+    search_log_words.push_back({meas_words[3], meas_words[2], meas_words[1], meas_words[0]});
+    tile_stamps[tile].push_back(longint'(meas_words[2][63:32]));
+    tile_counts[tile].push_back(longint'(meas_words[3][31:0]));
+
+    if (meas_words[2][31:16] != '0 || meas_words[3][63:36] != '0) begin
+      fail("reserved search result bits are set");
+    end
+    expect_equal($sformatf("tile number in the search result of channel %0d", channel), meas_words[3][35:32], tile);
+    if (!window_pending[channel]) begin
+      fail($sformatf("search result for channel %0d, which has no window", channel));
+      return;
+    end
+    window_pending[channel] = 1'b0;
+    win = window_expect[channel];
+    if (header[15:0] != win.w0) begin
+      fail($sformatf("search result of channel %0d for W0 %0d, expected %0d", channel, header[15:0], win.w0));
+    end
+    if (stale != window_stale[channel]) begin
+      fail($sformatf("search result of channel %0d has stale %b, expected %b", channel, stale, window_stale[channel]));
+    end
+    if (stale) begin
+      return;
+    end
+
+    result = search_model(win, window_init[channel]);
+    window_result[channel] = result;
+    if (meas_words[1] != {result.sum, result.peak} || meas_words[2][15:0] != {result.bin, result.column}) begin
+      fail($sformatf("channel %0d search result peak %0d sum %0d column %0d bin %0d, model peak %0d sum %0d column %0d bin %0d",
+                     channel, meas_words[1][31:0], meas_words[1][63:32], meas_words[2][7:0], meas_words[2][15:8],
+                     result.peak, result.sum, result.column, result.bin));
+    end
+  endfunction
+
+  // CHANNEL SETUP
+  task automatic write_init(int channel, code_init_t init);
+    ring_write64(ctx_address(channel, 4), {10'd0, init.cl, init.cm});
+  endtask
+
+  // The host writes the loop state first and the context word that sets tracking last.
+  task automatic open_track(int channel, track_ctx_t ctx, code_init_t init);
+    prepare_track(channel, ctx, init, 1'b1);
+    start_track(channel);
+  endtask
+
+  task automatic prepare_track(int channel, track_ctx_t ctx, code_init_t init, bit with_init);
+    loop_state_t state;
+    state = '0;
+    state.f_int = ctx.carrier_freq;
+    ring_write64(state_address(channel, 0), {state.prev_q, state.prev_i, state.f_int});
+    ring_write64(state_address(channel, 1), {47'd0, state.valid, state.prev_word});
+    ring_write64(ctx_address(channel, 0), {ctx.code.phase, ctx.carrier_phase});
+    ring_write64(ctx_address(channel, 1), {ctx.code_freq, ctx.carrier_freq});
+    ring_write64(ctx_address(channel, 2), {22'd0, ctx.code.parity, ctx.code.cm_count, ctx.code.cm});
+    ring_write64(ctx_address(channel, 3), {17'd0, ctx.code.cl_count, ctx.code.cl});
+    if (with_init) begin
+      write_init(channel, init);
+    end
+    track_ctx[channel] = ctx;
+    track_init[channel] = init;
+    track_loop[channel] = state;
+    track_stale_word[channel] = -1;
+  endtask
+
+  task automatic start_track(int channel);
+    track_on[channel] = 1'b1;
+    ring_write64(ctx_address(channel, 5), {32'd0, track_ctx[channel].word, 8'd0, 4'd0, 2'd0, MODE_TRACK});
+  endtask
+
+  task automatic open_window(window_t win, code_init_t init, bit applied);
+    aid_send(aid_record(win), 1'b0);
+    if (applied) begin
+      expect_window(win, init);
+    end
+  endtask
+
+  function automatic void expect_window(window_t win, code_init_t init);
+    window_pending[win.channel] = 1'b1;
+    window_expect[win.channel] = win;
+    window_init[win.channel] = init;
+    window_stale[win.channel] = 1'b0;
+    track_on[win.channel] = 1'b0;
+  endfunction
+
+  function automatic window_t make_window(int channel, int mode, int ms, int w0, code_state_t code,
+                                          bit [31:0] centre, bit [21:0] step, bit [31:0] code_freq);
+    window_t win;
+    win.channel = 6'(channel);
+    win.mode = 2'(mode);
+    win.ms_minus_1 = 8'(ms - 1);
+    win.w0 = 16'(w0);
+    win.code = code;
+    win.centre = centre;
+    win.step = step;
+    win.code_freq = code_freq;
+    return win;
+  endfunction
+
+  function automatic code_state_t random_code(int cm_count, int cl_count);
+    code_state_t code;
+    code.phase = random32();
+    code.parity = random32() % 2;
+    code.cm = 27'(random32());
+    code.cm_count = 14'(cm_count);
+    code.cl = 27'(random32());
+    code.cl_count = 20'(cl_count);
+    return code;
+  endfunction
+
+  function automatic bit [31:0] hz(real frequency);
+    return 32'(int'(frequency * 4294967296.0 / 4.092e6));
+  endfunction
+
+  function automatic bit [31:0] aided_code_freq(bit [31:0] carrier);
+    return 32'(NOMINAL_CODE_FREQ) + 32'((longint'(int'(carrier)) * CARRIER_TO_CODE) >>> 32);
+  endfunction
+
+  // WAITS
+  task automatic wait_searches(int count, int limit);
+    int waited;
+    waited = 0;
+    while (search_total < count && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (search_total < count) begin
+      fail($sformatf("%0d search results after %0d cycles, expected %0d", search_total, limit, count));
+    end
+  endtask
+
+  task automatic wait_tracks(int channel, int count, int limit);
+    int waited;
+    waited = 0;
+    while (track_seen[channel] < count && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (track_seen[channel] < count) begin
+      fail($sformatf("channel %0d has %0d tracking records after %0d cycles, expected %0d", channel,
+                     track_seen[channel], limit, count));
+    end
+  endtask
+
+  task automatic wait_no_window(int limit);
+    int waited;
+    bit pending;
+    waited = 0;
+    do begin
+      pending = 1'b0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        pending |= window_pending[c];
+      end
+      if (pending) begin
+        @(posedge clk_core);
+        waited++;
+      end
+    end while (pending && waited < limit);
+    if (pending) begin
+      fail($sformatf("search windows still open after %0d cycles", limit));
+    end
+  endtask
+
+  // START OF A RUN
+  task automatic reset_all();
+    real hold;
+    bit always_before;
+    always_before = clocks_always;
+    clocks_always = 1'b1;
+    judging = 1'b0;
+    rst_core_n = 1'b0;
+    rst_smp_n = 1'b0;
+    rst_ring_n = 1'b0;
+    hold = 40.0 * core_period;
+    if (4.0 * smp_period > hold) hold = 4.0 * smp_period;
+    if (4.0 * ring_period > hold) hold = 4.0 * ring_period;
+    #(hold / 2.0);
+    judging = 1'b1;
+    #(hold / 2.0);
+    model_reset();
+    smp_count = 0;
+    rst_core_n = 1'b1;
+    rst_smp_n = 1'b1;
+    rst_ring_n = 1'b1;
+    repeat (4) @(posedge clk_ring);
+    core_wait(8);
+    clocks_always = always_before;
+  endtask
+
+  task automatic check_ids();
+    bit [31:0] value;
+    ring_read(REG_ID, value);
+    expect_equal("ID", value, 32'h4C32_0000 | COLUMNS);
+    for (int t = 0; t < TILES; t++) begin
+      read_tile_reg(t, TILE_ID, value);
+      expect_equal($sformatf("TILE_ID of tile %0d", t), value, {16'd0, 8'(TILE_CHANNELS), 8'(COLUMNS)});
+    end
+  endtask
+
+  // A core reset leaves every channel idle, so a run only sets up the channels it uses.
+  task automatic start_run();
+    reset_all();
+  endtask
+
+  task automatic final_checks();
+    bit [31:0] value;
+    ring_read(REG_SMP_OVERFLOW, value);
+    expect_equal("SMP_OVERFLOW", value, 0);
+    if (!drops_allowed) begin
+      ring_read(REG_MEAS_DROPS, value);
+      expect_equal("MEAS_DROPS", value, 0);
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (window_pending[c]) begin
+        fail($sformatf("no search result for the window of channel %0d", c));
+      end
+    end
+  endtask
+
+  // PASS RATE FROM SEARCH RESULTS
+  function automatic real pass_cycles(int tile, int first, int last);
+    longint stamps;
+    longint counts;
+    if (last <= first || last >= tile_stamps[tile].size()) return 0.0;
+    stamps = (tile_stamps[tile][last] - tile_stamps[tile][first]) & 64'hFFFF_FFFF;
+    counts = (tile_counts[tile][last] - tile_counts[tile][first]) & 64'hFFFF_FFFF;
+    if (counts == 0) return 0.0;
+    return real'(stamps) / real'(counts);
+  endfunction
+
+  // SIGNALS
+  function automatic void add_emitter(int index, int prn, code_state_t code, bit [31:0] carrier,
+                                      bit [31:0] phase, real amplitude);
+    emitter_on[index] = 1'b1;
+    emitter_init[index] = prn_init(prn);
+    emitter_code[index] = code;
+    emitter_freq[index] = carrier;
+    emitter_code_freq[index] = aided_code_freq(carrier);
+    emitter_phase[index] = phase;
+    emitter_amplitude[index] = amplitude;
+  endfunction
+
+  // Code state that puts an emitter on column `column` of a pass starting at word `word`.
+  function automatic code_state_t code_for_column(int index, code_state_t start, int word, int column);
+    return advance_samples(start, emitter_code_freq[index], emitter_init[index], 64 * word - LEAD + 2 * column);
+  endfunction
+
+  // CASE FILES
+  bit [64:0] case_words [16384];
+  string     case_dir = "tests/cases";
+
+  // Entries that a missing or short file leaves alone keep their marker bit.
+  function automatic bit load_case(string name, int count);
+    for (int k = 0; k < count; k++) begin
+      case_words[k] = {1'b1, 64'd0};
+    end
+    $readmemh({case_dir, "/", name}, case_words, 0, count - 1);
+    for (int k = 0; k < count; k++) begin
+      if (case_words[k][64]) begin
+        fail($sformatf("case file %s/%s is missing or has fewer than %0d values; it is written by model/make_cases.py",
+                       case_dir, name, count));
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit [63:0] masked(bit [63:0] value, bit [63:0] mask);
+    return value & ~mask;
+  endfunction
+
+  int first_track_word = 0;
+
+  // Holds back the last word of the next pass until the previous update has come out, so that
+  // every pass runs on the loop values from the pass before.
+  task automatic paced_tracking(int channel, int passes, longint sample_cap);
+    longint limit;
+    for (int k = 0; k < passes; k++) begin
+      limit = 64 * (longint'(first_track_word) + 64 * (k + 1) + 63);
+      if (limit > sample_cap) limit = sample_cap;
+      smp_limit = limit;
+      smp_feed = 1'b1;
+      wait_tracks(channel, k + 1, 40000);
+      core_wait(150);
+    end
+  endtask
+
+  // RUN CODES
+  task automatic test_codes();
+    bit [26:0] cm_end [3];
+    bit [26:0] cl_end [3];
+    code_init_t init;
+    window_t win;
+    track_ctx_t ctx;
+    bit [63:0] value;
+    bit [31:0] register;
+    search_result_t result;
+
+    cm_end[0] = 27'o552566002;
+    cm_end[1] = 27'o034445034;
+    cm_end[2] = 27'o723443711;
+    cl_end[0] = 27'o267724236;
+    cl_end[1] = 27'o167516066;
+    cl_end[2] = 27'o771756405;
+    for (int prn = 1; prn <= 3; prn++) begin
+      init = prn_init(prn);
+      expect_equal($sformatf("CM end state of PRN %0d", prn), code_end_state(init.cm, CM_LENGTH), cm_end[prn-1]);
+      expect_equal($sformatf("CL end state of PRN %0d", prn), code_end_state(init.cl, CL_LENGTH), cl_end[prn-1]);
+    end
+
+    set_clocks(fast_smp, fast_ring);
+    start_run();
+        signal_clear();
+    feed_to(64 * 130);
+
+    // Both short cycles inside the window, replica mode 3
+    win = make_window(0, 3, 1, 0, random_code(CM_LENGTH - 250, CL_LENGTH - 300), hz(-1500.0), 22'(hz(500.0)),
+                      32'h4000_0400);
+    write_init(0, prn_init(2));
+    open_window(win, prn_init(2), 1'b1);
+
+    // Tracking across both short cycles
+    ctx.carrier_phase = random32();
+    ctx.carrier_freq = hz(700.0);
+    ctx.code = random_code(CM_LENGTH - 300, CL_LENGTH - 400);
+    ctx.code_freq = 32'h4000_0258;
+    ctx.word = 16'd0;
+    open_track(3, ctx, prn_init(3));
+
+    tile_run(0, 1'b1);
+    wait_searches(1, 30000);
+    wait_tracks(3, 2, 20000);
+
+    // Window state written back at the end of the window
+    result = window_result[0];
+    ring_read64(ctx_address(0, 6), value);
+    if (!value[16] || value[17]) begin
+      fail($sformatf("context word 6 of channel 0 is 0x%016h after the window: not done, or stale", value));
+    end
+    ring_read64(ctx_address(0, 2), value);
+    expect_equal("CM state written back", value[41:0],
+                 {result.code_end.parity, result.code_end.cm_count, result.code_end.cm});
+    ring_read64(ctx_address(0, 3), value);
+    expect_equal("CL state written back", value[46:0], {result.code_end.cl_count, result.code_end.cl});
+    ring_read64(ctx_address(0, 0), value);
+    expect_equal("code phase written back", value[63:32], result.code_end.phase);
+
+    // Unmapped addresses and a context channel above 11
+    ring_write(16'h0001, 32'hFFFF_FFFF);
+    ring_write(tile_reg_address(0, 8'h06), 32'hFFFF_FFFF);
+    ring_write64(16'h2100 + 16'(16 * 13), 64'hFFFF_FFFF_FFFF_FFFF);
+    ring_read(16'h0001, register);
+    expect_equal("unmapped top register", register, 0);
+    ring_read(16'h0FFF, register);
+    expect_equal("unmapped top register 0x0FFF", register, 0);
+    ring_read(tile_reg_address(0, 8'h06), register);
+    expect_equal("unmapped tile register", register, 0);
+    ring_read(16'h2100 + 16'(16 * 13), register);
+    expect_equal("context of local channel 13", register, 0);
+    ring_read(REG_SAMPLE_COUNT, register);
+    expect_equal("SAMPLE_COUNT", register, smp_count);
+    ring_read(REG_STATUS, register);
+    expect_equal("STATUS", register, 0);
+    final_checks();
+  endtask
+
+  // RUN ACQUIRE
+  task automatic test_acquire();
+    code_state_t start [2];
+    bit [31:0] centre;
+    bit [21:0] step;
+    int column [2];
+    int bin [2];
+    int word [2];
+    int channel [2];
+    int mode [2];
+    window_t win;
+    bit [255:0] words;
+
+    set_clocks(fast_smp, fast_ring);
+    start_run();
+    signal_clear();
+    centre = hz(-1000.0);
+    step = 22'(hz(500.0));
+    column = '{13, COLUMNS - 5};
+    bin = '{DOPPLER_BINS - 5, 4};
+    word = '{3, 7};
+    channel = '{12, 0};
+    mode = '{MASK_COMBINED, MASK_CL};
+    start[0] = random_code(2000, 300000);
+    start[1] = random_code(4000, 12345);
+    add_emitter(0, 2, start[0], centre + 32'((bin[0] - DOPPLER_BINS / 2) * int'(step)), random32(), 0.5);
+    add_emitter(1, 3, start[1], centre + 32'((bin[1] - DOPPLER_BINS / 2) * int'(step)), random32(), 0.4);
+    feed_to(64 * 72);
+
+    for (int s = 0; s < 2; s++) begin
+      win = make_window(channel[s], mode[s], 1, word[s], code_for_column(s, start[s], word[s], column[s]),
+                        centre, step, emitter_code_freq[s]);
+      open_window(win, emitter_init[s], 1'b1);
+    end
+    tile_run(0, 1'b1);
+    tile_run(1, 1'b1);
+    wait_searches(2, 30000);
+
+    for (int k = 0; k < search_log_words.size(); k++) begin
+      words = search_log_words[k];
+      for (int s = 0; s < 2; s++) begin
+        if (int'(words[59:54]) == channel[s]) begin
+          if (int'(words[135:128]) != column[s] || int'(words[143:136]) != bin[s]) begin
+            fail($sformatf("signal on channel %0d found at column %0d bin %0d, sent at column %0d bin %0d",
+                           channel[s], words[135:128], words[143:136], column[s], bin[s]));
+          end
+        end
+      end
+    end
+    final_checks();
+  endtask
+
+  // RUN TRACK
+  function automatic real magnitude(int value);
+    return (value < 0) ? -real'(value) : real'(value);
+  endfunction
+
+  task automatic test_track();
+    code_state_t start;
+    track_ctx_t ctx;
+    bit [31:0] carrier;
+    int passes;
+    int count;
+    real first_pll;
+    real last_pll;
+    real first_dll;
+    real last_dll;
+    real last_fll;
+
+    set_clocks(fast_smp, fast_ring);
+    start_run();
+        signal_clear();
+    carrier = hz(-2500.0);
+    start = code_start(prn_init(1));
+    start.phase = 32'h1234_5678;
+    add_emitter(0, 1, start, carrier, 32'h2000_0000, 0.4);
+
+    // 50 Hz, a quarter chip and 45 degrees off
+    first_track_word = 2;
+    ctx.word = 16'(first_track_word);
+    ctx.code = advance_samples(code_for_column(0, start, first_track_word, 1), emitter_code_freq[0], prn_init(1), 1);
+    ctx.code_freq = 32'(NOMINAL_CODE_FREQ);
+    ctx.carrier_freq = carrier + hz(50.0);
+    ctx.carrier_phase = 32'h2000_0000 + 32'(64 * first_track_word) * carrier + 32'h2000_0000;
+    open_track(0, ctx, prn_init(1));
+    tile_run(0, 1'b1);
+
+    passes = 12;
+    paced_tracking(0, passes, 64 * 4096);
+
+    first_pll = 0.0;
+    first_dll = 0.0;
+    last_pll = 0.0;
+    last_dll = 0.0;
+    last_fll = 0.0;
+    count = track_log_pll.size();
+    if (count < passes) begin
+      fail($sformatf("%0d tracking records, expected %0d", count, passes));
+    end else begin
+      for (int k = 0; k < 3; k++) begin
+        first_pll += magnitude(track_log_pll[k]) / 3.0;
+        first_dll += magnitude(track_log_dll[k]) / 3.0;
+      end
+      for (int k = count - 5; k < count; k++) begin
+        last_pll += magnitude(track_log_pll[k]) / 5.0;
+        last_dll += magnitude(track_log_dll[k]) / 5.0;
+        last_fll += magnitude(track_log_fll[k]) / 5.0;
+      end
+      $display("track: mean |PLL error| %0.0f first 3, %0.0f last 5; |DLL error| %0.0f, %0.0f; |FLL error| last 5 %0.0f",
+               first_pll, last_pll, first_dll, last_dll, last_fll);
+      if (!(last_pll < first_pll / 2.0 && last_pll < 3000.0)) fail("PLL error did not settle");
+      if (!(last_dll < first_dll / 2.0 && last_dll < 6000.0)) fail("DLL error did not settle");
+      if (!(last_fll < 3000.0)) fail("FLL error did not settle");
+    end
+
+    // Loop state written back by the last update
+    core_wait(400);
+    begin
+      bit [63:0] value;
+      loop_state_t state;
+      state = track_loop[0];
+      ring_read64(state_address(0, 0), value);
+      expect_equal("loop state word 0", value, {state.prev_q, state.prev_i, state.f_int});
+      ring_read64(state_address(0, 1), value);
+      expect_equal("loop state word 1", value, {47'd0, state.valid, state.prev_word});
+    end
+    final_checks();
+  endtask
+
+  // RUN MODEL CASES
+  task automatic test_model_acq();
+    window_t win;
+    code_init_t init;
+    bit [255:0] got;
+    bit [63:0] mask [4];
+    bit [63:0] ctx4;
+    bit [63:0] aid [4];
+    bit [63:0] expected [4];
+
+    if (!load_case("acq_samples.hex", 8192)) return;
+    for (int k = 0; k < 8192; k++) samples[k] = case_words[k][3:0];
+    if (!load_case("acq_ctx4.hex", 1)) return;
+    ctx4 = case_words[0][63:0];
+    if (!load_case("acq_aid.hex", 4)) return;
+    for (int k = 0; k < 4; k++) aid[k] = case_words[k][63:0];
+    if (!load_case("acq_expect.hex", 4)) return;
+    for (int k = 0; k < 4; k++) expected[k] = case_words[k][63:0];
+    win = aid_decode(aid[0], aid[1], aid[2], aid[3]);
+    init.cm = ctx4[26:0];
+    init.cl = ctx4[53:27];
+
+    set_clocks(fast_smp, fast_ring);
+    start_run();
+    ring_write64(ctx_address(win.channel, 4), ctx4);
+    smp_preloaded = 1'b1;
+    feed_to(8192);
+    smp_preloaded = 1'b0;
+    open_window(win, init, 1'b1);
+    tile_run(win.channel / TILE_CHANNELS, 1'b1);
+    wait_searches(1, 40000);
+
+    // Reset epoch, drop count, cycle stamp, pass count and tile number are not compared
+    mask[0] = 64'h003F_FFFF_C000_0000;
+    mask[1] = 64'd0;
+    mask[2] = 64'hFFFF_FFFF_0000_0000;
+    mask[3] = 64'hFFFF_FFFF_FFFF_FFFF;
+    if (search_log_words.size() > 0) begin
+      got = search_log_words[0];
+      for (int k = 0; k < 4; k++) begin
+        if (masked(got[64*k +: 64], mask[k]) != masked(expected[k], mask[k])) begin
+          fail($sformatf("search result word %0d is 0x%016h, case file has 0x%016h", k, got[64*k +: 64], expected[k]));
+        end
+      end
+    end
+    final_checks();
+  endtask
+
+  task automatic test_model_trk();
+    bit [63:0] ctx [8];
+    bit [63:0] state [2];
+    bit [63:0] expected [20];
+    bit [319:0] got;
+    bit [31:0] gains;
+    track_ctx_t model_ctx;
+    code_init_t init;
+    int channel;
+
+    if (!load_case("trk_samples.hex", 16384)) return;
+    for (int k = 0; k < 16384; k++) samples[k] = case_words[k][3:0];
+    if (!load_case("trk_ctx.hex", 8)) return;
+    for (int k = 0; k < 8; k++) ctx[k] = case_words[k][63:0];
+    if (!load_case("trk_state.hex", 2)) return;
+    for (int k = 0; k < 2; k++) state[k] = case_words[k][63:0];
+    if (!load_case("trk_expect.hex", 20)) return;
+    for (int k = 0; k < 20; k++) expected[k] = case_words[k][63:0];
+    if (!load_case("trk_gains.hex", 1)) return;
+    gains = case_words[0][31:0];
+
+    channel = 0;
+    set_clocks(fast_smp, fast_ring);
+    start_run();
+    ring_write(REG_LOOP_GAINS, gains);
+    ring_write64(state_address(channel, 0), state[0]);
+    ring_write64(state_address(channel, 1), state[1]);
+    for (int k = 0; k < 8; k++) begin
+      if (k != 5) ring_write64(ctx_address(channel, k), ctx[k]);
+    end
+
+    model_ctx.carrier_phase = ctx[0][31:0];
+    model_ctx.code.phase = ctx[0][63:32];
+    model_ctx.carrier_freq = ctx[1][31:0];
+    model_ctx.code_freq = ctx[1][63:32];
+    model_ctx.code.cm = ctx[2][26:0];
+    model_ctx.code.cm_count = ctx[2][40:27];
+    model_ctx.code.parity = ctx[2][41];
+    model_ctx.code.cl = ctx[3][26:0];
+    model_ctx.code.cl_count = ctx[3][46:27];
+    model_ctx.word = ctx[5][31:16];
+    init.cm = ctx[4][26:0];
+    init.cl = ctx[4][53:27];
+    track_on[channel] = 1'b1;
+    track_ctx[channel] = model_ctx;
+    track_init[channel] = init;
+    track_loop[channel].f_int = state[0][31:0];
+    track_loop[channel].prev_i = state[0][47:32];
+    track_loop[channel].prev_q = state[0][63:48];
+    track_loop[channel].prev_word = state[1][15:0];
+    track_loop[channel].valid = state[1][16];
+    ring_write64(ctx_address(channel, 5), ctx[5]);
+
+    smp_preloaded = 1'b1;
+    first_track_word = int'(model_ctx.word);
+    tile_run(0, 1'b1);
+    paced_tracking(channel, 4, 16384);
+    smp_preloaded = 1'b0;
+
+    for (int r = 0; r < 4 && r < track_log_words.size(); r++) begin
+      got = track_log_words[r];
+      for (int k = 0; k < 5; k++) begin
+        if (masked(got[64*k +: 64], (k == 0) ? 64'h003F_FFFF_C000_0000 : 64'd0)
+            != masked(expected[5*r + k], (k == 0) ? 64'h003F_FFFF_C000_0000 : 64'd0)) begin
+          fail($sformatf("tracking record %0d word %0d is 0x%016h, case file has 0x%016h", r, k, got[64*k +: 64],
+                         expected[5*r + k]));
+        end
+      end
+    end
+    final_checks();
+  endtask
+
+  // RUN RESETS
+  // Sample reset in mid-traffic. The design drops its partial word, so the count falls back
+  // to a multiple of 64. The strobes made after the reset are moved to where they landed.
+  task automatic sample_reset(real length);
+    longint count_before;
+    longint base;
+    bit [31:0] value;
+    int waited;
+
+    epoch_high++;
+    #(smp_period * 0.37);
+    rst_smp_n = 1'b0;
+    #(length);
+    count_before = smp_count;
+    smp_limit = count_before + 16;
+    smp_feed = 1'b1;
+    rst_smp_n = 1'b1;
+    waited = 0;
+    while (smp_count < count_before + 16 && waited < 200000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    #(4.0 * smp_period);
+    core_wait(40);
+    ring_read(REG_SAMPLE_COUNT, value);
+    base = longint'(value) - 16;
+    if (base % 64 != 0 || base > count_before || base < count_before - 128) begin
+      fail($sformatf("SAMPLE_COUNT %0d after a sample reset, from %0d samples and 16 after it", value, count_before));
+      base = count_before;
+    end
+    for (int k = 0; k < 16; k++) begin
+      samples[base + k] = samples[count_before + k];
+    end
+    smp_count = base + 16;
+    ring_read(REG_STATUS, value);
+    expect_equal("STATUS after a sample reset", value, epoch_high);
+    epoch_low = epoch_high;
+  endtask
+
+  // Ring reset inside a packet, and a packet from the first edge after the reset ends.
+  task automatic ring_reset(real length, bit write_in_flight);
+    bit [31:0] value;
+    bit [55:0] bytes;
+    int waited;
+
+    ring_lock = 1'b1;
+    @(negedge clk_ring);
+    ring_received.delete();
+    bytes = write_in_flight ? {32'h0000_2468, REG_LOOP_GAINS, 4'd1, 4'd1} : {32'd0, REG_STATUS, 4'd2, 4'd1};
+    for (int k = 0; k < 7; k++) begin
+      ring_in_valid = 1'b1;
+      ring_in_data = bytes[8*k +: 8];
+      @(negedge clk_ring);
+      if (!write_in_flight && k == 3) begin
+        #(ring_period * 0.3);
+        rst_ring_n = 1'b0;
+      end
+    end
+    ring_in_valid = 1'b0;
+    if (write_in_flight) begin
+      waited = 0;
+      while (ring_received.size() < 7 && waited < 16) begin
+        @(posedge clk_ring);
+        waited++;
+      end
+      if (ring_received.size() != 7 || ring_received[0] != 8'h91) begin
+        fail("write before the ring reset was not taken");
+      end
+      repeat (3) @(posedge clk_ring);
+      #(ring_period * 0.3);
+      rst_ring_n = 1'b0;
+    end
+    #(length);
+    rst_ring_n = 1'b1;
+
+    // The synchronizer takes two edges, and the next packet's first byte meets the third
+    @(posedge clk_ring);
+    @(posedge clk_ring);
+    ring_lock = 1'b0;
+    first_read_after_reset("ring reset");
+    ring_read(REG_LOOP_GAINS, value);
+    expect_equal("LOOP_GAINS after a ring reset", value, write_in_flight ? 32'h2468 : 32'h1357);
+    if (write_in_flight) loop_gains = 16'h2468;
+  endtask
+
+  // After any reset the previous read result is 0.
+  task automatic first_read_after_reset(string reset);
+    bit [3:0] answer;
+    bit [31:0] answer_data;
+    int tries;
+    tries = 0;
+    do begin
+      ring_send(4'd2, 4'd1, REG_ID, 32'hFFFF_FFFF, answer, answer_data);
+      tries++;
+    end while (answer == 4'd12 && tries < 100);
+    if (answer != 4'd11) begin
+      fail($sformatf("first read after a %s answered %0d", reset, answer));
+    end
+    expect_equal($sformatf("previous read result after a %s", reset), answer_data, 0);
+  endtask
+
+  // Core reset with an aid record offered through it and ring packets during it.
+  task automatic core_reset(real length);
+    bit [3:0] answer;
+    bit [31:0] answer_data;
+    bit [31:0] value;
+    window_t win;
+    int records;
+    int waited;
+    real asserted;
+
+    win = make_window(60, 0, 1, 0, random_code(0, 0), 32'd0, 22'd0, 32'h4000_0000);
+    records = aid_records;
+    asserted = $realtime;
+    rst_core_n = 1'b0;
+    smp_count = 0;
+    if (length < core_period) begin
+      #(length);
+      rst_core_n = 1'b1;
+    end
+
+    // The aid record is offered once the reset has acted on aid_ready
+    @(posedge clk_core);
+    @(posedge clk_core);
+    fork
+      aid_send(aid_record(win), 1'b0);
+    join_none
+    if (!rst_core_n) begin
+      ring_send(4'd1, 4'd1, REG_LOOP_GAINS, 32'h0000_0777, answer, answer_data);
+      expect_equal("answer to a write in core reset", answer, 4'd10);
+      ring_send(4'd2, 4'd1, REG_ID, 32'h0, answer, answer_data);
+      if (answer != 4'd11 && answer != 4'd12) begin
+        fail($sformatf("read in core reset answered %0d", answer));
+      end
+      if ($realtime < asserted + length) begin
+        #(asserted + length - $realtime);
+      end
+      rst_core_n = 1'b1;
+    end
+    model_reset();
+
+    waited = 0;
+    while (aid_records == records && waited < 60) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (aid_records == records) begin
+      fail("aid record offered through the core reset was not taken after it");
+    end
+    wait (aid_records != records);
+
+    first_read_after_reset("core reset");
+    ring_read(REG_STATUS, value);
+    expect_equal("STATUS after a core reset", value, 0);
+    ring_read(REG_LOOP_GAINS, value);
+    expect_equal("LOOP_GAINS after a core reset", value, GAINS_RESET);
+    ring_read(REG_AID_DROPS, value);
+    expect_equal("AID_DROPS after a core reset and one record for channel 60", value, 1);
+    ring_read(REG_MEAS_DROPS, value);
+    expect_equal("MEAS_DROPS after a core reset", value, 0);
+    ring_read(REG_SAMPLE_COUNT, value);
+    if (longint'(value) > smp_count || longint'(value) + 80 < smp_count) begin
+      fail($sformatf("SAMPLE_COUNT %0d after a core reset, %0d samples strobed since", value, smp_count));
+    end
+    read_tile_reg(0, TILE_CTRL, value);
+    expect_equal("TILE_CTRL after a core reset", value, 0);
+    read_tile_reg(0, TILE_PASS_COUNT, value);
+    expect_equal("PASS_COUNT after a core reset", value, 0);
+  endtask
+
+  task automatic test_resets();
+    track_ctx_t ctx;
+    bit [31:0] value;
+    longint strobed;
+
+    // Nominal periods of every clock, all running
+    clocks_always = 1'b1;
+    set_clocks(61.095, 20.0);
+    start_run();
+    ring_write(REG_LOOP_GAINS, 32'h0000_1357);
+    signal_clear();
+    smp_limit = 64'd1 << 40;
+    smp_feed = 1'b1;
+
+    ring_reset(12.0, 1'b0);
+    ring_other_packet();
+    ring_reset(400.0, 1'b1);
+    ring_write(REG_LOOP_GAINS, 32'h0000_1357);
+
+    // The register checks after the other resets go faster on a quicker ring
+    set_clocks(61.095, fast_ring);
+    sample_reset(0.6 * smp_period);
+    sample_reset(20.0 * smp_period);
+    core_reset(0.6);
+    core_reset(600.0);
+
+    // Fast clocks: the data path after the resets, checked on tracking passes
+    smp_feed = 1'b0;
+    clocks_always = 1'b0;
+    set_clocks(fast_smp, fast_ring);
+    ctx.carrier_phase = random32();
+    ctx.carrier_freq = hz(300.0);
+    ctx.code = random_code(100, 100);
+    ctx.code_freq = 32'h4000_0100;
+    ctx.word = 16'(smp_count / 64 + 1);
+    open_track(0, ctx, prn_init(1));
+    feed_to(64 * (longint'(ctx.word) + 65));
+    ring_read(REG_SAMPLE_COUNT, value);
+    expect_equal("SAMPLE_COUNT after the core reset", value, smp_count);
+    tile_run(0, 1'b1);
+    wait_tracks(0, 1, 20000);
+
+    // Sample reset with samples flowing: passes after it must see the samples where the count puts them
+    smp_limit = 64'd1 << 40;
+    smp_feed = 1'b1;
+    core_wait(333);
+    sample_reset(0.3);
+    feed_to(smp_count + 64 * 130);
+    wait_tracks(0, 3, 20000);
+    final_checks();
+
+    // Samples far faster than the crossing can take them
+    strobed = smp_count;
+    set_clocks(0.05, fast_ring);
+    feed_to(smp_count + 4096);
+    set_clocks(fast_smp, fast_ring);
+    core_wait(100);
+    ring_read(REG_SMP_OVERFLOW, value);
+    if (value == 0) begin
+      fail("no FIFO overflow with samples 22 times faster than clk_core");
+    end else begin
+      bit [31:0] count;
+      ring_read(REG_SAMPLE_COUNT, count);
+      if (count % 8 != 0 || longint'(count) + 8 * longint'(value) > smp_count || longint'(count) >= smp_count) begin
+        fail($sformatf("SAMPLE_COUNT %0d and SMP_OVERFLOW %0d after %0d samples", count, value, smp_count));
+      end
+    end
+    track_on[0] = 1'b0;
+  endtask
+
+  // RUN MEASUREMENT STALL
+  task automatic test_meas_stall();
+    code_state_t start [2];
+    track_ctx_t ctx;
+    window_t win;
+    bit [31:0] value;
+    bit [63:0] word6;
+    int missing;
+    int last_word;
+    int waited;
+
+    set_clocks(fast_smp, fast_ring);
+    start_run();
+        signal_clear();
+    start[0] = random_code(100, 1000);
+    start[1] = random_code(200, 2000);
+    add_emitter(0, 1, start[0], hz(1200.0), random32(), 0.4);
+    add_emitter(1, 2, start[1], hz(-800.0), random32(), 0.4);
+    for (int k = 0; k < 2; k++) begin
+      ctx.word = 16'd2;
+      ctx.code = code_for_column(k, start[k], 2, 1);
+      ctx.code_freq = emitter_code_freq[k];
+      ctx.carrier_freq = emitter_freq[k] + hz(20.0);
+      ctx.carrier_phase = emitter_phase[k] + 32'(128) * emitter_freq[k];
+      open_track(k, ctx, prn_init(k + 1));
+    end
+    win = make_window(4, MASK_COMBINED, 1, 0, random_code(300, 300), hz(0.0), 22'(hz(500.0)), 32'h4000_0000);
+    open_window(win, prn_init(3), 1'b1);
+
+    // Samples run ahead of the passes, which then follow each other at full rate
+    last_word = 2 + 64 * 6;
+    smp_limit = 64 * last_word;
+    smp_feed = 1'b1;
+    tile_run(0, 1'b1);
+    wait_tracks(0, 1, 20000);
+    wait_tracks(1, 1, 20000);
+
+    drops_allowed = 1'b1;
+    meas_policy = 2;
+    core_wait(11000);
+    meas_policy = 1;
+
+    waited = 0;
+    while ((track_ctx[0].word + 64 <= last_word || track_ctx[1].word + 64 <= last_word) && waited < 40000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (waited >= 40000) begin
+      fail("tracking did not reach the end of the samples after the stall");
+    end
+
+    // A window whose result was dropped is found done in its context
+    missing = 0;
+    if (window_pending[4]) begin
+      ring_read64(ctx_address(4, 6), word6);
+      if (!word6[16]) begin
+        wait_searches(1, 20000);
+      end else begin
+        core_wait(500);
+        if (window_pending[4]) begin
+          window_pending[4] = 1'b0;
+          missing++;
+        end
+      end
+    end
+    core_wait(500);
+    for (int c = 0; c < 2; c++) begin
+      missing += track_skipped[c];
+    end
+    ring_read(REG_MEAS_DROPS, value);
+    $display("meas_stall: %0d records dropped (MEAS_DROPS %0d, headers %0d)", missing, value, drops_reported);
+    if (missing == 0) fail("the stall dropped no record");
+    expect_equal("MEAS_DROPS against the records missing", value, missing);
+    expect_equal("drop counts in headers against the records missing", drops_reported, missing);
+    // The loops are still locked: mean PLL error of each channel's last three records
+    for (int c = 0; c < 2; c++) begin
+      real error;
+      int count;
+      error = 0.0;
+      count = 0;
+      for (int k = track_log_pll.size() - 1; k >= 0 && count < 3; k--) begin
+        if (track_log_channel[k] == c) begin
+          error += magnitude(track_log_pll[k]) / 3.0;
+          count++;
+        end
+      end
+      if (count < 3 || error > 4000.0) begin
+        fail($sformatf("channel %0d mean PLL error %0.0f over its last records after the stall", c, error));
+      end
+    end
+    final_checks();
+  endtask
+
+  // RUN AID BURST
+  task automatic test_aid_burst();
+    code_state_t start;
+    track_ctx_t ctx;
+    window_t win [4];
+    bit [31:0] value;
+    int tracks;
+
+    set_clocks(fast_smp, fast_ring);
+    start_run();
+        signal_clear();
+    start = random_code(500, 5000);
+    add_emitter(0, 1, start, hz(-300.0), random32(), 0.4);
+    feed_to(64 * 140);
+
+    ctx.word = 16'd2;
+    ctx.code = code_for_column(0, start, 2, 1);
+    ctx.code_freq = emitter_code_freq[0];
+    ctx.carrier_freq = emitter_freq[0];
+    ctx.carrier_phase = random32();
+    open_track(13, ctx, prn_init(1));
+
+    // First burst: a window, a record above 47 and a second window
+    win[0] = make_window(0, MASK_CM, 1, 0, random_code(10, 10), hz(0.0), 22'(hz(500.0)), 32'h4000_0000);
+    win[1] = make_window(50, MASK_COMBINED, 1, 0, random_code(30, 30), hz(0.0), 22'(hz(500.0)), 32'h4000_0000);
+    win[2] = make_window(1, MASK_CL, 1, 10, random_code(20, 20), hz(100.0), 22'(hz(300.0)), 32'h4000_0010);
+    for (int k = 0; k < 3; k++) begin
+      aid_send(aid_record(win[k]), k < 2);
+      if (k != 1) expect_window(win[k], prn_init(1));
+    end
+    tile_run(0, 1'b1);
+    tile_run(1, 1'b1);
+
+    // Channel 13 runs out of samples after two passes. Its aid record comes more than two
+    // passes after the last update.
+    wait_tracks(13, 2, 20000);
+    core_wait(1300);
+    tracks = track_seen[13];
+
+    // Second burst: the running window, the tracking channel, a record above 47, the waiting window
+    win[0] = make_window(0, MASK_COMBINED, 1, 40, random_code(50, 50), hz(0.0), 22'(hz(500.0)), 32'h4000_0000);
+    win[1] = make_window(13, MASK_COMBINED, 1, 60, random_code(60, 60), hz(50.0), 22'(hz(450.0)), 32'h4000_0020);
+    win[2] = make_window(63, MASK_COMBINED, 1, 0, random_code(70, 70), hz(0.0), 22'(hz(500.0)), 32'h4000_0000);
+    win[3] = make_window(1, MASK_COMBINED, 1, 30, random_code(80, 80), hz(-50.0), 22'(hz(350.0)), 32'h4000_0030);
+    for (int k = 0; k < 4; k++) begin
+      aid_send(aid_record(win[k]), k < 3);
+      if (k == 1 || k == 3) expect_window(win[k], prn_init(1));
+    end
+    wait_searches(3, 40000);
+    core_wait(1000);
+    expect_equal("tracking records of channel 13 after its aid record", track_seen[13], tracks);
+
+    read_tile_reg(0, TILE_SEARCH_DROPS, value);
+    expect_equal("SEARCH_DROPS of tile 0", value, 1);
+    read_tile_reg(1, TILE_SEARCH_DROPS, value);
+    expect_equal("SEARCH_DROPS of tile 1", value, 0);
+    ring_read(REG_AID_DROPS, value);
+    expect_equal("AID_DROPS", value, 2);
+    final_checks();
+  endtask
+
+  // RUN BACK TO BACK
+  task automatic test_back_to_back();
+    code_state_t start [2];
+    window_t win;
+    int column [2];
+    int bin [2];
+    bit [31:0] centre;
+    bit [21:0] step;
+    bit [63:0] value;
+    bit [31:0] register;
+    bit [255:0] words;
+
+    set_clocks(fast_smp, fast_ring);
+    start_run();
+    signal_clear();
+    centre = hz(1500.0);
+    step = 22'(hz(500.0));
+    column = '{7, COLUMNS - 3};
+    bin = '{3, DOPPLER_BINS - 2};
+    start[0] = random_code(1000, 1000);
+    start[1] = random_code(2000, 2000);
+    add_emitter(0, 1, start[0], centre + 32'((bin[0] - DOPPLER_BINS / 2) * int'(step)), random32(), 0.4);
+    add_emitter(1, 2, start[1], centre + 32'((bin[1] - DOPPLER_BINS / 2) * int'(step)), random32(), 0.4);
+    feed_to(64 * 76);
+
+    win = make_window(0, MASK_COMBINED, 1, 5, code_for_column(0, start[0], 5, column[0]), centre, step,
+                      emitter_code_freq[0]);
+    open_window(win, prn_init(1), 1'b1);
+    win = make_window(1, MASK_COMBINED, 1, 9, code_for_column(1, start[1], 9, column[1]), centre, step,
+                      emitter_code_freq[1]);
+    open_window(win, prn_init(2), 1'b1);
+    tile_run(0, 1'b1);
+    wait_searches(2, 30000);
+
+    for (int k = 0; k < search_log_words.size(); k++) begin
+      words = search_log_words[k];
+      if (int'(words[59:54]) < 2 && (int'(words[135:128]) != column[words[59:54]]
+                                     || int'(words[143:136]) != bin[words[59:54]])) begin
+        fail($sformatf("channel %0d peak at column %0d bin %0d", words[59:54], words[135:128], words[143:136]));
+      end
+    end
+    if (tile_counts[0].size() == 2) begin
+      expect_equal("passes between the two windows", tile_counts[0][1] - tile_counts[0][0], DOPPLER_BINS);
+      expect_equal("cycles between the two windows", tile_stamps[0][1] - tile_stamps[0][0], DOPPLER_BINS * 512);
+    end
+
+    for (int c = 0; c < 2; c++) begin
+      ring_read64(ctx_address(c, 6), value);
+      if (!value[16] || value[17]) fail($sformatf("context word 6 of channel %0d is 0x%016h", c, value));
+      ring_read64(ctx_address(c, 2), value);
+      expect_equal($sformatf("CM state of channel %0d after its window", c), value[41:0],
+                   {window_result[c].code_end.parity, window_result[c].code_end.cm_count, window_result[c].code_end.cm});
+      ring_read64(ctx_address(c, 3), value);
+      expect_equal($sformatf("CL state of channel %0d after its window", c), value[46:0],
+                   {window_result[c].code_end.cl_count, window_result[c].code_end.cl});
+    end
+    read_tile_reg(0, TILE_PASS_COUNT, register);
+    expect_equal("PASS_COUNT", register, 2 * DOPPLER_BINS);
+    read_tile_reg(0, TILE_CYCLE_COUNT, register);
+    if (tile_stamps[0].size() == 2 && longint'(register) <= tile_stamps[0][1]) begin
+      fail("CYCLE_COUNT is behind the last cycle stamp");
+    end
+    final_checks();
+  endtask
+
+  // RUN STALE
+  task automatic test_stale();
+    code_state_t start;
+    track_ctx_t ctx;
+    window_t win;
+    bit [31:0] value;
+    int seen [2];
+    int next_word;
+    int target;
+
+    set_clocks(fast_smp, fast_ring);
+    start_run();
+    signal_clear();
+    start = random_code(100, 100);
+    add_emitter(0, 1, start, hz(300.0), random32(), 0.4);
+    for (int k = 0; k < 2; k++) begin
+      ctx.word = 16'd2;
+      ctx.code = code_for_column(0, start, 2, 1);
+      ctx.code_freq = emitter_code_freq[0];
+      ctx.carrier_freq = emitter_freq[0];
+      ctx.carrier_phase = emitter_phase[0] + 32'(128) * emitter_freq[0];
+      open_track(12 * k, ctx, prn_init(1));
+    end
+    feed_to(64 * (2 + 64 * 2));
+    tile_run(0, 1'b1);
+    tile_run(1, 1'b1);
+    wait_tracks(0, 2, 20000);
+    wait_tracks(12, 2, 20000);
+
+    // Stream paused: no pass may run on words not yet written
+    core_wait(1000);
+    seen[0] = track_seen[0];
+    seen[1] = track_seen[12];
+    core_wait(3000);
+    expect_equal("channel 0 records while the stream is paused", track_seen[0], seen[0]);
+    expect_equal("channel 12 records while the stream is paused", track_seen[12], seen[1]);
+
+    // Tile 1 stops and channel 0 goes idle while more than 16 ms of samples go by
+    tile_run(1, 1'b0);
+    ring_write64(ctx_address(0, 5), 64'd0);
+    core_wait(1200);
+    next_word = int'(track_ctx[12].word);
+    target = next_word + 1050;
+    set_clocks(fill_smp, fast_ring);
+    feed_to(64 * target);
+    set_clocks(fast_smp, fast_ring);
+
+    // A window on words that have all been overwritten
+    win = make_window(6, MASK_COMBINED, 1, target - 1100, random_code(400, 400), hz(0.0), 22'(hz(500.0)),
+                      32'h4000_0000);
+    open_window(win, prn_init(2), 1'b1);
+    window_stale[6] = 1'b1;
+
+    // Tile 1 resumes more than 16 ms behind: one stale pass, then a good one without the FLL
+    track_stale_word[12] = next_word;
+    tile_run(1, 1'b1);
+    wait_tracks(12, seen[1] + 2, 20000);
+    ring_write64(ctx_address(12, 5), 64'd0);
+    wait_searches(1, 30000);
+    read_tile_reg(0, TILE_STALE_PASSES, value);
+    expect_equal("STALE_PASSES of tile 0", value, DOPPLER_BINS);
+    read_tile_reg(1, TILE_STALE_PASSES, value);
+    expect_equal("STALE_PASSES of tile 1", value, 1);
+    final_checks();
+  endtask
+
+  // RUN MANY TRACKS
+  bit keep_searching = 1'b0;
+
+  // Opens a new window on the last channel of a tile each time its previous one is reported.
+  task automatic search_feeder();
+    window_t win;
+    int channel;
+    int done [TILES];
+    for (int t = 0; t < TILES; t++) begin
+      done[t] = search_seen[TILE_CHANNELS * t + TILE_CHANNELS - 1];
+    end
+    while (keep_searching) begin
+      for (int t = 0; t < TILES; t++) begin
+        channel = TILE_CHANNELS * t + TILE_CHANNELS - 1;
+        if (keep_searching && search_seen[channel] != done[t]) begin
+          done[t] = search_seen[channel];
+          win = make_window(channel, MASK_COMBINED, 1, int'(words_written()) - 70, random_code(500, 500), hz(0.0),
+                            22'(hz(500.0)), 32'h4000_0000);
+          open_window(win, prn_init(3), 1'b1);
+        end
+      end
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic test_many_tracks();
+    code_state_t start [3];
+    track_ctx_t ctx;
+    window_t win;
+    real search_only [TILES];
+    real mixed;
+    int first [TILES];
+    int channel;
+    int emitter;
+    int track_word;
+    int passes;
+    int waited;
+    bit done;
+
+    set_clocks(fast_smp, fast_ring);
+    start_run();
+    signal_clear();
+    for (int k = 0; k < 3; k++) begin
+      start[k] = random_code(100 * k, 1000 * k);
+      add_emitter(k, k + 1, start[k], hz(-1000.0 + 900.0 * k), random32(), 0.3);
+    end
+    passes = 2;
+    track_word = 72;
+    feed_to(64 * (track_word + 64 * passes));
+
+    // Search alone, two windows back to back on every tile, while the tracking contexts are
+    // written. Code counts stay far from the short cycles, so the initial states are not needed.
+    for (int t = 0; t < TILES; t++) begin
+      win = make_window(TILE_CHANNELS * t + TILE_CHANNELS - 1, MASK_COMBINED, 1, 0, random_code(10, 10), hz(0.0),
+                        22'(hz(500.0)), 32'h4000_0000);
+      open_window(win, prn_init(3), 1'b1);
+    end
+    keep_searching = 1'b1;
+    fork
+      search_feeder();
+    join_none
+    for (int t = 0; t < TILES; t++) tile_run(t, 1'b1);
+    for (int t = 0; t < TILES; t++) begin
+      for (int c = 0; c < TILE_CHANNELS - 1; c++) begin
+        channel = TILE_CHANNELS * t + c;
+        emitter = channel % 3;
+        ctx.word = 16'(track_word);
+        ctx.code = code_for_column(emitter, start[emitter], track_word, 1);
+        ctx.code_freq = emitter_code_freq[emitter];
+        ctx.carrier_freq = emitter_freq[emitter] + hz(10.0 * (c % 4));
+        ctx.carrier_phase = emitter_phase[emitter] + 32'(64 * track_word) * emitter_freq[emitter];
+        prepare_track(channel, ctx, prn_init(emitter + 1), 1'b0);
+      end
+    end
+    waited = 0;
+    do begin
+      done = 1'b1;
+      for (int t = 0; t < TILES; t++) done &= tile_stamps[t].size() >= 2;
+      if (!done) begin
+        @(posedge clk_core);
+        waited++;
+      end
+    end while (!done && waited < 40000);
+    for (int t = 0; t < TILES; t++) begin
+      first[t] = tile_stamps[t].size() - 1;
+      search_only[t] = pass_cycles(t, 0, first[t]);
+    end
+
+    // Eleven tracking channels on every tile, next to the search channel
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (c % TILE_CHANNELS != TILE_CHANNELS - 1) begin
+        start_track(c);
+      end
+    end
+    waited = 0;
+    do begin
+      done = 1'b1;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (c % TILE_CHANNELS != TILE_CHANNELS - 1) done &= track_seen[c] >= passes;
+      end
+      if (!done) begin
+        @(posedge clk_core);
+        waited++;
+      end
+    end while (!done && waited < 80000);
+    if (!done) fail("tracking channels short of their passes");
+    keep_searching = 1'b0;
+    wait_no_window(30000);
+
+    for (int t = 0; t < TILES; t++) begin
+      mixed = pass_cycles(t, first[t], tile_stamps[t].size() - 1);
+      $display("many_tracks: tile %0d, %0.2f cycles a pass searching alone, %0.2f with tracking", t, search_only[t], mixed);
+      if (mixed == 0.0 || search_only[t] == 0.0) begin
+        fail($sformatf("tile %0d has too few search results to measure its pass rate", t));
+      end else if (mixed > 1.01 * search_only[t]) begin
+        fail($sformatf("tile %0d pass rate with tracking is more than 1%% below search alone", t));
+      end
+    end
+    final_checks();
+  endtask
+
+  // RUN WORKLOAD
+  task automatic test_workload();
+    code_state_t start [3];
+    window_t win;
+    real worst;
+    real cycles;
+    bit [31:0] value;
+    int windows;
+
+    set_clocks(fast_smp, fast_ring);
+    start_run();
+    check_ids();
+    signal_clear();
+    for (int k = 0; k < 3; k++) begin
+      start[k] = random_code(100 * k, 1000 * k);
+      add_emitter(k, k + 1, start[k], hz(-2000.0 + 1500.0 * k), random32(), 0.3);
+    end
+    feed_to(64 * 100);
+
+    // Front end at its own rate: one sample in four cycles of clk_smp
+    set_clocks(61.095, 20.0);
+    smp_every = 4;
+    smp_limit = 64'd1 << 40;
+    smp_feed = 1'b1;
+
+    windows = 2;
+    for (int t = 0; t < TILES; t++) begin
+      for (int k = 0; k < windows; k++) begin
+        win = make_window(TILE_CHANNELS * t + k, (t + k) % 3, 1, 8 * k + 4 * t, random_code(1000 * k, 1000 * t),
+                          hz(-3000.0 + 1000.0 * k), 22'(hz(500.0)), 32'h4000_0000);
+        open_window(win, prn_init(k + 1), 1'b1);
+      end
+    end
+    for (int t = 0; t < TILES; t++) tile_run(t, 1'b1);
+    $display("workload: tiles started at %0.0f ns", $realtime);
+    for (int k = 0; k < 2; k++) begin
+      core_wait(4000);
+      read_tile_reg(k, TILE_PASS_COUNT, value);
+      ring_other_packet();
+    end
+    wait_searches(TILES * windows, 60000);
+    $display("workload: last search result at %0.0f ns", $realtime);
+
+    worst = 0.0;
+    for (int t = 0; t < TILES; t++) begin
+      cycles = pass_cycles(t, 0, tile_stamps[t].size() - 1);
+      if (cycles == 0.0) begin
+        fail($sformatf("tile %0d gave too few search results for a pass rate", t));
+      end
+      if (cycles > worst) worst = cycles;
+    end
+    ring_read(REG_ID, value);
+    $display("FIGURE pass_cycles %0d", int'($ceil(worst)));
+    $display("FIGURE columns %0d", value[7:0]);
+    if (worst > 512.0) begin
+      fail($sformatf("%0.2f cycles between passes, more than 512", worst));
+    end
+    for (int t = 0; t < TILES; t++) begin
+      read_tile_reg(t, TILE_PASS_COUNT, value);
+      expect_equal($sformatf("PASS_COUNT of tile %0d", t), value, windows * DOPPLER_BINS);
+    end
+    final_checks();
+  endtask
+
+  // MAIN
+  initial begin
+    int timeout_us;
+    rst_core_n = 1'b0;
+    rst_smp_n = 1'b0;
+    rst_ring_n = 1'b0;
+    smp_data = '0;
+    smp_strobe = 1'b0;
+    ring_in_data = '0;
+    ring_in_valid = 1'b0;
+    aid_data = '0;
+    aid_valid = 1'b0;
+    meas_ready = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    signal_clear();
+    model_reset();
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    bench_report::test = test_name;
+    if ($value$plusargs("fast_smp_ns=%f", fast_smp)) begin
+      $display("clk_smp fast period %0.3f ns", fast_smp);
+    end
+    void'($value$plusargs("case_dir=%s", case_dir));
+    if ($value$plusargs("fill_smp_ns=%f", fill_smp)) begin
+      $display("clk_smp fill period %0.3f ns", fill_smp);
+    end
+    if ($value$plusargs("fast_ring_ns=%f", fast_ring)) begin
+      $display("clk_ring fast period %0.3f ns", fast_ring);
+    end
+    // Watchdog at about three times a run's length
+    case (test_name)
+      "many_tracks": timeout_us = 300;
+      "stale": timeout_us = 150;
+      default: timeout_us = 100;
+    endcase
+    void'($value$plusargs("timeout_us=%d", timeout_us));
+    fork
+      begin
+        #(real'(timeout_us) * 1000.0);
+        fail($sformatf("watchdog: run not finished after %0d us", timeout_us));
+        finish_run();
+      end
+    join_none
+
+    case (test_name)
+      "workload": test_workload();
+      "model_acq": test_model_acq();
+      "model_trk": test_model_trk();
+      "codes": test_codes();
+      "acquire": test_acquire();
+      "track": test_track();
+      "resets": test_resets();
+      "meas_stall": test_meas_stall();
+      "aid_burst": test_aid_burst();
+      "back_to_back": test_back_to_back();
+      "stale": test_stale();
+      "many_tracks": test_many_tracks();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    $display("run %s: %0d cycles, %0d ring packets (%0d for other nodes), %0d aid records, %0d tracking and %0d search records",
+             test_name, cycle, ring_packets, ring_foreign, aid_records, track_total, search_total);
+    if (bench_report::errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d errors", test_name, bench_report::errors);
+    end
+    $finish;
+  endtask
+
+endmodule
