@@ -101,6 +101,19 @@ module ring_if (
   assign data_byte = position >= 3'd3 && position <= 3'd6;
   assign data_index = 2'(position - 3'd3);
 
+  // Byte lanes are selected by case, not by a computed part-select, which one
+  // of our RTL readers folded to the lowest byte.
+  logic [7:0] result_byte;
+
+  always_comb begin
+    case (data_index)
+      2'd0: result_byte = result[7:0];
+      2'd1: result_byte = result[15:8];
+      2'd2: result_byte = result[23:16];
+      default: result_byte = result[31:24];
+    endcase
+  end
+
   always_comb begin
     out_byte = in_data;
     if (write_packet) begin
@@ -110,7 +123,7 @@ module ring_if (
       out_byte[7:4] = read_busy ? OP_BUSY : OP_DATA;
     end
     if (packet_answer && data_byte) begin
-      out_byte = result[8 * data_index +: 8];
+      out_byte = result_byte;
     end
   end
 
@@ -144,7 +157,12 @@ module ring_if (
 
   always_ff @(posedge clk) begin
     if (packet_write && data_byte) begin
-      packet_data[8 * data_index +: 8] <= in_data;
+      case (data_index)
+        2'd0: packet_data[7:0] <= in_data;
+        2'd1: packet_data[15:8] <= in_data;
+        2'd2: packet_data[23:16] <= in_data;
+        default: packet_data[31:24] <= in_data;
+      endcase
     end
   end
 
