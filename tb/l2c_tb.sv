@@ -78,7 +78,7 @@ module l2c_tb;
   real smp_period = 61.095;
   real ring_period = 20.0;
   real fast_smp = 0.5;      // clk_smp period where a run needs samples quickly
-  real fill_smp = 0.3;      // clk_smp period for the long fill of the stale run
+  real fill_smp = 0.25;     // clk_smp period for the long fill of the stale run
   real fast_ring = 1.0;
   longint cycle = 0;
 
@@ -1047,7 +1047,7 @@ module l2c_tb;
     $readmemh({case_dir, "/", name}, case_words, 0, count - 1);
     for (int k = 0; k < count; k++) begin
       if (case_words[k][64]) begin
-        fail($sformatf("case file %s/%s is missing or has fewer than %0d values; it is written by model/make_cases.py",
+        fail($sformatf("case file %s/%s is missing or has fewer than %0d values (model/make_cases.py writes it)",
                        case_dir, name, count));
         return 1'b0;
       end
@@ -1059,14 +1059,12 @@ module l2c_tb;
     return value & ~mask;
   endfunction
 
-  int first_track_word = 0;
-
   // Holds back the last word of the next pass until the previous update has come out, so that
   // every pass runs on the loop values from the pass before.
-  task automatic paced_tracking(int channel, int passes, longint sample_cap);
+  task automatic paced_tracking(int channel, int first_word, int passes, longint sample_cap);
     longint limit;
     for (int k = 0; k < passes; k++) begin
-      limit = 64 * (longint'(first_track_word) + 64 * (k + 1) + 63);
+      limit = 64 * (longint'(first_word) + 64 * (k + 1) + 63);
       if (limit > sample_cap) limit = sample_cap;
       smp_limit = limit;
       smp_feed = 1'b1;
@@ -1103,8 +1101,8 @@ module l2c_tb;
         signal_clear();
     feed_to(64 * 130);
 
-    // Both short cycles inside the window, replica mode 3
-    win = make_window(0, 3, 1, 0, random_code(CM_LENGTH - 250, CL_LENGTH - 300), hz(-1500.0), 22'(hz(500.0)),
+    // Both short cycles in the first millisecond of a two-millisecond window, replica mode 3
+    win = make_window(0, 3, 2, 0, random_code(CM_LENGTH - 250, CL_LENGTH - 300), hz(-1500.0), 22'(hz(500.0)),
                       32'h4000_0400);
     write_init(0, prn_init(2));
     open_window(win, prn_init(2), 1'b1);
@@ -1118,7 +1116,7 @@ module l2c_tb;
     open_track(3, ctx, prn_init(3));
 
     tile_run(0, 1'b1);
-    wait_searches(1, 30000);
+    wait_searches(1, 40000);
     wait_tracks(3, 2, 20000);
 
     // Window state written back at the end of the window
@@ -1232,17 +1230,16 @@ module l2c_tb;
     add_emitter(0, 1, start, carrier, 32'h2000_0000, 0.4);
 
     // 50 Hz, a quarter chip and 45 degrees off
-    first_track_word = 2;
-    ctx.word = 16'(first_track_word);
-    ctx.code = advance_samples(code_for_column(0, start, first_track_word, 1), emitter_code_freq[0], prn_init(1), 1);
+    ctx.word = 16'd2;
+    ctx.code = advance_samples(code_for_column(0, start, 2, 1), emitter_code_freq[0], prn_init(1), 1);
     ctx.code_freq = 32'(NOMINAL_CODE_FREQ);
     ctx.carrier_freq = carrier + hz(50.0);
-    ctx.carrier_phase = 32'h2000_0000 + 32'(64 * first_track_word) * carrier + 32'h2000_0000;
+    ctx.carrier_phase = 32'h2000_0000 + 32'(128) * carrier + 32'h2000_0000;
     open_track(0, ctx, prn_init(1));
     tile_run(0, 1'b1);
 
     passes = 12;
-    paced_tracking(0, passes, 64 * 4096);
+    paced_tracking(0, 2, passes, 64 * 4096);
 
     first_pll = 0.0;
     first_dll = 0.0;
@@ -1385,9 +1382,8 @@ module l2c_tb;
     ring_write64(ctx_address(channel, 5), ctx[5]);
 
     smp_preloaded = 1'b1;
-    first_track_word = int'(model_ctx.word);
     tile_run(0, 1'b1);
-    paced_tracking(channel, 4, 16384);
+    paced_tracking(channel, int'(model_ctx.word), 4, 16384);
     smp_preloaded = 1'b0;
 
     for (int r = 0; r < 4 && r < track_log_words.size(); r++) begin
@@ -1991,13 +1987,13 @@ module l2c_tb;
     join_none
     for (int t = 0; t < TILES; t++) tile_run(t, 1'b1);
     for (int t = 0; t < TILES; t++) begin
-      for (int c = 0; c < TILE_CHANNELS - 1; c++) begin
-        channel = TILE_CHANNELS * t + c;
+      for (int local_channel = 0; local_channel < TILE_CHANNELS - 1; local_channel++) begin
+        channel = TILE_CHANNELS * t + local_channel;
         emitter = channel % 3;
         ctx.word = 16'(track_word);
         ctx.code = code_for_column(emitter, start[emitter], track_word, 1);
         ctx.code_freq = emitter_code_freq[emitter];
-        ctx.carrier_freq = emitter_freq[emitter] + hz(10.0 * (c % 4));
+        ctx.carrier_freq = emitter_freq[emitter] + hz(10.0 * (local_channel % 4));
         ctx.carrier_phase = emitter_phase[emitter] + 32'(64 * track_word) * emitter_freq[emitter];
         prepare_track(channel, ctx, prn_init(emitter + 1), 1'b0);
       end
@@ -2022,6 +2018,7 @@ module l2c_tb;
         start_track(c);
       end
     end
+
     waited = 0;
     do begin
       done = 1'b1;
