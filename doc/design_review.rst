@@ -25,8 +25,10 @@ R15 came up while the specification was written.
      - At most one tracking pass in any four. One update takes at most 300
        cycles. A two-record tracking queue per tile, and a tracking record
        never waits behind a search result.
-     - ``many_tracks``: every update applied within the millisecond, search
-       rate within 1% of a search-only stretch.
+     - ``many_tracks``: 44 tracked channels (11 a tile, since a tile's twelfth
+       channel searches) with one search channel a tile; every update applied
+       before the channel's next millisecond, and the tiles' pass cadence
+       within 1% of a search-only stretch.
    * - R2
      - At a pass boundary column 31 needs the next channel's replica 62
        samples before the pass starts, while a single generator still makes

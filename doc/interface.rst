@@ -142,7 +142,7 @@ the first cycle after it.
      - CM register state, CM chip count (0 to 10,229), chip parity (0: the current chip is CM)
    * - 1
      - ``[63:42]``
-     - Doppler bin step, in carrier NCO units
+     - Doppler bin step, unsigned, in carrier NCO units
    * - 2
      - ``[26:0]``, ``[46:27]``
      - CL register state, CL chip count (0 to 767,249)
@@ -208,7 +208,8 @@ stream may pause (``meas_valid`` 0) inside a record.
      - Field
    * - 1
      - ``[31:0]``, ``[63:32]``
-     - peak bin power, sum of all bins shifted right by 9
+     - peak bin power, the low 32 bits of the sum of all bins (taken without
+       overflow) shifted right by 9
    * - 2
      - ``[7:0]``, ``[15:8]``, ``[63:32]``
      - column of the peak, Doppler bin of the peak, tile cycle stamp of the window's last pass
@@ -270,9 +271,11 @@ once with data 0, as does a read lost to a core reset. After any reset the
 previous result is 0. A read that arrives while a write is running waits
 behind it. The core side serves one access at a time, in the order taken.
 
-While ``rst_ring_n`` is asserted ``ring_out_valid`` is 0 and input bytes are
-dropped. A ring reset alone drops the packet in flight and a pending read
-result. An access already handed to the core finishes there.
+A write or read whose seven bytes have entered is handed to the core within
+three ``clk_ring`` cycles of its last byte. While ``rst_ring_n`` is asserted
+``ring_out_valid`` is 0 and input bytes are dropped. A ring reset alone drops
+the packet in flight and a pending read result. An access already handed to
+the core finishes there.
 
 Top registers
 -------------
