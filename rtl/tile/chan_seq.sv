@@ -682,9 +682,6 @@ module chan_seq
   assign done_code_count = current_code_count;
   assign done_stamp = current_stamp;
 
-  logic unused_state;
-  assign unused_state = ^carrier_freq[31:20];
-
   // CHECKS
   // A check judges the state eight edges after it starts, so that nothing before the first reset
   // is judged when a simulation starts from random values.

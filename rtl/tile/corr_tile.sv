@@ -34,9 +34,6 @@ module corr_tile
   // Chains are stitched after placement.
   assign scan_out = '0;
 
-  logic unused_scan;
-  assign unused_scan = ^{scan_en, scan_in};
-
   // RESET TREE
   // The reset port goes to one flop, which feeds one copy per unit. Every unit, the port flops
   // included, therefore enters and leaves reset two cycles after the pin. The copies are equal

@@ -309,12 +309,6 @@ module dump_unit
     end
   end
 
-  logic unused_bank;
-  assign unused_bank = ^{bank_rdata[0][63:32], bank_rdata[1][63:32]};
-
-  logic unused_square;
-  assign unused_square = high_product[1] ^ low_product[1] ^ square_sum[1];
-
   // CHECKS
   // A check judges the state eight edges after it starts, so that nothing before the first reset
   // is judged when a simulation starts from random values.

@@ -17,7 +17,6 @@ module rotator (
     logic signed [4:0] sine;
     logic signed [4:0] out_i;
     logic signed [4:0] out_q;
-    logic              unused_odd;
 
     // SAMPLE DECODE
     assign in_i = samples[4*k+3] ? (samples[4*k+2] ? -5'sd3 : -5'sd1) : (samples[4*k+2] ? 5'sd3 : 5'sd1);
@@ -64,7 +63,6 @@ module rotator (
     // ROTATION
     assign out_i = in_i * cosine + in_q * sine;
     assign out_q = in_q * cosine - in_i * sine;
-    assign unused_odd = out_i[0] ^ out_q[0];
 
     always_ff @(posedge clk) begin
       rot_i[4*k+3:4*k] <= out_i[4:1];
