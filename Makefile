@@ -91,17 +91,25 @@ synth: synth-$(BLOCK)
 synth-all: $(addprefix synth-,$(BLOCKS))
 
 # VT MIX
-# Each level is counted in its latest netlist, routed if there is one. A
-# level without any netlist fails the count.
+# Each level is counted in its latest netlist, routed if there is one, and
+# the cells of its routed GDS are read for SLVT. A level without any netlist
+# or without a GDS fails.
 VT_NETLISTS = $(foreach block,$(BLOCKS),$(firstword $(wildcard $(BUILD)/$(block)/pnr/6_final.v) $(BUILD)/$(block)/synth/$(block).v))
+VT_GDS = $(foreach block,$(BLOCKS),$(BUILD)/$(block)/pnr/6_final.gds)
 
 .PHONY: vt-mix test-vt-mix
 vt-mix:
-	$(PYTHON) scripts/vt_mix.py --out $(BUILD)/vt_mix $(VT_NETLISTS)
+	$(PYTHON) scripts/vt_mix.py --report $(BUILD)/vt_mix.rpt $(addprefix --gds ,$(VT_GDS)) $(VT_NETLISTS)
 
-# The count must refuse a netlist that holds an SLVT cell.
+# The count must refuse a netlist and a GDS that hold an SLVT cell.
 test-vt-mix:
-	! $(PYTHON) scripts/vt_mix.py --out $(BUILD)/vt_mix_test tests/cases/vt_mix_slvt.v
+	@mkdir -p $(BUILD)/tests
+	$(PYTHON) tests/cases/vt_mix_slvt_gds.py $(BUILD)/tests/vt_mix_slvt.gds
+	! $(PYTHON) scripts/vt_mix.py --report $(BUILD)/tests/vt_mix.rpt --gds $(BUILD)/tests/vt_mix_slvt.gds \
+	  tests/cases/vt_mix_slvt.v > /dev/null
+	grep '^FAIL' $(BUILD)/tests/vt_mix.rpt
+	grep -qx 'FAIL tests/cases/vt_mix_slvt.v holds 1 SLVT instances' $(BUILD)/tests/vt_mix.rpt
+	grep -qx 'FAIL $(BUILD)/tests/vt_mix_slvt.gds holds the cells BUFx2_ASAP7_75t_SL' $(BUILD)/tests/vt_mix.rpt
 
 # SIMULATION
 SIM_DIR := $(BUILD)/sim
@@ -131,6 +139,7 @@ endif
 
 include tools/equiv.mk
 include flow/scan.mk
+include flow/checks.mk
 
 # HOUSEKEEPING
 .PHONY: clean help
@@ -142,8 +151,12 @@ help:
 	@echo "make synth BLOCK=name      synthesis of corr_tile or l2c_corr (also synth-NAME, synth-all)"
 	@echo "make synth-corr_tile COLUMNS=24"
 	@echo "                           the tile from a copy of the package with another column count"
-	@echo "make vt-mix                cells by threshold voltage in each level's latest netlist"
-	@echo "make test-vt-mix           the count fails on tests/cases/vt_mix_slvt.v"
+	@echo "make vt-mix                cells by threshold voltage in each level's latest netlist, SLVT in its GDS"
+	@echo "make test-vt-mix           the count fails on tests/cases/vt_mix_slvt.v and an SLVT cell in a GDS"
+	@echo "make targets               specification targets that sign-off does not measure, in $(BUILD)/targets.rpt"
+	@echo "make test-targets          the targets fail on a top with a 12 um tile channel"
+	@echo "make fourstate             four-state reset simulation of the RTL"
+	@echo "make test-fourstate        the four-state run fails on an RTL copy with a reset left out"
 	@echo "make sim                   testbench build in $(SIM_DIR)"
 	@echo "make floorplan-NAME, gpl-NAME, place-NAME, views-corr_tile"
 	@echo "make scan-sim-NAME         scan shift through every chain of a placed level"

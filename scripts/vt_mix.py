@@ -16,7 +16,7 @@ KEYWORDS = {
 }
 
 
-class NetlistError(Exception):
+class InputError(Exception):
     pass
 
 
@@ -31,7 +31,7 @@ def parse(path):
     try:
         text = Path(path).read_text()
     except (OSError, UnicodeDecodeError) as error:
-        raise NetlistError(f"cannot read {path}: {error}")
+        raise InputError(f"cannot read {path}: {error}")
     modules = {}
     order = []
     current = None
@@ -49,7 +49,7 @@ def parse(path):
             continue
         if token == "endmodule":
             if statement:
-                raise NetlistError(f"{path}: statement without ';' at the end of module {current}")
+                raise InputError(f"{path}: statement without ';' at the end of module {current}")
             current = None
             continue
         if token == ";":
@@ -59,9 +59,9 @@ def parse(path):
             continue
         statement.append(token)
     if current is not None:
-        raise NetlistError(f"{path}: module {current or '?'} has no endmodule")
+        raise InputError(f"{path}: module {current or '?'} has no endmodule")
     if not modules:
-        raise NetlistError(f"{path}: no module found")
+        raise InputError(f"{path}: no module found")
     return modules, order
 
 
@@ -70,13 +70,13 @@ def count(modules, order):
     used = {master for masters in modules.values() for master in masters}
     tops = [name for name in order if name not in used]
     if len(tops) != 1:
-        raise NetlistError(f"expected one top module, found {tops or 'none'}")
+        raise InputError(f"expected one top module, found {tops or 'none'}")
     leaves = Counter()
     stack = [(tops[0], 1, ())]
     while stack:
         name, copies, path = stack.pop()
         if name in path:
-            raise NetlistError(f"module {name} instantiates itself")
+            raise InputError(f"module {name} instantiates itself")
         for master in modules[name]:
             if master in modules:
                 stack.append((master, copies, path + (name,)))
@@ -118,33 +118,80 @@ def report(path, top, leaves):
     return "\n".join(lines) + "\n", flavours
 
 
+def gds_cells(path):
+    try:
+        import klayout.db
+    except ImportError as error:
+        raise InputError(f"cannot read {path}: {error}")
+    if not Path(path).is_file():
+        raise InputError(f"cannot read {path}: no such file")
+    layout = klayout.db.Layout()
+    try:
+        layout.read(str(path))
+    except RuntimeError as error:
+        raise InputError(f"cannot read {path}: {error}")
+    if not layout.cells():
+        raise InputError(f"{path} holds no cell")
+    return [cell.name for cell in layout.each_cell()]
+
+
+def gds_report(path, names):
+    """Cells of a GDS by flavour; any name ending in _SL counts as SLVT."""
+    flavours = Counter()
+    forbidden = []
+    for name in names:
+        match = CELL.search(name)
+        flavour = FLAVOURS[match.group(1)] if match else "SLVT" if name.endswith("_SL") else None
+        if flavour:
+            flavours[flavour] += 1
+        if flavour in FORBIDDEN:
+            forbidden.append(name)
+    counts = ", ".join(f"{flavours[flavour]} {flavour}" for flavour in FLAVOURS.values())
+    return f"GDS ``{path}``: {len(names)} cell definitions, of which {counts}.", forbidden
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--out", default="build/vt_mix", help="folder for one table per level")
+    parser.add_argument("--report", default="build/vt_mix.rpt", help="one report for all levels")
+    parser.add_argument("--gds", action="append", default=[], help="a GDS whose cells must hold no SLVT cell")
     parser.add_argument("netlists", nargs="*")
     args = parser.parse_args()
 
     if not args.netlists:
         print("vt_mix: no netlist given", file=sys.stderr)
         return 1
-    out = Path(args.out)
-    out.mkdir(parents=True, exist_ok=True)
-    failed = False
+    texts = []
+    failures = []
     for path in args.netlists:
         try:
             top, leaves = count(*parse(path))
-        except NetlistError as error:
-            print(f"vt_mix: FAIL {error}", file=sys.stderr)
-            failed = True
+        except InputError as error:
+            failures.append(str(error))
             continue
         text, flavours = report(path, top, leaves)
-        (out / f"{top}.rst").write_text(text)
-        print(text)
+        texts.append(text)
         for flavour in FORBIDDEN:
             if flavours[flavour]:
-                print(f"vt_mix: FAIL {path} holds {flavours[flavour]} {flavour} instances", file=sys.stderr)
-                failed = True
-    return 1 if failed else 0
+                failures.append(f"{path} holds {flavours[flavour]} {flavour} instances")
+
+    lines = ["Layouts", "=======", ""]
+    for path in args.gds:
+        try:
+            line, forbidden = gds_report(path, gds_cells(path))
+        except InputError as error:
+            failures.append(str(error))
+            continue
+        lines.append(line)
+        if forbidden:
+            failures.append(f"{path} holds the cells {', '.join(sorted(forbidden))}")
+    if args.gds:
+        texts.append("\n".join(lines) + "\n")
+
+    texts += ["".join(f"FAIL {failure}\n" for failure in failures) or "PASS no SLVT or SRAM-Vt cell\n"]
+    Path(args.report).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.report).write_text("\n".join(texts))
+    print("\n".join(texts), end="")
+    return 1 if failures else 0
 
 
 if __name__ == "__main__":

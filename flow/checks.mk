@@ -1,0 +1,60 @@
+include tools/fourstate.mk
+
+# SPECIFICATION TARGETS
+# Targets that sign-off does not measure, on the newest layout of each level:
+# the routed one, or the placement of a run that has not reached routing yet.
+newest = $(if $(wildcard $(1)),$(firstword $(shell ls -t $(wildcard $(1)))),$(firstword $(1)))
+
+TARGETS_TILE_DEF = $(call newest,$(addprefix $(PNR_DIR_corr_tile)/,6_final.def 4_cts.def 3_place.def))
+TARGETS_TOP_DEF = $(call newest,$(addprefix $(PNR_DIR_l2c_corr)/,6_final.def 4_cts.def 3_place.def))
+TARGETS_TOP_NETLIST = $(call newest,$(addprefix $(PNR_DIR_l2c_corr)/,6_final.v 3_place.v 3_1_gpl.v) \
+                        $(SYNTH_NETLIST_l2c_corr))
+
+.PHONY: targets test-targets
+targets:
+	$(PYTHON) scripts/targets.py --tech $(TECH_TCL) --tile-setup flow/corr_tile/setup.tcl \
+	  --tile-floorplan $(PNR_DIR_corr_tile)/1_floorplan.def --tile-def $(TARGETS_TILE_DEF) \
+	  --tile-lef $(TILE_VIEWS)/corr_tile.lef --top-def $(TARGETS_TOP_DEF) --top-netlist $(TARGETS_TOP_NETLIST) \
+	  --signoff $(BUILD)/signoff --report $(BUILD)/targets.rpt
+
+# A top whose horizontal tile channel is 12 um wide must fail on both channel
+# rows, and on them only among the channels.
+test-targets:
+	@mkdir -p $(BUILD)/tests
+	! $(PYTHON) scripts/targets.py --top-def tests/cases/targets/channel_12um.def \
+	  --tile-lef tests/cases/targets/corr_tile.lef --signoff tests/cases/targets \
+	  --report $(BUILD)/tests/targets.rpt > /dev/null
+	grep 'tile channel' $(BUILD)/tests/targets.rpt
+	test "$$(grep -c '^horizontal tile channel, .* 12\.000 um .* FAIL$$' $(BUILD)/tests/targets.rpt)" = 2
+	test "$$(grep -c '^vertical tile channel, .* 6\.054 um .* pass$$' $(BUILD)/tests/targets.rpt)" = 2
+
+# FOUR-STATE RESET SIMULATION
+# FOURSTATE_REPLACE=ORIGINAL=COPY runs the bench with COPY in the place of one
+# RTL file.
+FOURSTATE_DIR = $(BUILD)/fourstate
+FOURSTATE_REPLACE ?=
+FOURSTATE_RTL = $(PACKAGE) $(COMMON_RTL) $(TILE_RTL) $(TOP_RTL)
+FOURSTATE_SOURCES = $(foreach file,$(FOURSTATE_RTL),$(if $(filter $(file)=%,$(FOURSTATE_REPLACE)),$(patsubst $(file)=%,%,$(FOURSTATE_REPLACE)),$(file))) \
+                    $(sort $(wildcard tb/macros/*.sv tb/cells/*.sv)) tests/fourstate_tb.sv
+
+define fourstate_files
+	@mkdir -p $(FOURSTATE_DIR)
+	@printf '%s\n' $(FOURSTATE_SOURCES) > $(FOURSTATE_DIR)/files.f
+	$(if $(FOURSTATE_REPLACE),grep -qx '$(lastword $(subst =, ,$(FOURSTATE_REPLACE)))' $(FOURSTATE_DIR)/files.f)
+endef
+
+.PHONY: fourstate test-fourstate
+fourstate:
+	$(fourstate_files)
+	$(call fourstate_run,$(FOURSTATE_DIR)/files.f,$(FOURSTATE_DIR)/run.log) \
+	  || { tail -n 25 $(FOURSTATE_DIR)/run.log; exit 1; }
+	grep 'fourstate: PASS' $(FOURSTATE_DIR)/run.log
+
+# With the reset of one control flop left out, aid_ready stays unknown.
+test-fourstate: FOURSTATE_DIR = $(BUILD)/tests/fourstate
+test-fourstate: FOURSTATE_REPLACE = rtl/top/aid_in.sv=tests/cases/fourstate/aid_in.sv
+test-fourstate:
+	$(fourstate_files)
+	! $(call fourstate_run,$(FOURSTATE_DIR)/files.f,$(FOURSTATE_DIR)/run.log)
+	grep -m 2 'fourstate: aid_ready unknown after the resets' $(FOURSTATE_DIR)/run.log
+	grep 'fourstate: FAIL' $(FOURSTATE_DIR)/run.log
