@@ -1,6 +1,10 @@
 # PLACE AND ROUTE
 PNR_RUN ?= $(TOOL_ENV) $(PNR) -exit
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
+RCX_RULES ?= $(ASAP7_PLATFORM)/rcx_patterns.rules
+CELL_GDS := $(BUILD)/tech/gds/cells_rvt.gds $(BUILD)/tech/gds/cells_lvt.gds
+LAYOUT_TECH := $(BUILD)/tech/klayout/asap7.lyt
 PNR_VIEW_CORNERS := ss tt ff
 TILE_VIEWS := $(BUILD)/corr_tile/views
 TILE_VIEW_FILES := $(TILE_VIEWS)/corr_tile.lef $(addprefix $(TILE_VIEWS)/corr_tile_,$(addsuffix .lib,$(PNR_VIEW_CORNERS)))
@@ -12,6 +16,9 @@ FLOW_INPUTS_floorplan = flow/lib/floorplan.tcl flow/$(1)/floorplan.tcl flow/$(1)
 FLOW_INPUTS_scan = flow/lib/scan.tcl
 FLOW_INPUTS_gpl = flow/lib/gpl.tcl flow/$(1)/place.tcl constraints/$(1)_func.sdc
 FLOW_INPUTS_place = flow/lib/place.tcl flow/lib/reports.tcl constraints/$(1)_func.sdc
+FLOW_INPUTS_cts = flow/lib/cts.tcl flow/lib/reports.tcl flow/$(1)/clock.tcl constraints/$(1)_func.sdc
+FLOW_INPUTS_route = flow/lib/route.tcl flow/lib/reports.tcl constraints/$(1)_func.sdc
+FLOW_INPUTS_gds = flow/lib/gds.py
 FLOW_INPUTS_image = flow/lib/image.tcl
 FLOW_INPUTS_views = flow/lib/views.tcl constraints/$(1)_func.sdc
 FLOW_INPUTS_check = scripts/check_floorplan.py
@@ -40,16 +47,41 @@ define pnr_image
 	  || { tail -n 30 $(BUILD)/$(1)/pnr/logs/$(2)_image.log; exit 1; }
 endef
 
+# $(call floorplan_check,BLOCK,STAGE)
+define floorplan_check
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/$(1)/pnr/$(2).def --setup flow/$(1)/setup.tcl \
+	  --tech $(TECH_TCL) $(if $(filter l2c_corr,$(1)),--lef $(TILE_VIEWS)/corr_tile.lef) \
+	  --report $(BUILD)/$(1)/pnr/reports/$(2)_check.rpt.new \
+	  && mv $(BUILD)/$(1)/pnr/reports/$(2)_check.rpt.new $(BUILD)/$(1)/pnr/reports/$(2)_check.rpt
+endef
+
+# $(call gds_run,BLOCK,BLOCK_GDS,BLOCK_LEFS)
+define gds_run
+	@mkdir -p $(BUILD)/$(1)/pnr/logs
+	$(TOOL_ENV) $(KLAYOUT) -zz -r flow/lib/gds.py -rd tech=$(LAYOUT_TECH) -rd def_file=$(BUILD)/$(1)/pnr/6_final.def \
+	  -rd top=$(1) -rd out=$(BUILD)/$(1)/pnr/6_final.gds -rd cells="$(CELL_GDS)" -rd blocks="$(2)" -rd lefs="$(3)" \
+	  > $(BUILD)/$(1)/pnr/logs/6_final_gds.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$(1)/pnr/logs/6_final_gds.log; exit 1; }
+endef
+
+# The top's GDS takes in the routed tile's as the cell corr_tile.
+GDS_BLOCKS_l2c_corr = $(BUILD)/corr_tile/pnr/6_final.gds
+GDS_LEFS_l2c_corr = $(TILE_VIEWS)/corr_tile.lef
+
 define pnr_rules
 PNR_DIR_$(1) := $(BUILD)/$(1)/pnr
 PNR_UPSTREAM_$(1) := $(SYNTH_NETLIST_$(1)) $(TECH_TCL) $(if $(filter l2c_corr,$(1)),$(TILE_VIEW_FILES))
 
-$(foreach stage,floorplan scan gpl place image check,$(eval $(call pnr_stamp_rule,$(1),$(stage))))
+$(foreach stage,floorplan scan gpl place cts route gds image check,$(eval $(call pnr_stamp_rule,$(1),$(stage))))
 
-.PHONY: floorplan-$(1) gpl-$(1) place-$(1)
+.PHONY: floorplan-$(1) gpl-$(1) place-$(1) cts-$(1) route-$(1) gds-$(1) final-$(1)
 floorplan-$(1): $$(PNR_DIR_$(1))/reports/1_floorplan.png
 gpl-$(1): $$(PNR_DIR_$(1))/3_1_gpl.odb
 place-$(1): $$(PNR_DIR_$(1))/reports/3_place.png $$(PNR_DIR_$(1))/reports/3_place_check.rpt
+cts-$(1): $$(PNR_DIR_$(1))/reports/4_cts.png
+route-$(1): $$(PNR_DIR_$(1))/reports/6_final.png $$(PNR_DIR_$(1))/reports/6_final_check.rpt
+gds-$(1): $$(PNR_DIR_$(1))/6_final.gds
+final-$(1): place-$(1) cts-$(1) route-$(1) gds-$(1) $(if $(filter corr_tile,$(1)),views-corr_tile)
 
 $$(PNR_DIR_$(1))/1_floorplan.odb: $(STAMPS)/pnr-$(1)-floorplan.sha $$(PNR_UPSTREAM_$(1))
 	$$(call pnr_run,$(1),flow/lib/floorplan.tcl,1_floorplan)
@@ -63,13 +95,27 @@ $$(PNR_DIR_$(1))/3_1_gpl.odb: $(STAMPS)/pnr-$(1)-gpl.sha $$(PNR_DIR_$(1))/2_scan
 $$(PNR_DIR_$(1))/3_place.odb: $(STAMPS)/pnr-$(1)-place.sha $$(PNR_DIR_$(1))/3_1_gpl.odb
 	$$(call pnr_run,$(1),flow/lib/place.tcl,3_place)
 
+$$(PNR_DIR_$(1))/4_cts.odb: $(STAMPS)/pnr-$(1)-cts.sha $$(PNR_DIR_$(1))/3_place.odb
+	$$(call pnr_run,$(1),flow/lib/cts.tcl,4_cts)
+
+# The route stage also writes 6_final.def and 6_final.v.
+$$(PNR_DIR_$(1))/5_route.odb: $(STAMPS)/pnr-$(1)-route.sha $$(PNR_DIR_$(1))/4_cts.odb
+	$$(call pnr_run,$(1),flow/lib/route.tcl,5_route,FLOW_RCX_RULES=$(RCX_RULES))
+
+$$(PNR_DIR_$(1))/6_final.gds: $(STAMPS)/pnr-$(1)-gds.sha $$(PNR_DIR_$(1))/5_route.odb $$(GDS_BLOCKS_$(1)) $$(GDS_LEFS_$(1))
+	$$(call gds_run,$(1),$$(GDS_BLOCKS_$(1)),$$(GDS_LEFS_$(1)))
+
 $$(PNR_DIR_$(1))/reports/%.png: $(STAMPS)/pnr-$(1)-image.sha $$(PNR_DIR_$(1))/%.odb
 	$$(call pnr_image,$(1),$$*)
 
+$$(PNR_DIR_$(1))/reports/6_final.png: $(STAMPS)/pnr-$(1)-image.sha $$(PNR_DIR_$(1))/5_route.odb
+	$$(call pnr_image,$(1),6_final)
+
 $$(PNR_DIR_$(1))/reports/3_place_check.rpt: $(STAMPS)/pnr-$(1)-check.sha $$(PNR_DIR_$(1))/3_place.odb
-	$(PYTHON) scripts/check_floorplan.py --def $$(PNR_DIR_$(1))/3_place.def --setup flow/$(1)/setup.tcl \
-	  --tech $(TECH_TCL) $(if $(filter l2c_corr,$(1)),--lef $(TILE_VIEWS)/corr_tile.lef) --report $$@.new \
-	  && mv $$@.new $$@
+	$$(call floorplan_check,$(1),3_place)
+
+$$(PNR_DIR_$(1))/reports/6_final_check.rpt: $(STAMPS)/pnr-$(1)-check.sha $$(PNR_DIR_$(1))/5_route.odb
+	$$(call floorplan_check,$(1),6_final)
 endef
 
 $(foreach block,$(BLOCKS),$(eval $(call pnr_rules,$(block))))
@@ -84,12 +130,16 @@ test-check-floorplan: $(TECH_TCL)
 	grep '^FAIL ' $(BUILD)/tests/check_floorplan.txt | diff tests/cases/floorplan/bad_tile.expected -
 
 # TILE VIEWS
-# The abstract and one timing view a corner come from the latest tile
-# database. Each corner has a session of its own, and the SDC drops its
-# driving cells, which would be counted into every arc of the view.
-TILE_DB = $(or $(lastword $(wildcard $(addprefix $(PNR_DIR_corr_tile)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb))),$(PNR_DIR_corr_tile)/3_place.odb)
+# The abstract and one timing view a corner come from the routed tile. Each
+# corner has a session of its own, and the SDC drops its driving cells, which
+# would be counted into every arc of the view.
+TILE_DB = $(PNR_DIR_corr_tile)/5_route.odb
 
 $(eval $(call pnr_stamp_rule,corr_tile,views))
+
+# The top is synthesized against the tile's timing view, which is brought up
+# to date before the top's synthesis inputs are hashed.
+$(STAMPS)/synth-l2c_corr.sha: $(TILE_VIEW_FILES)
 
 .PHONY: views-corr_tile
 views-corr_tile: $(TILE_VIEW_FILES)
@@ -103,4 +153,4 @@ $(TILE_VIEWS)/corr_tile.lef: $(STAMPS)/pnr-corr_tile-views.sha $(TILE_DB)
 
 $(TILE_VIEWS)/corr_tile_%.lib: $(STAMPS)/pnr-corr_tile-views.sha $(TILE_DB) $(TILE_VIEWS)/corr_tile_views.sdc
 	$(call pnr_run,corr_tile,flow/lib/views.tcl,views_$*,FLOW_STAGE=$(basename $(notdir $(TILE_DB))) \
-	  FLOW_CORNER=$* FLOW_SDC=$(TILE_VIEWS)/corr_tile_views.sdc)
+	  FLOW_CORNER=$* FLOW_SDC=$(TILE_VIEWS)/corr_tile_views.sdc FLOW_RCX_RULES=$(RCX_RULES))

@@ -24,14 +24,39 @@ if {$die_size eq ""} {
     set core_width [snap [expr {sqrt($core_area * $aspect_ratio)}] $site_width]
     set core_height [snap [expr {$core_area / $core_width}] $row_height]
     set die_width [expr {$core_width + 2 * $core_margin}]
-    set die_height [expr {$core_height + 2 * $core_margin}]
 } else {
     lassign $die_size die_width die_height
     set core_width [expr {$die_width - 2 * $core_margin}]
     set core_height [expr {$die_height - 2 * $core_margin}]
 }
 set core_right [expr {$core_margin + $core_width}]
-set core_top [expr {$core_margin + $core_height}]
+
+# The north SRAMs are flush with the core top and their M4 pins must lie on
+# tracks, so the core grows by whole rows until they do.
+for {set added_rows 0} {1} {incr added_rows} {
+    set core_top [expr {$core_margin + $core_height}]
+    set die_height [expr {$core_height + 2 * $core_margin}]
+    initialize_floorplan -site $SITE \
+        -die_area [list 0 0 $die_width $die_height] \
+        -core_area [list $core_margin $core_margin $core_right $core_top]
+    source $TRACKS_TCL
+
+    set off_track 0
+    foreach {master orientation} [list $bin_sram R0 $context_sram MY] {
+        lassign [master_size $master] width height
+        lassign [pin_track_shift $master $orientation 0 [expr {$core_top - $height}]] dx dy
+        if {$dy != 0} {
+            set off_track 1
+        }
+    }
+    if {!$off_track} {
+        break
+    }
+    if {$die_size ne "" || $added_rows == 8} {
+        error "no core height near $core_height um puts the pins of the north SRAMs on tracks"
+    }
+    set core_height [expr {$core_height + $row_height}]
+}
 
 set outline_report [open $report_dir/1_floorplan_outline.rpt w]
 puts $outline_report [format "standard cells  %9.1f um2" $cell_area]
@@ -41,11 +66,6 @@ puts $outline_report [format "die             %9.3f x %.3f um" $die_width $die_h
 puts $outline_report [format "utilization     %9.1f %%" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 close $outline_report
 puts [exec cat $report_dir/1_floorplan_outline.rpt]
-
-initialize_floorplan -site $SITE \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_margin $core_margin $core_right $core_top]
-source $TRACKS_TCL
 
 # MACROS
 # The bin SRAMs stand in a column on the east edge and the context SRAM in the
@@ -61,8 +81,9 @@ set bin_x [on_grid [expr {$core_right - $bin_width}]]
 lassign [macros_of $bin_sram] bin_north bin_south
 place_macro -macro_name [$bin_north getName] -orientation R0 -exact \
     -location [list $bin_x [on_grid [expr {$core_top - $bin_height}]]]
+lassign [pin_track_shift $bin_sram R0 $bin_x $core_margin up] dx dy
 place_macro -macro_name [$bin_south getName] -orientation R0 -exact \
-    -location [list $bin_x $core_margin]
+    -location [list $bin_x [on_grid [expr {$core_margin + $dy}]]]
 
 set context [lindex [macros_of $context_sram] 0]
 set context_y [on_grid [expr {$core_top - $context_height}]]

@@ -50,3 +50,18 @@ set place_density 0.65
 set cell_padding 1            ;# sites each side
 set pin_keepout 3.0           ;# soft strip beside the SRAM pin edges
 set max_utilization 0.72
+
+# CLOCK TREE
+set timing_corners {ss tt ff}
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set sram_clock_buffer BUFx12_ASAP7_75t_R   ;# one for each SRAM clock pin
+
+# REPAIR
+set port_buffer BUFx4_ASAP7_75t_R
+set hold_margin 20            ;# ps
+
+# ROUTING
+set clock_routing_layers M4-M6
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -21,7 +21,32 @@ set tile_north_y [expr {$core_bottom + [snap [expr {$channel_bottom + $tile_chan
 set core_right [expr {$core_left + [snap_up [expr {$tile_east_x + $tile_width + $east_width - $core_left}] $site_width]}]
 set core_top [expr {$core_bottom + [snap_up [expr {$tile_north_y + $tile_height + $margin_north - $core_bottom}] $row_height]}]
 set die_width [expr {$core_right + $core_margin}]
-set die_height [expr {$core_top + $core_margin}]
+
+# The loop SRAM is flush with the core top and its M4 pins must lie on
+# tracks, so the core grows by whole rows until they do.
+for {set added_rows 0} {1} {incr added_rows} {
+    set die_height [expr {$core_top + $core_margin}]
+    initialize_floorplan -site $SITE \
+        -die_area [list 0 0 $die_width $die_height] \
+        -core_area [list $core_left $core_bottom $core_right $core_top]
+    source $TRACKS_TCL
+
+    lassign [pin_track_shift $loop_sram R0 0 [expr {$core_top - $loop_height}]] dx dy
+    if {$dy == 0} {
+        break
+    }
+    if {$added_rows == 8} {
+        error "no core height near [expr {$core_top - $core_bottom}] um puts the pins of the loop SRAM on tracks"
+    }
+    set core_top [expr {$core_top + $row_height}]
+}
+
+# The tiles' pins and the buffer SRAMs' pins must lie on tracks too: each
+# macro moves by less than half a track pitch.
+foreach name {tile_west_x tile_east_x} {
+    lassign [pin_track_shift $tile_master R0 [set $name] 0] dx dy
+    set $name [on_grid [expr {[set $name] + $dx}]]
+}
 
 set outline_report [open $report_dir/1_floorplan_outline.rpt w]
 puts $outline_report [format "tile            %9.3f x %.3f um" $tile_width $tile_height]
@@ -31,11 +56,6 @@ puts $outline_report [format "core            %9.3f x %.3f um" [expr {$core_righ
 puts $outline_report [format "die             %9.3f x %.3f um" $die_width $die_height]
 close $outline_report
 puts [exec cat $report_dir/1_floorplan_outline.rpt]
-
-initialize_floorplan -site $SITE \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_left $core_bottom $core_right $core_top]
-source $TRACKS_TCL
 
 # TILES
 # The north tiles stand upright and the south tiles mirrored, so that the
@@ -57,6 +77,10 @@ foreach {inst x y orientation} [list \
 set column_east_x [on_grid [expr {$core_left + $sram_width + $sram_channel}]]
 set sram_south_y [on_grid [expr {$channel_bottom - $sram_height}]]
 set sram_north_y [on_grid $tile_north_y]
+foreach name {sram_south_y sram_north_y} {
+    lassign [pin_track_shift $buffer_sram R0 0 [set $name]] dx dy
+    set $name [on_grid [expr {[set $name] + $dy}]]
+}
 if {$sram_south_y < $core_bottom || $sram_north_y + $sram_height > $core_top} {
     error "the buffer SRAMs overrun the core"
 }

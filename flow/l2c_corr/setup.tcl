@@ -72,3 +72,22 @@ set cell_padding 1
 set max_utilization 0.80
 set routing_column_cells {u_replay.rpl_data*}          ;# replay bus register
 set sram_channel_cells {u_buffer.* u_buf_writer.g_slot*} ;# bank output and write registers
+
+# CLOCK TREE
+set timing_corners {ss tt ff}
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set sram_clock_buffer BUFx12_ASAP7_75t_R   ;# one for each SRAM clock pin
+set trunk_buffer BUFx16f_ASAP7_75t_R       ;# every buffer of the tile trunk
+set delay_buffer BUFx2_ASAP7_75t_R         ;# steps that balance tiles and registers
+set max_delay_cells 12
+set balance_tolerance 5.0     ;# ps
+
+# REPAIR
+set port_buffer BUFx4_ASAP7_75t_R
+set hold_margin 20            ;# ps
+
+# ROUTING
+set clock_routing_layers M4-M7
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

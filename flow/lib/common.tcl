@@ -19,7 +19,8 @@ set_thread_count [setting FLOW_THREADS 2]
 # Tile views that the top reads as a macro
 set tile_views [setting FLOW_TILE_VIEWS build/corr_tile/views]
 
-proc read_views {corner} {
+# One corner, or several named corners of one session
+proc read_views {corners} {
     global TECH_LEF CELL_LEFS MACRO_LEFS block tile_views
     read_lef $TECH_LEF
     foreach lef [concat $CELL_LEFS $MACRO_LEFS] {
@@ -29,18 +30,28 @@ proc read_views {corner} {
         read_lef $tile_views/corr_tile.lef
     }
 
-    set corner_name [string toupper $corner]
-    foreach lib [concat [set ::LIBS_$corner_name] [set ::MACRO_LIBS_$corner_name]] {
-        read_liberty $lib
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
     }
-    if {$block eq "l2c_corr"} {
-        read_liberty $tile_views/corr_tile_$corner.lib
+    foreach corner $corners {
+        set corner_name [string toupper $corner]
+        set libs [concat [set ::LIBS_$corner_name] [set ::MACRO_LIBS_$corner_name]]
+        if {$block eq "l2c_corr"} {
+            lappend libs $tile_views/corr_tile_$corner.lib
+        }
+        foreach lib $libs {
+            if {[llength $corners] > 1} {
+                read_liberty -corner $corner $lib
+            } else {
+                read_liberty $lib
+            }
+        }
     }
 }
 
-proc load_stage {name {corner ss}} {
+proc load_stage {name {corners ss}} {
     global pnr_dir
-    read_views $corner
+    read_views $corners
     read_db $pnr_dir/$name.odb
 }
 
@@ -108,4 +119,46 @@ proc site_size {site_name} {
         }
     }
     error "site $site_name is in no library"
+}
+
+# Move {dx dy}, in um, that puts the pins of a macro placed at x y on the
+# tracks of their layer: the shortest, or with "up" the shortest upward or
+# eastward. The first signal pin stands for all of them.
+proc pin_track_shift {master_name orientation x y {direction nearest}} {
+    set odb_block [ord::get_db_block]
+    set dbu [$odb_block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $master_name]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+            set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+            break
+        }
+    }
+    set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$orientation in {MY R180}} {
+        set centre_x [expr {[$master getWidth] - $centre_x}]
+    }
+    if {$orientation in {MX R180}} {
+        set centre_y [expr {[$master getHeight] - $centre_y}]
+    }
+
+    set layer [$box getTechLayer]
+    set grid [$odb_block findTrackGrid $layer]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+        lassign [$grid getGridPatternY 0] origin count step
+        set offset [expr {round($y * $dbu) + $centre_y - $origin}]
+    } else {
+        lassign [$grid getGridPatternX 0] origin count step
+        set offset [expr {round($x * $dbu) + $centre_x - $origin}]
+    }
+    set shift [expr {($step - $offset % $step) % $step}]
+    if {$direction eq "nearest" && 2 * $shift > $step} {
+        set shift [expr {$shift - $step}]
+    }
+    set shift [expr {double($shift) / $dbu}]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+        return [list 0.0 $shift]
+    }
+    return [list $shift 0.0]
 }

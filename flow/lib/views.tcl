@@ -14,7 +14,20 @@ if {$corner eq ""} {
 
 # TIMING VIEW
 # One corner a session, so that no other corner's delays leak into the view.
+# Behind the clock tree the view carries the tree's delay, which the top's
+# tree is balanced against.
 load_stage $stage $corner
+if {[llength [get_cells -quiet clkbuf_*]]} {
+    set ::clock_tree_built 1
+}
 read_constraints
-estimate_parasitics -placement
+if {[info exists ::clock_tree_built]} {
+    set_propagated_clock [all_clocks]
+}
+if {[setting FLOW_RCX_RULES] ne "" && [string match 5_* $stage]} {
+    set_extraction_rules_file [setting FLOW_RCX_RULES]
+    extract_parasitics -for_timing
+} else {
+    estimate_parasitics -placement
+}
 write_timing_model -library_name ${block}_$corner $view_dir/${block}_$corner.lib

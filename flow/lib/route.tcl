@@ -1,0 +1,63 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/lib/reports.tcl
+
+load_stage 4_cts $timing_corners
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_dont_use $DONT_USE
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+
+# GLOBAL ROUTE
+# Without -allow_congestion an overflow stops the stage here.
+set overflow_report $report_dir/5_route_overflow.rpt
+tee -file $overflow_report {global_route -congestion_report_file $report_dir/5_route_congestion.rpt -verbose}
+
+# TIMING REPAIR
+# The global routes foretell the wires better than the placement did, so
+# setup and hold are repaired once more before detailed routing.
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_timing -setup_margin 0 -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+set timing [open $report_dir/5_1_grt_timing.rpt w]
+foreach corner {ss ff} {
+    foreach side {max min} {
+        puts $timing [corner_slack $corner $side]
+    }
+}
+close $timing
+puts [exec cat $report_dir/5_1_grt_timing.rpt]
+
+# ANTENNAS
+# The kit has no diode cell, so violations are cured with metal bridges.
+if {[check_antennas -report_file $report_dir/5_route_antennas.rpt] > 0} {
+    repair_antennas -jumper_only
+}
+
+# DETAILED ROUTE
+detailed_route -output_drc $report_dir/5_route_drc.rpt -verbose 1
+set file [open $report_dir/5_route_drc.rpt]
+set markers [regexp -all {violation type} [read $file]]
+close $file
+set file [open $report_dir/5_route_drc_count.rpt w]
+puts $file "router violations: $markers"
+close $file
+puts "router violations: $markers"
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+save_stage 5_route
+write_def $pnr_dir/6_final.def
+write_verilog $pnr_dir/6_final.v
+
+# REPORTS
+set_extraction_rules_file [setting FLOW_RCX_RULES]
+extract_parasitics -for_timing
+corner_reports 5_route
