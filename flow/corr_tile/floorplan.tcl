@@ -19,23 +19,30 @@ foreach inst [$odb_block getInsts] {
 }
 
 lassign [site_size $SITE] site_width row_height
+# The aspect ratio is that of the die. With a margin m on every side the core
+# area A gives the die height H from r H^2 - 2m(r+1) H + 4m^2 - A = 0.
 if {$die_size eq ""} {
     set core_area [expr {($cell_area + $macro_area) / $utilization}]
-    set core_width [snap [expr {sqrt($core_area * $aspect_ratio)}] $site_width]
-    set core_height [snap [expr {$core_area / $core_width}] $row_height]
-    set die_width [expr {$core_width + 2 * $core_margin}]
+    set margin_term [expr {2 * $core_margin * ($aspect_ratio + 1)}]
+    set root [expr {sqrt($margin_term ** 2 - 4 * $aspect_ratio * (4 * $core_margin ** 2 - $core_area))}]
+    set die_height [expr {($margin_term + $root) / (2 * $aspect_ratio)}]
+    set core_height [snap [expr {$die_height - 2 * $core_margin}] $row_height]
 } else {
     lassign $die_size die_width die_height
-    set core_width [expr {$die_width - 2 * $core_margin}]
     set core_height [expr {$die_height - 2 * $core_margin}]
 }
-set core_right [expr {$core_margin + $core_width}]
 
 # The north SRAMs are flush with the core top and their M4 pins must lie on
-# tracks, so the core grows by whole rows until they do.
+# tracks, so the core grows by whole rows until they do. The width follows
+# the height.
 for {set added_rows 0} {1} {incr added_rows} {
     set core_top [expr {$core_margin + $core_height}]
     set die_height [expr {$core_height + 2 * $core_margin}]
+    if {$die_size eq ""} {
+        set die_width [snap [expr {$aspect_ratio * $die_height}] $site_width]
+    }
+    set core_width [expr {$die_width - 2 * $core_margin}]
+    set core_right [expr {$core_margin + $core_width}]
     initialize_floorplan -site $SITE \
         -die_area [list 0 0 $die_width $die_height] \
         -core_area [list $core_margin $core_margin $core_right $core_top]

@@ -18,14 +18,19 @@ set tile_east_x [expr {$tile_west_x + [snap_up [expr {$tile_width + $tile_channe
 set tile_south_y [expr {$core_bottom + [snap_up $margin_south $row_height]}]
 set channel_bottom [expr {$tile_south_y + $tile_height}]
 set tile_north_y [expr {$core_bottom + [snap [expr {$channel_bottom + $tile_channel_horizontal - $core_bottom}] $row_height]}]
-set core_right [expr {$core_left + [snap_up [expr {$tile_east_x + $tile_width + $east_width - $core_left}] $site_width]}]
+set least_core_right [expr {$core_left + [snap_up [expr {$tile_east_x + $tile_width + $east_width - $core_left}] $site_width]}]
 set core_top [expr {$core_bottom + [snap_up [expr {$tile_north_y + $tile_height + $margin_north - $core_bottom}] $row_height]}]
-set die_width [expr {$core_right + $core_margin}]
 
 # The loop SRAM is flush with the core top and its M4 pins must lie on
 # tracks, so the core grows by whole rows until they do.
+# The die is 2:1, so the east region takes the width that the height leaves.
 for {set added_rows 0} {1} {incr added_rows} {
     set die_height [expr {$core_top + $core_margin}]
+    set die_width [snap [expr {$aspect_ratio * $die_height}] $site_width]
+    if {$die_width < $least_core_right + $core_margin} {
+        error "the arrangement needs a die wider than $aspect_ratio times its height"
+    }
+    set core_right [expr {$die_width - $core_margin}]
     initialize_floorplan -site $SITE \
         -die_area [list 0 0 $die_width $die_height] \
         -core_area [list $core_left $core_bottom $core_right $core_top]

@@ -1,4 +1,5 @@
 # FLOORPLAN
+set aspect_ratio 2.0
 set core_margin 1.08          ;# die edge to core, four rows
 set tile_master corr_tile
 set buffer_sram fakeram7_256x256
