@@ -141,6 +141,20 @@ include tools/equiv.mk
 include flow/scan.mk
 include flow/checks.mk
 
+# SIGN-OFF
+# Every level is rebuilt to GDS, signed off (the tile first, because the top
+# reads its run), and held to the project's own checks. All steps run, and
+# the target fails if any did.
+.PHONY: signoff
+signoff: final-l2c_corr
+	status=0; \
+	signoff run signoff/corr_tile.toml || status=1; \
+	signoff run signoff/l2c_corr.toml || status=1; \
+	for check in targets vt-mix fourstate scan-sim-corr_tile scan-sim-l2c_corr; do \
+	    $(MAKE) $$check || status=1; \
+	done; \
+	exit $$status
+
 # HOUSEKEEPING
 .PHONY: clean help
 clean:

@@ -41,6 +41,11 @@ model = ["tb/macros/fakeram_256x64.sv"]
 name = "fakeram7_128x64"
 model = ["tb/macros/fakeram7_128x64.sv"]
 
+# The top's buffer SRAMs, which the tile's bench builds with the rest of the RTL
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/macros/fakeram7_256x256.sv"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
