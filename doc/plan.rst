@@ -435,32 +435,44 @@ Tile
 Outline
 ^^^^^^^
 
-The tile core is sized for 56% utilization at an aspect ratio of 1.5:1:
+The tile die is sized for an aspect ratio of 1.5:1 and 56% utilization of
+the core:
 
 ``core area = (standard-cell area + macro area) / 0.56``
 
-The macros are two ``fakeram_256x64`` (16.72 x 42.0 um) and one
-``fakeram7_128x64`` (16.72 x 21.6 um), 1,765.6 um2 together. With about
-4,500 um2 of cells the core comes to about 130 x 87 um. The floorplan step
-takes the cell area from the synthesized netlist and prints the outline in
-``1_floorplan_outline.rpt``. Once the RTL is frozen the die size is written
-into the tile settings (``die_size``) and no longer follows the netlist.
+The cell area is that of the full-scan tile, so every flop counts at the size
+of the scan flop that replaces it after the floorplan. The macros are two
+``fakeram_256x64`` (16.72 x 42.0 um) and one ``fakeram7_128x64`` (16.72 x
+21.6 um), 1,765.6 um2 together. With the 1.08 um margin on every side, the
+core area gives the die height, which the floorplan step rounds down to whole
+rows of the core. The north SRAMs are flush with the core top and their M4
+pins must lie on tracks, so the core then grows by whole rows until they do.
+The die width is 1.5 times the die height. The floorplan step takes the cell
+area from the synthesized netlist and prints the outline in
+``1_floorplan_outline.rpt``. At RTL freeze we write the die into the tile
+settings (``die_size`` in ``flow/corr_tile/setup.tcl``). From then on it no
+longer follows the netlist, and the floorplan step stops if the north SRAMs'
+pins are off the tracks.
 
-.. list-table:: Tile outline, current netlist
+.. list-table:: Tile outline, current build (``1_floorplan_outline.rpt`` of ``corr_tile``)
    :header-rows: 1
 
    * - Item
      - Value
-   * - Standard cells
-     - 5,136.0 um2
+   * - Standard cells, flops at their scan size
+     - 4,629.7 um2
    * - Macros
      - 1,765.6 um2
    * - Core
-     - 135.918 x 90.450 um
+     - 132.300 x 87.480 um
    * - Die
-     - 138.078 x 92.610 um
+     - 134.460 x 89.640 um
    * - Utilization at the floorplan
-     - 56.1%
+     - 55.3%
+
+The core first came to 321 rows, and three more rows put the pins of the
+north SRAMs on tracks (``1_floorplan.log`` of ``corr_tile``). These rows bring
+the utilization to 55.3%.
 
 Macros
 ^^^^^^
@@ -623,9 +635,16 @@ on M2, M4 and M6 and never runs over a macro.
 Outline
 ^^^^^^^
 
-The outline is the sum of its parts and follows the tile size. With the
-current tile it is 420.930 x 213.570 um, and with a 130 x 87 um tile it comes to
-about 410 x 205 um, close to 2:1 in both cases.
+The die is 2:1. Its height follows from the tiles, the horizontal tile
+channel, the north and south margins and the core margins, each rounded to
+whole rows. As in the tile, the core then grows by whole rows until the M4
+pins of the loop SRAM, flush with the core top, lie on tracks. The width is
+twice the height, and the east region takes the width that the SRAM columns,
+the routing column and the tiles leave. The floorplan step stops if that is
+less than 45 um. Each tile then moves by less than half a track so that its
+pins lie on tracks. The current outline, from ``1_floorplan_outline.rpt`` of
+``l2c_corr``, is a die of 416.880 x 208.440 um and a core of 414.720 x
+206.280 um. The core grew by three rows for the loop SRAM's pins.
 
 .. list-table:: West to east
    :header-rows: 1
@@ -633,25 +652,25 @@ about 410 x 205 um, close to 2:1 in both cases.
    * - Part
      - Width (um)
    * - Core margin
-     - 1.08
+     - 1.080
    * - West SRAM column
-     - 33.25
+     - 33.250
    * - SRAM channel
-     - 15.00
+     - 15.000
    * - East SRAM column
-     - 33.25
+     - 33.250
    * - Routing column
-     - 10.03
+     - 10.012
    * - Tile
-     - 138.08
+     - 134.460
    * - Vertical tile channel
-     - 6.05
+     - 6.084
    * - Tile
-     - 138.08
+     - 134.460
    * - East region
-     - 45.04
+     - 48.204
    * - Core margin
-     - 1.08
+     - 1.080
 
 .. list-table:: South to north
    :header-rows: 1
@@ -663,18 +682,18 @@ about 410 x 205 um, close to 2:1 in both cases.
    * - South margin
      - 8.10
    * - Tile
-     - 92.61
+     - 89.64
    * - Horizontal tile channel
      - 9.99
    * - Tile
-     - 92.61
+     - 89.64
    * - North margin
-     - 8.10
+     - 8.91
    * - Core margin
      - 1.08
 
-The SRAM columns then leave 16.7 um of rows north and south of them for the
-sample front and the ring interface.
+The SRAM columns then leave 13.8 um of rows south of them for the ring
+interface and 14.5 um north of them for the sample front.
 
 Channels and margins
 ^^^^^^^^^^^^^^^^^^^^
@@ -698,23 +717,89 @@ of 48 nm (M4, M5) and 64 nm (M6, M7).
   under the supply straps, and M2 between the rails of its rows. The replay
   pins of a north tile and the mirrored south tile below it share their x
   positions, so each bit drops to both on one M5 track.
-- Vertical tile channel, 6 um. It carries only the clock trunk and holds no
-  cells. Its row pieces would be under 2 um wide, so they are removed with
-  their end caps.
-- North and south margins, 8 um. Each carries the ``cmd_`` and ``evt_``
-  wires of the two tiles beside it, 66 per tile, and the wires of the west
-  tile run about 200 um. A margin has 168 M4 and 126 M6 tracks, less about
-  13 under the supply straps, so 132 wires use under half, and its 30 rows
-  take the repeaters.
+- Vertical tile channel, 6.1 um. It carries only the clock trunk and holds
+  no cells. Its row pieces would be about 2 um wide, so they are removed
+  with their end caps.
+- South margin, 8.1 um, and north margin, 8.9 um. Each carries the ``cmd_``
+  and ``evt_`` wires of the two tiles beside it, 66 per tile, and the wires
+  of the west tile run about 200 um. The south margin, the narrower, has 168
+  M4 and 126 M6 tracks, less about 13 under the supply straps, so 132 wires
+  use under half. The rows of the margins, 30 south and 33 north, take the
+  repeaters.
 
 Clock trunk
 ^^^^^^^^^^^
 
-``clk_core`` enters on the south edge under the vertical channel. The trunk
-runs north in that channel to the middle of the horizontal channel, and
-branches there east and west to the clock pins of the four tiles, which sit
-in the middle of each tile's channel edge. The tiles' branches are therefore
-equal in length. The top's own registers hang on the same trunk.
+In the tile, ``clk_core`` enters in the middle of the south edge and drives
+a buffer tree of ``BUFx4``, ``BUFx8`` and ``BUFx12``. The clock wires are
+estimated with the values of M5, since the platform's clock values (51
+ohm/um) are far above them, and are routed on M4 to M6. The SRAM clock pins
+leave the net while the tree is built, because the tree builder would give
+them a tree of their own that clocks them well before the registers. Each
+then gets a ``BUFx12`` of its own next to its pin, fed from the net that
+feeds the leaf buffer of the nearest register, so it sits at leaf level.
+
+At the top the tile and SRAM clock pins leave ``clk_core`` in the same way.
+The top's own registers get a tree of their own from the ``clk_core`` pin,
+with the same buffers and wire values, routed on M4 to M7, and the four
+buffer SRAMs and the loop SRAM join it at leaf level as in the tile.
+``clk_smp`` and ``clk_ring`` have trees of their own. The tiles hang on a
+trunk of ``BUFx16f`` buffers:
+
+- a buffer in the south margin above the ``clk_core`` pin,
+- the trunk north through the vertical tile channel to a branch buffer where
+  it crosses the horizontal channel,
+- a branch west and a branch east along the channel, each to a buffer
+  between the clock pins of a north tile and the mirrored south tile below
+  it, which drives both.
+
+Every tile has its clock pin in the middle of its channel edge, so the four
+paths from the branch buffer are equal in length. Delay cells (``BUFx2``)
+then go ahead of the trunk or ahead of the register tree, one at a time,
+until the tiles' registers come within 5 ps of the mean clock arrival at the
+top's registers at the slow corner, or one cell past it. The arrival at a
+tile's registers is that at its clock pin plus the insertion delay of the
+tile's slow Liberty view at the clock slew on the pin, midway between its
+early and late values. In the current build two delay cells went ahead of
+the trunk, which brought the tiles' registers to 412.0 ps against 408.6 ps
+for the top's registers, with parasitics from the placement (``4_cts.log``
+of ``l2c_corr``).
+
+The routed clocks, extracted at the typical corner (``5_route_clock.rpt`` of
+each block), give these rising-edge figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Clock
+     - Latency (ps)
+     - Skew (ps)
+   * - ``corr_tile``
+     - ``clk_core``
+     - 132.6 to 173.7
+     - 41.0
+   * - ``l2c_corr``
+     - ``clk_core``, with the tiles' registers
+     - 229.6 to 315.0
+     - 85.4
+   * - ``l2c_corr``
+     - ``clk_smp``
+     - 196.1 to 236.7
+     - 40.6
+   * - ``l2c_corr``
+     - ``clk_ring``
+     - 273.1 to 312.9
+     - 39.7
+
+The latencies carry the early and late derates, so each skew includes their
+difference. At the top the tiles' registers are counted through the tile's
+typical Liberty view, and the latest of them, those of ``u_tile2``, set the
+top's largest ``clk_core`` latency. The slowest clock edge at a register is
+31.5 ps in the tile and 27.2 ps at the top. With these trees the routed tile
+has worst slacks of 73.0 ps for setup at the slow corner and 16.3 ps for
+hold at the fast corner, and the top 49.1 ps and 10.7 ps
+(``5_route_timing.rpt``).
 
 Pins
 ^^^^
@@ -798,8 +883,8 @@ while it repairs, so that both get a buffer tree.
 
 Flops with an asynchronous clear have no scan twin and stay as they are,
 as do all flops of ``rst_sync`` and ``cdc_sync``. The scan step lists each of
-them with its reason in ``2_scan.rpt``. In the current tile netlist all
-7,834 flops are scan flops.
+them with its reason in ``2_scan.rpt``. In the current tile all 6,662 flops
+are scan flops (``2_scan.rpt`` of ``corr_tile``).
 
 Chains are stitched by location after the first global placement. A chain
 holds at most 600 flops of one clock domain.
@@ -810,8 +895,9 @@ Checks
 ``scripts/check_floorplan.py`` reads a placed DEF and the block's flow
 settings, and fails on any of these:
 
-- an aspect ratio more than 5% off the target, or placed utilization (cells,
-  taps and macros over the core) above 72% in the tile or 80% at the top,
+- a die aspect ratio more than 5% off the target, or placed utilization
+  (cells, taps and macros over the core) above 72% in the tile or 80% at the
+  top,
 - a macro off the manufacturing grid, not fixed, outside the core,
   overlapping another, in a wrong orientation, or not flush with its edge,
 - a cell inside a macro keep-out or a hard placement blockage,
@@ -866,7 +952,7 @@ corner (RVT, from the kit's Liberty and wire values), before the 5% derate:
   margin to pins near the east end of the far tiles, about 250 um. The replay
   bus runs about 150 um from its register in the routing column to the west
   pins of ``u_tile1`` and ``u_tile3``, with four tiles as loads.
-- Inside a tile of about 130 x 87 um, the pins sit next to the logic that
+- Inside a tile of about 134 x 90 um, the pins sit next to the logic that
   uses them (replay at the south-west, commands and events at the north-east),
   so a pin reaches its flop in under 100 um.
 
