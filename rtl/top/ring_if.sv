@@ -180,8 +180,8 @@ module ring_if (
     .q         (ack_sync)
   );
 
-  // While the core is in reset nothing is handed over, and a read that is taken, waiting or
-  // running finishes at once with data 0.
+  // While the core is in reset nothing is handed over, the previous result is 0, and a read that
+  // is taken, waiting or running finishes at once with data 0.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pend_valid <= 1'b0;
@@ -189,8 +189,8 @@ module ring_if (
       read_busy <= 1'b0;
       result <= '0;
     end else if (!core_alive) begin
+      result <= '0;
       if ((hs_req && !hs_write) || (pend_valid && !pend_write) || (packet_end && packet_read)) begin
-        result <= '0;
         read_busy <= 1'b0;
       end else if (take_read) begin
         read_busy <= 1'b1;
