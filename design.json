@@ -81,6 +81,7 @@
       "tests/cases/*.hex"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=model_acq",

@@ -59,6 +59,7 @@
       "tests/cases/*.hex"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "instance": "dut.u_tile0",
     "plusargs": [
       "+test=workload",
@@ -79,7 +80,8 @@
   "model": "model/l2c_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeram7_128x64"
+    "fakeram7_128x64",
+    "fakeram7_256x256"
   ],
   "platform": "asap7",
   "flow": {

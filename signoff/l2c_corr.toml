@@ -56,3 +56,38 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_buf_writer.u_rd_publish.q", "u_reg_bus.u_ack_publish.q", "u_ring_if.u_req_publish.q", "u_smp_front.u_wr_publish.q"]
+reason = "Gray-coded sample FIFO pointers and the ring request and acknowledge levels, each published from a register of its own domain and taken through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_smp_n"]
+to = ["u_smp_front.u_wr_publish.stage1"]
+reason = "both domains' reset ports clear the crossing flops asynchronously, so both halves of the FIFO clear together"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n", "rst_smp_n"]
+reason = "each reset port asserts its domain at once and is released through a two-flop bridge, and clears the crossing flops of its crossings"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bus.result"]
+to = ["u_ring_if.result"]
+reason = "read data held in the core domain until the acknowledge, which the ring side takes through its synchronizer before it captures the word"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_if.hs_write", "u_ring_if.hs_wdata", "u_ring_if.hs_addr"]
+to = ["u_reg_bus.write_q", "u_reg_bus.data_q", "u_reg_bus.addr_q"]
+reason = "request fields held in the ring domain while the request level is up; the core captures them once that level has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_smp_front.g_entry[*].entry"]
+to = ["u_buf_writer.g_slot[*].slot_data", "u_buf_writer.overflow"]
+reason = "FIFO entries written in the sample domain and read only when the synchronized Gray write pointer shows them"

@@ -1030,6 +1030,17 @@ module l2c_tb;
     emitter_amplitude[index] = amplitude;
   endfunction
 
+  // A carrier with no code: both code registers at 0 keep the chip at +1.
+  function automatic void add_tone(int index, bit [31:0] carrier, bit [31:0] phase, real amplitude);
+    emitter_on[index] = 1'b1;
+    emitter_init[index] = '0;
+    emitter_code[index] = '0;
+    emitter_freq[index] = carrier;
+    emitter_code_freq[index] = 32'(NOMINAL_CODE_FREQ);
+    emitter_phase[index] = phase;
+    emitter_amplitude[index] = amplitude;
+  endfunction
+
   // Code state that puts an emitter on column `column` of a pass starting at word `word`.
   function automatic code_state_t code_for_column(int index, code_state_t start, int word, int column);
     return advance_samples(start, emitter_code_freq[index], emitter_init[index], 64 * word - LEAD + 2 * column);
@@ -1077,10 +1088,15 @@ module l2c_tb;
   task automatic test_codes();
     bit [26:0] cm_end [3];
     bit [26:0] cl_end [3];
+    bit [15:0] unmapped [28] = '{16'h1101, 16'h1201, 16'h1401, 16'h1801, 16'h3001, 16'h5001, 16'h9001, 16'h10C1,
+                                 16'h000A, 16'h0012, 16'h0022, 16'h0042, 16'h0082, 16'h0102, 16'h0202, 16'h0402,
+                                 16'h0802, 16'h4002, 16'h8002, 16'h2201, 16'h6001, 16'hA001, 16'h2301, 16'h3101,
+                                 16'h6101, 16'hA101, 16'h0101, 16'h21C1};
     code_init_t init;
     window_t win;
     track_ctx_t ctx;
     bit [63:0] value;
+    bit [63:0] context_before;
     bit [31:0] register;
     search_result_t result;
 
@@ -1145,6 +1161,26 @@ module l2c_tb;
     expect_equal("unmapped tile register", register, 0);
     ring_read(16'h2100 + 16'(16 * 13), register);
     expect_equal("context of local channel 13", register, 0);
+
+    // Addresses one bit away from LOOP_GAINS, TILE_CTRL of tile 0 and the high halves of word 0 of
+    // channel 0 in the loop state and the contexts. They read 0, and writes to them change nothing.
+    ring_write64(state_address(0, 0), 64'h1357_2468_0BAD_F00D);
+    ring_read64(ctx_address(0, 0), context_before);
+    foreach (unmapped[k]) begin
+      ring_write(unmapped[k], 32'h5A5A_0776);
+    end
+    foreach (unmapped[k]) begin
+      ring_read(unmapped[k], register);
+      expect_equal($sformatf("unmapped address 0x%04h", unmapped[k]), register, 0);
+    end
+    ring_read64(state_address(0, 0), value);
+    expect_equal("loop state word 0 of channel 0 after writes to unmapped addresses", value, 64'h1357_2468_0BAD_F00D);
+    ring_read64(ctx_address(0, 0), value);
+    expect_equal("context word 0 of channel 0 after writes to unmapped addresses", value, context_before);
+    ring_read(REG_LOOP_GAINS, register);
+    expect_equal("LOOP_GAINS after writes to unmapped addresses", register, GAINS_RESET);
+    read_tile_reg(0, TILE_CTRL, register);
+    expect_equal("TILE_CTRL of tile 0 after writes to unmapped addresses", register, 1);
     ring_read(REG_SAMPLE_COUNT, register);
     expect_equal("SAMPLE_COUNT", register, smp_count);
     ring_read(REG_STATUS, register);
@@ -1500,6 +1536,62 @@ module l2c_tb;
     expect_equal($sformatf("previous read result after a %s", reset), answer_data, 0);
   endtask
 
+  // A core reset shorter than a clk_core period, with a read result held from before it and a
+  // write to LOOP_GAINS on its way to the core. The reset restarts the top: the previous result
+  // reads 0 and the gains keep their reset value. The ring runs at its own period here, so the
+  // reset falls two and a half ring periods after the last byte entered, well before the core
+  // could apply the write.
+  task automatic write_lost_to_core_reset();
+    bit [55:0] bytes;
+    bit [31:0] value;
+    bit taken;
+    int tries;
+    int waited;
+
+    ring_read(REG_ID, value);
+
+    // A write is refused while the previous access finishes, so it is sent again until taken.
+    // Each try waits for the bytes of the one before to come back first.
+    ring_lock = 1'b1;
+    bytes = {32'h0000_0777, REG_LOOP_GAINS, 4'd1, 4'd1};
+    tries = 0;
+    do begin
+      repeat (3) @(posedge clk_ring);
+      @(negedge clk_ring);
+      ring_received.delete();
+      for (int k = 0; k < 7; k++) begin
+        ring_in_valid = 1'b1;
+        ring_in_data = bytes[8*k +: 8];
+        @(negedge clk_ring);
+      end
+      ring_in_valid = 1'b0;
+      taken = ring_received.size() > 0 && ring_received[0] == 8'h91;
+      tries++;
+    end while (!taken && tries < 20);
+    if (!taken) begin
+      fail("write to LOOP_GAINS not taken before the short core reset");
+    end
+
+    #(2.0 * ring_period);
+    rst_core_n = 1'b0;
+    smp_count = 0;
+    #(0.6);
+    rst_core_n = 1'b1;
+    model_reset();
+    waited = 0;
+    while (ring_received.size() < 7 && waited < 16) begin
+      @(posedge clk_ring);
+      waited++;
+    end
+    repeat (4) @(posedge clk_ring);
+    ring_lock = 1'b0;
+
+    set_clocks(smp_period, fast_ring);
+    first_read_after_reset("core reset that followed a finished read");
+    ring_read(REG_LOOP_GAINS, value);
+    expect_equal("LOOP_GAINS after a write lost to a core reset", value, GAINS_RESET);
+  endtask
+
   // Core reset with an aid record offered through it and ring packets during it.
   task automatic core_reset(real length);
     bit [3:0] answer;
@@ -1587,6 +1679,7 @@ module l2c_tb;
     ring_other_packet();
     ring_reset(400.0, 1'b1);
     ring_write(REG_LOOP_GAINS, 32'h0000_1357);
+    write_lost_to_core_reset();
 
     // The register checks after the other resets go faster on a quicker ring
     set_clocks(61.095, fast_ring);
@@ -1637,6 +1730,53 @@ module l2c_tb;
       end
     end
     track_on[0] = 1'b0;
+    channels_after_core_reset();
+  endtask
+
+  // A core reset leaves every channel idle, whatever its word 5 held: with the tiles stopped,
+  // every channel is set to search from word 0 before the reset, and no pass may follow it.
+  // Then each local channel in turn, on all tiles at once, gets a window on words not yet
+  // written, which must wait for them.
+  task automatic channels_after_core_reset();
+    window_t win;
+    bit [31:0] value;
+    int future_word;
+
+    for (int t = 0; t < TILES; t++) tile_run(t, 1'b0);
+    for (int c = 0; c < CHANNELS; c++) begin
+      ring_write64(ctx_address(c, 5), {48'd0, 14'd0, MODE_SEARCH});
+    end
+    rst_core_n = 1'b0;
+    smp_count = 0;
+    #(100.0);
+    rst_core_n = 1'b1;
+    model_reset();
+    core_wait(10);
+    feed_to(64 * 70);
+    for (int t = 0; t < TILES; t++) tile_run(t, 1'b1);
+    core_wait(800);
+    for (int t = 0; t < TILES; t++) begin
+      read_tile_reg(t, TILE_PASS_COUNT, value);
+      expect_equal($sformatf("PASS_COUNT of tile %0d after a core reset, with every channel idle", t), value, 0);
+    end
+
+    future_word = int'(words_written()) + 1000;
+    for (int c = 0; c < TILE_CHANNELS; c++) begin
+      for (int t = 0; t < TILES; t++) begin
+        win = make_window(TILE_CHANNELS * t + c, MASK_COMBINED, 1, future_word, random_code(100, 100), hz(0.0),
+                          22'(hz(500.0)), 32'h4000_0000);
+        open_window(win, prn_init(1), 1'b0);
+      end
+      core_wait(200);
+      for (int t = 0; t < TILES; t++) begin
+        ring_write64(ctx_address(TILE_CHANNELS * t + c, 5), 64'd0);
+      end
+    end
+    core_wait(800);
+    for (int t = 0; t < TILES; t++) begin
+      read_tile_reg(t, TILE_PASS_COUNT, value);
+      expect_equal($sformatf("PASS_COUNT of tile %0d after windows on words not yet written", t), value, 0);
+    end
   endtask
 
   // RUN MEASUREMENT STALL
@@ -1665,7 +1805,10 @@ module l2c_tb;
       ctx.carrier_phase = emitter_phase[k] + 32'(128) * emitter_freq[k];
       open_track(k, ctx, prn_init(k + 1));
     end
-    win = make_window(4, MASK_COMBINED, 1, 0, random_code(300, 300), hz(0.0), 22'(hz(500.0)), 32'h4000_0000);
+    // The window of channel 4 is opened before its words are written and must wait for all of them
+    win = make_window(4, MASK_COMBINED, 1, 32, random_code(300, 300), hz(0.0), 22'(hz(500.0)), 32'h4000_0000);
+    open_window(win, prn_init(3), 1'b1);
+    win = make_window(12, MASK_COMBINED, 1, 1, random_code(400, 400), hz(0.0), 22'(hz(500.0)), 32'h4000_0000);
     open_window(win, prn_init(3), 1'b1);
 
     // Samples run ahead of the passes, which then follow each other at full rate
@@ -1676,9 +1819,31 @@ module l2c_tb;
     wait_tracks(0, 1, 20000);
     wait_tracks(1, 1, 20000);
 
+    // Tile 1 starts a window that ends inside the stall, after tracking records have filled the
+    // FIFO, so its result must be dropped whole
     drops_allowed = 1'b1;
     meas_policy = 2;
+    tile_run(1, 1'b1);
     core_wait(11000);
+
+    // Window of tile 1 done, result dropped
+    missing = 0;
+    waited = 0;
+    do begin
+      ring_read64(ctx_address(12, 6), word6);
+      if (!word6[16]) core_wait(500);
+      waited++;
+    end while (!word6[16] && waited < 20);
+    if (!word6[16]) begin
+      fail("window of channel 12 not done in the stall");
+    end
+    core_wait(1000);
+    if (window_pending[12]) begin
+      window_pending[12] = 1'b0;
+      missing++;
+    end else begin
+      fail("search result of channel 12 went out while the FIFO was held full");
+    end
     meas_policy = 1;
 
     waited = 0;
@@ -1691,7 +1856,6 @@ module l2c_tb;
     end
 
     // A window whose result was dropped is found done in its context
-    missing = 0;
     if (window_pending[4]) begin
       ring_read64(ctx_address(4, 6), word6);
       if (!word6[16]) begin
@@ -1728,6 +1892,12 @@ module l2c_tb;
       if (count < 3 || error > 4000.0) begin
         fail($sformatf("channel %0d mean PLL error %0.0f over its last records after the stall", c, error));
       end
+    end
+
+    // No pass ran ahead of its words
+    for (int t = 0; t < 2; t++) begin
+      read_tile_reg(t, TILE_STALE_PASSES, value);
+      expect_equal($sformatf("STALE_PASSES of tile %0d", t), value, 0);
     end
     final_checks();
   endtask
@@ -2053,7 +2223,10 @@ module l2c_tb;
     real worst;
     real cycles;
     bit [31:0] value;
+    code_state_t flat;
+    int window_ms [2] = '{2, 1};
     int windows;
+    int passes;
 
     set_clocks(fast_smp, fast_ring);
     start_run();
@@ -2063,7 +2236,8 @@ module l2c_tb;
       start[k] = random_code(100 * k, 1000 * k);
       add_emitter(k, k + 1, start[k], hz(-2000.0 + 1500.0 * k), random32(), 0.3);
     end
-    feed_to(64 * 100);
+    add_tone(3, hz(500.0), random32(), 0.8);
+    feed_to(64 * 150);
 
     // Front end at its own rate: one sample in four cycles of clk_smp
     set_clocks(61.095, 20.0);
@@ -2071,13 +2245,21 @@ module l2c_tb;
     smp_limit = 64'd1 << 40;
     smp_feed = 1'b1;
 
+    // Window 0 of a tile sums two milliseconds of a code from a random state. Window 1 has both
+    // code registers at 0, so its replica is +1 wherever the mask lets a chip through, and the
+    // tone puts the mask of every column into the peak and the sum. Its code frequency, near the
+    // limit, makes cycles that cross three chips.
     windows = 2;
+    passes = (window_ms[0] + window_ms[1]) * DOPPLER_BINS;
     for (int t = 0; t < TILES; t++) begin
-      for (int k = 0; k < windows; k++) begin
-        win = make_window(TILE_CHANNELS * t + k, (t + k) % 3, 1, 8 * k + 4 * t, random_code(1000 * k, 1000 * t),
-                          hz(-3000.0 + 1000.0 * k), 22'(hz(500.0)), 32'h4000_0000);
-        open_window(win, prn_init(k + 1), 1'b1);
-      end
+      win = make_window(TILE_CHANNELS * t, t % 3, window_ms[0], 4 * t, random_code(0, 1000 * t), hz(-3000.0),
+                        22'(hz(500.0)), 32'h4000_0000);
+      open_window(win, prn_init(1), 1'b1);
+      flat = '0;
+      flat.phase = random32();
+      win = make_window(TILE_CHANNELS * t + 1, 1 + t % 2, window_ms[1], 8 + 4 * t, flat, hz(-2000.0), 22'(hz(500.0)),
+                        32'h5F00_0000 - 32'h0040_0000 * t);
+      open_window(win, prn_init(2), 1'b1);
     end
     for (int t = 0; t < TILES; t++) tile_run(t, 1'b1);
     $display("workload: tiles started at %0.0f ns", $realtime);
@@ -2105,7 +2287,7 @@ module l2c_tb;
     end
     for (int t = 0; t < TILES; t++) begin
       read_tile_reg(t, TILE_PASS_COUNT, value);
-      expect_equal($sformatf("PASS_COUNT of tile %0d", t), value, windows * DOPPLER_BINS);
+      expect_equal($sformatf("PASS_COUNT of tile %0d", t), value, passes);
     end
     final_checks();
   endtask
