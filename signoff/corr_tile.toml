@@ -46,6 +46,13 @@ model = ["tb/macros/fakeram7_128x64.sv"]
 name = "fakeram7_256x256"
 model = ["tb/macros/fakeram7_256x256.sv"]
 
+# POWER
+# The workload fills the buffer with a fast sample clock and then runs every
+# clock at its own period; power is taken from there on.
+[power]
+workload = "test=workload"
+from_ns = "steady_start_ns"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

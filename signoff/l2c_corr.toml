@@ -50,6 +50,13 @@ lef = "build/corr_tile/views/corr_tile.lef"
 gds = "build/corr_tile/pnr/6_final.gds"
 lib = { slow = "build/corr_tile/views/corr_tile_ss.lib", typical = "build/corr_tile/views/corr_tile_tt.lib", fast = "build/corr_tile/views/corr_tile_ff.lib" }
 
+# POWER
+# The workload fills the buffer with a fast sample clock and then runs every
+# clock at its own period; power is taken from there on.
+[power]
+workload = "test=workload"
+from_ns = "steady_start_ns"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -2244,6 +2244,7 @@ module l2c_tb;
     smp_every = 4;
     smp_limit = 64'd1 << 40;
     smp_feed = 1'b1;
+    $display("FIGURE steady_start_ns %0d", int'($realtime) + 100);
 
     // Window 0 of a tile sums two milliseconds of a code from a random state. Window 1 has both
     // code registers at 0, so its replica is +1 wherever the mask lets a chip through, and the
