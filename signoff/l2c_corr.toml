@@ -71,10 +71,10 @@ from = ["u_buf_writer.u_rd_publish.q", "u_reg_bus.u_ack_publish.q", "u_ring_if.u
 reason = "Gray-coded sample FIFO pointers and the ring request and acknowledge levels, each published from a register of its own domain and taken through two flops"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["rst_core_n", "rst_smp_n"]
 to = ["u_smp_front.u_wr_publish.stage1"]
-reason = "both domains' reset ports clear the crossing flops asynchronously, so both halves of the FIFO clear together"
+reason = "the write pointer's publish register takes an asynchronous clear from both domains' reset ports, so both halves of the sample FIFO clear together even with one clock stopped; it is not a reset synchronizer, and its output crosses through the core side's two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"

@@ -2,7 +2,7 @@
 set utilization 0.56
 set aspect_ratio 1.5
 set core_margin 1.08          ;# die edge to core, four rows
-set die_size {}               ;# {width height} in um once the RTL is frozen; empty derives it
+set die_size {134.460 89.640}  ;# frozen with the RTL: 1.5:1 at 55.3% of the full-scan cells and macros
 set bin_sram fakeram_256x64
 set context_sram fakeram7_128x64
 set macro_halo 2.0

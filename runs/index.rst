@@ -1,0 +1,123 @@
+Runs
+====
+
+Every run that decided something, in order. Timing is at the slow corner
+(SS, 0.63 V, 100 C) for setup and at the fast corner (FF) for hold, from the
+flow's reports unless the sign-off column says otherwise. A dash means the
+run did not reach that stage. Records: ``synth_columns.rst``,
+``place_first.rst``, ``place_c24.rst``, ``route_first.rst`` and
+``signoff_first.rst``; sign-off excerpts are in ``signoff/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - Router DRC
+     - Area
+   * - Column count, 24/32/40
+     - ``b248362``
+     - tile
+     - synthesis
+     - +3 / +8 / +3 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 26,585 / 31,151 / 35,371 cells
+   * - First placement, 32 columns
+     - ``a31985c``
+     - tile
+     - placement
+     - +17.0
+     - 0
+     - 
+     - 0
+     - 
+     - 34,644 cells, 62.1%
+   * - First placement, 32 columns
+     - ``a31985c``
+     - top
+     - placement
+     - -267.1
+     - -2,861
+     - 
+     - 0
+     - 
+     - 16,842 cells, 75.6%
+   * - 24 columns
+     - ``5fe8614``
+     - tile
+     - placement
+     - +9.5
+     - 0
+     - 
+     - 0
+     - 
+     - 57.4%
+   * - 24 columns
+     - ``5fe8614``
+     - top
+     - placement
+     - +23.6
+     - 0
+     - 
+     - 0
+     - 
+     - 
+   * - Reset tree and column controls
+     - ``f52cbe4``
+     - tile
+     - placement
+     - +59.6
+     - 0
+     - 
+     - 0
+     - 
+     - 26,998 cells
+   * - First route
+     - ``437d4d2``
+     - tile
+     - GDS
+     - +79.7
+     - 0
+     - +15.5
+     - 0
+     - 0
+     - 
+   * - First route
+     - ``437d4d2``
+     - top
+     - GDS
+     - +75.6
+     - 0
+     - +15.8
+     - 0
+     - 0
+     - 
+   * - Outlines at 1.5:1 and 2:1
+     - ``33fb5ed``
+     - tile
+     - sign-off
+     - +78.1 (sign-off)
+     - 0
+     - +16.2 (sign-off)
+     - 0
+     - 0
+     - 134.46 x 89.64 um
+   * - Ring reset fix
+     - ``TOP_COMMIT``
+     - top
+     - sign-off
+     - TOP_WNS
+     - 0
+     - TOP_HOLD
+     - 0
+     - 0
+     - 416.88 x 208.44 um

@@ -1,0 +1,33 @@
+name,figure,value
+corr_tile,bench_columns,24
+corr_tile,bench_cycles,43737
+corr_tile,bench_pass_cycles,512
+corr_tile,bench_steady_start_ns,5281
+corr_tile,cell_area_um2,5067.99
+corr_tile,core_area_um2,9934.4
+corr_tile,die_area_um2,12053
+corr_tile,excepted_endpoints,0
+corr_tile,exceptions,4
+corr_tile,hold_slack_ns,0.016224
+corr_tile,period_ns,1.111
+corr_tile,power_mw,24.8244
+corr_tile,setup_slack_ns,0.078063
+corr_tile,synth_cells,26998
+corr_tile,timed_endpoints,27115
+corr_tile,wire_length_um,167846
+l2c_corr,bench_columns,24
+l2c_corr,bench_cycles,43737
+l2c_corr,bench_pass_cycles,512
+l2c_corr,cell_area_um2,4534.85
+l2c_corr,core_area_um2,85548.4
+l2c_corr,die_area_um2,86894.5
+l2c_corr,excepted_endpoints,2254
+l2c_corr,exceptions,24
+l2c_corr,hold_slack_ns,0.011763
+l2c_corr,hypothesis_ms_per_kcycle,187.5
+l2c_corr,max_delays_ns,1
+l2c_corr,period_ns,1.111
+l2c_corr,setup_slack_ns,0.008893
+l2c_corr,synth_cells,16897
+l2c_corr,timed_endpoints,31405
+l2c_corr,wire_length_um,494852
