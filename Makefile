@@ -140,6 +140,7 @@ endif
 include tools/equiv.mk
 include flow/scan.mk
 include flow/checks.mk
+include flow/flat.mk
 
 # SIGN-OFF
 # Every level is rebuilt to GDS, signed off (the tile first, because the top
