@@ -151,7 +151,7 @@ signoff: final-l2c_corr
 	status=0; \
 	signoff run signoff/corr_tile.toml || status=1; \
 	signoff run signoff/l2c_corr.toml || status=1; \
-	for check in targets vt-mix fourstate scan-sim-corr_tile scan-sim-l2c_corr; do \
+	for check in targets vt-mix fourstate flat-timing scan-sim-corr_tile scan-sim-l2c_corr; do \
 	    $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
