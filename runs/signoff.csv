@@ -18,16 +18,17 @@ corr_tile,wire_length_um,167846
 l2c_corr,bench_columns,24
 l2c_corr,bench_cycles,43737
 l2c_corr,bench_pass_cycles,512
-l2c_corr,cell_area_um2,4534.85
+l2c_corr,bench_steady_start_ns,5281
+l2c_corr,cell_area_um2,4560.29
 l2c_corr,core_area_um2,85548.4
 l2c_corr,die_area_um2,86894.5
-l2c_corr,excepted_endpoints,2254
+l2c_corr,excepted_endpoints,2256
 l2c_corr,exceptions,24
-l2c_corr,hold_slack_ns,0.011763
+l2c_corr,hold_slack_ns,0.013961
 l2c_corr,hypothesis_ms_per_kcycle,187.5
 l2c_corr,max_delays_ns,1
 l2c_corr,period_ns,1.111
-l2c_corr,setup_slack_ns,0.008893
-l2c_corr,synth_cells,16897
-l2c_corr,timed_endpoints,31405
-l2c_corr,wire_length_um,494852
+l2c_corr,setup_slack_ns,0.072525
+l2c_corr,synth_cells,16872
+l2c_corr,timed_endpoints,31406
+l2c_corr,wire_length_um,495924
