@@ -112,12 +112,12 @@ run did not reach that stage. Records: ``synth_columns.rst``,
      - 0
      - 134.46 x 89.64 um
    * - Ring reset fix
-     - ``TOP_COMMIT``
+     - ``ff8656a``
      - top
      - sign-off
-     - TOP_WNS
+     - +72.5 (sign-off)
      - 0
-     - TOP_HOLD
+     - +14.0 (sign-off)
      - 0
      - 0
      - 416.88 x 208.44 um
