@@ -19,6 +19,66 @@ tee -file $overflow_report {global_route -congestion_report_file $report_dir/5_r
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_timing -setup_margin 0 -hold_margin $hold_margin
+
+# TEST ENABLES
+# Repairs leave the test enables alone under the func SDC's case analysis,
+# and by now a buffer of their trees can sit far from the clock gates it
+# drives (0.47 ns of slew on one such net at the top). Such a net gets a
+# buffer at the centre of its loads.
+proc remote_test_nets {port_names distance} {
+    set odb_block [ord::get_db_block]
+    set units [$odb_block getDbUnitsPerMicron]
+    set pending {}
+    foreach name $port_names {
+        lappend pending [[$odb_block findBTerm $name] getNet]
+    }
+    set remote {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        set loads {}
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads $iterm
+                set master [[$iterm getInst] getMaster]
+                if {[get_property [lindex [get_lib_cells [$master getName]] 0] is_buffer]} {
+                    lappend pending [[[$iterm getInst] getFirstOutput] getNet]
+                }
+            }
+        }
+        if {$driver eq "" || [llength $loads] == 0} {
+            continue
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $loads {
+            lassign [$iterm getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set centre_x [expr {$sum_x / [llength $loads] / double($units)}]
+        set centre_y [expr {$sum_y / [llength $loads] / double($units)}]
+        lassign [$driver getAvgXY] found x y
+        if {abs($x / double($units) - $centre_x) + abs($y / double($units) - $centre_y) > $distance} {
+            lappend remote [list [$net getName] $loads $centre_x $centre_y]
+        }
+    }
+    return $remote
+}
+
+foreach entry [remote_test_nets {scan_en test_mode} 40.0] {
+    lassign $entry net_name loads centre_x centre_y
+    set pins {}
+    foreach iterm $loads {
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    puts "test net $net_name: [llength $pins] loads, buffer at $centre_x $centre_y"
+    insert_buffer -buffer_cell $port_buffer -load_pins $pins -location [list $centre_x $centre_y] \
+        -buffer_name test_buffer -net_name test_net
+}
+
 detailed_placement
 global_route -end_incremental
 
