@@ -82,25 +82,16 @@ module corr_array
     for (genvar c = 0; c < 4; c++) begin : g_column
       localparam int J = 4 * g + c;
 
-      logic [1:0] mask;
-      logic       take_cm;
-      logic       take_cl;
+      logic take_cm;
 
-      always_comb begin
-        if (!track) begin
-          mask = replica_mode;
-        end else if (J <= 2) begin
-          mask = MASK_CL;
-        end else if (J == 5) begin
-          mask = MASK_CM;
-        end else begin
-          mask = MASK_COMBINED;
-        end
-      end
-
+      // A search column never adds CM and CL chips together: with a data symbol of -1 the CM
+      // part cancels the CL part, so the combined mask is not offered.
       always_ff @(posedge clk) begin
-        take_cm <= mask != MASK_CL;
-        take_cl <= mask != MASK_CM;
+        if (!track) begin
+          take_cm <= replica_mode == MASK_CM;
+        end else begin
+          take_cm <= J == 5;
+        end
       end
 
       corr_column u_column (
@@ -110,7 +101,6 @@ module corr_array
         .in_q       (group_q),
         .replica    (pair_slice[c / 2][4 * (1 - c % 2) +: 16]),
         .take_cm    (take_cm),
-        .take_cl    (take_cl),
         .tree_valid (tree_valid),
         .acc_first  (acc_first[c]),
         .dump_i     (dump_i[J]),

@@ -6,8 +6,7 @@ module corr_column (
   input  logic [31:0] in_i,           // lane k at [4k+3:4k], value 2e+1
   input  logic [31:0] in_q,
   input  logic [15:0] replica,        // lane k at [2k+1:2k] as {CL flag, chip}
-  input  logic        take_cm,        // the column's mask lets CM chips through
-  input  logic        take_cl,
+  input  logic        take_cm,        // 1: CM chips only, 0: CL chips only
   input  logic        tree_valid,     // block in the second adder level
   input  logic        acc_first,      // first block of a pass in the accumulators
 
@@ -28,7 +27,7 @@ module corr_column (
 
     assign chip = replica[2*k];
     assign cl_chip = replica[2*k+1];
-    assign use_lane[k] = cl_chip ? take_cl : take_cm;
+    assign use_lane[k] = cl_chip ^ take_cm;
     assign term_i[k] = !use_lane[k] ? 4'sd0 : (in_i[4*k+3:4*k] ^ {4{chip}});
     assign term_q[k] = !use_lane[k] ? 4'sd0 : (in_q[4*k+3:4*k] ^ {4{chip}});
   end

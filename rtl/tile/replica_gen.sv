@@ -146,6 +146,12 @@ module replica_gen
   end
 
   // CHECKS
+  // Column COLUMNS-1 reads the replica 2 (COLUMNS-1) samples before the pass, which the pre-roll
+  // must have made.
+  if (8 * PREROLL < 2 * (COLUMNS - 1)) begin : g_preroll_depth
+    $fatal(1, "pre-roll of %0d cycles is short of column %0d", PREROLL, COLUMNS - 1);
+  end
+
   // A check judges the state eight edges after it starts, so that nothing before the first reset
   // is judged when a simulation starts from random values.
   assert property (@(posedge clk) disable iff (!rst_n) ##8 ~(preroll_active[0] && preroll_active[1]))
