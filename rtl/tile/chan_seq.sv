@@ -20,6 +20,8 @@ module chan_seq
   output logic                     ctx_gnt,
   output logic [63:0]              ctx_rdata,        // the cycle after a granted read
   output logic [TILE_CHANNELS-1:0] search_running,
+  output logic                     command_track,    // track mode and number of the channel at ctx_addr, a cycle late
+  output logic [3:0]               command_number,
 
   // REQUESTS
   input  logic                     slot,
@@ -63,6 +65,7 @@ module chan_seq
   input  logic                     handover,
   output logic                     done_track,
   output logic [3:0]               done_channel,
+  output logic [3:0]               done_number,
   output logic [15:0]              done_word,
   output logic [4:0]               done_bin,
   output logic                     done_first_ms,
@@ -116,10 +119,14 @@ module chan_seq
   assign ctx_rdata = mem_rdata;
 
   // CHANNEL STATE
-  // Copies of the mode, the word number and the done bit of every channel, kept by watching
-  // the writes to context words 5 and 6. The done bit is set when the last pass of a window
-  // is chosen, so the window's own write-backs of word 6 are not watched.
+  // Copies of the mode, the assignment number, the word number and the done bit of every
+  // channel, kept by watching the writes to context words 5 and 6. The done bit is set when the
+  // last pass of a window is chosen, so the window's own write-backs of word 6 are not watched.
+  // The command side reads its own copy of the track mode, so that chan_mode, where the choice
+  // of the next pass starts, carries no extra load.
   logic [1:0]  chan_mode [TILE_CHANNELS];
+  logic        chan_track [TILE_CHANNELS];
+  logic [3:0]  chan_number [TILE_CHANNELS];
   logic [15:0] chan_word [TILE_CHANNELS];
   logic        chan_done [TILE_CHANNELS];
 
@@ -161,6 +168,7 @@ module chan_seq
   logic        next_continue;
   logic [7:0]  next_last_ms;
   logic [1:0]  next_replica_mode;
+  logic [3:0]  next_number;
   logic [31:0] next_phase;
   logic [31:0] next_freq;
   logic [31:0] next_code_phase;
@@ -189,6 +197,8 @@ module chan_seq
   logic        current_continue;
   logic [7:0]  current_last_ms;
   logic [1:0]  current_replica_mode;
+  logic [3:0]  current_number;
+  logic        current_owned;
   logic [31:0] current_phase;
   logic [31:0] current_code_phase;
   logic [14:0] current_code_count;
@@ -212,6 +222,7 @@ module chan_seq
   logic [15:0] search_word;
   logic [1:0]  window_mode;
   logic [1:0]  current_channel_mode;
+  logic [3:0]  current_channel_number;
   logic [15:0] check_word;
   logic [15:0] check_age;
   logic        check_ready;
@@ -241,6 +252,7 @@ module chan_seq
     scan_word = 16'd0;
     window_mode = MODE_IDLE;
     current_channel_mode = MODE_IDLE;
+    current_channel_number = 4'd0;
     for (int c = 0; c < TILE_CHANNELS; c++) begin
       if (scan_channel == 4'(c)) begin
         scan_mode = chan_mode[c];
@@ -251,6 +263,18 @@ module chan_seq
       end
       if (current_channel == 4'(c)) begin
         current_channel_mode = chan_mode[c];
+        current_channel_number = chan_number[c];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    command_track <= 1'b0;
+    command_number <= 4'd0;
+    for (int c = 0; c < TILE_CHANNELS; c++) begin
+      if (ctx_addr[6:3] == 4'(c)) begin
+        command_track <= chan_track[c];
+        command_number <= chan_number[c];
       end
     end
   end
@@ -306,6 +330,8 @@ module chan_seq
       idle_count <= 9'd0;
       for (int c = 0; c < TILE_CHANNELS; c++) begin
         chan_mode[c] <= MODE_IDLE;
+        chan_track[c] <= 1'b0;
+        chan_number[c] <= 4'd0;
         chan_done[c] <= 1'b0;
       end
     end else begin
@@ -436,6 +462,7 @@ module chan_seq
           end
           3'd5: begin
             next_replica_mode <= mem_rdata[3:2];
+            next_number <= mem_rdata[7:4];
             next_last_ms <= mem_rdata[15:8];
             next_final_ms <= next_m == last_ms_loaded;
             if (next_first) begin
@@ -484,6 +511,8 @@ module chan_seq
       if (mem_ce && mem_we && mem_addr[6:3] <= 4'(LAST_CHANNEL)) begin
         if (mem_addr[2:0] == 3'd5) begin
           chan_mode[mem_addr[6:3]] <= mem_wdata[1:0];
+          chan_track[mem_addr[6:3]] <= mem_wdata[1:0] == MODE_TRACK;
+          chan_number[mem_addr[6:3]] <= mem_wdata[7:4];
         end
         if (mem_addr[2:0] == 3'd6 && !writeback_access) begin
           chan_done[mem_addr[6:3]] <= mem_wdata[16];
@@ -534,6 +563,7 @@ module chan_seq
     current_continue <= next_continue;
     current_last_ms <= next_last_ms;
     current_replica_mode <= next_replica_mode;
+    current_number <= next_number;
     current_phase <= next_phase;
     current_code_phase <= next_code_phase;
     current_code_count <= next_code_count;
@@ -586,16 +616,17 @@ module chan_seq
   end
 
   // WRITE-BACK
-  // Made only while the channel is still in the mode the pass ran in, so that a host that set
-  // the mode to idle, or a new search window, is not overwritten.
+  // Made only while the channel still has the mode and assignment number the pass ran with, so
+  // that a host that set the mode to idle, a new search window or a reassigned channel is not
+  // overwritten. The test is registered, which is safe because the last command write of a pass
+  // comes by cycle 501 (a SEARCH granted in cycle 495), well before the write-back in cycle 508.
   logic [7:0]  following_m;
   logic [4:0]  following_bin;
   logic [31:0] carrier_end;
   logic        writeback_code;
 
   assign writeback_window = data_active && data_cycle[8:2] == 7'd127;
-  assign writeback_ok = (data_cycle[1:0] == 2'd0) ? current_channel_mode == (current_track ? MODE_TRACK : MODE_SEARCH)
-                                            : writeback_enable;
+  assign writeback_ok = (data_cycle[1:0] == 2'd0) ? current_owned : writeback_enable;
   assign writeback_code = current_track || current_bin == LAST_BIN;
   assign writeback_access = writeback_window && writeback_ok && (data_cycle[1:0] == 2'd0 || writeback_code);
   assign following_m = (current_bin == LAST_BIN) ? current_m + 8'd1 : current_m;
@@ -603,6 +634,8 @@ module chan_seq
   assign carrier_end = current_phase + {carrier_freq[19:0], 12'd0};
 
   always_ff @(posedge clk) begin
+    current_owned <= current_channel_mode == (current_track ? MODE_TRACK : MODE_SEARCH)
+                  && current_channel_number == current_number;
     if (writeback_window && data_cycle[1:0] == 2'd0) begin
       writeback_enable <= writeback_ok;
     end
@@ -613,7 +646,8 @@ module chan_seq
       2'd0: begin
         writeback_word = current_track ? 3'd5 : 3'd6;
         if (current_track) begin
-          writeback_data = {32'd0, current_event_word + 16'd64, current_last_ms, 4'd0, current_replica_mode, MODE_TRACK};
+          writeback_data = {32'd0, current_event_word + 16'd64, current_last_ms, current_number, current_replica_mode,
+                            MODE_TRACK};
         end else begin
           writeback_data = {46'd0, window_stale | pass_stale, current_last, 3'd0, following_bin, following_m};
         end
@@ -671,6 +705,7 @@ module chan_seq
   // DESCRIPTOR FOR THE DUMP UNIT
   assign done_track = current_track;
   assign done_channel = current_channel;
+  assign done_number = current_number;
   assign done_word = current_event_word;
   assign done_bin = current_bin;
   assign done_first_ms = current_m == 8'd0;

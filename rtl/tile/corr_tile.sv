@@ -253,10 +253,13 @@ module corr_tile
   logic                     ctx_gnt;
   logic [63:0]              ctx_rdata;
   logic [TILE_CHANNELS-1:0] search_running;
+  logic                     command_track;
+  logic [3:0]               command_number;
   logic                     dump_idle;
   logic                     handover;
   logic                     done_track;
   logic [3:0]               done_channel;
+  logic [3:0]               done_number;
   logic [15:0]              done_word;
   logic [4:0]               done_bin;
   logic                     done_first_ms;
@@ -284,6 +287,8 @@ module corr_tile
     .ctx_gnt                   (ctx_gnt),
     .ctx_rdata                 (ctx_rdata),
     .search_running            (search_running),
+    .command_track             (command_track),
+    .command_number            (command_number),
     .slot                      (slot),
     .follow_slot               (follow_slot),
     .pass_requested            (pass_requested),
@@ -319,6 +324,7 @@ module corr_tile
     .handover                  (handover),
     .done_track                (done_track),
     .done_channel              (done_channel),
+    .done_number               (done_number),
     .done_word                 (done_word),
     .done_bin                  (done_bin),
     .done_first_ms             (done_first_ms),
@@ -346,6 +352,7 @@ module corr_tile
     .acc_last        (stage_valid[6] && stage_last[6]),
     .pass_track      (done_track),
     .pass_channel    (done_channel),
+    .pass_number     (done_number),
     .pass_word       (done_word),
     .pass_bin        (done_bin),
     .pass_first_ms   (done_first_ms),
@@ -389,6 +396,8 @@ module corr_tile
     .ctx_gnt        (ctx_gnt),
     .ctx_rdata      (ctx_rdata),
     .search_running (search_running),
+    .command_track  (command_track),
+    .command_number (command_number),
     .record_valid   (record_valid),
     .record_track   (record_track),
     .record_index   (record_index),

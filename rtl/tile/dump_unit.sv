@@ -11,6 +11,7 @@ module dump_unit
   input  logic        acc_last,
   input  logic        pass_track,
   input  logic [3:0]  pass_channel,
+  input  logic [3:0]  pass_number,
   input  logic [15:0] pass_word,
   input  logic [4:0]  pass_bin,
   input  logic        pass_first_ms,
@@ -67,6 +68,7 @@ module dump_unit
   // DESCRIPTOR
   logic        held_track;
   logic [3:0]  held_channel;
+  logic [3:0]  held_number;
   logic [15:0] held_word;
   logic [4:0]  held_bin;
   logic [8:BASE_ZEROS] held_bin_base;    // bin times COLUMNS, above its zero bits
@@ -91,6 +93,7 @@ module dump_unit
   always_ff @(posedge held_clk) begin
     held_track <= pass_track;
     held_channel <= pass_channel;
+    held_number <= pass_number;
     held_word <= pass_word;
     held_bin <= pass_bin;
     held_bin_base <= BASE_BITS'(pass_bin * BASE_STEP);
@@ -270,7 +273,7 @@ module dump_unit
 
   assign record_valid = state == UNIT_RECORD;
   assign record_track = held_track;
-  assign header = {held_track ? EVT_TRACK : EVT_SEARCH, held_channel, held_stale, 7'd0, held_word};
+  assign header = {held_track ? EVT_TRACK : EVT_SEARCH, held_channel, held_stale, 3'd0, held_number, held_word};
   assign column_word = {read_si, read_sq};
 
   always_comb begin

@@ -25,6 +25,8 @@ module tile_if
   input  logic                     ctx_gnt,
   input  logic [63:0]              ctx_rdata,
   input  logic [TILE_CHANNELS-1:0] search_running,
+  input  logic                     command_track,    // of the channel at ctx_addr, a cycle late
+  input  logic [3:0]               command_number,
 
   // RECORDS OF THE DUMP UNIT
   input  logic                     record_valid,
@@ -123,6 +125,7 @@ module tile_if
   logic [15:0] running;
   logic [2:0]  search_step;
   logic        search_drop;
+  logic        loop_match;
   logic        apply_done;
   logic        read_post;
   logic [31:0] read_post_value;
@@ -135,6 +138,12 @@ module tile_if
   assign channel = header[27:24];
   assign channel_ok = channel <= 4'(TILE_CHANNELS - 1);
   assign running = {{(16 - TILE_CHANNELS){1'b0}}, search_running};
+
+  // A LOOP command counts only for the assignment it was computed for. The test is registered,
+  // since the header and the channel's copies are settled for several cycles before the apply.
+  always_ff @(posedge clk) begin
+    loop_match <= command_track && command_number == header[19:16];
+  end
 
   for (genvar a = 0; a < 4; a++) begin : g_aid
     assign aid[a] = {data[2*a+1], data[2*a]};
@@ -183,9 +192,9 @@ module tile_if
           apply_done = 1'b1;
         end
         CMD_LOOP: begin
-          ctx_req = channel_ok;
+          ctx_req = channel_ok && loop_match;
           ctx_addr = {channel, 3'd1};
-          apply_done = ctx_gnt || !channel_ok;
+          apply_done = ctx_gnt || !channel_ok || !loop_match;
         end
         CMD_SEARCH: begin
           // The drop test is made with the first write, which a choice of pass cannot overtake.
@@ -219,7 +228,7 @@ module tile_if
             end
             default: begin
               ctx_addr = {channel, 3'd5};
-              ctx_wdata = {32'd0, aid[0][31:16], header[15:8], 4'd0, header[17:16], MODE_SEARCH};
+              ctx_wdata = {32'd0, aid[0][31:16], header[15:8], command_number, header[17:16], MODE_SEARCH};
             end
           endcase
           apply_done = !channel_ok || search_drop || (ctx_gnt && search_step == 3'd6);

@@ -8,6 +8,7 @@ module cmd_arbiter
   // LOOP COMMAND
   input  logic        loop_valid,
   input  logic [3:0]  loop_channel,
+  input  logic [3:0]  loop_number,
   input  logic [31:0] loop_carrier,
   input  logic [31:0] loop_code,
   output logic        loop_done,          // last word taken in
@@ -68,7 +69,7 @@ module cmd_arbiter
 
   always_comb begin
     case (loop_index)
-      2'd0: loop_word = {CMD_LOOP, loop_channel, 24'd0};
+      2'd0: loop_word = {CMD_LOOP, loop_channel, 4'd0, loop_number, 16'd0};
       2'd1: loop_word = loop_carrier;
       default: loop_word = loop_code;
     endcase

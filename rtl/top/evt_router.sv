@@ -36,7 +36,7 @@ module evt_router
 
   logic [1:0]                   turn;
   logic [TILES-1:0]             head_valid;
-  logic [TILES-1:0][20:0]       head_fields;  // {channel, stale, word number}
+  logic [TILES-1:0][24:0]       head_fields;  // {channel, stale, assignment number, word number}
   logic [TILES-1:0][223:0]      head_words;
 
   for (genvar t = 0; t < TILES; t++) begin : g_tile
@@ -163,12 +163,12 @@ module evt_router
       end
     end
 
-    logic [1:0][20:0]       fields;
+    logic [1:0][24:0]       fields;
     logic [1:0][6:0][31:0]  words;
 
     for (genvar e = 0; e < 2; e++) begin : g_entry
       logic        fields_clk;
-      logic [20:0] entry_fields;
+      logic [24:0] entry_fields;
 
       clk_gate u_fields_gate (
         .clk       (clk),
@@ -178,7 +178,7 @@ module evt_router
       );
 
       always_ff @(posedge fields_clk) begin
-        entry_fields <= {in_data[27:23], in_data[15:0]};
+        entry_fields <= {in_data[27:23], in_data[19:0]};
       end
 
       assign fields[e] = entry_fields;
@@ -212,7 +212,7 @@ module evt_router
     // SEARCH RESULT
     logic        search_header;
     logic        search_data;
-    logic [20:0] search_fields;
+    logic [24:0] search_fields;
     logic [31:0] peak;
     logic [15:0] peak_place;                  // {bin, column}
     logic [31:0] bin_sum;
@@ -262,7 +262,7 @@ module evt_router
     end
 
     always_ff @(posedge search_clk[0]) begin
-      search_fields <= {in_data[27:23], in_data[15:0]};
+      search_fields <= {in_data[27:23], in_data[19:0]};
     end
 
     always_ff @(posedge search_clk[1]) begin
@@ -287,10 +287,10 @@ module evt_router
 
     logic [5:0] channel;
 
-    assign channel = 6'(TILE_CHANNELS * t) + 6'(search_fields[20:17]);
+    assign channel = 6'(TILE_CHANNELS * t) + 6'(search_fields[24:21]);
 
-    assign srch_words[t][63:0] = {MEAS_SEARCH, channel, 24'd0, search_fields[16], 13'd0,
-                                  search_fields[15:0]};
+    assign srch_words[t][63:0] = {MEAS_SEARCH, channel, 24'd0, search_fields[20], 9'd0,
+                                  search_fields[19:0]};
     assign srch_words[t][127:64] = {bin_sum, peak};
     assign srch_words[t][191:128] = {stamp, 16'd0, peak_place};
     assign srch_words[t][255:192] = {28'd0, 4'(t), pass_count};
@@ -298,6 +298,30 @@ module evt_router
     // READ ANSWER
     assign rsp_valid[t] = data && kind == KIND_READ;
     assign rsp_data[t] = in_data;
+
+    // FRAMING CHECKS
+    // A check judges the state eight edges after it starts, so that nothing before the first
+    // reset is judged when a simulation starts from random values. The decode counts each record
+    // by the length of its type, so a record that is too long or too short shows up as a word
+    // without a known type where the next header is due, or as bits set in a field that the
+    // tile always sends as 0. The pacing check has no delay, because Verilator misjudges $past
+    // behind one. The tile leaves reset after this side, so its first cycles are judged safely.
+    assert property (@(posedge clk) disable iff (!rst_n) ~(evt_valid[t] && $past(evt_valid[t])))
+      else $error("tile %0d shows event words in two cycles in a row", t);
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     ##8 ~(header && kind_in == KIND_OTHER))
+      else $error("tile %0d event header of unknown type %0d", t, in_data[31:28]);
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     ##8 ~(header && kind_in != KIND_READ
+                           && (in_data[27:24] > 4'(TILE_CHANNELS - 1) || in_data[22:20] != 3'd0)))
+      else $error("tile %0d event header 0x%08h with a bad channel or reserved bits", t, in_data);
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     ##8 ~(track_done && in_data[31:15] != '0))
+      else $error("tile %0d tracking record ends on word 0x%08h", t, in_data);
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     ##8 ~(data && kind == KIND_SEARCH && number == 3'd2
+                           && (in_data[31:13] != '0 || in_data[7:6] != 2'd0)))
+      else $error("tile %0d search record with peak place 0x%08h", t, in_data);
   end
 
   // LOOP ENGINE, TILES IN TURN
@@ -311,7 +335,7 @@ module evt_router
 
   assign trk_valid = head_valid[turn];
   assign trk_tile = turn;
-  assign trk_header = {EVT_TRACK, head_fields[turn][20:16], 7'd0, head_fields[turn][15:0]};
+  assign trk_header = {EVT_TRACK, head_fields[turn][24:20], 3'd0, head_fields[turn][19:0]};
   assign trk_words = head_words[turn];
 
 endmodule

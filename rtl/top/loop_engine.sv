@@ -29,6 +29,7 @@ module loop_engine
   input  logic         lcmd_ready,
   output logic [1:0]   lcmd_tile,
   output logic [3:0]   lcmd_channel,
+  output logic [3:0]   lcmd_number,
   output logic [31:0]  lcmd_carrier,
   output logic [31:0]  lcmd_code,
 
@@ -73,6 +74,7 @@ module loop_engine
   logic [3:0]  rec_channel;
   logic [5:0]  rec_global;
   logic        rec_stale;
+  logic [3:0]  rec_number;
   logic [15:0] rec_word;
   logic [31:0] rec_early;
   logic [31:0] rec_prompt;
@@ -89,6 +91,7 @@ module loop_engine
   logic [15:0] prev_q;
   logic [15:0] prev_word;
   logic        fll_on;
+  logic        discard;
 
   // RESULTS
   logic [15:0] tp;
@@ -108,6 +111,8 @@ module loop_engine
   logic [63:0] sram_wdata;
   logic [63:0] sram_rdata;
   logic        engine_access;
+  logic        engine_write;
+  logic        host_write;
   logic        bus_issue;
   logic        bus_pending;
 
@@ -183,6 +188,7 @@ module loop_engine
     rec_channel <= trk_header[27:24];
     rec_global <= 6'({trk_tile, 3'b000}) + 6'({trk_tile, 2'b00}) + 6'(trk_header[27:24]);
     rec_stale <= trk_header[23];
+    rec_number <= trk_header[19:16];
     rec_word <= trk_header[15:0];
     rec_early <= trk_words[31:0];
     rec_prompt <= trk_words[63:32];
@@ -272,8 +278,8 @@ module loop_engine
         end
 
         S_WRITE1: begin
-          lcmd_valid <= !rec_stale;
-          mrec_valid <= 1'b1;
+          lcmd_valid <= !rec_stale && !discard;
+          mrec_valid <= !discard;
           state <= S_IDLE;
         end
 
@@ -302,10 +308,27 @@ module loop_engine
     end
   end
 
+  // DISCARD
+  // A record whose assignment number is not the one in loop state word 1 belongs to an earlier
+  // assignment of the channel, and a host write to the channel's state during the update means
+  // the channel is being set up again. Either way the update runs on, but writes no state and
+  // sends no LOOP command and no measurement. A host write in the cycle a record is taken lands
+  // before the engine reads the state, so it does not count.
+  assign host_write = bus_issue && st_we && st_addr[6:1] == rec_global;
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      discard <= 1'b0;
+    end else if (state != S_IDLE) begin
+      discard <= discard || host_write || (state == S_CHECK && sram_rdata[23:20] != rec_number);
+    end
+  end
+
   // STATE SRAM PORT
   // The engine has the port in its four access states and the register bus
   // takes any other cycle, so a bus access waits two cycles at most.
   assign engine_access = state == S_READ0 || state == S_READ1 || state == S_WRITE0 || state == S_WRITE1;
+  assign engine_write = state == S_WRITE0 || state == S_WRITE1;
   assign bus_issue = st_req && !bus_pending && !engine_access;
 
   always_ff @(posedge clk) begin
@@ -317,19 +340,19 @@ module loop_engine
   end
 
   always_comb begin
-    sram_ce = engine_access || bus_issue;
+    sram_ce = (engine_access && !(engine_write && discard)) || bus_issue;
     sram_we = st_we;
     sram_addr = st_addr;
     sram_wdata = st_wdata;
     if (engine_access) begin
-      sram_we = state == S_WRITE0 || state == S_WRITE1;
+      sram_we = engine_write;
       sram_addr = {rec_global, state == S_READ1 || state == S_WRITE1};
       if (state == S_WRITE0) begin
         sram_wdata = {rec_prompt[15:0], rec_prompt[31:16], f_int};
       end else if (rec_stale) begin
-        sram_wdata = {47'd0, 1'b0, prev_word};
+        sram_wdata = {40'd0, rec_number, 3'd0, 1'b0, prev_word};
       end else begin
-        sram_wdata = {47'd0, 1'b1, rec_word};
+        sram_wdata = {40'd0, rec_number, 3'd0, 1'b1, rec_word};
       end
     end
   end
@@ -575,11 +598,12 @@ module loop_engine
   // OUTPUTS
   assign lcmd_tile = rec_tile;
   assign lcmd_channel = rec_channel;
+  assign lcmd_number = rec_number;
   assign lcmd_carrier = carr;
   assign lcmd_code = acc[31:0];
 
   // A stale record reports words 1 and 4 as zero.
-  assign mrec_words[63:0] = {MEAS_TRACK, rec_global, 24'd0, rec_stale, 13'd0, rec_word};
+  assign mrec_words[63:0] = {MEAS_TRACK, rec_global, 24'd0, rec_stale, 9'd0, rec_number, rec_word};
   assign mrec_words[127:64] = rec_stale ? 64'd0 : {acc[31:0], carr};
   assign mrec_words[191:128] = {rec_code_phase, rec_carrier_phase};
   assign mrec_words[255:192] = {rec_cm, rec_prompt};
