@@ -4,6 +4,7 @@
     "rtl/common/l2c_pkg.sv",
     "rtl/common/cdc_sync.sv",
     "rtl/common/clk_gate.sv",
+    "rtl/common/rst_handshake.sv",
     "rtl/common/rst_sync.sv",
     "rtl/common/sram_128x64.sv",
     "rtl/common/sram_256x256.sv",

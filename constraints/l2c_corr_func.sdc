@@ -46,8 +46,9 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cl
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 
 # RESETS
-# The reset ports assert asynchronously at their bridges and at both halves
-# of each crossing, so only their arrival there is bounded.
+# The reset ports assert asynchronously at flops of their own domain only
+# (the bridge, the synchronizers and the request flops of the reset
+# handshakes), so only their arrival there is bounded.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_smp_n rst_ring_n}]
 # An asynchronous assertion has no hold relation to any clock.
 set_false_path -hold -from [get_ports {rst_core_n rst_smp_n rst_ring_n}]

@@ -67,19 +67,19 @@ reason = "scan flops are swapped in after the floorplan and chains are stitched 
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_buf_writer.u_rd_publish.q", "u_reg_bus.u_ack_publish.q", "u_ring_if.u_req_publish.q", "u_smp_front.u_wr_publish.q"]
+from = ["u_buf_writer.rd_gray", "u_reg_bus.ack", "u_ring_if.req", "u_smp_front.wr_gray"]
 reason = "Gray-coded sample FIFO pointers and the ring request and acknowledge levels, each published from a register of its own domain and taken through two flops"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_smp_n"]
-to = ["u_smp_front.u_wr_publish.stage1"]
-reason = "the write pointer's publish register takes an asynchronous clear from both domains' reset ports, so both halves of the sample FIFO clear together even with one clock stopped; it is not a reset synchronizer, and its output crosses through the core side's two-flop synchronizer"
+scheme = "synchroniser"
+from = ["u_buf_writer.u_rst.req", "u_buf_writer.u_rst.ack", "u_reg_bus.u_rst.req", "u_reg_bus.u_rst.ack",
+        "u_ring_if.u_rst.req", "u_ring_if.u_rst.ack", "u_smp_front.u_rst.req", "u_smp_front.u_rst.ack"]
+reason = "reset request and acknowledge levels of the four-phase reset handshake between the halves of each crossing, taken through two flops on the other side"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_ring_n", "rst_smp_n"]
-reason = "each reset port asserts its domain at once and is released through a two-flop bridge, and clears the crossing flops of its crossings"
+reason = "each reset port asserts its own domain at once and is released through a two-flop bridge there. It also clears the synchronizers and sets the handshake request flops of its own domain, and reaches no flop of another domain"
 
 [[crossing]]
 scheme = "qualified"

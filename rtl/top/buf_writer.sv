@@ -1,11 +1,15 @@
 // Read half of the sample FIFO, word assembly, buffer writes and the sample counters.
 module buf_writer (
   input  logic             clk,
-  input  logic             rst_n,
-  input  logic             smp_seen_n,        // sample reset port, released through a clk_core bridge
-  input  logic             rst_smp_port_n,
-  input  logic             rst_core_port_n,
+  input  logic             rst_port_n,        // rst_core_n
+  input  logic             rst_n,             // rst_core_n after its rst_sync
   input  logic             test_mode,
+
+  // RESET HANDSHAKE WITH THE WRITE HALF
+  output logic             rst_req,
+  output logic             rst_ack,
+  input  logic             smp_rst_req,
+  input  logic             smp_rst_ack,
 
   // FIFO
   input  logic [2:0]       wr_gray,
@@ -26,43 +30,66 @@ module buf_writer (
   output logic [15:0]      overflow
 );
 
+  // RESETS
+  logic run;
+  logic smp_reset;
+  logic active;
+
+  rst_handshake #(.SETTLE(1'b1)) u_rst (
+    .clk         (clk),
+    .rst_port_n  (rst_port_n),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .req         (rst_req),
+    .other_ack   (smp_rst_ack),
+    .run         (run),
+    .other_req   (smp_rst_req),
+    .other_reset (smp_reset),
+    .ack         (rst_ack)
+  );
+
+  assign active = run && !smp_reset;
+
   // FIFO READ SIDE
-  logic       fifo_rst_n;
   logic [2:0] wr_gray_sync;
   logic [2:0] rd_ptr;
   logic       word_full;
   logic       pop;
 
-  assign fifo_rst_n = rst_n && smp_seen_n;
-
   cdc_sync #(.WIDTH(3)) u_wr_sync (
     .clk       (clk),
-    .rst_a_n   (rst_smp_port_n),
-    .rst_b_n   (rst_core_port_n),
+    .rst_n     (rst_port_n),
     .test_mode (test_mode),
     .d         (wr_gray),
     .q         (wr_gray_sync)
   );
 
   assign wr_en = word_full && slot_odd;
-  assign pop = fifo_rst_n && (rd_ptr ^ (rd_ptr >> 1)) != wr_gray_sync && (!word_full || wr_en);
+  assign pop = active && (rd_ptr ^ (rd_ptr >> 1)) != wr_gray_sync && (!word_full || wr_en);
 
   always_ff @(posedge clk) begin
-    if (!fifo_rst_n) begin
+    if (!active) begin
       rd_ptr <= '0;
     end else if (pop) begin
       rd_ptr <= rd_ptr + 3'd1;
     end
   end
 
-  cdc_sync #(.WIDTH(3)) u_rd_publish (
-    .clk       (clk),
-    .rst_a_n   (rst_core_port_n),
-    .rst_b_n   (rst_smp_port_n),
-    .test_mode (test_mode),
-    .d         ((rd_ptr ^ (rd_ptr >> 1)) & {3{fifo_rst_n}}),
-    .q         (rd_gray)
-  );
+  // Held through the core's own reset until the write half has acknowledged it, for the same
+  // reason as the write pointer on the other side: a jump to 0 is not a Gray step.
+  logic [2:0] rd_gray_stage;
+
+  always_ff @(posedge clk) begin
+    rd_gray_stage <= rd_ptr ^ (rd_ptr >> 1);
+  end
+
+  always_ff @(posedge clk) begin
+    if (smp_reset) begin
+      rd_gray <= '0;
+    end else if (run) begin
+      rd_gray <= rd_gray_stage;
+    end
+  end
 
   // SAMPLE COUNT
   logic [33:0] entry;
@@ -77,7 +104,7 @@ module buf_writer (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_count <= '0;
-    end else if (!smp_seen_n) begin
+    end else if (smp_reset) begin
       entry_count[2:0] <= '0;
     end else if (pop) begin
       entry_count <= entry_count + 29'd1;
@@ -98,20 +125,22 @@ module buf_writer (
   end
 
   // RESET EPOCH
-  logic smp_seen_q;
+  // A sample reset still in force when the core leaves reset is part of the core reset and is
+  // not counted.
+  logic smp_reset_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      smp_seen_q <= 1'b0;
+      smp_reset_q <= 1'b1;
     end else begin
-      smp_seen_q <= smp_seen_n;
+      smp_reset_q <= smp_reset;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       epoch <= '0;
-    end else if (smp_seen_q && !smp_seen_n) begin
+    end else if (smp_reset && !smp_reset_q) begin
       epoch <= epoch + 8'd1;
     end
   end

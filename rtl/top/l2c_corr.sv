@@ -38,10 +38,8 @@ module l2c_corr
 
   // RESET BRIDGES
   logic core_rst_n;                           // clk_core
-  logic smp_seen_n;                           // rst_smp_n seen in clk_core
-  logic smp_rst_n;                            // clk_smp, either of its reset ports
+  logic smp_rst_n;                            // clk_smp
   logic ring_rst_n;                           // clk_ring
-  logic core_alive;                           // rst_core_n seen in clk_ring
 
   rst_sync u_core_rst (
     .clk       (clk_core),
@@ -50,18 +48,9 @@ module l2c_corr
     .rst_out_n (core_rst_n)
   );
 
-  rst_sync u_smp_seen (
-    .clk       (clk_core),
-    .rst_in_n  (rst_smp_n),
-    .test_mode (test_mode),
-    .rst_out_n (smp_seen_n)
-  );
-
-  // Samples are dropped while the core is in reset too, so the sample side also takes the core
-  // reset port.
   rst_sync u_smp_rst (
     .clk       (clk_smp),
-    .rst_in_n  (rst_smp_n & rst_core_n),
+    .rst_in_n  (rst_smp_n),
     .test_mode (test_mode),
     .rst_out_n (smp_rst_n)
   );
@@ -73,12 +62,16 @@ module l2c_corr
     .rst_out_n (ring_rst_n)
   );
 
-  rst_sync u_core_alive (
-    .clk       (clk_ring),
-    .rst_in_n  (rst_core_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_alive)
-  );
+  // RESET HANDSHAKES
+  // Each half of a crossing tells the other of its reset and waits for its acknowledge.
+  logic front_rst_req;                        // clk_smp
+  logic front_rst_ack;
+  logic writer_rst_req;                       // clk_core
+  logic writer_rst_ack;
+  logic ring_rst_req;                         // clk_ring
+  logic ring_rst_ack;
+  logic bus_rst_req;                          // clk_core
+  logic bus_rst_ack;
 
   logic [TILES-1:0] tile_rst_n;
 
@@ -102,10 +95,13 @@ module l2c_corr
 
   smp_front u_smp_front (
     .clk             (clk_smp),
+    .rst_port_n      (rst_smp_n),
     .rst_n           (smp_rst_n),
-    .rst_smp_port_n  (rst_smp_n),
-    .rst_core_port_n (rst_core_n),
     .test_mode       (test_mode),
+    .rst_req         (front_rst_req),
+    .rst_ack         (front_rst_ack),
+    .core_rst_req    (writer_rst_req),
+    .core_rst_ack    (writer_rst_ack),
     .smp_data        (smp_data),
     .smp_strobe      (smp_strobe),
     .wr_gray         (wr_gray),
@@ -115,11 +111,13 @@ module l2c_corr
 
   buf_writer u_buf_writer (
     .clk             (clk_core),
+    .rst_port_n      (rst_core_n),
     .rst_n           (core_rst_n),
-    .smp_seen_n      (smp_seen_n),
-    .rst_smp_port_n  (rst_smp_n),
-    .rst_core_port_n (rst_core_n),
     .test_mode       (test_mode),
+    .rst_req         (writer_rst_req),
+    .rst_ack         (writer_rst_ack),
+    .smp_rst_req     (front_rst_req),
+    .smp_rst_ack     (front_rst_ack),
     .wr_gray         (wr_gray),
     .rd_gray         (rd_gray),
     .entries         (fifo_entries),
@@ -250,6 +248,7 @@ module l2c_corr
   logic        lcmd_ready;
   logic [1:0]  lcmd_tile;
   logic [3:0]  lcmd_channel;
+  logic [3:0]  lcmd_number;
   logic [31:0] lcmd_carrier;
   logic [31:0] lcmd_code;
 
@@ -273,6 +272,7 @@ module l2c_corr
     .lcmd_ready   (lcmd_ready),
     .lcmd_tile    (lcmd_tile),
     .lcmd_channel (lcmd_channel),
+    .lcmd_number  (lcmd_number),
     .lcmd_carrier (lcmd_carrier),
     .lcmd_code    (lcmd_code),
     .mrec_valid   (mrec_valid),
@@ -315,11 +315,13 @@ module l2c_corr
 
   ring_if u_ring_if (
     .clk             (clk_ring),
+    .rst_port_n      (rst_ring_n),
     .rst_n           (ring_rst_n),
-    .core_alive      (core_alive),
-    .rst_ring_port_n (rst_ring_n),
-    .rst_core_port_n (rst_core_n),
     .test_mode       (test_mode),
+    .rst_req         (ring_rst_req),
+    .rst_ack         (ring_rst_ack),
+    .core_rst_req    (bus_rst_req),
+    .core_rst_ack    (bus_rst_ack),
     .ring_in_data    (ring_in_data),
     .ring_in_valid   (ring_in_valid),
     .ring_out_data   (ring_out_data),
@@ -334,10 +336,13 @@ module l2c_corr
 
   reg_bus u_reg_bus (
     .clk             (clk_core),
+    .rst_port_n      (rst_core_n),
     .rst_n           (core_rst_n),
-    .rst_ring_port_n (rst_ring_n),
-    .rst_core_port_n (rst_core_n),
     .test_mode       (test_mode),
+    .rst_req         (bus_rst_req),
+    .rst_ack         (bus_rst_ack),
+    .ring_rst_req    (ring_rst_req),
+    .ring_rst_ack    (ring_rst_ack),
     .req             (hs_req),
     .hs_write        (hs_write),
     .hs_addr         (hs_addr),
@@ -378,6 +383,7 @@ module l2c_corr
       .rst_n        (core_rst_n),
       .loop_valid   (lcmd_valid && lcmd_tile == 2'(t)),
       .loop_channel (lcmd_channel),
+      .loop_number  (lcmd_number),
       .loop_carrier (lcmd_carrier),
       .loop_code    (lcmd_code),
       .loop_done    (loop_done[t]),

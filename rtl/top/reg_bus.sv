@@ -3,10 +3,15 @@ module reg_bus
   import l2c_pkg::*;
 (
   input  logic                     clk,
-  input  logic                     rst_n,
-  input  logic                     rst_ring_port_n,
-  input  logic                     rst_core_port_n,
+  input  logic                     rst_port_n,    // rst_core_n
+  input  logic                     rst_n,         // rst_core_n after its rst_sync
   input  logic                     test_mode,
+
+  // RESET HANDSHAKE WITH THE RING SIDE
+  output logic                     rst_req,
+  output logic                     rst_ack,
+  input  logic                     ring_rst_req,
+  input  logic                     ring_rst_ack,
 
   // RING HANDSHAKE
   input  logic                     req,           // from clk_ring
@@ -54,8 +59,26 @@ module reg_bus
     ACKNOWLEDGE
   } state_t;
 
+  // RESETS
+  logic run;
+  logic ring_reset;
+
+  rst_handshake #(.SETTLE(1'b1)) u_rst (
+    .clk         (clk),
+    .rst_port_n  (rst_port_n),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .req         (rst_req),
+    .other_ack   (ring_rst_ack),
+    .run         (run),
+    .other_req   (ring_rst_req),
+    .other_reset (ring_reset),
+    .ack         (rst_ack)
+  );
+
   // REQUEST
   logic        req_sync;
+  logic        req_live;                  // request level, ignored while the ring side is in reset
   state_t      state;
   logic        dropped;                   // the ring side was reset during this access
   logic        write_q;
@@ -65,15 +88,16 @@ module reg_bus
 
   cdc_sync #(.WIDTH(1)) u_req_sync (
     .clk       (clk),
-    .rst_a_n   (rst_ring_port_n),
-    .rst_b_n   (rst_core_port_n),
+    .rst_n     (rst_port_n),
     .test_mode (test_mode),
     .d         (req),
     .q         (req_sync)
   );
 
+  assign req_live = req_sync && !ring_reset;
+
   always_ff @(posedge clk) begin
-    if (state == IDLE && req_sync) begin
+    if (state == IDLE && req_live) begin
       write_q <= hs_write;
       addr_q <= hs_addr;
       data_q <= hs_wdata;
@@ -122,18 +146,18 @@ module reg_bus
                || (state == ANSWER && rsp_valid[tile]);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!run) begin
       state <= IDLE;
     end else begin
       case (state)
         IDLE: begin
-          if (req_sync) begin
+          if (req_live) begin
             state <= DECODE;
           end
         end
         DECODE: begin
           if (finish) begin
-            state <= (dropped || !req_sync) ? IDLE : ACKNOWLEDGE;
+            state <= (dropped || !req_live) ? IDLE : ACKNOWLEDGE;
           end else if (loop) begin
             state <= STATE;
           end else begin
@@ -142,18 +166,18 @@ module reg_bus
         end
         COMMAND: begin
           if (finish) begin
-            state <= (dropped || !req_sync) ? IDLE : ACKNOWLEDGE;
+            state <= (dropped || !req_live) ? IDLE : ACKNOWLEDGE;
           end else if (cmd_next && cmd_last) begin
             state <= ANSWER;
           end
         end
         STATE, ANSWER: begin
           if (finish) begin
-            state <= (dropped || !req_sync) ? IDLE : ACKNOWLEDGE;
+            state <= (dropped || !req_live) ? IDLE : ACKNOWLEDGE;
           end
         end
         default: begin
-          if (!req_sync) begin
+          if (!req_live) begin
             state <= IDLE;
           end
         end
@@ -164,9 +188,9 @@ module reg_bus
   // After a ring reset the access is still finished here, but it is not acknowledged, so a new
   // request that arrives meanwhile is served next.
   always_ff @(posedge clk) begin
-    if (!rst_n || state == IDLE) begin
+    if (!run || state == IDLE) begin
       dropped <= 1'b0;
-    end else if (!req_sync) begin
+    end else if (!req_live) begin
       dropped <= 1'b1;
     end
   end
@@ -242,13 +266,20 @@ module reg_bus
   end
 
   // ACKNOWLEDGE
-  cdc_sync #(.WIDTH(1)) u_ack_publish (
-    .clk       (clk),
-    .rst_a_n   (rst_core_port_n),
-    .rst_b_n   (rst_ring_port_n),
-    .test_mode (test_mode),
-    .d         (state == ACKNOWLEDGE && rst_n),
-    .q         (ack)
-  );
+  // Held through a core reset until the ring side has acknowledged it, as the ring side may be
+  // reading it until then.
+  logic ack_stage;
+
+  always_ff @(posedge clk) begin
+    ack_stage <= state == ACKNOWLEDGE && run;
+  end
+
+  always_ff @(posedge clk) begin
+    if (ring_reset) begin
+      ack <= 1'b0;
+    end else if (run) begin
+      ack <= ack_stage;
+    end
+  end
 
 endmodule

@@ -1,11 +1,15 @@
 // Register ring node 1: byte pass-through, packet decode and the handshake to clk_core.
 module ring_if (
   input  logic        clk,                // clk_ring
-  input  logic        rst_n,
-  input  logic        core_alive,         // core reset port, released through a clk_ring bridge
-  input  logic        rst_ring_port_n,
-  input  logic        rst_core_port_n,
+  input  logic        rst_port_n,         // rst_ring_n
+  input  logic        rst_n,              // rst_ring_n after its rst_sync
   input  logic        test_mode,
+
+  // RESET HANDSHAKE WITH THE REGISTER BUS
+  output logic        rst_req,
+  output logic        rst_ack,
+  input  logic        core_rst_req,
+  input  logic        core_rst_ack,
 
   // RING
   input  logic [7:0]  ring_in_data,
@@ -29,6 +33,26 @@ module ring_if (
   localparam logic [3:0] OP_REFUSED = 4'd10;
   localparam logic [3:0] OP_DATA = 4'd11;
   localparam logic [3:0] OP_BUSY = 4'd12;
+
+  // RESETS
+  logic run;
+  logic core_reset;
+  logic core_alive;
+
+  rst_handshake u_rst (
+    .clk         (clk),
+    .rst_port_n  (rst_port_n),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .req         (rst_req),
+    .other_ack   (core_rst_ack),
+    .run         (run),
+    .other_req   (core_rst_req),
+    .other_reset (core_reset),
+    .ack         (rst_ack)
+  );
+
+  assign core_alive = run && !core_reset;
 
   // INPUT FLOPS
   logic [7:0] in_data;
@@ -173,15 +197,15 @@ module ring_if (
 
   cdc_sync #(.WIDTH(1)) u_ack_sync (
     .clk       (clk),
-    .rst_a_n   (rst_core_port_n),
-    .rst_b_n   (rst_ring_port_n),
+    .rst_n     (rst_port_n),
     .test_mode (test_mode),
     .d         (ack),
     .q         (ack_sync)
   );
 
-  // While the core is in reset nothing is handed over, the previous result is 0, and a read that
-  // is taken, waiting or running finishes at once with data 0.
+  // While the core is in reset, or this half waits for the core to acknowledge a ring reset,
+  // nothing is handed over, the previous result is 0, and a read that is taken, waiting or running
+  // finishes at once with data 0.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pend_valid <= 1'b0;
@@ -231,14 +255,20 @@ module ring_if (
     end
   end
 
-  // Published through flops that either reset port clears at once.
-  cdc_sync #(.WIDTH(1)) u_req_publish (
-    .clk       (clk),
-    .rst_a_n   (rst_ring_port_n),
-    .rst_b_n   (rst_core_port_n),
-    .test_mode (test_mode),
-    .d         (hs_req && rst_n && core_alive),
-    .q         (req)
-  );
+  // Held through a ring reset until the core side has acknowledged it, as the core side may be
+  // reading it until then.
+  logic req_stage;
+
+  always_ff @(posedge clk) begin
+    req_stage <= hs_req && core_alive;
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      req <= 1'b0;
+    end else if (run) begin
+      req <= req_stage;
+    end
+  end
 
 endmodule

@@ -1,10 +1,15 @@
 // Sample input flops, packing into 32-bit entries and the write half of the sample FIFO.
 module smp_front (
   input  logic             clk,               // clk_smp
-  input  logic             rst_n,             // sample domain, held while either reset port is asserted
-  input  logic             rst_smp_port_n,
-  input  logic             rst_core_port_n,
+  input  logic             rst_port_n,        // rst_smp_n
+  input  logic             rst_n,             // rst_smp_n after its rst_sync
   input  logic             test_mode,
+
+  // RESET HANDSHAKE WITH THE READ HALF
+  output logic             rst_req,
+  output logic             rst_ack,
+  input  logic             core_rst_req,
+  input  logic             core_rst_ack,
 
   // SAMPLE PORT
   input  logic [3:0]       smp_data,
@@ -16,6 +21,27 @@ module smp_front (
   output logic [3:0][33:0] entries            // {drops before the entry, eight samples}
 );
 
+  // RESETS
+  logic run;
+  logic core_reset;
+  logic active;
+
+  rst_handshake u_rst (
+    .clk         (clk),
+    .rst_port_n  (rst_port_n),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .req         (rst_req),
+    .other_ack   (core_rst_ack),
+    .run         (run),
+    .other_req   (core_rst_req),
+    .other_reset (core_reset),
+    .ack         (rst_ack)
+  );
+
+  // Samples are dropped while either half of the FIFO is in reset.
+  assign active = run && !core_reset;
+
   // INPUT FLOPS
   logic [3:0] sample_q;
   logic       strobe_q;
@@ -25,7 +51,7 @@ module smp_front (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!active) begin
       strobe_q <= 1'b0;
     end else begin
       strobe_q <= smp_strobe;
@@ -40,7 +66,7 @@ module smp_front (
   assign entry_done = strobe_q && pack_count == 3'd7;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!active) begin
       pack_count <= '0;
     end else if (strobe_q) begin
       pack_count <= pack_count + 3'd1;
@@ -62,8 +88,7 @@ module smp_front (
 
   cdc_sync #(.WIDTH(3)) u_rd_sync (
     .clk       (clk),
-    .rst_a_n   (rst_core_port_n),
-    .rst_b_n   (rst_smp_port_n),
+    .rst_n     (rst_port_n),
     .test_mode (test_mode),
     .d         (rd_gray),
     .q         (rd_gray_sync)
@@ -77,30 +102,35 @@ module smp_front (
   assign write = entry_done && !full;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!active) begin
       wr_ptr <= '0;
     end else if (write) begin
       wr_ptr <= wr_ptr + 3'd1;
     end
   end
 
-  // The pointer seen by clk_core is held in flops that either reset port clears at once, so both
-  // halves of the FIFO agree even while this clock is stopped. Its input is forced to 0 until the
-  // domain leaves reset.
-  cdc_sync #(.WIDTH(3)) u_wr_publish (
-    .clk       (clk),
-    .rst_a_n   (rst_smp_port_n),
-    .rst_b_n   (rst_core_port_n),
-    .test_mode (test_mode),
-    .d         ((wr_ptr ^ (wr_ptr >> 1)) & {3{rst_n}}),
-    .q         (wr_gray)
-  );
+  // The published pointer keeps its value through this domain's own reset until the read half
+  // has acknowledged it, because the read half may still be reading it until then and a jump to
+  // 0 is not a Gray step. It has no reset of its own: until then the read half ignores it.
+  logic [2:0] wr_gray_stage;
+
+  always_ff @(posedge clk) begin
+    wr_gray_stage <= wr_ptr ^ (wr_ptr >> 1);
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      wr_gray <= '0;
+    end else if (run) begin
+      wr_gray <= wr_gray_stage;
+    end
+  end
 
   // OVERFLOW
   logic [1:0] drops;                          // entries lost since the last one written, saturating
 
   always_ff @(posedge clk) begin
-    if (!rst_n || write) begin
+    if (!active || write) begin
       drops <= '0;
     end else if (entry_done) begin
       drops <= drops + 2'(drops != 2'd3);
