@@ -169,7 +169,7 @@ signoff: final-l2c_corr
 	status=0; \
 	signoff run signoff/corr_tile.toml || status=1; \
 	signoff run signoff/l2c_corr.toml || status=1; \
-	for check in targets vt-mix fourstate flat-timing scan-sim-corr_tile scan-sim-l2c_corr; do \
+	for check in targets vt-mix fourstate reset-domains flat-timing scan-sim-corr_tile scan-sim-l2c_corr; do \
 	    $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
@@ -190,6 +190,8 @@ help:
 	@echo "make test-targets          the targets fail on a top with a 12 um tile channel"
 	@echo "make fourstate             four-state reset simulation of the RTL"
 	@echo "make test-fourstate        the four-state run fails on an RTL copy with a reset left out"
+	@echo "make reset-domains         asynchronous sets and clears of the RTL, each from its own domain"
+	@echo "make test-reset-domains    the reset-domain check fails on a case with clears from another domain"
 	@echo "make sim                   testbench build in $(SIM_DIR)"
 	@echo "make floorplan-NAME, gpl-NAME, place-NAME, views-corr_tile"
 	@echo "make scan-sim-NAME         scan shift through every chain of a placed level"
