@@ -41,7 +41,6 @@ package l2c_pkg;
   localparam logic [1:0] MODE_TRACK = 2'd2;
 
   // REPLICA MASKS
-  localparam logic [1:0] MASK_COMBINED = 2'd0;
   localparam logic [1:0] MASK_CM = 2'd1;
   localparam logic [1:0] MASK_CL = 2'd2;
 
