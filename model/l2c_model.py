@@ -36,6 +36,7 @@ MODE_TRACK = 2
 
 TRACK_TYPE = 1
 SEARCH_TYPE = 2
+LOOP_OPCODE = 5
 
 COSINE = (2, 1, -1, -2, -2, -1, 1, 2)
 SINE = (1, 2, 2, 1, -1, -2, -2, -1)
@@ -127,6 +128,36 @@ def code_states(initial, length):
     return states
 
 
+def _matrix_apply(matrix, state):
+    result = 0
+    bit = 0
+    while state:
+        if state & 1:
+            result ^= matrix[bit]
+        state >>= 1
+        bit += 1
+    return result
+
+
+def _matrix_product(first, second):
+    return tuple(_matrix_apply(first, column) for column in second)
+
+
+# Column b is the register after one step from the state with only bit b set.
+STEP_MATRIX = tuple(code_step(1 << bit) for bit in range(27))
+
+
+def code_jump(state, steps):
+    # Register after `steps` plain steps, by the GF(2) matrix power of one step.
+    power = STEP_MATRIX
+    while steps:
+        if steps & 1:
+            state = _matrix_apply(power, state)
+        power = _matrix_product(power, power)
+        steps >>= 1
+    return state
+
+
 def self_test():
     for prn, initial in INITIAL.items():
         cm = code_end_state(initial.cm, CM_LENGTH)
@@ -158,6 +189,21 @@ def code_state_at(chip, phase, initial):
         cm_state=int(code_states(initial.cm, CM_LENGTH)[cm_count]),
         cm_count=cm_count,
         cl_state=int(code_states(initial.cl, CL_LENGTH)[cl_count]),
+        cl_count=cl_count,
+    )
+
+
+def code_state_jump(chip, phase, initial):
+    # As code_state_at, with each register reached by a jump from its initial state.
+    chip %= 2 * CL_LENGTH
+    cm_count = ((chip + 1) >> 1) % CM_LENGTH
+    cl_count = (chip >> 1) % CL_LENGTH
+    return CodeState(
+        phase=phase & MASK32,
+        parity=chip & 1,
+        cm_state=code_jump(initial.cm, cm_count),
+        cm_count=cm_count,
+        cl_state=code_jump(initial.cl, cl_count),
         cl_count=cl_count,
     )
 
@@ -235,8 +281,9 @@ def rotate(i, q, phase, frequency):
 # ONE PASS
 
 def search_layout(replica_mode, columns=COLUMNS):
-    mode = MASK_COMBINED if replica_mode == 3 else replica_mode
-    return np.full(columns, mode), 2 * np.arange(columns)
+    # CM carries the data, so a coherent CM and CL sum cancels while a symbol is -1.
+    mask = MASK_CM if replica_mode == 1 else MASK_CL
+    return np.full(columns, mask), 2 * np.arange(columns)
 
 
 def tracking_layout(columns=COLUMNS):
@@ -361,9 +408,11 @@ def bin_frequency(window, doppler, columns=COLUMNS):
     return (window.center + (doppler - doppler_bins(columns) // 2) * window.step) & MASK32
 
 
-def search(window, samples, initial, columns=COLUMNS):
+def search(window, samples, initial, columns=COLUMNS, layout=None):
     count = doppler_bins(columns)
-    masks, delays = search_layout(window.replica_mode, columns)
+    if layout is None:
+        layout = search_layout(window.replica_mode, columns)
+    masks, delays = layout
     bins = np.zeros(count * columns, dtype=np.int64)
     code = window.code
 
@@ -435,6 +484,7 @@ class Context:
     code: CodeState
     code_frequency: int
     word: int
+    assignment: int = 0
 
 
 def context_words(context, initial, mode=MODE_TRACK, replica_mode=0, milliseconds=1,
@@ -446,7 +496,8 @@ def context_words(context, initial, mode=MODE_TRACK, replica_mode=0, millisecond
         code.cm_state | code.cm_count << 27 | code.parity << 41,
         code.cl_state | code.cl_count << 27,
         initial_word(initial),
-        mode | replica_mode << 2 | (milliseconds - 1) << 8 | context.word << 16,
+        (mode | replica_mode << 2 | context.assignment << 4 | (milliseconds - 1) << 8
+         | context.word << 16),
         progress,
         (center & MASK32) | step << 32,
     ]
@@ -473,6 +524,7 @@ class TrackRecord:
     parity: int
     cm_count: int
     stale: bool = False
+    assignment: int = 0
 
 
 def track_pass(context, samples, initial, channel=0, columns=COLUMNS):
@@ -492,6 +544,7 @@ def track_pass(context, samples, initial, channel=0, columns=COLUMNS):
         code_phase=context.code.phase,
         parity=context.code.parity,
         cm_count=context.code.cm_count,
+        assignment=context.assignment,
     )
     following = dataclasses.replace(
         context,
@@ -510,6 +563,7 @@ def track_event_words(record):
     header = (TRACK_TYPE << 28
               | (record.channel % TILE_CHANNELS) << 24
               | int(record.stale) << 23
+              | record.assignment << 16
               | record.word)
     return [
         header,
@@ -548,12 +602,13 @@ class LoopState:
     prompt_q: int = 0
     word: int = 0
     valid: bool = False
+    assignment: int = 0
 
 
 def loop_state_words(state):
     return [
         (state.f_int & MASK32) | (state.prompt_i & 0xFFFF) << 32 | (state.prompt_q & 0xFFFF) << 48,
-        state.word | int(state.valid) << 16,
+        state.word | int(state.valid) << 16 | state.assignment << 20,
     ]
 
 
@@ -564,6 +619,7 @@ def parse_loop_state(words):
         prompt_q=signed(words[0] >> 48, 16),
         word=words[1] & 0xFFFF,
         valid=bool((words[1] >> 16) & 1),
+        assignment=(words[1] >> 20) & 15,
     )
 
 
@@ -602,6 +658,10 @@ class Update:
 
 
 def loop_update(record, state, gains, fll_angles=False):
+    # A record of an earlier assignment of the channel is dropped whole: None
+    # stands for no write-back, no LOOP command and no measurement.
+    if record.assignment != state.assignment:
+        return None
     if record.stale:
         return Update(dataclasses.replace(state, valid=False), stale=True)
 
@@ -626,7 +686,7 @@ def loop_update(record, state, gains, fll_angles=False):
     carrier = wrap32(f_int + ((pll << 4) >> gains.kp))
     code = wrap32(NOMINAL_CODE + ((carrier * CODE_SCALE) >> 32) + ((dll << 4) >> gains.kd))
 
-    following = LoopState(f_int, prompt_i, prompt_q, record.word, True)
+    following = LoopState(f_int, prompt_i, prompt_q, record.word, True, state.assignment)
     return Update(following, carrier & MASK32, code & MASK32, pll, fll, dll)
 
 
@@ -636,6 +696,7 @@ def track_record_words(record, update, epoch=0, drops=0):
               | epoch << 46
               | min(drops, 0xFFFF) << 30
               | int(record.stale) << 29
+              | record.assignment << 16
               | record.word)
     if update.stale:
         frequencies = 0
@@ -656,12 +717,22 @@ def track_record_words(record, update, epoch=0, drops=0):
     ]
 
 
+def loop_command_words(record, update):
+    header = (LOOP_OPCODE << 28
+              | (record.channel % TILE_CHANNELS) << 24
+              | record.assignment << 16)
+    return [header, update.carrier_frequency, update.code_frequency]
+
+
 def track_sequence(context, state, gains, samples, initial, passes, channel=0, columns=COLUMNS,
                    fll_angles=False):
     steps = []
     for _ in range(passes):
         record, context = track_pass(context, samples, initial, channel, columns)
         update = loop_update(record, state, gains, fll_angles)
+        if update is None:
+            steps.append((record, update, context))
+            continue
         state = update.state
         if not update.stale:
             context = dataclasses.replace(

@@ -1,3 +1,5 @@
+import dataclasses
+
 import numpy as np
 
 import l2c_model as model
@@ -51,14 +53,40 @@ def l2c_samples(count, initial, code_phase, doppler, carrier_phase=0.0,
     return model.encode_samples(quantize(i, threshold), quantize(q, threshold))
 
 
+@dataclasses.dataclass(frozen=True)
+class Satellite:
+    initial: object
+    code_phase: float
+    doppler: float
+    cn0: float
+    carrier_phase: float = 0.0
+    data: object = None
+
+
+def mixed_samples(count, satellites, seed=0, start=0, threshold=1.0):
+    # Several satellites in one noise of unit variance, quantized once.
+    n = np.arange(start, start + count, dtype=np.float64)
+    rng = np.random.RandomState(seed)
+    i = rng.standard_normal(count)
+    q = rng.standard_normal(count)
+    for satellite in satellites:
+        amplitude = np.sqrt(10 ** (satellite.cn0 / 10) * 2 / model.SAMPLE_RATE)
+        chips = chips_at(np.floor(satellite.code_phase + n * code_rate(satellite.doppler)),
+                         satellite.initial, satellite.data)
+        angle = 2 * np.pi * (satellite.carrier_phase + satellite.doppler * n / model.SAMPLE_RATE)
+        i = i + amplitude * chips * np.cos(angle)
+        q = q + amplitude * chips * np.sin(angle)
+    return model.encode_samples(quantize(i, threshold), quantize(q, threshold))
+
+
 def quantize(value, threshold):
     magnitude = np.where(np.abs(value) > threshold, 3, 1)
     return np.where(value < 0, -magnitude, magnitude)
 
 
-def aligned_code_state(code_phase, code_frequency, column, initial, columns=model.COLUMNS, word=0):
-    # Code state at the first replica sample of a pass on word `word` that
-    # puts the signal at code_phase (chips at sample 0) on `column`.
+def aligned_chip(code_phase, code_frequency, column, columns=model.COLUMNS, word=0):
+    # Chip and code NCO phase at the first replica sample of a pass on word
+    # `word` that puts the signal at code_phase (chips at sample 0) on `column`.
     lead = 8 * model.preroll(columns) - 2 * column
     position = code_phase + word * model.WORD_SAMPLES * code_frequency / 2**32 - lead * code_frequency / 2**32
     chip = int(np.floor(position))
@@ -66,7 +94,19 @@ def aligned_code_state(code_phase, code_frequency, column, initial, columns=mode
     if phase >= 2**32:
         chip += 1
         phase -= 2**32
+    return chip, phase
+
+
+def aligned_code_state(code_phase, code_frequency, column, initial, columns=model.COLUMNS, word=0):
+    chip, phase = aligned_chip(code_phase, code_frequency, column, columns, word)
     return model.code_state_at(chip, phase, initial)
+
+
+def phase_for_chip(chip, code_frequency, column, columns=model.COLUMNS, word=0):
+    # Signal code phase at sample 0 that gives `chip` at the first replica
+    # sample of such a pass.
+    lead = 8 * model.preroll(columns) - 2 * column
+    return chip - (word * model.WORD_SAMPLES - lead) * code_frequency / 2**32
 
 
 def code_error(context, code_phase, doppler, columns=model.COLUMNS):

@@ -1,3 +1,5 @@
+import dataclasses
+
 import numpy as np
 import pytest
 
@@ -138,3 +140,153 @@ def test_case_files_are_current(tmp_path):
         committed = make_cases.CASES / path.name
         assert committed.exists(), f"{path.name} missing, run model/make_cases.py"
         assert committed.read_text() == path.read_text(), f"{path.name} is out of date"
+
+
+# SEARCH MASKS
+
+def test_search_layout_masks():
+    for replica_mode in range(4):
+        masks, delays = model.search_layout(replica_mode)
+        expected = model.MASK_CM if replica_mode == 1 else model.MASK_CL
+        assert (masks == expected).all()
+        assert delays.tolist() == list(range(0, 2 * model.COLUMNS, 2))
+
+
+def cm_data_window(symbol):
+    initial = model.INITIAL[1]
+    bins = model.doppler_bins()
+    doppler, column = bins // 2 - 2, 9
+    step = round(model.hertz_to_units(500.0))
+    center = round(model.hertz_to_units(600.0))
+    carrier = center + (doppler - bins // 2) * step
+    code_frequency = model.NOMINAL_CODE + ((center * model.CODE_SCALE) >> 32)
+    samples = signal.l2c_samples(model.PASS_SAMPLES, initial, 4321.375, model.units_to_hertz(carrier),
+                                 carrier_phase=0.3, cn0=50.0, data=[symbol], seed=5)
+    code = signal.aligned_code_state(4321.375, code_frequency, column, initial)
+    return samples, initial, code, step, center, code_frequency, doppler, column
+
+
+@pytest.mark.parametrize("symbol", [1, -1])
+def test_search_with_cm_data(symbol):
+    samples, initial, code, step, center, code_frequency, doppler, column = cm_data_window(symbol)
+    for replica_mode in (0, 2):
+        window = model.Window(0, replica_mode, 1, 0, code, step, center, code_frequency)
+        result = model.search(window, samples, initial)
+        assert (result.doppler, result.column) == (doppler, column)
+
+    # The coherent sum of both codes that search passes no longer make
+    window = model.Window(0, 0, 1, 0, code, step, center, code_frequency)
+    combined = (np.full(model.COLUMNS, model.MASK_COMBINED), 2 * np.arange(model.COLUMNS))
+    result = model.search(window, samples, initial, layout=combined)
+    found = (result.doppler, result.column) == (doppler, column)
+    assert found == (symbol == 1)
+    if symbol == -1:
+        assert result.bins[doppler * model.COLUMNS + column] < result.peak_power / 4
+
+
+# JUMP AHEAD
+
+def test_code_jump_matches_stepping():
+    rng = np.random.RandomState(7)
+    for state in [model.INITIAL[1].cm, model.INITIAL[2].cl] + list(rng.randint(1, 1 << 27, size=3)):
+        state = int(state)
+        stepped = state
+        for steps in range(70):
+            assert model.code_jump(state, steps) == stepped
+            stepped = model.code_step(stepped)
+    states = model.code_states(model.INITIAL[3].cl, model.CL_LENGTH)
+    for steps in rng.randint(0, model.CL_LENGTH, size=20):
+        assert model.code_jump(model.INITIAL[3].cl, int(steps)) == states[steps]
+
+
+def test_code_jump_end_states():
+    for prn, initial in model.INITIAL.items():
+        assert model.code_jump(initial.cm, model.CM_LENGTH - 1) == model.END[prn].cm
+        assert model.code_jump(initial.cl, model.CL_LENGTH - 1) == model.END[prn].cl
+
+
+def test_code_state_jump_matches_tables():
+    initial = model.INITIAL[2]
+    for chip in (0, 1, 2 * model.CM_LENGTH - 1, 2 * make_cases.ACQ2_CL_COUNT, 2 * model.CL_LENGTH - 1,
+                 2 * model.CL_LENGTH + 5):
+        assert model.code_state_jump(chip, 123, initial) == model.code_state_at(chip, 123, initial)
+
+
+def test_aid_in_the_middle_of_the_cl_period():
+    case = make_cases.acquisition_mixed()
+    for k in (1, 2):
+        window, result = case["windows"][k], case["results"][k]
+        assert window.code.cl_count == make_cases.ACQ2_CL_COUNT
+        assert 2 * window.code.cl_count == model.CL_LENGTH
+        assert window.replica_mode == (2, 1)[k - 1]
+        assert (result.doppler, result.column) == (case["doppler"][k], case["column"][k])
+        grid = result.bins.reshape(-1, model.COLUMNS).copy()
+        grid[result.doppler - 1:result.doppler + 2, result.column - 1:result.column + 2] = 0
+        assert result.peak_power > 3 * grid.max()
+
+
+def test_mixed_case_finds_cm_data_satellite():
+    case = make_cases.acquisition_mixed()
+    window, result = case["windows"][0], case["results"][0]
+    assert window.replica_mode == 0
+    assert (result.doppler, result.column) == (case["doppler"][0], case["column"][0])
+
+
+# PRE-ROLL
+
+@pytest.mark.parametrize("columns", [24, 28, 32, 36, 40])
+def test_preroll_reaches_last_column(columns):
+    assert 8 * model.preroll(columns) >= 2 * (columns - 1)
+
+
+# ASSIGNMENT NUMBER
+
+def assigned_case(number):
+    case = make_cases.tracking()
+    context = dataclasses.replace(case["context"], assignment=number)
+    state = dataclasses.replace(case["state"], assignment=number)
+    return case, context, state
+
+
+def test_assignment_in_words():
+    case, context, state = assigned_case(11)
+    record, _ = model.track_pass(context, case["samples"], case["initial"], channel=17)
+    update = model.loop_update(record, state, model.Gains.from_word(case["gains"]))
+    assert (model.track_event_words(record)[0] >> 16) & 15 == 11
+    assert (model.track_record_words(record, update)[0] >> 16) & 15 == 11
+    command = model.loop_command_words(record, update)
+    assert command[0] == (model.LOOP_OPCODE << 28 | 5 << 24 | 11 << 16)
+    assert command[1:] == [update.carrier_frequency, update.code_frequency]
+    assert (model.context_words(context, case["initial"])[5] >> 4) & 15 == 11
+    assert (model.loop_state_words(state)[1] >> 20) & 15 == 11
+    assert model.parse_loop_state(model.loop_state_words(update.state)) == update.state
+    assert update.state.assignment == 11
+
+
+def test_number_zero_changes_only_the_field():
+    case, context, state = assigned_case(9)
+    _, zero_context, zero_state = assigned_case(0)
+    gains = model.Gains.from_word(case["gains"])
+    plain = model.track_sequence(zero_context, zero_state, gains, case["samples"], case["initial"], 3)
+    assigned = model.track_sequence(context, state, gains, case["samples"], case["initial"], 3)
+    for (record, update, _), (other, other_update, _) in zip(plain, assigned):
+        words = model.track_record_words(record, update)
+        other_words = model.track_record_words(other, other_update)
+        assert other_words[0] == words[0] | 9 << 16
+        assert other_words[1:] == words[1:]
+
+
+def test_record_of_another_assignment_is_discarded():
+    case, context, state = assigned_case(3)
+    gains = model.Gains.from_word(case["gains"])
+    record, following = model.track_pass(context, case["samples"], case["initial"])
+    assert model.loop_update(record, dataclasses.replace(state, assignment=4), gains) is None
+    assert model.loop_update(dataclasses.replace(record, stale=True), dataclasses.replace(state, assignment=4),
+                             gains) is None
+    assert model.loop_update(record, state, gains) is not None
+
+    # Reassigned after the first pass: its record finds the new number and changes nothing
+    steps = model.track_sequence(context, dataclasses.replace(state, assignment=5), gains, case["samples"],
+                                 case["initial"], 2)
+    assert [update for _, update, _ in steps] == [None, None]
+    assert steps[-1][2].carrier_frequency == context.carrier_frequency

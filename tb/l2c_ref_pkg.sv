@@ -75,6 +75,7 @@ package l2c_ref_pkg;
     code_state_t code;
     bit [31:0]   code_freq;
     bit [15:0]   word;
+    bit [3:0]    number;   // assignment number
   } track_ctx_t;
 
   typedef struct packed {
@@ -83,6 +84,7 @@ package l2c_ref_pkg;
     bit [15:0] prev_q;
     bit [15:0] prev_word;
     bit        valid;
+    bit [3:0]  number;
   } loop_state_t;
 
   // One tracking pass and its loop update, as the measurement record shows them.
@@ -265,6 +267,11 @@ package l2c_ref_pkg;
   // SEARCH WINDOW
   bit [31:0] bin_power [BINS];
 
+  // Replica mode 1 searches on CM chips and every other mode on CL chips.
+  function automatic bit [1:0] search_mask(bit [1:0] mode);
+    return (mode == 2'd1) ? MASK_CM : MASK_CL;
+  endfunction
+
   function automatic bit [31:0] bin_freq(window_t win, int bin);
     int offset;
     offset = (bin - DOPPLER_BINS / 2) * int'(win.step);
@@ -289,7 +296,7 @@ package l2c_ref_pkg;
       for (int d = 0; d < DOPPLER_BINS; d++) begin
         rotate_pass(int'(win.w0) + 64 * m, 32'd0, bin_freq(win, d));
         for (int j = 0; j < COLUMNS; j++) begin
-          column_sum(2 * j, win.mode, sum_i, sum_q);
+          column_sum(2 * j, search_mask(win.mode), sum_i, sum_q);
           a = sum_i >>> 5;
           b = sum_q >>> 5;
           power = 32'(a * a + b * b);
@@ -495,6 +502,7 @@ package l2c_ref_pkg;
     next.prev_q = r.prompt_q;
     next.prev_word = word;
     next.valid = 1'b1;
+    next.number = state.number;
   endfunction
 
   // PSEUDO-RANDOM NUMBERS
@@ -532,6 +540,7 @@ package l2c_ref_pkg;
   localparam int EMITTERS = 4;
 
   bit          emitter_on [EMITTERS];
+  bit          emitter_cm_minus [EMITTERS];   // CM data symbol -1
   code_state_t emitter_code [EMITTERS];
   code_init_t  emitter_init [EMITTERS];
   bit [31:0]   emitter_code_freq [EMITTERS];
@@ -544,6 +553,7 @@ package l2c_ref_pkg;
   function automatic void signal_clear();
     for (int k = 0; k < EMITTERS; k++) begin
       emitter_on[k] = 1'b0;
+      emitter_cm_minus[k] = 1'b0;
     end
     noise_sigma = 1.0;
     threshold = 1.0;
@@ -562,7 +572,7 @@ package l2c_ref_pkg;
     q = noise_sigma * gaussian();
     for (int k = 0; k < EMITTERS; k++) begin
       if (emitter_on[k]) begin
-        chip = current_chip(emitter_code[k]) ? -1.0 : 1.0;
+        chip = (current_chip(emitter_code[k]) ^ (emitter_cm_minus[k] && !emitter_code[k].parity)) ? -1.0 : 1.0;
         angle = 6.283185307179586 * real'(emitter_phase[k]) / 4294967296.0;
         i += emitter_amplitude[k] * chip * $cos(angle);
         q += emitter_amplitude[k] * chip * $sin(angle);

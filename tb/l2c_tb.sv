@@ -68,6 +68,9 @@ module l2c_tb;
   localparam bit [7:0] TILE_CYCLE_COUNT = 8'h03;
   localparam bit [7:0] TILE_SEARCH_DROPS = 8'h04;
   localparam bit [7:0] TILE_STALE_PASSES = 8'h05;
+  localparam int SEARCH_MODE0 = 0;   // replica mode of a search: CL only, as 2 and 3
+  localparam int SEARCH_CM = 1;
+  localparam int SEARCH_CL = 2;
   localparam bit [15:0] GAINS_RESET = 16'h3442;
   localparam bit [15:0] GAINS_OTHER = 16'h2242;   // kp 2, ki 4, kf 2, kd 2
 
@@ -99,6 +102,7 @@ module l2c_tb;
   bit clocks_always = 1'b0;
   logic smp_active;
   bit ring_active = 1'b0;
+  bit ring_keep = 1'b0;   // clk_ring runs between accesses too
   int smp_tail = 0;
   int ring_tail = 0;
 
@@ -116,8 +120,8 @@ module l2c_tb;
   initial begin
     clk_ring = 1'b0;
     forever begin
-      if (!clk_ring && !(clocks_always || ring_active || ring_tail > 0)) begin
-        wait (clocks_always || ring_active || ring_tail > 0);
+      if (!clk_ring && !(clocks_always || ring_keep || ring_active || ring_tail > 0)) begin
+        wait (clocks_always || ring_keep || ring_active || ring_tail > 0);
       end
       #(ring_period / 2.0);
       clk_ring = ~clk_ring;
@@ -187,16 +191,38 @@ module l2c_tb;
   int     smp_every = 1;
   int     smp_phase = 0;
 
-  // Strobes are made on the falling edge for the rising edge that follows. After a reset the
-  // first counted strobe meets the third rising edge, the first after the synchronizer.
+  // Strobes are made on the falling edge for the rising edge that follows. Samples are taken
+  // from the third rising edge after the sample half of the FIFO has left reset. After a sample
+  // reset that is after both the release and the core's acknowledge, on the third clk_core edge
+  // after the assertion. After a core reset the sample half acknowledges on its third edge,
+  // and the core half drops its request five clk_core edges after both that and the release.
   int smp_since_release = 100;
+  int smp_ack_edges = 100;        // clk_core edges since rst_smp_n fell
+  int core_ack_edges = 100;       // clk_smp edges since rst_core_n fell
+  int core_request_edges = 100;   // clk_core edges since the core release and the sample half's acknowledge
 
   always @(negedge rst_smp_n or negedge rst_core_n) begin
     smp_since_release = 0;
   end
 
+  always @(negedge rst_smp_n) begin
+    smp_ack_edges = 0;
+  end
+
+  always @(negedge rst_core_n) begin
+    core_ack_edges = 0;
+    core_request_edges = 0;
+  end
+
+  always @(posedge clk_core) begin
+    smp_ack_edges = saturate(smp_ack_edges);
+    core_request_edges = (rst_core_n && core_ack_edges >= 3) ? saturate(core_request_edges) : 0;
+  end
+
   always @(posedge clk_smp) begin
-    smp_since_release = (rst_smp_n && rst_core_n) ? saturate(smp_since_release) : 0;
+    core_ack_edges = saturate(core_ack_edges);
+    smp_since_release = (rst_smp_n && rst_core_n && smp_ack_edges >= 3 && core_request_edges >= 5)
+                        ? saturate(smp_since_release) : 0;
   end
 
   always @(negedge clk_smp) begin
@@ -574,14 +600,26 @@ module l2c_tb;
   code_init_t  track_init [CHANNELS];
   loop_state_t track_loop [CHANNELS];
   int          track_seen [CHANNELS];
+  int          header_seen [CHANNELS];        // headers taken, ahead of the record's checks
   int          track_skipped [CHANNELS];
   int          track_stale_word [CHANNELS];   // pass expected stale, or -1
+  int          track_cancel_word [CHANNELS];  // pass whose update a host write cancels, or -1
+  int          track_cancelled [CHANNELS];
+  bit [3:0]    track_number [CHANNELS];       // assignment number the next setup writes
   int          track_total = 0;
   int          track_log_channel [$];
   int          track_log_pll [$];
   int          track_log_fll [$];
   int          track_log_dll [$];
   bit [319:0]  track_log_words [$];
+  bit [3:0]    word5_number [CHANNELS];       // number in context word 5 as the bench last wrote it
+
+  // An assignment replaced while one of its records may still be on its way
+  bit          retired_on [CHANNELS];
+  track_ctx_t  retired_ctx [CHANNELS];
+  code_init_t  retired_init [CHANNELS];
+  loop_state_t retired_loop [CHANNELS];
+  int          retired_seen [CHANNELS];
 
   bit             window_pending [CHANNELS];
   window_t        window_expect [CHANNELS];
@@ -598,8 +636,15 @@ module l2c_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       track_on[c] = 1'b0;
       track_seen[c] = 0;
+      header_seen[c] = 0;
       track_skipped[c] = 0;
       track_stale_word[c] = -1;
+      track_cancel_word[c] = -1;
+      track_cancelled[c] = 0;
+      track_number[c] = 4'(7 * c + 3);
+      word5_number[c] = 4'd0;
+      retired_on[c] = 1'b0;
+      retired_seen[c] = 0;
       window_pending[c] = 1'b0;
       window_stale[c] = 1'b0;
       search_seen[c] = 0;
@@ -614,13 +659,44 @@ module l2c_tb;
   endfunction
 
   // MEASUREMENT MONITOR
-  int        meas_policy = 1;   // 0 always ready, 1 random, 2 held low
+  int        meas_policy = 1;   // 0 always ready, 1 random, 2 held low, 3 stalls of random length
   bit [63:0] meas_words [5];
   int        meas_index = 0;
   int        meas_length = 0;
+  int        meas_stall_left = 0;
+  bit        meas_stall_low = 1'b0;
+
+  // A word is offered for one cycle. The cycle after it has valid 0, and a word that was not
+  // taken is offered again in the cycle after that.
+  bit        meas_offered = 1'b0;
+  bit        meas_refused = 1'b0;
+  bit        meas_repeat_due = 1'b0;
+  bit [63:0] meas_refused_word = '0;
+  int        meas_refusals = 0;
 
   always @(posedge clk_core) begin
     bit [3:0] kind;
+    if (judging && rst_core_n && core_since_release > 3) begin
+      if (meas_offered && meas_valid !== 1'b0) begin
+        fail("meas_valid is 1 in the cycle after a word was offered");
+      end
+      if (meas_repeat_due && (meas_valid !== 1'b1 || meas_data !== meas_refused_word)) begin
+        fail($sformatf("word 0x%016h not taken, then meas_valid %b with 0x%016h two cycles later",
+                       meas_refused_word, meas_valid, meas_data));
+      end
+      meas_repeat_due = meas_refused;
+      meas_refused = (meas_valid === 1'b1 && meas_ready !== 1'b1);
+      meas_offered = (meas_valid === 1'b1);
+      if (meas_refused) begin
+        meas_refused_word = meas_data;
+        meas_refusals++;
+      end
+    end else begin
+      meas_offered = 1'b0;
+      meas_refused = 1'b0;
+      meas_repeat_due = 1'b0;
+    end
+
     if (judging) begin
       if (!rst_core_n || core_since_assert == 0) begin
         meas_index = 0;
@@ -631,6 +707,7 @@ module l2c_tb;
           if (meas_length == 0) begin
             fail($sformatf("measurement header of type %0d", kind));
           end
+          if (meas_data[59:54] < CHANNELS) header_seen[meas_data[59:54]]++;
         end
         if (meas_length != 0) begin
           meas_words[meas_index] = meas_data;
@@ -660,6 +737,14 @@ module l2c_tb;
     case (meas_policy)
       0: meas_ready = 1'b1;
       1: meas_ready = (handshake_random() % 10) < 7;
+      3: begin
+        if (meas_stall_left == 0) begin
+          meas_stall_low = !meas_stall_low;
+          meas_stall_left = meas_stall_low ? 1 + handshake_random() % 24 : 1 + handshake_random() % 6;
+        end
+        meas_stall_left--;
+        meas_ready = !meas_stall_low;
+      end
       default: meas_ready = 1'b0;
     endcase
   end
@@ -684,7 +769,7 @@ module l2c_tb;
     if (drops != 0 && !drops_allowed) begin
       fail($sformatf("header reports %0d dropped records", drops));
     end
-    if (header[28:16] != '0) begin
+    if (header[28:20] != '0) begin
       fail("reserved header bits are set");
     end
     if (header[63:60] == MEAS_TRACK) begin
@@ -694,14 +779,15 @@ module l2c_tb;
     end
   endfunction
 
-  // Runs the model over one tracking pass of a channel, with its loop update.
-  function automatic void model_track_pass(int channel, bit stale, output track_result_t result);
+  // Runs the model over one tracking pass of a channel, with its loop update unless a host
+  // write cancelled it.
+  function automatic void model_track_pass(int channel, bit stale, bit cancelled, output track_result_t result);
     track_ctx_t next;
     loop_state_t loop_next;
     track_pass(track_ctx[channel], track_init[channel], result, next);
-    if (stale) begin
+    if (stale && !cancelled) begin
       track_loop[channel].valid = 1'b0;
-    end else begin
+    end else if (!cancelled) begin
       loop_update(track_loop[channel], loop_gains, track_ctx[channel].word, result, loop_next);
       track_loop[channel] = loop_next;
       next.carrier_freq = result.carrier_freq;
@@ -710,7 +796,49 @@ module l2c_tb;
     track_ctx[channel] = next;
   endfunction
 
+  function automatic void swap_retired(int channel);
+    track_ctx_t ctx;
+    code_init_t init;
+    loop_state_t loop;
+    ctx = track_ctx[channel];
+    init = track_init[channel];
+    loop = track_loop[channel];
+    track_ctx[channel] = retired_ctx[channel];
+    track_init[channel] = retired_init[channel];
+    track_loop[channel] = retired_loop[channel];
+    retired_ctx[channel] = ctx;
+    retired_init[channel] = init;
+    retired_loop[channel] = loop;
+  endfunction
+
+  // A record of a replaced assignment is checked against the model of that assignment.
   function automatic void check_track(int channel);
+    bit [3:0] number;
+    bit retired;
+    number = meas_words[0][19:16];
+    retired = retired_on[channel] && number == retired_ctx[channel].number && number != track_ctx[channel].number;
+    track_seen[channel]++;
+    track_total++;
+    track_log_words.push_back({meas_words[4], meas_words[3], meas_words[2], meas_words[1], meas_words[0]});
+    if (!track_on[channel] && !retired) begin
+      fail($sformatf("tracking measurement for channel %0d, which does not track", channel));
+      return;
+    end
+    if (!retired && number != track_ctx[channel].number) begin
+      fail($sformatf("channel %0d record for word %0d has assignment number %0d, expected %0d", channel,
+                     meas_words[0][15:0], number, track_ctx[channel].number));
+    end
+    if (retired) begin
+      retired_seen[channel]++;
+      swap_retired(channel);
+    end
+    check_track_record(channel);
+    if (retired) begin
+      swap_retired(channel);
+    end
+  endfunction
+
+  function automatic void check_track_record(int channel);
     bit [63:0] header;
     bit [15:0] word;
     bit stale;
@@ -723,22 +851,27 @@ module l2c_tb;
     header = meas_words[0];
     word = header[15:0];
     stale = header[29];
-    track_seen[channel]++;
-    track_total++;
-    track_log_words.push_back({meas_words[4], meas_words[3], meas_words[2], meas_words[1], meas_words[0]});
-    if (!track_on[channel]) begin
-      fail($sformatf("tracking measurement for channel %0d, which does not track", channel));
-      return;
-    end
     if (longint'(word) + 64 > words_written()) begin
       fail($sformatf("tracking pass on words %0d to %0d ran before they were written", word, word + 63));
     end
 
-    // Passes whose records were dropped
+    if ((word - track_ctx[channel].word) % 64 != 0 || 16'(word - track_ctx[channel].word) >= 16'(64 * 256)) begin
+      fail($sformatf("channel %0d tracking record for word %0d, model is at word %0d", channel, word,
+                     track_ctx[channel].word));
+      return;
+    end
+
+    // Passes whose records were dropped, or whose updates were cancelled
     guard = 0;
     while (track_ctx[channel].word != word && guard < 256) begin
-      model_track_pass(channel, 1'b0, result);
-      track_skipped[channel]++;
+      if (int'(track_ctx[channel].word) == track_cancel_word[channel]) begin
+        model_track_pass(channel, 1'b0, 1'b1, result);
+        track_cancel_word[channel] = -1;
+        track_cancelled[channel]++;
+      end else begin
+        model_track_pass(channel, 1'b0, 1'b0, result);
+        track_skipped[channel]++;
+      end
       guard++;
     end
     if (track_ctx[channel].word != word) begin
@@ -752,10 +885,15 @@ module l2c_tb;
     if (stale != stale_expected) begin
       fail($sformatf("channel %0d pass on word %0d has stale %b, expected %b", channel, word, stale, stale_expected));
     end
+    if (int'(word) == track_cancel_word[channel]) begin
+      fail($sformatf("channel %0d has a measurement for word %0d, whose update a host write should have cancelled",
+                     channel, word));
+      track_cancel_word[channel] = -1;
+    end
     start = track_ctx[channel];
-    model_track_pass(channel, stale, result);
+    model_track_pass(channel, stale, 1'b0, result);
 
-    expected[0] = {MEAS_TRACK, 6'(channel), 24'd0, stale, 13'd0, word};
+    expected[0] = {MEAS_TRACK, 6'(channel), 24'd0, stale, 9'd0, start.number, word};
     expected[1] = stale ? 64'd0 : {result.code_freq, result.carrier_freq};
     expected[2] = {start.code.phase, start.carrier_phase};
     expected[3] = {result.cm_i, result.cm_q, result.prompt_i, result.prompt_q};
@@ -798,6 +936,8 @@ module l2c_tb;
       fail("reserved search result bits are set");
     end
     expect_equal($sformatf("tile number in the search result of channel %0d", channel), meas_words[3][35:32], tile);
+    expect_equal($sformatf("assignment number in the search result of channel %0d", channel), header[19:16],
+                 word5_number[channel]);
     if (!window_pending[channel]) begin
       fail($sformatf("search result for channel %0d, which has no window", channel));
       return;
@@ -835,11 +975,22 @@ module l2c_tb;
   endtask
 
   task automatic prepare_track(int channel, track_ctx_t ctx, code_init_t init, bit with_init);
+    ctx.number = track_number[channel];
+    write_loop_start(channel, ctx);
+    write_track_context(channel, ctx, init, with_init);
+  endtask
+
+  task automatic write_loop_start(int channel, track_ctx_t ctx);
     loop_state_t state;
     state = '0;
     state.f_int = ctx.carrier_freq;
+    state.number = ctx.number;
     ring_write64(state_address(channel, 0), {state.prev_q, state.prev_i, state.f_int});
-    ring_write64(state_address(channel, 1), {47'd0, state.valid, state.prev_word});
+    ring_write64(state_address(channel, 1), {40'd0, state.number, 3'd0, state.valid, state.prev_word});
+    track_loop[channel] = state;
+  endtask
+
+  task automatic write_track_context(int channel, track_ctx_t ctx, code_init_t init, bit with_init);
     ring_write64(ctx_address(channel, 0), {ctx.code.phase, ctx.carrier_phase});
     ring_write64(ctx_address(channel, 1), {ctx.code_freq, ctx.carrier_freq});
     ring_write64(ctx_address(channel, 2), {22'd0, ctx.code.parity, ctx.code.cm_count, ctx.code.cm});
@@ -849,13 +1000,18 @@ module l2c_tb;
     end
     track_ctx[channel] = ctx;
     track_init[channel] = init;
-    track_loop[channel] = state;
     track_stale_word[channel] = -1;
   endtask
 
   task automatic start_track(int channel);
     track_on[channel] = 1'b1;
-    ring_write64(ctx_address(channel, 5), {32'd0, track_ctx[channel].word, 8'd0, 4'd0, 2'd0, MODE_TRACK});
+    write_word5(channel, {32'd0, track_ctx[channel].word, 8'd0, track_ctx[channel].number, 2'd0, MODE_TRACK});
+  endtask
+
+  // A core reset sets every channel's number to 0 with its mode, and a search keeps the number.
+  task automatic write_word5(int channel, bit [63:0] value);
+    ring_write64(ctx_address(channel, 5), value);
+    word5_number[channel] = value[7:4];
   endtask
 
   task automatic open_window(window_t win, code_init_t init, bit applied);
@@ -1003,6 +1159,9 @@ module l2c_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       if (window_pending[c]) begin
         fail($sformatf("no search result for the window of channel %0d", c));
+      end
+      if (!drops_allowed && track_skipped[c] != 0) begin
+        fail($sformatf("%0d records of channel %0d are missing", track_skipped[c], c));
       end
     end
   endtask
@@ -1210,11 +1369,14 @@ module l2c_tb;
     bin = '{DOPPLER_BINS - 5, 4};
     word = '{3, 7};
     channel = '{12, 0};
-    mode = '{MASK_COMBINED, MASK_CL};
+    mode = '{SEARCH_MODE0, SEARCH_CL};
     start[0] = random_code(2000, 300000);
     start[1] = random_code(4000, 12345);
     add_emitter(0, 2, start[0], centre + 32'((bin[0] - DOPPLER_BINS / 2) * int'(step)), random32(), 0.5);
     add_emitter(1, 3, start[1], centre + 32'((bin[1] - DOPPLER_BINS / 2) * int'(step)), random32(), 0.4);
+
+    // Replica mode 0 on a CM data symbol of -1, which a coherent sum of both codes would cancel
+    emitter_cm_minus[0] = 1'b1;
     feed_to(64 * 72);
 
     for (int s = 0; s < 2; s++) begin
@@ -1311,55 +1473,241 @@ module l2c_tb;
       ring_read64(state_address(0, 0), value);
       expect_equal("loop state word 0", value, {state.prev_q, state.prev_i, state.f_int});
       ring_read64(state_address(0, 1), value);
-      expect_equal("loop state word 1", value, {47'd0, state.valid, state.prev_word});
+      expect_equal("loop state word 1", value, {40'd0, state.number, 3'd0, state.valid, state.prev_word});
     end
+    shared_words(start);
     final_checks();
   endtask
 
+  // Waits until every listed channel has one more record than `seen` holds.
+  task automatic wait_group(int channel [TILES], int seen [TILES], int limit);
+    int waited;
+    bit done;
+    waited = 0;
+    do begin
+      done = 1'b1;
+      for (int t = 0; t < TILES; t++) done &= track_seen[channel[t]] > seen[t];
+      if (!done) begin
+        @(posedge clk_core);
+        waited++;
+      end
+    end while (!done && waited < limit);
+    if (!done) fail("records of a group of passes missing");
+  endtask
+
+  // Feeds the words of a group of passes with the tiles stopped, then starts the tiles in the
+  // given order, so that their records reach the loop engine in that order and close together.
+  task automatic group_start(int word, int order [TILES]);
+    for (int t = 0; t < TILES; t++) tile_run(t, 1'b0);
+    set_clocks(fill_smp, fast_ring);
+    feed_to(64 * (word + 64));
+    set_clocks(fast_smp, fast_ring);
+    for (int k = 0; k < TILES; k++) begin
+      tile_run(order[k], 1'b1);
+      core_wait(8);
+    end
+  endtask
+
+  // One tracking channel on each tile, all on the same words. The tiles start in the order 2,
+  // 3, 0, 1, which is also their turn at the loop engine, so the records are served in the
+  // order 24, 36, 0, 12. In the first group of passes the host reassigns channel 12 while its
+  // record waits at the top: word 5 idle, the loop state with a new number, the other context
+  // words, and word 5 with the number last. The record is dropped, and the new assignment
+  // starts from what the host wrote. The host also writes the loop state of channel 0 during
+  // its update, which cancels the update. Channel 0 has tracked for a while, so its update
+  // includes the FLL and is the longest.
+  task automatic shared_words(code_state_t start);
+    int channel [TILES] = '{0, 12, 24, 36};
+    int order [TILES] = '{2, 3, 0, 1};
+    int seen [TILES];
+    int word;
+    int cancelled;
+    int moved;
+    int heads [TILES];
+    longint previous;
+    longint base;
+    bit [31:0] phase;
+    code_state_t other;
+    track_ctx_t ctx;
+    loop_state_t host;
+    bit [63:0] value;
+
+    // Second satellite, for the new assignment
+    wait (smp_count == smp_limit);
+    base = smp_count;
+    other = random_code(3000, 400000);
+    phase = random32();
+    add_emitter(1, 2, other, hz(1700.0), phase, 0.4);
+
+    word = int'(track_ctx[0].word);
+    for (int t = 1; t < TILES; t++) begin
+      ctx.word = 16'(word);
+      ctx.code = code_for_column(0, start, word, 1);
+      ctx.code_freq = emitter_code_freq[0];
+      ctx.carrier_freq = emitter_freq[0] + hz(5.0 * t);
+      ctx.carrier_phase = 32'h2000_0000 + 32'(64 * word) * emitter_freq[0];
+      open_track(channel[t], ctx, prn_init(1));
+    end
+
+    // First group: the host acts as the first header comes out
+    for (int t = 0; t < TILES; t++) seen[t] = track_seen[channel[t]];
+    cancelled = channel[0];
+    moved = channel[1];
+    for (int t = 0; t < TILES; t++) heads[t] = header_seen[channel[t]];
+    group_start(word, order);
+    ring_keep = 1'b1;
+    meas_policy = 0;
+    while (header_seen[channel[2]] == heads[2]) begin
+      @(posedge clk_core);
+    end
+    for (int t = 0; t < TILES; t++) begin
+      if (t != 2 && header_seen[channel[t]] != heads[t]) begin
+        fail($sformatf("record of channel %0d came out before that of channel 24, whose tile started first", channel[t]));
+      end
+    end
+
+    retired_on[moved] = 1'b1;
+    retired_ctx[moved] = track_ctx[moved];
+    retired_init[moved] = track_init[moved];
+    retired_loop[moved] = track_loop[moved];
+    track_number[moved] = track_ctx[moved].number + 4'd5;
+    ctx.word = 16'(word + 64);
+    ctx.code = advance_samples(other, emitter_code_freq[1], emitter_init[1], 64 * (word + 64) - int'(base) - LEAD + 2);
+    ctx.code_freq = emitter_code_freq[1];
+    ctx.carrier_freq = emitter_freq[1] + hz(15.0);
+    ctx.carrier_phase = phase + 32'(64 * (word + 64) - int'(base)) * emitter_freq[1];
+    ctx.number = track_number[moved];
+    track_ctx[moved] = ctx;
+    track_init[moved] = prn_init(2);
+    write_word5(moved, 64'd0);
+    write_loop_start(moved, ctx);
+
+    // The low half waits at the top. The update of channel 0 starts as the measurement of
+    // channel 36 leaves the engine, and the high half is sent as its header comes out.
+    host = track_loop[cancelled];
+    host.f_int = host.f_int + hz(30.0);
+    host.prev_i = 16'(random32());
+    host.prev_q = 16'(random32());
+    ring_write(state_address(cancelled, 0), host.f_int);
+    while (header_seen[channel[3]] == heads[3]) begin
+      @(posedge clk_core);
+    end
+    previous = cycle;
+    if (header_seen[cancelled] != heads[0]) begin
+      fail($sformatf("record of channel %0d came out before that of channel 36", cancelled));
+    end
+    track_loop[cancelled] = host;
+    track_cancel_word[cancelled] = word;
+    ring_write(state_address(cancelled, 0) + 16'd1, {host.prev_q, host.prev_i});
+    meas_policy = 1;
+    $display("track: loop state of channel %0d written %0d cycles after the header of channel 36", cancelled,
+             cycle - previous);
+
+    write_track_context(moved, ctx, prn_init(2), 1'b1);
+    start_track(moved);
+
+    ring_keep = 1'b0;
+    seen[0] = -1;
+    seen[1] = -1;
+    wait_group(channel, seen, 8000);
+    core_wait(800);
+    ring_read64(state_address(cancelled, 0), value);
+    expect_equal($sformatf("loop state word 0 of channel %0d after a host write during its update", cancelled), value,
+                 {host.prev_q, host.prev_i, host.f_int});
+    ring_read64(state_address(moved, 1), value);
+    expect_equal($sformatf("loop state word 1 of channel %0d after its reassignment", moved), value,
+                 {40'd0, track_number[moved], 20'd0});
+
+    // Second and third groups: the cancelled channel goes on from the host's state and its old
+    // frequency, the reassigned one from its new context and number
+    for (int g = 0; g < 2; g++) begin
+      word += 64;
+      for (int t = 0; t < TILES; t++) seen[t] = track_seen[channel[t]];
+      group_start(word, order);
+      wait_group(channel, seen, 8000);
+    end
+    expect_equal($sformatf("cancelled updates of channel %0d", cancelled), track_cancelled[cancelled], 1);
+    if (retired_seen[moved] != 0) begin
+      fail($sformatf("a measurement of the earlier assignment of channel %0d came out: its record was either updated before the reassignment reached the loop state or not dropped",
+                     moved));
+    end
+    ring_read64(ctx_address(moved, 5), value);
+    expect_equal($sformatf("context word 5 of channel %0d after two passes", moved), value,
+                 {32'd0, 16'(word + 64), 8'd0, track_number[moved], 2'd0, MODE_TRACK});
+    retired_on[moved] = 1'b0;
+  endtask
+
   // RUN MODEL CASES
+  // Window 0 is on words 0 to 127. Words 128 to 191 carry PRN 3 with CM data -1, searched in
+  // replica mode 0 on tile 1, and PRN 2 at half its CL period, searched CL only on tile 2 and
+  // CM only on tile 3 from code states that the model reached by jumps.
   task automatic test_model_acq();
-    window_t win;
-    code_init_t init;
+    window_t win [4];
+    code_init_t init [4];
     bit [255:0] got;
     bit [63:0] mask [4];
-    bit [63:0] ctx4;
-    bit [63:0] aid [4];
-    bit [63:0] expected [4];
+    bit [63:0] ctx4 [4];
+    bit [63:0] aid [16];
+    bit [63:0] expected [16];
+    int found;
 
     if (!load_case("acq_samples.hex", 8192)) return;
     for (int k = 0; k < 8192; k++) samples[k] = case_words[k][3:0];
+    if (!load_case("acq2_samples.hex", 4096)) return;
+    for (int k = 0; k < 4096; k++) samples[8192 + k] = case_words[k][3:0];
     if (!load_case("acq_ctx4.hex", 1)) return;
-    ctx4 = case_words[0][63:0];
+    ctx4[0] = case_words[0][63:0];
+    if (!load_case("acq2_ctx4.hex", 3)) return;
+    for (int k = 0; k < 3; k++) ctx4[k + 1] = case_words[k][63:0];
     if (!load_case("acq_aid.hex", 4)) return;
     for (int k = 0; k < 4; k++) aid[k] = case_words[k][63:0];
+    if (!load_case("acq2_aid.hex", 12)) return;
+    for (int k = 0; k < 12; k++) aid[k + 4] = case_words[k][63:0];
     if (!load_case("acq_expect.hex", 4)) return;
     for (int k = 0; k < 4; k++) expected[k] = case_words[k][63:0];
-    win = aid_decode(aid[0], aid[1], aid[2], aid[3]);
-    init.cm = ctx4[26:0];
-    init.cl = ctx4[53:27];
+    if (!load_case("acq2_expect.hex", 12)) return;
+    for (int k = 0; k < 12; k++) expected[k + 4] = case_words[k][63:0];
+    for (int w = 0; w < 4; w++) begin
+      win[w] = aid_decode(aid[4*w], aid[4*w + 1], aid[4*w + 2], aid[4*w + 3]);
+      init[w].cm = ctx4[w][26:0];
+      init[w].cl = ctx4[w][53:27];
+    end
 
     set_clocks(fast_smp, fast_ring);
     start_run();
-    ring_write64(ctx_address(win.channel, 4), ctx4);
+    for (int w = 0; w < 4; w++) begin
+      ring_write64(ctx_address(win[w].channel, 4), ctx4[w]);
+    end
     smp_preloaded = 1'b1;
-    feed_to(8192);
+    set_clocks(fill_smp, fast_ring);
+    feed_to(8192 + 4096);
+    set_clocks(fast_smp, fast_ring);
     smp_preloaded = 1'b0;
-    open_window(win, init, 1'b1);
-    tile_run(win.channel / TILE_CHANNELS, 1'b1);
-    wait_searches(1, 40000);
+    for (int w = 0; w < 4; w++) begin
+      open_window(win[w], init[w], 1'b1);
+    end
+    for (int t = 0; t < TILES; t++) tile_run(t, 1'b1);
+    wait_searches(4, 40000);
 
     // Reset epoch, drop count, cycle stamp, pass count and tile number are not compared
     mask[0] = 64'h003F_FFFF_C000_0000;
     mask[1] = 64'd0;
     mask[2] = 64'hFFFF_FFFF_0000_0000;
     mask[3] = 64'hFFFF_FFFF_FFFF_FFFF;
-    if (search_log_words.size() > 0) begin
-      got = search_log_words[0];
-      for (int k = 0; k < 4; k++) begin
-        if (masked(got[64*k +: 64], mask[k]) != masked(expected[k], mask[k])) begin
-          fail($sformatf("search result word %0d is 0x%016h, case file has 0x%016h", k, got[64*k +: 64], expected[k]));
+    for (int w = 0; w < 4; w++) begin
+      found = 0;
+      foreach (search_log_words[r]) begin
+        got = search_log_words[r];
+        if (got[59:54] != win[w].channel) continue;
+        found++;
+        for (int k = 0; k < 4; k++) begin
+          if (masked(got[64*k +: 64], mask[k]) != masked(expected[4*w + k], mask[k])) begin
+            fail($sformatf("channel %0d search result word %0d is 0x%016h, case file has 0x%016h", win[w].channel, k,
+                           got[64*k +: 64], expected[4*w + k]));
+          end
         end
       end
+      expect_equal($sformatf("search results of channel %0d", win[w].channel), found, 1);
     end
     final_checks();
   endtask
@@ -1405,6 +1753,7 @@ module l2c_tb;
     model_ctx.code.cl = ctx[3][26:0];
     model_ctx.code.cl_count = ctx[3][46:27];
     model_ctx.word = ctx[5][31:16];
+    model_ctx.number = ctx[5][7:4];
     init.cm = ctx[4][26:0];
     init.cl = ctx[4][53:27];
     track_on[channel] = 1'b1;
@@ -1415,7 +1764,8 @@ module l2c_tb;
     track_loop[channel].prev_q = state[0][63:48];
     track_loop[channel].prev_word = state[1][15:0];
     track_loop[channel].valid = state[1][16];
-    ring_write64(ctx_address(channel, 5), ctx[5]);
+    track_loop[channel].number = state[1][23:20];
+    write_word5(channel, ctx[5]);
 
     smp_preloaded = 1'b1;
     tile_run(0, 1'b1);
@@ -1602,6 +1952,8 @@ module l2c_tb;
     int waited;
     real asserted;
 
+    // The reset handshake of the one before must have ended
+    #(8.0 * smp_period);
     win = make_window(60, 0, 1, 0, random_code(0, 0), 32'd0, 22'd0, 32'h4000_0000);
     records = aid_records;
     asserted = $realtime;
@@ -1744,7 +2096,7 @@ module l2c_tb;
 
     for (int t = 0; t < TILES; t++) tile_run(t, 1'b0);
     for (int c = 0; c < CHANNELS; c++) begin
-      ring_write64(ctx_address(c, 5), {48'd0, 14'd0, MODE_SEARCH});
+      write_word5(c, {48'd0, 14'd0, MODE_SEARCH});
     end
     rst_core_n = 1'b0;
     smp_count = 0;
@@ -1763,13 +2115,13 @@ module l2c_tb;
     future_word = int'(words_written()) + 1000;
     for (int c = 0; c < TILE_CHANNELS; c++) begin
       for (int t = 0; t < TILES; t++) begin
-        win = make_window(TILE_CHANNELS * t + c, MASK_COMBINED, 1, future_word, random_code(100, 100), hz(0.0),
+        win = make_window(TILE_CHANNELS * t + c, SEARCH_MODE0, 1, future_word, random_code(100, 100), hz(0.0),
                           22'(hz(500.0)), 32'h4000_0000);
         open_window(win, prn_init(1), 1'b0);
       end
       core_wait(200);
       for (int t = 0; t < TILES; t++) begin
-        ring_write64(ctx_address(TILE_CHANNELS * t + c, 5), 64'd0);
+        write_word5(TILE_CHANNELS * t + c, 64'd0);
       end
     end
     core_wait(800);
@@ -1806,9 +2158,9 @@ module l2c_tb;
       open_track(k, ctx, prn_init(k + 1));
     end
     // The window of channel 4 is opened before its words are written and must wait for all of them
-    win = make_window(4, MASK_COMBINED, 1, 32, random_code(300, 300), hz(0.0), 22'(hz(500.0)), 32'h4000_0000);
+    win = make_window(4, SEARCH_MODE0, 1, 32, random_code(300, 300), hz(0.0), 22'(hz(500.0)), 32'h4000_0000);
     open_window(win, prn_init(3), 1'b1);
-    win = make_window(12, MASK_COMBINED, 1, 1, random_code(400, 400), hz(0.0), 22'(hz(500.0)), 32'h4000_0000);
+    win = make_window(12, SEARCH_MODE0, 1, 1, random_code(400, 400), hz(0.0), 22'(hz(500.0)), 32'h4000_0000);
     open_window(win, prn_init(3), 1'b1);
 
     // Samples run ahead of the passes, which then follow each other at full rate
@@ -1925,9 +2277,9 @@ module l2c_tb;
     open_track(13, ctx, prn_init(1));
 
     // First burst: a window, a record above 47 and a second window
-    win[0] = make_window(0, MASK_CM, 1, 0, random_code(10, 10), hz(0.0), 22'(hz(500.0)), 32'h4000_0000);
-    win[1] = make_window(50, MASK_COMBINED, 1, 0, random_code(30, 30), hz(0.0), 22'(hz(500.0)), 32'h4000_0000);
-    win[2] = make_window(1, MASK_CL, 1, 10, random_code(20, 20), hz(100.0), 22'(hz(300.0)), 32'h4000_0010);
+    win[0] = make_window(0, SEARCH_CM, 1, 0, random_code(10, 10), hz(0.0), 22'(hz(500.0)), 32'h4000_0000);
+    win[1] = make_window(50, SEARCH_MODE0, 1, 0, random_code(30, 30), hz(0.0), 22'(hz(500.0)), 32'h4000_0000);
+    win[2] = make_window(1, SEARCH_CL, 1, 10, random_code(20, 20), hz(100.0), 22'(hz(300.0)), 32'h4000_0010);
     for (int k = 0; k < 3; k++) begin
       aid_send(aid_record(win[k]), k < 2);
       if (k != 1) expect_window(win[k], prn_init(1));
@@ -1942,10 +2294,10 @@ module l2c_tb;
     tracks = track_seen[13];
 
     // Second burst: the running window, the tracking channel, a record above 47, the waiting window
-    win[0] = make_window(0, MASK_COMBINED, 1, 40, random_code(50, 50), hz(0.0), 22'(hz(500.0)), 32'h4000_0000);
-    win[1] = make_window(13, MASK_COMBINED, 1, 60, random_code(60, 60), hz(50.0), 22'(hz(450.0)), 32'h4000_0020);
-    win[2] = make_window(63, MASK_COMBINED, 1, 0, random_code(70, 70), hz(0.0), 22'(hz(500.0)), 32'h4000_0000);
-    win[3] = make_window(1, MASK_COMBINED, 1, 30, random_code(80, 80), hz(-50.0), 22'(hz(350.0)), 32'h4000_0030);
+    win[0] = make_window(0, SEARCH_MODE0, 1, 40, random_code(50, 50), hz(0.0), 22'(hz(500.0)), 32'h4000_0000);
+    win[1] = make_window(13, SEARCH_MODE0, 1, 60, random_code(60, 60), hz(50.0), 22'(hz(450.0)), 32'h4000_0020);
+    win[2] = make_window(63, SEARCH_MODE0, 1, 0, random_code(70, 70), hz(0.0), 22'(hz(500.0)), 32'h4000_0000);
+    win[3] = make_window(1, SEARCH_MODE0, 1, 30, random_code(80, 80), hz(-50.0), 22'(hz(350.0)), 32'h4000_0030);
     for (int k = 0; k < 4; k++) begin
       aid_send(aid_record(win[k]), k < 3);
       if (k == 1 || k == 3) expect_window(win[k], prn_init(1));
@@ -1988,10 +2340,10 @@ module l2c_tb;
     add_emitter(1, 2, start[1], centre + 32'((bin[1] - DOPPLER_BINS / 2) * int'(step)), random32(), 0.4);
     feed_to(64 * 76);
 
-    win = make_window(0, MASK_COMBINED, 1, 5, code_for_column(0, start[0], 5, column[0]), centre, step,
+    win = make_window(0, SEARCH_MODE0, 1, 5, code_for_column(0, start[0], 5, column[0]), centre, step,
                       emitter_code_freq[0]);
     open_window(win, prn_init(1), 1'b1);
-    win = make_window(1, MASK_COMBINED, 1, 9, code_for_column(1, start[1], 9, column[1]), centre, step,
+    win = make_window(1, SEARCH_MODE0, 1, 9, code_for_column(1, start[1], 9, column[1]), centre, step,
                       emitter_code_freq[1]);
     open_window(win, prn_init(2), 1'b1);
     tile_run(0, 1'b1);
@@ -2067,7 +2419,7 @@ module l2c_tb;
 
     // Tile 1 stops and channel 0 goes idle while more than 16 ms of samples go by
     tile_run(1, 1'b0);
-    ring_write64(ctx_address(0, 5), 64'd0);
+    write_word5(0, 64'd0);
     core_wait(1200);
     next_word = int'(track_ctx[12].word);
     target = next_word + 1050;
@@ -2076,7 +2428,7 @@ module l2c_tb;
     set_clocks(fast_smp, fast_ring);
 
     // A window on words that have all been overwritten
-    win = make_window(6, MASK_COMBINED, 1, target - 1100, random_code(400, 400), hz(0.0), 22'(hz(500.0)),
+    win = make_window(6, SEARCH_MODE0, 1, target - 1100, random_code(400, 400), hz(0.0), 22'(hz(500.0)),
                       32'h4000_0000);
     open_window(win, prn_init(2), 1'b1);
     window_stale[6] = 1'b1;
@@ -2085,7 +2437,7 @@ module l2c_tb;
     track_stale_word[12] = next_word;
     tile_run(1, 1'b1);
     wait_tracks(12, seen[1] + 2, 20000);
-    ring_write64(ctx_address(12, 5), 64'd0);
+    write_word5(12, 64'd0);
     wait_searches(1, 30000);
     read_tile_reg(0, TILE_STALE_PASSES, value);
     expect_equal("STALE_PASSES of tile 0", value, DOPPLER_BINS);
@@ -2110,7 +2462,7 @@ module l2c_tb;
         channel = TILE_CHANNELS * t + TILE_CHANNELS - 1;
         if (keep_searching && search_seen[channel] != done[t]) begin
           done[t] = search_seen[channel];
-          win = make_window(channel, MASK_COMBINED, 1, int'(words_written()) - 70, random_code(500, 500), hz(0.0),
+          win = make_window(channel, SEARCH_MODE0, 1, int'(words_written()) - 70, random_code(500, 500), hz(0.0),
                             22'(hz(500.0)), 32'h4000_0000);
           open_window(win, prn_init(3), 1'b1);
         end
@@ -2136,6 +2488,10 @@ module l2c_tb;
     set_clocks(fast_smp, fast_ring);
     start_run();
     signal_clear();
+
+    // meas_ready low for 1 to 24 cycles at a time and high for 1 to 6, while every record is
+    // checked whole against the model
+    meas_policy = 3;
     for (int k = 0; k < 3; k++) begin
       start[k] = random_code(100 * k, 1000 * k);
       add_emitter(k, k + 1, start[k], hz(-1000.0 + 900.0 * k), random32(), 0.3);
@@ -2147,7 +2503,7 @@ module l2c_tb;
     // Search alone, two windows back to back on every tile, while the tracking contexts are
     // written. Code counts stay far from the short cycles, so the initial states are not needed.
     for (int t = 0; t < TILES; t++) begin
-      win = make_window(TILE_CHANNELS * t + TILE_CHANNELS - 1, MASK_COMBINED, 1, 0, random_code(10, 10), hz(0.0),
+      win = make_window(TILE_CHANNELS * t + TILE_CHANNELS - 1, SEARCH_MODE0, 1, 0, random_code(10, 10), hz(0.0),
                         22'(hz(500.0)), 32'h4000_0000);
       open_window(win, prn_init(3), 1'b1);
     end
@@ -2213,6 +2569,8 @@ module l2c_tb;
         fail($sformatf("tile %0d pass rate with tracking is more than 1%% below search alone", t));
       end
     end
+    $display("many_tracks: %0d measurement words offered and not taken", meas_refusals);
+    if (meas_refusals < 100) fail($sformatf("only %0d measurement words refused by the stalls", meas_refusals));
     final_checks();
   endtask
 
