@@ -157,6 +157,16 @@ foreach {name x1 x2} [list \
         [expr {round($x2 * $dbu)}] [expr {round(($sram_north_y + $sram_height) * $dbu)}]
 }
 
+# CHANNEL MOUTH
+# The replay bus turns from the routing column into the horizontal channel at
+# its west end, where global routing ran short of tracks with cells placed in
+# the way. Placement keeps cells out of 4 um on either side of that corner.
+# The blockage is soft because the rows' end caps lie inside it.
+set mouth [odb::dbBlockage_create $odb_block [expr {round(($tile_west_x - 4.0) * $dbu)}] \
+    [expr {round($channel_bottom * $dbu)}] [expr {round(($tile_west_x + 4.0) * $dbu)}] \
+    [expr {round($tile_north_y * $dbu)}]]
+$mouth setSoft
+
 # PINS
 # Samples and ring on the west edge north and south of the SRAMs, aid and
 # measurements on the east edge, clock, reset and test on the south edge

@@ -23,32 +23,40 @@ repair_timing -setup_margin 0 -hold_margin $hold_margin
 # TEST ENABLES
 # Repairs leave the test enables alone under the func SDC's case analysis,
 # and by now a buffer of their trees can sit far from the clock gates it
-# drives (0.47 ns of slew on one such net at the top). Such a net gets a
-# buffer at the centre of its loads.
-proc remote_test_nets {port_names distance} {
+# drives (0.47 ns of slew on one such net at the top). A net of these trees
+# whose slew comes near the limit gets a buffer at the centre of its loads,
+# and repeaters on the wire to it where that is over 40 um and clear of the
+# blocks. The global routes gave about half the extracted slew on these
+# nets (164 ps against 343 ps on one), so the bar is well below the
+# library's 320 ps.
+set test_slew_limit 100         ;# ps
+set repeater_distance 40.0      ;# um
+
+proc slow_test_nets {port_names slew_limit} {
     set odb_block [ord::get_db_block]
-    set units [$odb_block getDbUnitsPerMicron]
+    set units [expr {double([$odb_block getDbUnitsPerMicron])}]
     set pending {}
     foreach name $port_names {
         lappend pending [[$odb_block findBTerm $name] getNet]
     }
-    set remote {}
+    set slow {}
     while {[llength $pending]} {
         set pending [lassign $pending net]
         set loads {}
-        set driver ""
+        set worst 0.0
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            } elseif {[$iterm isInputSignal]} {
-                lappend loads $iterm
-                set master [[$iterm getInst] getMaster]
-                if {[get_property [lindex [get_lib_cells [$master getName]] 0] is_buffer]} {
-                    lappend pending [[[$iterm getInst] getFirstOutput] getNet]
-                }
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            lappend loads $iterm
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+            set master [[$iterm getInst] getMaster]
+            if {[get_property [lindex [get_lib_cells [$master getName]] 0] is_buffer]} {
+                lappend pending [[[$iterm getInst] getFirstOutput] getNet]
             }
         }
-        if {$driver eq "" || [llength $loads] == 0} {
+        if {[llength $loads] == 0 || $worst < $slew_limit} {
             continue
         }
         set sum_x 0
@@ -58,25 +66,59 @@ proc remote_test_nets {port_names distance} {
             set sum_x [expr {$sum_x + $x}]
             set sum_y [expr {$sum_y + $y}]
         }
-        set centre_x [expr {$sum_x / [llength $loads] / double($units)}]
-        set centre_y [expr {$sum_y / [llength $loads] / double($units)}]
-        lassign [$driver getAvgXY] found x y
-        if {abs($x / double($units) - $centre_x) + abs($y / double($units) - $centre_y) > $distance} {
-            lappend remote [list [$net getName] $loads $centre_x $centre_y]
-        }
+        lappend slow [list [$net getName] $loads [expr {$sum_x / [llength $loads] / $units}] \
+            [expr {$sum_y / [llength $loads] / $units}] $worst]
     }
-    return $remote
+    return $slow
 }
 
-foreach entry [remote_test_nets {scan_en test_mode} 40.0] {
-    lassign $entry net_name loads centre_x centre_y
+# The repeater goes halfway along the straight line or, where a block lies
+# there, halfway along either leg of an L-shaped route.
+proc inside_block {x y} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        set box [$inst getBBox]
+        if {[[$inst getMaster] isBlock] && [$box xMin] <= $x && $x <= [$box xMax] \
+                && [$box yMin] <= $y && $y <= [$box yMax]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc driver_distance {buffer_name} {
+    set odb_block [ord::get_db_block]
+    set units [expr {double([$odb_block getDbUnitsPerMicron])}]
+    set buffer [$odb_block findInst $buffer_name]
+    lassign [[$buffer findITerm A] getAvgXY] found x1 y1
+    lassign [[[[$buffer findITerm A] getNet] getFirstOutput] getAvgXY] found x2 y2
+    set middle_x [expr {($x1 + $x2) / 2}]
+    set middle_y [expr {($y1 + $y2) / 2}]
+    set place {}
+    foreach {x y} [list $middle_x $middle_y $middle_x $y2 $middle_x $y1 $x2 $middle_y $x1 $middle_y] {
+        if {![inside_block $x $y]} {
+            set place [list [expr {$x / $units}] [expr {$y / $units}]]
+            break
+        }
+    }
+    return [list [expr {(abs($x1 - $x2) + abs($y1 - $y2)) / $units}] $place]
+}
+
+foreach entry [slow_test_nets {scan_en test_mode} $test_slew_limit] {
+    lassign $entry net_name loads centre_x centre_y worst
     set pins {}
     foreach iterm $loads {
         lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
-    puts "test net $net_name: [llength $pins] loads, buffer at $centre_x $centre_y"
-    insert_buffer -buffer_cell $port_buffer -load_pins $pins -location [list $centre_x $centre_y] \
-        -buffer_name test_buffer -net_name test_net
+    puts "test net $net_name: [llength $pins] loads up to $worst ps, buffer at $centre_x $centre_y"
+    set buffer [get_full_name [insert_buffer -buffer_cell $port_buffer -load_pins $pins \
+        -location [list $centre_x $centre_y] -buffer_name test_buffer -net_name test_net]]
+    lassign [driver_distance $buffer] length place
+    while {$length > $repeater_distance && [llength $place]} {
+        puts "  repeater at $place for $length um"
+        set buffer [get_full_name [insert_buffer -buffer_cell $port_buffer -load_pins [get_pins $buffer/A] \
+            -location $place -buffer_name test_buffer -net_name test_net]]
+        lassign [driver_distance $buffer] length place
+    }
 }
 
 detailed_placement
