@@ -5,7 +5,8 @@ The plan was reviewed before design work by readers who had no part in it
 and got only the requirements and the plan. Each row is a fault shown with a
 failing case. The plan carries every fix. The last column names the bench run
 (``+test=NAME`` of ``tb/l2c_tb.sv``) or flow run that covers the row. R12 to
-R15 came up while the specification was written.
+R15 came up while the specification was written, and R16 to R18 in a second
+review of the plan after the first layout.
 
 .. list-table::
    :header-rows: 1
@@ -138,3 +139,42 @@ R15 came up while the specification was written.
      - The write-back wins for words a pass writes; the host sets the
        channel idle and waits one pass before rewriting them.
      - ``aid_burst`` (busy channel) and ``stale``.
+   * - R16
+     - A search with the combined CM and CL replica adds the CM sum, which
+       carries the data sign, to the CL sum. While a 20 ms symbol is -1 they
+       cancel, and every pass of a window can fall in one symbol, so a strong
+       satellite at the right phase and Doppler is reported absent.
+     - serious
+     - No column adds CM and CL chips coherently. A search column is CM only
+       in replica mode 1 and CL only otherwise.
+     - ``test_search_with_cm_data`` in ``model/test_model.py`` (the old
+       combined mask misses with data -1); ``acquire`` and ``model_acq``
+       (a mode 0 window with CM data -1, bit-exact and at the sent column and
+       bin, failing on the earlier RTL).
+   * - R17
+     - A reset of one domain cleared the other domain's crossing flops
+       asynchronously. With ``rst_smp_n`` falling just before a
+       ``clk_core`` edge, the FIFO's not-empty changed inside the buffer
+       writer's setup window, and a sample count of 65,528 could step to
+       131,064. Neither simulation nor static timing shows it. The ring
+       handshake had the same hazard.
+     - serious
+     - A reset clears only its own domain's flops. The other half of each
+       crossing learns of it through a synchronizer, clears synchronously and
+       acknowledges, and the resetting half waits for that acknowledge.
+     - ``make reset-domains`` (22 registers of the earlier RTL fail, none
+       now); ``resets`` for the new reset timing at the ports; crossings in
+       sign-off.
+   * - R18
+     - A tracking record waited behind others for up to 1,200 cycles while
+       the host reassigned its channel to another satellite. The late update
+       then wrote the old carrier frequency into the new assignment and mixed
+       the old prompt into its first FLL step.
+     - serious
+     - A 4-bit assignment number in context word 5, loop state word 1, every
+       record and every ``LOOP`` command. The loop engine discards a record
+       for another number or an update during a host write to that loop
+       state, and the tile drops a ``LOOP`` for another number.
+     - ``track`` (a channel reassigned while its record waits, and a loop
+       state write during an update, both failing on the earlier RTL);
+       headers checked in every run.

@@ -67,8 +67,14 @@ Every top input goes to a flop on its own clock, and every top output comes
 from one. While a domain's reset is asserted its outputs are 0 from the first
 clock edge after the assertion, so a word offered at that edge is dropped and
 no transfer is accepted afterwards until the reset has been released through
-the synchronizer. A valid/ready pair transfers a word in each cycle in which both are
-1 at the clock edge.
+the synchronizer. A reset port clears its own domain only. The other side of
+the sample FIFO and of the register ring learns of the reset through a
+synchronizer on its own clock, and each side of these crossings leaves reset
+only after the other side has acknowledged, so it stays in reset while the
+other side's clock is stopped. A reset port must stay released for at least
+eight periods of the slowest clock of its crossings (``clk_smp`` for
+``rst_core_n``) before it is asserted again. A valid/ready pair transfers a
+word in each cycle in which both are 1 at the clock edge.
 
 Scan chains
 ~~~~~~~~~~~
@@ -105,9 +111,10 @@ count is the number of samples that have entered the buffer writer. The word
 count (``rpl_wptr`` at the tiles) is the number of words written to the
 buffer. A word is written once its 64 samples are in.
 
-While ``rst_smp_n`` or ``rst_core_n`` is asserted, strobed samples are
-dropped. Samples are also dropped, eight at a time, while the crossing FIFO
-is full, which is counted in ``SMP_OVERFLOW``.
+While ``rst_smp_n`` or ``rst_core_n`` is asserted, and until the reset
+handshake of the sample FIFO has ended, strobed samples are dropped. Samples
+are also dropped, eight at a time, while the crossing FIFO is full, which is
+counted in ``SMP_OVERFLOW``.
 
 L1 aid
 ------
@@ -127,7 +134,7 @@ the first cycle after it.
      - channel, 0 to 47 (channel ``c`` is local channel ``c % 12`` of tile ``c / 12``); 48 to 63 drop the record
    * - 0
      - ``[7:6]``
-     - replica mode of the search: 0 combined, 1 CM only, 2 CL only, 3 combined
+     - replica mode of the search: 1 CM only, 0, 2 or 3 CL only
    * - 0
      - ``[15:8]``
      - ``N - 1``, where ``N`` is the number of milliseconds summed without coherence
@@ -156,12 +163,27 @@ the tile does with a window for a busy channel is in *Search commands* below.
 The CM and CL initial states (for the short cycle) are not in the aid record:
 they are context word 4, written through the register ring.
 
+The record gives the code state at the window's first replica sample, so the
+window can start at any point of the 1.5 s CL period without the block
+stepping a register there. The producer of the aid computes the states from
+the L1 timing. A register ``k`` steps past its initial state is the initial
+state multiplied by the ``k``-th power of the register's 27 x 27 step matrix
+over GF(2), which takes at most 20 squarings for the CL code
+(the reference model in ``model/`` does the same).
+
 Measurements
 ------------
 
 Records on ``meas_`` are sequences of 64-bit words. Word 0 of every record is
 the header. The words of one record are contiguous in the stream, but the
 stream may pause (``meas_valid`` 0) inside a record.
+
+``meas_ready`` goes to a flop at the port, so the block shows each word with
+``meas_valid`` 1 for one cycle and learns in the next whether it was taken.
+``meas_valid`` is 0 in that cycle, and a word that was not taken is shown
+again in the cycle after. A word is transferred in each cycle in which
+``meas_valid`` and ``meas_ready`` are both 1, so none is taken twice or lost,
+and the stream runs at up to one word every two cycles.
 
 .. list-table:: Header word
    :header-rows: 1
@@ -178,6 +200,8 @@ stream may pause (``meas_valid`` 0) inside a record.
      - records dropped since the last record that went out, saturating at 65,535
    * - ``[29]``
      - stale: a word of the pass or window was answered stale
+   * - ``[19:16]``
+     - assignment number of the pass (tracking) or of the window's last pass (search)
    * - ``[15:0]``
      - word number of the pass (tracking) or ``W0`` (search)
 
@@ -217,8 +241,9 @@ stream may pause (``meas_valid`` 0) inside a record.
      - ``[31:0]``, ``[35:32]``
      - tile pass count at the window's last pass, tile number
 
-A tracking measurement goes out after each loop update, and a search result
-after each search window. The measurement FIFO holds 16 words. A record that
+A tracking measurement goes out after each loop update that is not
+discarded (*Channel assignment* below), and a search result after each search
+window. The measurement FIFO holds 16 words. A record that
 does not fit in the free space when it is offered is dropped whole and
 counted; tracking updates are applied to the tile all the same. The count
 goes out in the header of the next record that is written, and then starts
@@ -266,16 +291,21 @@ passes unchanged. A packet for node 1 passes with its operation replaced:
      - 
 
 So a read is answered by the next read packet that reaches the node. While
-the core is in reset, writes are refused, and a read that is taken finishes at
-once with data 0, as does a read lost to a core reset. After any reset the
-previous result is 0. A read that arrives while a write is running waits
-behind it. The core side serves one access at a time, in the order taken.
+the core is in reset, from the second ``clk_ring`` edge after ``rst_core_n``
+falls until the reset handshake with the core has ended, writes are refused,
+and a read that is taken finishes at once with data 0, as does a read lost to
+a core reset. After any reset the previous result is 0. A read that arrives
+while a write is running waits behind it. The core side serves one access at
+a time, in the order taken.
 
 A write or read whose seven bytes have entered is handed to the core within
 three ``clk_ring`` cycles of its last byte. While ``rst_ring_n`` is asserted
 ``ring_out_valid`` is 0 and input bytes are dropped. A ring reset alone drops
 the packet in flight and a pending read result. An access already handed to
-the core finishes there.
+the core finishes there. After a ring reset, packets for node 1 are answered
+as in a core reset until the ring side has seen the core's acknowledge, which
+comes on the third ``clk_core`` edge after the assertion and takes two
+``clk_ring`` edges to cross.
 
 Top registers
 -------------
@@ -357,9 +387,46 @@ Loop state words, per channel:
    * - 1
      - ``[16]``
      - previous prompt valid
+   * - 1
+     - ``[23:20]``
+     - assignment number of the channel
 
-The host writes ``f_int`` with the starting carrier frequency and clears bit
-16 of word 1 before it sets a channel to tracking.
+Channel assignment
+~~~~~~~~~~~~~~~~~~
+
+Every channel has a 4-bit assignment number, which the host keeps in loop
+state word 1 and in context word 5. The tile stamps it on each tracking
+record and ``LOOP`` command, so that an update computed for an earlier use
+of a channel cannot act on a later one. The host gives a channel a new
+number whenever it sets it up for another signal. A host that never
+reassigns a channel can leave every number at 0.
+
+The loop engine uses a tracking record only if its number equals loop state
+word 1 ``[23:20]``. A record with another number is discarded, so the loop
+state is not written and neither a ``LOOP`` command nor a measurement is sent. A host
+write that reaches a channel's loop state (a write of the high half) while
+the engine is updating that channel, from the cycle in which the engine takes
+the channel's record until it has sent the record's ``LOOP`` command and
+measurement, discards the update in the same way. The tile applies a
+``LOOP`` command only while the channel's mode is track and its number
+equals the command's.
+
+A core reset sets every channel's number to 0, as it sets the mode to idle.
+A ``SEARCH`` command keeps the number, so a search result carries the number
+the channel had at the window's last pass.
+
+To set up or reassign a channel, the host:
+
+1. writes context word 5 with mode 0 (idle), which stops the channel's passes
+   and cancels the write-back of a pass that is running,
+2. writes loop state word 0 with ``f_int`` set to the starting carrier
+   frequency, and word 1 with bit 16 clear and the new number in ``[23:20]``,
+3. writes the other context words it needs,
+4. writes context word 5 last, with mode 2 (track) and the new number in
+   ``[7:4]``.
+
+No wait is needed between these writes or after them. A record or ``LOOP``
+command of the earlier assignment that is still on its way is discarded.
 
 Tile ports
 ----------
@@ -449,7 +516,7 @@ tile applies a command after its last word, in the order received.
      - none; answered by a ``READ`` event
    * - 5
      - ``LOOP``
-     - channel ``[27:24]``
+     - channel ``[27:24]``, assignment number ``[19:16]``
      - carrier NCO frequency, code NCO frequency (context word 1)
    * - 6
      - ``SEARCH``
@@ -457,7 +524,9 @@ tile applies a command after its last word, in the order received.
      - aid words 0 to 3 as eight 32-bit halves, low half first
 
 Other opcodes are consumed without effect. A channel above 11 makes a
-context command have no effect (a read returns 0).
+context command have no effect (a read returns 0). A ``LOOP`` command writes
+context word 1 only while the channel's mode is track and its assignment
+number equals the command's. Otherwise it is consumed without effect.
 
 Events
 ~~~~~~
@@ -465,6 +534,14 @@ Events
 An event record is a header word and its data words on ``evt_``. No word of
 another record comes between them, but ``evt_valid`` may be 0 between them. A
 tile takes a command word and gives an event word at most every other cycle.
+
+The tile shows an event word with ``evt_valid`` 1 for one cycle. It registers
+``evt_ready``, so it learns in the next cycle whether the word was taken, and
+``evt_valid`` is 0 in that cycle. A word that was not taken is shown again in
+the cycle after. ``evt_valid`` is therefore 1 at most every other cycle, no word is
+taken twice and none is lost. The receiver needs only the usual rule that a
+word is transferred in a cycle in which ``evt_valid`` and ``evt_ready`` are
+both 1.
 A tile holds one ``READ`` answer; a read that arrives while it waits is not
 answered.
 
@@ -477,12 +554,12 @@ answered.
      - Data words
    * - 1
      - ``TRACK``
-     - channel ``[27:24]``, stale ``[23]``, word number ``[15:0]``
+     - channel ``[27:24]``, stale ``[23]``, assignment number ``[19:16]``, word number ``[15:0]``
      - early CL, prompt CL, late CL, prompt CM as ``{I[15:0], Q[15:0]}``;
        carrier NCO phase; code NCO phase; ``{parity[14], CM count[13:0]}``
    * - 2
      - ``SEARCH``
-     - channel ``[27:24]``, stale ``[23]``, ``W0`` ``[15:0]``
+     - channel ``[27:24]``, stale ``[23]``, assignment number ``[19:16]``, ``W0`` ``[15:0]``
      - peak power; ``{bin[15:8], column[7:0]}``; sum of bins shifted right by 9; cycle stamp; pass count
    * - 3
      - ``READ``
@@ -490,8 +567,9 @@ answered.
      - the value (32 bits)
 
 The phases and counts of a ``TRACK`` record are those the pass started from
-(context words 0 and 2). Correlation sums are shifted right by 1 and kept to
-16 bits.
+(context words 0 and 2), and so is its assignment number (context word 5). A
+``SEARCH`` record carries the number of the window's last pass. Correlation
+sums are shifted right by 1 and kept to 16 bits.
 
 ``cmd_ready`` does not depend on ``evt_ready``, and ``evt_ready`` is not held
 back for ``cmd_ready``, so neither stream can stop the other.
@@ -567,9 +645,9 @@ the context SRAM.
      - CM initial state, CL initial state
      - host
    * - 5
-     - ``[1:0]``, ``[3:2]``, ``[15:8]``, ``[31:16]``
-     - mode (0 idle, 1 search, 2 track, 3 idle), replica mode, ``N-1``, ``W0`` of the window or next tracking word
-     - host, ``SEARCH``, pass write-back (tracking word)
+     - ``[1:0]``, ``[3:2]``, ``[7:4]``, ``[15:8]``, ``[31:16]``
+     - mode (0 idle, 1 search, 2 track, 3 idle), replica mode, assignment number, ``N-1``, ``W0`` of the window or next tracking word
+     - host, ``SEARCH`` (all but the number), pass write-back (tracking word)
    * - 6
      - ``[7:0]``, ``[15:8]``, ``[16]``, ``[17]``
      - millisecond and bin of the window's next pass, window done, window
@@ -581,14 +659,17 @@ the context SRAM.
      - host, ``SEARCH``
 
 Contexts are not cleared by reset. The host writes word 5 last when it sets
-up a channel, because the mode in it starts the passes.
+up a channel, because the mode in it starts the passes. The tile keeps each
+channel's mode and assignment number in registers as well. After a core reset
+it takes every channel as idle with number 0, whatever word 5 holds, until
+word 5 is written.
 
 Search commands
 ~~~~~~~~~~~~~~~
 
 A ``SEARCH`` command writes words 0, 1, 2, 3, 5, 6 and 7 of its channel
-(word 6 to 0, carrier phase 0, mode 1) unless that channel's window is the
-one running, in which case it is dropped whole and counted in
+(word 6 to 0, carrier phase 0, mode 1, the assignment number kept) unless
+that channel's window is the one running, in which case it is dropped whole and counted in
 ``SEARCH_DROPS``. A channel that was tracking stops tracking. Windows of
 several channels wait in channel order behind the running one.
 
@@ -612,20 +693,22 @@ Where requests meet
        value stays.
    * - Host write and pass write-back of one context word
      - The write-back is made when the pass ends, and only while the
-       channel is still in the mode the pass ran in. A write that changes
-       the mode cancels the write-back; another write accepted before it is
-       overwritten for words 0, 2, 3, 5 and 6. The host sets the mode to
-       idle before it rewrites them.
+       channel still has the mode and assignment number the pass started
+       with. A write that changes either cancels the write-back; another
+       write accepted before it is overwritten for words 0, 2, 3, 5 and 6.
+       The host sets the mode to idle before it rewrites them.
    * - Context read during a pass of that channel
      - Returns the value before or after the write-back; the order is free.
    * - Aid record for a channel whose window is running
      - Dropped at the tile and counted in ``SEARCH_DROPS``.
    * - Aid record for a tracking channel, or one waiting to search
      - Applied: the channel searches with the new window.
-   * - ``LOOP`` for a channel that has switched to search
-     - Applied: it overwrites word 1, the window's frequencies. The host
-       leaves two passes between the last tracking update of a channel and
-       an aid record for it.
+   * - ``LOOP`` for a channel that has switched to search or idle, or has
+       another assignment number
+     - Consumed without effect.
+   * - Tracking record of an earlier assignment of the channel
+     - Discarded by the loop engine, which finds another number in loop
+       state word 1. Nothing is written and nothing is sent.
    * - Measurement FIFO full
      - The record is dropped and counted. Tracking records are never held
        back by it.
@@ -635,9 +718,9 @@ Where requests meet
    * - Two tracking records of one tile queued at the top
      - Handled in arrival order; a third waits in the tile.
    * - Host write to a channel's loop state during its update
-     - The update's write-back may overwrite it, and a read returns the value
-       before or after. The host changes loop state only while the channel
-       is not tracking.
+     - The update is discarded, with no write-back, ``LOOP`` command or
+       measurement. A host read during an update returns the value before
+       or after its write-back.
    * - ``LOOP``, register-bus and ``SEARCH`` commands for one tile in the same
        cycle
      - Sent whole, in that order.

@@ -181,7 +181,10 @@ Column ``j`` multiplies sample ``n`` of the pass by the replica sample
 ``r(n - 2j)``: columns lie half a chip (2 samples) apart, and column 0 is the
 earliest. The generator of a pass starts ``8P`` samples before the pass,
 where ``P = (2 * COLUMNS + 5) / 8`` (integer division; 8 for 32 columns), so
-its first sample is ``r(-8P)``. The code state in the channel context is the
+its first sample is ``r(-8P)``. The last column needs ``r(-2 (COLUMNS - 1))``,
+so ``8P`` must be at least ``2 (COLUMNS - 1)``. It is for every allowed
+``COLUMNS`` (48 against 46 at 24 columns, 80 against 78 at 40), and
+``replica_gen`` stops elaboration where it is not. The code state in the channel context is the
 state at that first sample. The generator makes 8 replica samples a cycle,
 so the replica window, ``8P + 8`` samples long, holds ``r(8t - 8P)`` to
 ``r(8t + 7)`` in cycle ``t``.
@@ -195,11 +198,16 @@ A search pass that directly follows its window's pass ``(m, D-1)`` continues
 on the same generator and window, with no pre-roll. Otherwise the other
 generator pre-rolls as soon as the next pass's context is loaded.
 
-Each column masks the replica by its mode: combined (every chip), CM only
-(0 on CL chips) or CL only (0 on CM chips). In a search pass every column
-takes the channel's replica mode. In a tracking pass columns 0, 1 and 2 are
-CL only, and give early, prompt and late. Group 1 (columns 4 to 7) then takes
-group 0's replica window, so column 5 sees prompt's delay, and it is CM only.
+Each column masks the replica to CM only (0 on CL chips) or CL only (0 on
+CM chips). A column never adds both codes coherently, because CM carries the
+navigation data and CL does not. While a data symbol is -1 the CM sum would
+cancel the CL sum, and a search whose passes all fall in one such 20 ms
+symbol would miss a strong satellite. In a search pass every column is CM
+only when the channel's replica mode is 1 and CL only otherwise. In a
+tracking pass columns 0, 1 and 2 are CL only, and give early, prompt and
+late. Group 1 (columns 4 to 7) then takes group 0's replica window, so
+column 5 sees prompt's delay, and it is CM only. The other columns of a
+tracking pass are CL only, and their sums are not sent.
 
 Correlation sums
 ~~~~~~~~~~~~~~~~
@@ -269,14 +277,25 @@ Loop engine
 -----------
 
 The engine takes one ``TRACK`` record at a time, from a queue of two records
-per tile, tiles served in turn. It reads the channel's two loop state words,
+per tile. A pointer steps through the queues in tile order, one a cycle, and
+stops at a queue with a record until the engine takes it. The engine reads the channel's two loop state words,
 computes the update below, writes the state back, sends a ``LOOP`` command to
 the tile and offers a tracking measurement. An update takes at most 300
 cycles. An update uses ``LOOP_GAINS`` as it was when its record was taken,
 and the next record is taken once the ``LOOP`` command and the measurement of
-the last one have been accepted. A stale record changes nothing but clears the
-previous-prompt valid bit (word 1 keeps its word number). It sends no ``LOOP`` command, and its measurement carries the stale
-flag, with words 1 and 4 set to 0.
+the last one have been accepted. A stale record whose assignment number
+matches changes nothing but clears the
+previous-prompt valid bit (word 1 keeps its word and assignment numbers). It
+sends no ``LOOP`` command, and its measurement carries the stale flag, with
+words 1 and 4 set to 0.
+
+A record whose assignment number differs from that of loop state word 1 was
+made for an earlier use of the channel, and is discarded. So is an update
+during which the host writes the channel's loop state. A discarded update
+writes no state and sends no ``LOOP`` command and no measurement. Together
+with the tile's own test of the number on each ``LOOP`` command, this keeps
+an update that was queued behind other records off a channel that has been
+reassigned meanwhile.
 
 All values are two's complement; ``>>>`` is an arithmetic shift, and sums
 wrap at 32 bits. ``E``, ``P``, ``L`` and ``C`` are the record's 16-bit early,
@@ -369,13 +388,49 @@ Clocks and resets
      - 10 ns
 
 The three clocks are asynchronous to each other. Each reset port asserts its
-domain at once and is released through a two-flop synchronizer in that
-domain. Every other control flop has a synchronous reset, and datapath
-registers that are always loaded before use have none. The crossings are the
-sample FIFO (``clk_smp`` to ``clk_core``) and the ring handshake (``clk_ring``
-to ``clk_core`` and back). Their pointer, synchronizer and handshake flops
-take an asynchronous clear from both domains' reset ports, so both halves of
-a crossing clear together even with one clock stopped.
+own domain at once and is released through a two-flop synchronizer
+(``rst_sync``) in that domain. Every other control flop has a synchronous
+reset, and datapath registers that are always loaded before use have none. A
+reset port clears flops of its own domain only, which ``make reset-domains``
+checks on the flattened RTL.
+
+The crossings are the sample FIFO (``clk_smp`` to ``clk_core``) and the ring
+handshake (``clk_ring`` to ``clk_core`` and back). Each crossing has a half in
+either domain: ``smp_front`` and ``buf_writer`` for the FIFO, ``ring_if`` and
+``reg_bus`` for the ring. The halves tell each other of a reset through a
+four-phase handshake, with an ``rst_handshake`` at each end:
+
+1. The reset port sets the request flop of its half at once, so the request
+   crosses even while that half's clock is stopped.
+2. The other half takes the request through a two-flop synchronizer on its
+   own clock. While it sees the request it holds its half cleared and ignores
+   what the resetting half publishes.
+3. The other half raises its acknowledge in the cycle in which it clears its
+   published pointer or level. A half whose own domain is in reset also
+   acknowledges, since it reads nothing from the other side.
+4. The resetting half takes the acknowledge through its own synchronizer. It
+   leaves reset once its ``rst_sync`` has released and the acknowledge is
+   seen, and drops the request two cycles later. A half on ``clk_core``
+   reads the other half's pointer or request as soon as it runs, so it waits
+   one more cycle for that synchronizer to catch up.
+5. The other half sees the request fall, restarts from its reset state and
+   drops its acknowledge.
+
+A published Gray pointer, request or acknowledge keeps its value through its
+own domain's reset until the other half has acknowledged, and only then
+returns to its reset value. A clear at once could reach the other half before
+the request does, and a pointer that jumps to 0 under a synchronizer is not a
+Gray step, so the read half could take entries that were never written.
+
+The acknowledge of a half on ``clk_core`` comes on the third ``clk_core``
+edge after the request rises, and that of a half on ``clk_smp`` or
+``clk_ring`` on the third edge of its own clock. A half that waits for an
+acknowledge stays in reset while the other clock is stopped. This is
+harmless: with ``clk_smp`` stopped there are no samples, and with
+``clk_ring`` stopped there are no register accesses. A reset port must stay
+released for at least eight periods of the slowest clock of its crossings
+before it is asserted again, so that the previous handshake has ended. After
+a shorter gap a half can restart on the previous acknowledge.
 
 A reset of one domain alone does this at the ports:
 
@@ -388,21 +443,37 @@ A reset of one domain alone does this at the ports:
      - The top and all tiles restart: sample count, word count and epoch
        are 0, the FIFOs and queues are empty, the loop gains take their reset
        value. ``aid_ready`` and ``meas_valid`` are 0 until the reset has
-       been released through the synchronizer. Samples are dropped meanwhile.
-       Ring packets for this node are refused or answered busy. The buffer,
-       contexts and loop state keep their contents but are not relied on.
+       been released through the synchronizer. Samples are dropped from the
+       assertion until the third ``clk_smp`` edge after the FIFO's read half
+       drops its request, which is five ``clk_core`` edges after both the
+       release and the sample half's acknowledge. Ring packets for this node
+       are refused or answered busy from the second ``clk_ring`` edge after
+       the assertion until the second after the register bus drops its
+       request. The buffer, contexts and loop state keep their contents but
+       are not relied on.
    * - ``rst_smp_n``
      - The sample FIFO empties and the packed samples in flight are lost.
        The buffer writer drops its partial word, so the sample count returns
-       to ``64 x`` the word count, and adds one to the reset epoch. Written
-       words and every other port are unaffected.
+       to ``64 x`` the word count, and adds one to the reset epoch. Samples
+       are taken again from the third ``clk_smp`` edge after both the release
+       and the core's acknowledge. Written words and every other port are
+       unaffected.
    * - ``rst_ring_n``
      - ``ring_out_valid`` is 0 and bytes in flight are lost. The core side
-       finishes an access it has taken; its result is not returned.
+       finishes an access it has taken, and its result is not returned.
+       Until the ring side has seen the core's acknowledge, packets for this
+       node are answered as in a core reset.
+
+At the nominal clocks a sample or ring reset longer than four ``clk_core``
+cycles ends at its port as it would without the handshake, because the core's
+acknowledge is there before the release. After a core reset shorter than three
+periods of the other clock, sampling and the ring node wait for that clock's
+acknowledge, and otherwise they may start one edge late.
 
 The reset epoch (``STATUS[7:0]``) counts the sample-domain resets seen since
 the core reset, so a host can tell that the sample count has lost real time.
-It is in every measurement header.
+A sample reset still in force when the core leaves reset belongs to the core
+reset and is not counted. The epoch is in every measurement header.
 
 Modes
 -----
