@@ -641,7 +641,9 @@ module l2c_tb;
       track_stale_word[c] = -1;
       track_cancel_word[c] = -1;
       track_cancelled[c] = 0;
-      track_number[c] = 4'(7 * c + 3);
+      // Channels of one local index share a number across the tiles, so that a LOOP command
+      // delivered to the wrong tile would pass that tile's number test.
+      track_number[c] = 4'(7 * (c % TILE_CHANNELS) + 3);
       word5_number[c] = 4'd0;
       retired_on[c] = 1'b0;
       retired_seen[c] = 0;
