@@ -46,13 +46,10 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cl
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 
 # RESETS
-# test_mode routes each reset port past its bridge into the synchronous
-# resets of its own domain, where it is an input of the shift clock's logic
-# like any other. It gets that clock's period less the 3 ns outside share of
-# the other inputs.
-set_max_delay 7000 -ignore_clock_latency -from [get_ports {rst_core_n rst_smp_n rst_ring_n}]
-# A reset port has no hold relation to any of the clocks it reaches.
-set_false_path -hold -from [get_ports {rst_core_n rst_smp_n rst_ring_n}]
+# The tester holds every reset port released while it shifts. The flops then
+# take their scan inputs, and test_mode blocks the asynchronous clears, so no
+# reset path is live in this mode.
+set_case_analysis 1 [get_ports {rst_core_n rst_smp_n rst_ring_n}]
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
