@@ -5,8 +5,9 @@ Every run that decided something, in order. Timing is at the slow corner
 (SS, 0.63 V, 100 C) for setup and at the fast corner (FF) for hold, from the
 flow's reports unless the sign-off column says otherwise. A dash means the
 run did not reach that stage. Records: ``synth_columns.rst``,
-``place_first.rst``, ``place_c24.rst``, ``route_first.rst`` and
-``signoff_first.rst``; sign-off excerpts are in ``signoff/``.
+``place_first.rst``, ``place_c24.rst``, ``route_first.rst``,
+``signoff_first.rst`` and ``review_cases.rst``; sign-off excerpts are in
+``signoff/``.
 
 .. list-table::
    :header-rows: 1
@@ -121,3 +122,43 @@ run did not reach that stage. Records: ``synth_columns.rst``,
      - 0
      - 0
      - 416.88 x 208.44 um
+   * - Review cases, first top layout
+     - before ``3e0f434``
+     - top
+     - global route
+     - 
+     - 
+     - 
+     - 6
+     - 
+     - 17,044 cells
+   * - Channel mouth blockage, test nets left long
+     - before ``3e0f434``
+     - top
+     - sign-off (slack, electrical)
+     - +63.0 (sign-off)
+     - 0
+     - +14.8 (sign-off)
+     - 0
+     - 0
+     - 1 pin over the slew limit
+   * - Review cases, clean checkout
+     - ``c9c2754``
+     - tile
+     - sign-off
+     - +70.9 (sign-off)
+     - 0
+     - +13.5 (sign-off)
+     - 0
+     - 0
+     - 27,282 cells, 55.7%
+   * - Review cases, clean checkout
+     - ``c9c2754``
+     - top
+     - sign-off
+     - +62.6 (sign-off)
+     - 0
+     - +14.7 (sign-off)
+     - 0
+     - 0
+     - 17,035 cells

@@ -1,34 +1,34 @@
 name,figure,value
 corr_tile,bench_columns,24
-corr_tile,bench_cycles,43737
+corr_tile,bench_cycles,43735
 corr_tile,bench_pass_cycles,512
 corr_tile,bench_steady_start_ns,5281
-corr_tile,cell_area_um2,5067.99
+corr_tile,cell_area_um2,5128.66
 corr_tile,core_area_um2,9934.4
 corr_tile,die_area_um2,12053
 corr_tile,excepted_endpoints,0
 corr_tile,exceptions,4
-corr_tile,hold_slack_ns,0.016224
+corr_tile,hold_slack_ns,0.013492
 corr_tile,period_ns,1.111
-corr_tile,power_mw,24.8244
-corr_tile,setup_slack_ns,0.078063
-corr_tile,synth_cells,26998
-corr_tile,timed_endpoints,27115
-corr_tile,wire_length_um,167846
+corr_tile,power_mw,24.6267
+corr_tile,setup_slack_ns,0.070879
+corr_tile,synth_cells,27282
+corr_tile,timed_endpoints,27335
+corr_tile,wire_length_um,170524
 l2c_corr,bench_columns,24
-l2c_corr,bench_cycles,43737
+l2c_corr,bench_cycles,43735
 l2c_corr,bench_pass_cycles,512
 l2c_corr,bench_steady_start_ns,5281
-l2c_corr,cell_area_um2,4560.29
+l2c_corr,cell_area_um2,4663.41
 l2c_corr,core_area_um2,85548.4
 l2c_corr,die_area_um2,86894.5
-l2c_corr,excepted_endpoints,2256
-l2c_corr,exceptions,24
-l2c_corr,hold_slack_ns,0.013961
+l2c_corr,excepted_endpoints,1578
+l2c_corr,exceptions,23
+l2c_corr,hold_slack_ns,0.014665
 l2c_corr,hypothesis_ms_per_kcycle,187.5
 l2c_corr,max_delays_ns,1
 l2c_corr,period_ns,1.111
-l2c_corr,setup_slack_ns,0.072525
-l2c_corr,synth_cells,16872
-l2c_corr,timed_endpoints,31406
-l2c_corr,wire_length_um,495924
+l2c_corr,setup_slack_ns,0.062591
+l2c_corr,synth_cells,17035
+l2c_corr,timed_endpoints,31710
+l2c_corr,wire_length_um,505483
