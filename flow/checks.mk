@@ -93,3 +93,33 @@ test-reset-domains:
 	grep -q '^sync_b (1 bit) in clk_b: asynchronous control from flop held_a of clk_a$$' $(RESET_DOMAINS_DIR)/foreign_clear.rpt
 	grep -q '^reset_domains: FAIL 3 registers with an asynchronous control, 2 cleared from another domain, 0 not traced$$' \
 	  $(RESET_DOMAINS_DIR)/foreign_clear.rpt
+
+# TOP IR DROP
+# Static drop on the top's supply nets at the typical corner, in place of the
+# power and IR checks that sign-off cannot run on the top yet. The tiles draw
+# their own sign-off power and the SRAMs the specification's.
+TOP_IR_DIR = $(BUILD)/top_ir
+top_ir_run = TMPDIR=/tmp FLOW_THREADS=2 TOP_IR_DIR=$(1) $(2) openroad -exit -no_init scripts/top_ir.tcl > $(1)/top_ir.log 2>&1
+top_ir_summary = grep -E '^(top_ir: |Error: |\[ERROR)' $(1)/top_ir.log
+
+.PHONY: top-ir test-top-ir
+top-ir:
+	@mkdir -p $(TOP_IR_DIR)
+	status=0; $(call top_ir_run,$(TOP_IR_DIR)) || status=1; \
+	$(call top_ir_summary,$(TOP_IR_DIR)); \
+	exit $$status
+
+# A tile run without a power figure must stop the check, and four times the
+# power of every instance must take both nets over the limit.
+test-top-ir: TOP_IR_DIR = $(BUILD)/tests/top_ir
+test-top-ir:
+	@mkdir -p $(TOP_IR_DIR)/no_tile_power
+	! $(call top_ir_run,$(TOP_IR_DIR)/no_tile_power,TOP_IR_TILE_REPORT=tests/cases/top_ir/tile_without_power.json)
+	grep -x 'top_ir: FAIL no figures.power_mw in tests/cases/top_ir/tile_without_power.json' \
+	  $(TOP_IR_DIR)/no_tile_power/top_ir.log
+	! $(call top_ir_run,$(TOP_IR_DIR),TOP_IR_POWER_SCALE=4)
+	$(call top_ir_summary,$(TOP_IR_DIR))
+	grep -qx 'top_ir: power scale 4' $(TOP_IR_DIR)/top_ir.log
+	grep -q '^top_ir: FAIL VDD drop .* is over the 2.0% limit$$' $(TOP_IR_DIR)/top_ir.log
+	grep -q '^top_ir: FAIL VSS drop .* is over the 2.0% limit$$' $(TOP_IR_DIR)/top_ir.log
+	grep -qx 'top_ir: FAIL' $(TOP_IR_DIR)/top_ir.log
