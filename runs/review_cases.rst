@@ -157,3 +157,28 @@ where a signal pin ends 24 nm before the macro's own supply pin on the same
 M4 track. None lies between the block's own wires, which the routing check
 holds to the LEF's rules. What was not run: a power figure for the top that
 sign-off accepts, and the DRC deck on the windows that its draw left out.
+
+Top IR drop, own estimate
+-------------------------
+
+``make top-ir`` on the clean checkout's layout (``7524092``) stands in for
+the top's power and IR items:
+
+.. code-block:: text
+
+   top_ir: top cells 19.64 mW, 29120 instances at input activity 0.1
+   top_ir: SRAMs 17.50 mW, 4 x fakeram7_256x256 at 4.0 mW, 1 x fakeram7_128x64 at 1.5 mW
+   top_ir: tiles 98.51 mW, 4 x 24.63 mW from build/signoff/corr_tile/report.json
+   top_ir: VDD worst drop 14.02 mV, 2.00% of 0.70 V, at u_tile1 (300.3660, 153.4740 um)
+   top_ir: VSS worst drop 14.09 mV, 2.01% of 0.70 V, at u_tile3 (300.3960, 54.5400 um)
+   top_ir: FAIL
+
+The worst nodes are where the analysis feeds a tile's whole current into the
+middle of its M6 pin strap, 4 to 7 um from the nearest M7 landing, so part of
+that drop lies along the tile's own pins. The top's own cells see 9.3 mV
+(1.33%). OpenROAD's grid analysis adds each instance's Liberty power to the
+power set for it, so the script zeroes the activities and takes the
+remaining 1.3 mW off the set figures. The check fails at four times the
+power (8.1%) and on a tile report without a power figure
+(``make test-top-ir``). Not done: a denser M7 to M6 landing over the tiles,
+and a comparison of the 0.1 activity with the workload.
