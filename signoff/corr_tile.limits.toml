@@ -24,3 +24,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# Outline frozen at RTL freeze: 134.46 x 89.64 um, 1.5:1 at 56% utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 12000
+max = 12053
