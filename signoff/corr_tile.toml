@@ -1,10 +1,14 @@
 include = "signoff/corr_tile.limits.toml"
 design = "designs/corr_tile.json"
 
+# The build folder, which -D build=FOLDER points at another copy
+[vars]
+build = "build"
+
 [files]
-synth = "build/corr_tile/synth/corr_tile.v"
-def = "build/corr_tile/pnr/6_final.def"
-gds = "build/corr_tile/pnr/6_final.gds"
+synth = "$build/corr_tile/synth/corr_tile.v"
+def = "$build/corr_tile/pnr/6_final.def"
+gds = "$build/corr_tile/pnr/6_final.gds"
 
 [[mode]]
 name = "func"

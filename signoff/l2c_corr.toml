@@ -1,10 +1,14 @@
 include = "signoff/l2c_corr.limits.toml"
 design = "design.json"
 
+# The build folder, which -D build=FOLDER points at another copy
+[vars]
+build = "build"
+
 [files]
-synth = "build/l2c_corr/synth/l2c_corr.v"
-def = "build/l2c_corr/pnr/6_final.def"
-gds = "build/l2c_corr/pnr/6_final.gds"
+synth = "$build/l2c_corr/synth/l2c_corr.v"
+def = "$build/l2c_corr/pnr/6_final.def"
+gds = "$build/l2c_corr/pnr/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -46,9 +50,9 @@ model = ["tb/macros/fakeram_256x64.sv"]
 
 [[macro]]
 name = "corr_tile"
-lef = "build/corr_tile/views/corr_tile.lef"
-gds = "build/corr_tile/pnr/6_final.gds"
-lib = { slow = "build/corr_tile/views/corr_tile_ss.lib", typical = "build/corr_tile/views/corr_tile_tt.lib", fast = "build/corr_tile/views/corr_tile_ff.lib" }
+lef = "$build/corr_tile/views/corr_tile.lef"
+gds = "$build/corr_tile/pnr/6_final.gds"
+lib = { slow = "$build/corr_tile/views/corr_tile_ss.lib", typical = "$build/corr_tile/views/corr_tile_tt.lib", fast = "$build/corr_tile/views/corr_tile_ff.lib" }
 
 # POWER
 # The workload fills the buffer with a fast sample clock and then runs every
