@@ -61,38 +61,45 @@ test-fourstate:
 
 # RESET DOMAINS
 # No flop may take an asynchronous set or clear from another clock domain. The
-# RTL is read and flattened, with the macros and the clock-gating cell as
-# black boxes.
+# RTL is synthesized flat with every register kept, the macros and the
+# clock-gating cell as library cells, and the check reads the library cells
+# through their models.
+include tools/reset_domains.mk
+
 RESET_DOMAINS_DIR = $(BUILD)/reset_domains
-RESET_DOMAINS_BOXES = fakeram7_256x256 fakeram7_128x64 fakeram_256x64 ICGx1_ASAP7_75t_R
-RESET_DOMAINS_RTL = $(PACKAGE) $(COMMON_RTL) $(TILE_RTL) $(TOP_RTL) $(sort $(wildcard tb/macros/*.sv tb/cells/*.sv))
+RESET_DOMAINS_RTL = $(PACKAGE) $(COMMON_RTL) $(TILE_RTL) $(TOP_RTL)
 RESET_DOMAINS_ARGS = --domain clk_core:rst_core_n --domain clk_smp:rst_smp_n --domain clk_ring:rst_ring_n \
                      --static test_mode --clock-gate ICGx1_ASAP7_75t_R:CLK
 
-# $(call reset_domains_json,TOP,FILES,JSON)
-reset_domains_json = TMPDIR=/tmp yosys -q -l $(basename $(3)).log \
-                     -p 'read_slang --ignore-assertions --top $(1) $(2) $(addprefix --blackboxed-module ,$(RESET_DOMAINS_BOXES)); hierarchy -top $(1); proc; flatten; write_json $(3)'
+# $(call reset_domains_check,TOP) with the netlist files of that top
+reset_domains_check = $(PYTHON) scripts/reset_domains.py $(RESET_DOMAINS_DIR)/$(1).json --top $(1) \
+                      --cells $(RESET_DOMAINS_DIR)/$(1)_cells.json --removed $(RESET_DOMAINS_DIR)/$(1)_removed.txt
 
 .PHONY: reset-domains test-reset-domains
-reset-domains:
+reset-domains: $(TECH_TCL)
 	@mkdir -p $(RESET_DOMAINS_DIR)
-	$(call reset_domains_json,l2c_corr,$(RESET_DOMAINS_RTL),$(RESET_DOMAINS_DIR)/l2c_corr.json)
-	set -o pipefail; $(PYTHON) scripts/reset_domains.py $(RESET_DOMAINS_DIR)/l2c_corr.json $(RESET_DOMAINS_ARGS) \
-	  | tee $(RESET_DOMAINS_DIR)/l2c_corr.rpt
+	$(call reset_domains_netlist,l2c_corr,$(RESET_DOMAINS_RTL),$(RESET_DOMAINS_DIR))
+	set -o pipefail; $(call reset_domains_check,l2c_corr) $(RESET_DOMAINS_ARGS) | tee $(RESET_DOMAINS_DIR)/l2c_corr.rpt
 
 # Of the three flops of the case, the one cleared by the other domain's reset
-# port and the one cleared through a flop of the other domain must fail.
+# port and the one cleared through a flop of the other domain must fail. The
+# check must also fail where a register bit of the RTL lost its flop, here
+# read from a list that says so.
 test-reset-domains: RESET_DOMAINS_DIR = $(BUILD)/tests/reset_domains
-test-reset-domains:
+test-reset-domains: $(TECH_TCL)
 	@mkdir -p $(RESET_DOMAINS_DIR)
-	$(call reset_domains_json,foreign_clear,tests/cases/reset_domains/foreign_clear.sv,$(RESET_DOMAINS_DIR)/foreign_clear.json)
-	! $(PYTHON) scripts/reset_domains.py $(RESET_DOMAINS_DIR)/foreign_clear.json --domain clk_a:rst_a_n \
-	  --domain clk_b:rst_b_n --static test_mode > $(RESET_DOMAINS_DIR)/foreign_clear.rpt
+	$(call reset_domains_netlist,foreign_clear,tests/cases/reset_domains/foreign_clear.sv,$(RESET_DOMAINS_DIR))
+	! $(call reset_domains_check,foreign_clear) --domain clk_a:rst_a_n --domain clk_b:rst_b_n --static test_mode \
+	  > $(RESET_DOMAINS_DIR)/foreign_clear.rpt
 	cat $(RESET_DOMAINS_DIR)/foreign_clear.rpt
 	grep -q '^flag_b (1 bit) in clk_b: asynchronous control from reset port rst_a_n of clk_a$$' $(RESET_DOMAINS_DIR)/foreign_clear.rpt
 	grep -q '^sync_b (1 bit) in clk_b: asynchronous control from flop held_a of clk_a$$' $(RESET_DOMAINS_DIR)/foreign_clear.rpt
 	grep -q '^reset_domains: FAIL 3 registers with an asynchronous control, 2 cleared from another domain, 0 not traced$$' \
 	  $(RESET_DOMAINS_DIR)/foreign_clear.rpt
+	! $(call reset_domains_check,foreign_clear) --domain clk_a:rst_a_n --domain clk_b:rst_b_n --static test_mode \
+	  --removed tests/cases/reset_domains/foreign_clear_removed.txt > $(RESET_DOMAINS_DIR)/foreign_clear_removed.rpt
+	grep -qx 'held_a: no flop in the netlist (plain, nothing reads it)' $(RESET_DOMAINS_DIR)/foreign_clear_removed.rpt
+	grep -q '^reset_domains: FAIL .*, 1 register bit without a flop$$' $(RESET_DOMAINS_DIR)/foreign_clear_removed.rpt
 
 # TOP IR DROP
 # Static drop on the top's supply nets at the typical corner, in place of the
