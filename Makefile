@@ -91,25 +91,83 @@ synth: synth-$(BLOCK)
 synth-all: $(addprefix synth-,$(BLOCKS))
 
 # VT MIX
-# Each level is counted in its latest netlist, routed if there is one, and
-# the cells of its routed GDS are read for SLVT. A level without any netlist
-# or without a GDS fails.
-VT_NETLISTS = $(foreach block,$(BLOCKS),$(firstword $(wildcard $(BUILD)/$(block)/pnr/6_final.v) $(BUILD)/$(block)/synth/$(block).v))
-VT_GDS = $(foreach block,$(BLOCKS),$(BUILD)/$(block)/pnr/6_final.gds)
+# Each level is counted in its routed netlist and GDS, and the whole block in
+# the top's with every tile counted once for each instance. Cell areas come
+# from the set-up's LEF. A missing netlist, GDS or LEF fails.
+VT_REPORT = $(BUILD)/vt_mix.rpt
+VT_LEFS = $(BUILD)/tech/cells_rvt.lef $(BUILD)/tech/cells_lvt.lef $(wildcard $(BUILD)/tech/macros/*.lef)
+VT_LEVELS = $(foreach block,$(BLOCKS),--level $(block) $(BUILD)/$(block)/pnr/6_final.v $(BUILD)/$(block)/pnr/6_final.gds)
+VT_TESTS = $(BUILD)/tests/vt_mix
 
 .PHONY: vt-mix test-vt-mix
 vt-mix:
-	$(PYTHON) scripts/vt_mix.py --report $(BUILD)/vt_mix.rpt $(addprefix --gds ,$(VT_GDS)) $(VT_NETLISTS)
+	$(PYTHON) scripts/vt_mix.py --report $(VT_REPORT) $(addprefix --lef ,$(VT_LEFS) $(BUILD)/corr_tile/views/corr_tile.lef) \
+	  $(VT_LEVELS)
 
-# The count must refuse a netlist and a GDS that hold an SLVT cell.
-test-vt-mix:
-	@mkdir -p $(BUILD)/tests
-	$(PYTHON) tests/cases/vt_mix_slvt_gds.py $(BUILD)/tests/vt_mix_slvt.gds
-	! $(PYTHON) scripts/vt_mix.py --report $(BUILD)/tests/vt_mix.rpt --gds $(BUILD)/tests/vt_mix_slvt.gds \
-	  tests/cases/vt_mix_slvt.v > /dev/null
-	grep '^FAIL' $(BUILD)/tests/vt_mix.rpt
-	grep -qx 'FAIL tests/cases/vt_mix_slvt.v holds 1 SLVT instances' $(BUILD)/tests/vt_mix.rpt
-	grep -qx 'FAIL $(BUILD)/tests/vt_mix_slvt.gds holds the cells BUFx2_ASAP7_75t_SL' $(BUILD)/tests/vt_mix.rpt
+# The count must refuse a netlist and a GDS that hold an SLVT cell, a GDS
+# without one of the netlist's cells, and a level whose netlist or GDS is
+# missing or unreadable.
+test-vt-mix: $(TECH_TCL)
+	@mkdir -p $(VT_TESTS)
+	$(PYTHON) tests/cases/vt_mix_slvt_gds.py $(VT_TESTS)/slvt.gds
+	! $(PYTHON) scripts/vt_mix.py --report $(VT_TESTS)/slvt.rpt $(addprefix --lef ,$(VT_LEFS)) \
+	  --level vt_mix_slvt tests/cases/vt_mix_slvt.v $(VT_TESTS)/slvt.gds > /dev/null
+	grep '^FAIL' $(VT_TESTS)/slvt.rpt
+	grep -qx 'FAIL vt_mix_slvt holds 1 SLVT instances' $(VT_TESTS)/slvt.rpt
+	grep -qx 'FAIL $(VT_TESTS)/slvt.gds holds the cells BUFx2_ASAP7_75t_SL' $(VT_TESTS)/slvt.rpt
+	test "$$(grep -c '^FAIL' $(VT_TESTS)/slvt.rpt)" = 2
+	$(PYTHON) tests/cases/vt_mix_slvt_gds.py $(VT_TESTS)/short.gds DFFHQNx1_ASAP7_75t_L
+	! $(PYTHON) scripts/vt_mix.py --report $(VT_TESTS)/short.rpt $(addprefix --lef ,$(VT_LEFS)) \
+	  --level vt_mix_slvt tests/cases/vt_mix_slvt.v $(VT_TESTS)/short.gds > /dev/null
+	grep '^FAIL' $(VT_TESTS)/short.rpt
+	grep -qx 'FAIL vt_mix_slvt: 1 instances of DFFHQNx1_ASAP7_75t_L in the netlist, 0 in the GDS' $(VT_TESTS)/short.rpt
+	! $(PYTHON) scripts/vt_mix.py --report $(VT_TESTS)/missing.rpt $(addprefix --lef ,$(VT_LEFS)) \
+	  --level vt_mix_slvt $(VT_TESTS)/missing.v $(VT_TESTS)/missing.gds > /dev/null
+	grep '^FAIL' $(VT_TESTS)/missing.rpt
+	grep -q '^FAIL cannot read $(VT_TESTS)/missing.v: ' $(VT_TESTS)/missing.rpt
+	grep -qx 'FAIL cannot read $(VT_TESTS)/missing.gds: no such file' $(VT_TESTS)/missing.rpt
+	! $(PYTHON) scripts/vt_mix.py --report $(VT_TESTS)/swapped.rpt $(addprefix --lef ,$(VT_LEFS)) \
+	  --level vt_mix_slvt $(VT_TESTS)/slvt.gds tests/cases/vt_mix_slvt.v > /dev/null
+	grep '^FAIL' $(VT_TESTS)/swapped.rpt
+	grep -q '^FAIL cannot read $(VT_TESTS)/slvt.gds: ' $(VT_TESTS)/swapped.rpt
+	grep -q '^FAIL cannot read tests/cases/vt_mix_slvt.v: .*unknown format' $(VT_TESTS)/swapped.rpt
+
+# The set-up must stop, and leave no tech.tcl, on a kit that lacks one of its
+# views, on a kit whose RVT LEF holds the SLVT cells, and on a layout
+# technology without LEF entries. Each kit is a copy of the platform made of
+# links, with the files of tests/cases/tech/ taken out, pointed at another
+# file or edited.
+TECH_TESTS = $(BUILD)/tests/tech
+TECH_MISSING = $(shell cat tests/cases/tech/missing_view.txt)
+TECH_SWAP = $(shell cat tests/cases/tech/slvt_view.txt)
+
+.PHONY: test-tech
+test-tech:
+	rm -rf $(TECH_TESTS)
+	mkdir -p $(TECH_TESTS)
+	cp -rs $(abspath $(ASAP7_PLATFORM)) $(TECH_TESTS)/missing
+	rm $(TECH_TESTS)/missing/$(TECH_MISSING)
+	! $(PYTHON) scripts/tech_setup.py --platform $(TECH_TESTS)/missing --out $(TECH_TESTS)/missing_out \
+	  2> $(TECH_TESTS)/missing.log
+	cat $(TECH_TESTS)/missing.log
+	grep -qxF 'tech_setup: expected one match for $(TECH_TESTS)/missing/$(TECH_MISSING)*, found 0' $(TECH_TESTS)/missing.log
+	test ! -e $(TECH_TESTS)/missing_out/tech.tcl
+	cp -rs $(abspath $(ASAP7_PLATFORM)) $(TECH_TESTS)/slvt
+	ln -sfn $(abspath $(ASAP7_PLATFORM))/$(lastword $(TECH_SWAP)) $(TECH_TESTS)/slvt/$(firstword $(TECH_SWAP))
+	! $(PYTHON) scripts/tech_setup.py --platform $(TECH_TESTS)/slvt --out $(TECH_TESTS)/slvt_out \
+	  2> $(TECH_TESTS)/slvt.log
+	cat $(TECH_TESTS)/slvt.log
+	grep -qx 'tech_setup: SLVT or SRAM cell named in .*/slvt_out/cells_rvt.lef' $(TECH_TESTS)/slvt.log
+	test "$$(wc -l < $(TECH_TESTS)/slvt.log)" = 1
+	test ! -e $(TECH_TESTS)/slvt_out/tech.tcl
+	cp -rs $(abspath $(ASAP7_PLATFORM)) $(TECH_TESTS)/layout
+	rm $(TECH_TESTS)/layout/KLayout/asap7.lyt
+	sed -f tests/cases/tech/layout_tech.sed $(ASAP7_PLATFORM)/KLayout/asap7.lyt > $(TECH_TESTS)/layout/KLayout/asap7.lyt
+	! $(PYTHON) scripts/tech_setup.py --platform $(TECH_TESTS)/layout --out $(TECH_TESTS)/layout_out \
+	  2> $(TECH_TESTS)/layout.log
+	cat $(TECH_TESTS)/layout.log
+	grep -qxF 'tech_setup: $(TECH_TESTS)/layout/KLayout/asap7.lyt has no <base-path> or no <lef-files>' $(TECH_TESTS)/layout.log
+	test ! -e $(TECH_TESTS)/layout_out/tech.tcl
 
 # SIMULATION
 SIM_DIR := $(BUILD)/sim

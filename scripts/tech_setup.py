@@ -33,6 +33,12 @@ def find_one(folder, pattern):
     return hits[0]
 
 
+def need(path):
+    if not path.is_file():
+        sys.exit(f"tech_setup: the kit lacks {path}")
+    return path
+
+
 def copy(source, target):
     target.parent.mkdir(parents=True, exist_ok=True)
     if source.suffix == ".gz":
@@ -84,26 +90,43 @@ def main():
         cell_gds.append(copy(find_one(platform / "gds", f"asap7sc7p5t_28_{tag}_*.gds"), out / "gds" / f"cells_{name}.gds"))
 
     # MACROS
-    macro_lefs = [copy(lef_dir / f"{macro}.lef", out / "macros" / f"{macro}.lef") for macro in MACROS]
-    macro_libs = [copy(lib_dir / f"{macro}.lib", out / "macros" / f"{macro}.lib") for macro in MACROS]
+    macro_lefs = [copy(need(lef_dir / f"{macro}.lef"), out / "macros" / f"{macro}.lef") for macro in MACROS]
+    macro_libs = [copy(need(lib_dir / f"{macro}.lib"), out / "macros" / f"{macro}.lib") for macro in MACROS]
 
     # ROUTER SET-UP
-    rc_tcl = copy(platform / "setRC.tcl", out / "setRC.tcl")
-    tracks_tcl = copy(platform / "openRoad" / "make_tracks.tcl", out / "make_tracks.tcl")
-    layer_props = copy(platform / "KLayout" / "asap7.lyp", out / "klayout" / "asap7.lyp")
+    rc_tcl = copy(need(platform / "setRC.tcl"), out / "setRC.tcl")
+    tracks_tcl = copy(need(platform / "openRoad" / "make_tracks.tcl"), out / "make_tracks.tcl")
+    layer_props = copy(need(platform / "KLayout" / "asap7.lyp"), out / "klayout" / "asap7.lyp")
+
+    # The layout technology must read our copies of the LEF, so a kit file
+    # without the two entries to replace stops the set-up.
     layout_tech = out / "klayout" / "asap7.lyt"
-    text = (platform / "KLayout" / "asap7.lyt").read_text()
-    text = re.sub(r"<base-path>.*?</base-path>", f"<base-path>{layout_tech.parent}</base-path>", text)
+    source = need(platform / "KLayout" / "asap7.lyt")
+    text = source.read_text()
+    text, bases = re.subn(r"<base-path>.*?</base-path>", f"<base-path>{layout_tech.parent}</base-path>", text)
     lef_files = "".join(f"<lef-files>{path}</lef-files>" for path in [tech_lef, *cell_lefs, *macro_lefs])
-    text = re.sub(r"(\s*<lef-files>.*?</lef-files>)+", "\n   " + lef_files, text, count=1)
+    text, lists = re.subn(r"(\s*<lef-files>.*?</lef-files>)+", "\n   " + lef_files, text, count=1)
+    if not bases or not lists:
+        sys.exit(f"tech_setup: {source} has no <base-path> or no <lef-files>")
     layout_tech.write_text(text)
 
     dont_use = out / "dont_use.txt"
     dont_use.write_text("\n".join(DONT_USE) + "\n")
 
+    # Nothing that was written may name an SLVT or SRAM-Vt cell. The scan
+    # runs before tech.tcl is written, because make takes tech.tcl as the
+    # sign that the set-up is complete.
+    offenders = []
+    for path in sorted(out.rglob("*")):
+        if path.is_file() and FORBIDDEN.search(path.read_bytes()):
+            offenders.append(path)
+    if offenders:
+        for path in offenders:
+            print(f"tech_setup: SLVT or SRAM cell named in {path}", file=sys.stderr)
+        sys.exit(1)
+
     # Macros ship a typical view only, so every corner reads the same file.
-    tcl = out / "tech.tcl"
-    tcl.write_text(
+    (out / "tech.tcl").write_text(
         f"set TECH_DIR {out}\n"
         f"set TECH_LEF {tech_lef}\n"
         f"set CELL_LEFS [list \\\n    {tcl_list(cell_lefs)}]\n"
@@ -123,16 +146,6 @@ def main():
         f"set SITE asap7sc7p5t\n"
         f"set TAP_CELL TAPCELL_ASAP7_75t_R\n"
     )
-
-    # Nothing that was written may name an SLVT or SRAM-Vt cell.
-    offenders = []
-    for path in sorted(out.rglob("*")):
-        if path.is_file() and FORBIDDEN.search(path.read_bytes()):
-            offenders.append(path)
-    if offenders:
-        for path in offenders:
-            print(f"tech_setup: SLVT or SRAM cell named in {path}", file=sys.stderr)
-        sys.exit(1)
 
     written = sum(1 for path in out.rglob("*") if path.is_file())
     print(f"tech_setup: {written} files in {out}, RVT and LVT only")

@@ -1,0 +1,1 @@
+/<lef-files>/d
