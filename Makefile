@@ -200,23 +200,7 @@ include flow/scan.mk
 include flow/checks.mk
 include flow/flat.mk
 
-# HAND-OFF
-# The views that chip integration takes: GDS, netlists, parasitics and
-# constraints of both levels, the tile's abstract and timing views, the
-# technology set-up script and the Vt-mix report.
-HANDOFF := $(BUILD)/handoff
-
-.PHONY: handoff
-handoff: final-l2c_corr vt-mix
-	@mkdir -p $(HANDOFF)/corr_tile $(HANDOFF)/l2c_corr
-	for block in $(BLOCKS); do \
-	    cp $(BUILD)/$$block/pnr/6_final.gds $(HANDOFF)/$$block/$$block.gds; \
-	    cp $(BUILD)/$$block/pnr/6_final.v $(HANDOFF)/$$block/$$block.v; \
-	    cp $(BUILD)/$$block/pnr/6_final.spef $(HANDOFF)/$$block/$$block.spef; \
-	    cp constraints/$${block}_func.sdc constraints/$${block}_shift.sdc $(HANDOFF)/$$block/; \
-	done
-	cp $(BUILD)/corr_tile/views/corr_tile.lef $(BUILD)/corr_tile/views/corr_tile_*.lib $(HANDOFF)/corr_tile/
-	cp scripts/tech_setup.py $(BUILD)/vt_mix.rpt $(HANDOFF)/
+include flow/handoff.mk
 
 # SIGN-OFF
 # Every level is rebuilt to GDS, signed off (the tile first, because the top
@@ -256,4 +240,7 @@ help:
 	@echo "make floorplan-NAME, gpl-NAME, place-NAME, views-corr_tile"
 	@echo "make scan-sim-NAME         scan shift through every chain of a placed level"
 	@echo "make test-scan-sim         the scan shift fails on a tile netlist with a broken chain"
+	@echo "make handoff               views for chip integration in $(HANDOFF), each read back (readback.rpt)"
+	@echo "make check-handoff         the views and their read-back, without a new Vt-mix report"
+	@echo "make test-handoff          the read-back fails on SDCs in tests/cases/handoff and on missing views"
 	@echo "make clean"

@@ -1,0 +1,479 @@
+L2C correlator: integration notes
+=================================
+
+The block that integration places is ``l2c_corr``, a hard macro of 416.88 x
+208.44 um on ASAP7 (RVT and LVT cells only), closed at 900 MHz at the slow
+corner (0.63 V, 100 C). It holds four copies of the hardened tile
+``corr_tile``, the four buffer SRAMs and the loop SRAM. Signals are routed on
+M1 to M7, and M8 and M9 carry the supply mesh, whose M9 straps are the
+block's supply pins. The tile's views are handed off as well, for flat timing
+and for LVS of the whole, but the tile is never placed on its own.
+
+Ports, records and registers are described in *Interface of the L2C
+correlator*, and the floorplan, budgets and grids are derived in *L2C
+correlator: specification* (Floorplan, Tile port budgets).
+
+Views
+-----
+
+``make handoff`` builds every level from a clean checkout, writes the views
+below into ``build/handoff/`` and reads each one back with the tool that
+would use it. ``readback.rpt`` in the same folder lists every check. The
+read-back compares the timing with the sign-off runs of both levels, so
+``make signoff`` comes first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File (for ``l2c_corr`` and ``corr_tile`` alike)
+     - Content
+   * - ``<block>.gds``
+     - layout, with the SRAMs as empty cells
+   * - ``<block>.lef``
+     - abstract: size, pins, supply straps, obstructions on every metal
+   * - ``<block>_ss.lib``, ``<block>_ff.lib``
+     - timing views at SS (0.63 V, 100 C) and FF, each written in a session
+       of its own from the functional constraints without driving cells
+   * - ``<block>.v``
+     - netlist without fill and tap cells, for timing and simulation
+   * - ``<block>_physical.v``
+     - netlist with fill and tap cells, for LVS
+   * - ``<block>.spef``
+     - routed parasitics, as the flow extracted them
+   * - ``<block>_func.sdc``, ``<block>_shift.sdc``
+     - constraints of each mode, standalone
+   * - ``tech_setup.py``
+     - the script that sets up the RVT and LVT views of the kit
+   * - ``vt_mix.rpt``
+     - cells by threshold voltage, and the check that no SLVT cell is used
+
+The project's own constraints take their port delays from procedures of the
+sign-off command, which integration does not have. The handed-off SDCs state
+the result as plain commands: ``set_propagated_clock [all_clocks]``, and each
+port delay with ``-reference_pin`` on the register whose clock arrival is
+nearest the mean at SS, TT and FF. They are only valid on the routed layout
+they were written from. Read the SDC first and the SPEF after it, so that the
+output loads of the SDC are timed with the parasitics.
+
+Outline and layers
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Signal layers
+     - Supply pins
+     - Obstructions
+   * - ``l2c_corr``
+     - 416.88 x 208.44
+     - 414.72 x 206.28
+     - M1 to M7
+     - M9
+     - M1 to M9, whole die
+   * - ``corr_tile``
+     - 134.46 x 89.64
+     - 132.30 x 87.48
+     - M1 to M6
+     - M6
+     - M1 to M6, whole die
+
+The core sits 1.08 um inside the die on every side, so no rail or pin shape
+reaches the die edge except the signal pins. The abstract blocks every metal
+layer over the whole die, so no chip wire may cross the block.
+
+Pins
+----
+
+All signal pins are measured from ``l2c_corr.lef``. Each is a 0.084 x 0.024
+um shape on M4 (east and west edges) or a 0.024 x 0.084 um shape on M5 (south
+edge), flush with the die edge, at a pitch of 0.192 um (four tracks). Each
+bus keeps its bit order along the edge. The north edge has no pins. Positions
+are pin centres, in um from the die's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge, layer
+     - Pins
+     - Position
+   * - West, M4
+     - ``clk_ring``, ``ring_in_valid``, ``ring_out_valid``, ``rst_ring_n``,
+       ``ring_in_data[7:0]``, ``ring_out_data[7:0]``
+     - y 10.140 to 13.788
+   * - West, M4
+     - ``clk_smp``, ``rst_smp_n``, ``smp_strobe``, ``smp_data[3:0]``
+     - y 193.884 to 195.036
+   * - East, M4
+     - ``meas_ready``, ``meas_valid``, ``meas_data[63:0]``
+     - y 72.924 to 85.404
+   * - East, M4
+     - ``aid_ready``, ``aid_valid``, ``aid_data[63:0]``
+     - y 147.228 to 159.708
+   * - South, M5
+     - ``scan_in[61:0]``
+     - x 202.908 to 214.620
+   * - South, M5
+     - ``rst_core_n``, ``scan_en``, ``test_mode``
+     - x 218.076 to 218.460
+   * - South, M5
+     - ``clk_core``
+     - x 230.076
+   * - South, M5
+     - ``scan_out[61:0]``
+     - x 232.284 to 243.996
+
+That makes 27 pins on the west edge, 132 on the east edge and 128 on the
+south edge, 287 in all. ``clk_core`` enters below the vertical channel
+between the tiles, where the tile trunk starts.
+
+The tile's pins, for reference, are all on M5: the replay, clock, reset and
+scan pins along the south edge (x 2.076 to 114.588) and the command and event
+pins along the north edge (x 95.196 to 108.060).
+
+Supply
+------
+
+``VDD`` and ``VSS`` are the M9 straps of the block's mesh, 1.6 um wide and
+running the full core height (y 1.071 to 207.369). Each net has 19 straps at
+a pitch of 21.6 um, ``VDD`` from x 8.28 and ``VSS`` from x 5.68. The chip
+joins them from above, through V9 and the pad layer, since the abstract
+obstructs the rest of M9 over the whole die. The tile's own pins are 16 M6 straps per net,
+0.288 um wide at a pitch of 5.4 um, which the top's M7 straps land on.
+
+The project's IR-drop limit is 3% of the typical 0.7 V per rail, and the
+block spends all of it between its M9 pins and the cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Share
+     - From
+     - Measured
+   * - ``corr_tile``
+     - 1.0% (7 mV)
+     - its M6 pins to its cells
+     - 0.34% (sign-off of the tile)
+   * - ``l2c_corr``, own grid
+     - 2.0% (14 mV)
+     - its M9 pins to the tiles' M6 pins and the top's cells
+     - 2.00% on VDD and 2.01% on VSS at the tiles' supply nodes, 1.33% at
+       the top's own cells (own static estimate, ``make top-ir``)
+
+The top's figure was found with the mesh fed on every M9 strap, so the drop
+in the chip's grid above the M9 pins is not part of the 3% and must be
+budgeted by the chip. With bumps some 50 um apart instead of a feed on every
+strap, the spreading resistance of the M8 and M9 mesh dominates, and the
+grid has to be checked again with the real bump sites.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Pin
+     - ``func``
+     - ``shift``
+     - Setup uncertainty
+     - Latency at TT (ps)
+   * - ``clk_core``
+     - core clock of the chip
+     - south, M5
+     - 1.111 ns (900 MHz)
+     - 10 ns
+     - 33.4 ps
+     - 234.4 to 318.8
+   * - ``clk_smp``
+     - sample clock of the RF front end
+     - west, M4
+     - 61.095 ns (16.368 MHz)
+     - 10 ns
+     - 1,833 ps
+     - 180.6 to 225.6
+   * - ``clk_ring``
+     - register ring clock
+     - west, M4
+     - 20 ns (50 MHz)
+     - 10 ns
+     - 600 ps
+     - 248.8 to 287.4
+
+The hold uncertainty is 8 ps on every clock. The three clocks are
+asynchronous to each other, and every crossing inside the block is bounded by
+a 1 ns maximum delay with no hold check. The latencies are those of the
+routed trees at the typical corner, rising edges, from the clock pin to the
+registers (``5_route_clock.rpt`` of ``l2c_corr``). For ``clk_core`` they
+include the tiles' registers through the tile's timing view. The port budgets
+below count from the mean of these arrivals, so the chip's tree should
+deliver ``clk_core`` to the block pin balanced against that insertion delay,
+which the timing views carry.
+
+Resets
+------
+
+``rst_core_n``, ``rst_smp_n`` and ``rst_ring_n`` are active low. Each asserts
+the flops of its own domain at once, asynchronously, and is released through
+a two-flop synchronizer in that domain, so the chip may release them at any
+time. A reset clears its own domain only. The two halves of the sample FIFO
+and of the ring interface tell each other of a reset by a four-phase
+handshake, and a half leaves reset only once the other half has
+acknowledged.
+
+- A half that waits for the other's acknowledge stays in reset while the
+  other clock is stopped. This is harmless, because without ``clk_smp``
+  there are no samples and without ``clk_ring`` no register accesses.
+- A reset port must stay released for at least eight periods of the slowest
+  clock of its crossings before it is asserted again (``clk_smp`` for
+  ``rst_core_n``).
+- In ``func`` the path from each reset port to its flops is bounded to 1 ns
+  and has no hold check. In ``shift`` the tester holds every reset port at
+  1.
+
+Inside the block the top drives each tile's ``rst_core_n`` synchronously,
+and the tile enters and leaves reset two cycles after its pin.
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Resets
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - free
+     - as above
+   * - ``shift``
+     - 1
+     - 1
+     - held at 1
+     - every clock port at the 100 MHz shift clock
+
+There are only these two modes. ``test_mode`` holds every clock gate open
+and blocks the asynchronous clears, and in ``shift`` every SRAM wrapper holds
+its enable low, so nothing relies on SRAM contents after reset. Scan is full
+scan with muxed scan flops (``SDFHx1`` to ``SDFHx3``), which have only an
+inverted output, so a chain of odd length inverts its data. The flops of the
+reset synchronizers and of the clock-crossing synchronizers are not on any
+chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Chains
+     - Clock
+     - Length (flops)
+   * - ``scan_in[11:0]`` to ``scan_in[47:36]``, same ``scan_out``
+     - 0 to 11 of ``u_tile0`` to ``u_tile3``
+     - ``clk_core``
+     - 559 or 560
+   * - ``scan_in[59:48]``, ``scan_out[59:48]``
+     - the top's registers on ``clk_core``
+     - ``clk_core``
+     - 517 or 518
+   * - ``scan_in[60]``, ``scan_out[60]``
+     - the top's registers on ``clk_smp``
+     - ``clk_smp``
+     - 184
+   * - ``scan_in[61]``, ``scan_out[61]``
+     - the top's registers on ``clk_ring``
+     - ``clk_ring``
+     - 160
+
+The lengths are those of the current layout (``scan_chains.rpt`` of each
+level), and they change when the layout is rebuilt. No chain mixes clock
+domains or holds more than 600 flops. ``make scan-sim-l2c_corr`` shifts a
+pattern through every chain of the placed netlist.
+
+Port budgets
+------------
+
+Every input of the block goes to a flop on its own clock and every output
+comes from one. The block takes the share below of each path across its
+pins, counted from the mean clock arrival at its registers. Hold is left to
+each side: the minimum delay is 0 on every port, which gives the block no
+credit for the chip's clock-to-output time, and the chip's own hold is timed
+against the block's timing views. Each input is taken as driven by a
+``BUFx4_ASAP7_75t_R`` and each output as loaded with 4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input, outside the block
+     - Output, outside the block
+   * - ``smp_data[3:0]``, ``smp_strobe``
+     - ``clk_smp``
+     - 24,000 ps
+     - 
+   * - ``ring_in_data[7:0]``, ``ring_in_valid``; ``ring_out_data[7:0]``,
+       ``ring_out_valid``
+     - ``clk_ring``
+     - 8,000 ps
+     - 9,000 ps
+   * - ``aid_data[63:0]``, ``aid_valid``; ``aid_ready``
+     - ``clk_core``
+     - 500 ps
+     - 500 ps
+   * - ``meas_ready``; ``meas_data[63:0]``, ``meas_valid``
+     - ``clk_core``
+     - 555 ps
+     - 555 ps
+   * - ``scan_in``, ``scan_out``, chains 0 to 59
+     - ``clk_core``
+     - 400 ps
+     - 400 ps
+   * - ``scan_in[60]``, ``scan_out[60]``
+     - ``clk_smp``
+     - 400 ps
+     - 400 ps
+   * - ``scan_in[61]``, ``scan_out[61]``
+     - ``clk_ring``
+     - 400 ps
+     - 400 ps
+
+In ``shift`` every port has 3,000 ps outside the block against the 10 ns
+shift clock. ``scan_en`` and ``test_mode`` are static in each mode.
+
+Within the block each tile port takes 444 ps of the 1,111 ps period and leaves
+667 ps to the top, against the mean clock arrival at the tile's registers.
+
+SRAMs
+-----
+
+The SRAMs are the kit's ``fakeram`` models. The GDS holds each of them as an
+empty cell of the same name, which the memory's own layout must replace
+before tape-out. Their LEF abstracts are the kit's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Instances
+     - Use
+   * - ``fakeram7_256x256``
+     - ``u_buffer.u_bank0.u_ram`` to ``u_buffer.u_bank3.u_ram``
+     - sample buffer
+   * - ``fakeram7_128x64``
+     - ``u_loop.u_state_ram.u_ram``
+     - loop state
+   * - ``fakeram7_128x64``
+     - ``u_chan_seq.u_contexts.u_ram`` in each tile
+     - channel contexts
+   * - ``fakeram_256x64``
+     - ``u_dump_unit.g_bank[0].u_bins.u_ram`` and ``g_bank[1]`` in each tile
+     - power bins
+
+That makes 4 ``fakeram7_256x256``, 5 ``fakeram7_128x64`` and 8
+``fakeram_256x64`` in the block.
+
+Estimates
+---------
+
+The SRAMs have a timing view at the typical corner only, and their power is
+taken from the specification, not from a model. The following figures rest
+on either and are therefore estimates:
+
+- every slack of a path that starts or ends at an SRAM pin, at every corner.
+  The typical view is used at SS and FF with a derate of 10% on the SRAM
+  cells in place of the 5% of the other cells, and the hold buffers at the
+  SRAM inputs were inserted against it,
+- the SRAMs' minimum period and pulse-width checks,
+- the tile's power (24.6 mW on the workload at TT) and its IR drop (0.34%),
+  in which each ``fakeram_256x64`` counts 2 mW and the ``fakeram7_128x64``
+  1.5 mW,
+- the top's IR-drop estimate, with 4 mW for each ``fakeram7_256x256`` and
+  1.5 mW for the loop SRAM, besides the tiles at their own sign-off power and
+  the top's cells at a vectorless input activity of 0.1.
+
+Timing with the views
+---------------------
+
+Read back in the router's timer, one corner a session, the handed-off SDCs
+give these worst slacks on the current layouts, with the handed-off SPEF and
+with the parasitics that sign-off extracts itself, with via resistances:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Setup at SS (ps), hand-off SPEF
+     - Setup at SS (ps), sign-off
+     - Hold at FF (ps), hand-off SPEF
+     - Hold at FF (ps), sign-off
+   * - ``l2c_corr``
+     - ``func``
+     - 55.8
+     - 62.6
+     - 11.6
+     - 14.7
+   * - ``l2c_corr``
+     - ``shift``
+     - 153.0
+     - 152.0
+     - 11.6
+     - 14.7
+   * - ``corr_tile``
+     - ``func``
+     - 64.9
+     - 70.9
+     - 12.2
+     - 13.5
+   * - ``corr_tile``
+     - ``shift``
+     - 6,435.6
+     - 6,465.3
+     - 12.2
+     - 13.5
+
+With sign-off's parasitics the same SDCs come within 1.3 ps of sign-off's
+figures, except for the tile's setup in ``shift`` (below). Two points are
+worth knowing when the block is timed with another tool:
+
+- OpenSTA, as OpenROAD runs it with the kit's Liberty, passes no clock edge
+  through an ``ICG`` cell whose test enable is held at 1. In ``shift`` every
+  register behind a clock gate is then left untimed (seen on the tile's
+  ``scan_out[2]``). The router's timer and sign-off time them.
+- Timers differ in which clock arrival at a ``-reference_pin`` they take for
+  an output's setup check. The router's takes the early arrival and gives the
+  tile's outputs in ``shift`` 28 ps less slack than sign-off, which takes the
+  late one.
+
+The top's Liberty views leave out the path exceptions with ``-to``, which are
+the crossing bounds between the clocks, so they may be a little tighter than
+the block itself.
+
+Open items
+----------
+
+The tile is signed off. The top's sign-off run ends open, with three items on
+the project's pending list at the time of writing:
+
+- power of the top: sign-off judges ``clk_smp`` over the whole workload,
+  while the bench must fill the buffer with a fast sample clock before the
+  window from which power is read, so no power is reported for the top,
+- IR drop of the top: follows from the power, and the own estimate above
+  (2.00% and 2.01%) stands in for it, just over the 2.0% share,
+- DRC rule ``M4.S.2``: 876 spacing markers, each between an M4 signal pin
+  of a ``fakeram7`` abstract and the macro's own M4 supply pin on the same
+  track. They lie inside the SRAM black boxes, and none lies between the
+  block's own wires. They must be checked again with the memory's own
+  layout in place.
+
+The list changes as items are closed, and the project's pending list is the
+one that counts.
