@@ -55,11 +55,15 @@ define floorplan_check
 	  && mv $(BUILD)/$(1)/pnr/reports/$(2)_check.rpt.new $(BUILD)/$(1)/pnr/reports/$(2)_check.rpt
 endef
 
+# SRAM macros, streamed as empty cells for the memory's own layout
+GDS_BLACK_BOXES := fakeram7_256x256 fakeram7_128x64 fakeram_256x64
+
 # $(call gds_run,BLOCK,BLOCK_GDS,BLOCK_LEFS)
 define gds_run
 	@mkdir -p $(BUILD)/$(1)/pnr/logs
 	$(TOOL_ENV) $(KLAYOUT) -zz -r flow/lib/gds.py -rd tech=$(LAYOUT_TECH) -rd def_file=$(BUILD)/$(1)/pnr/6_final.def \
 	  -rd top=$(1) -rd out=$(BUILD)/$(1)/pnr/6_final.gds -rd cells="$(CELL_GDS)" -rd blocks="$(2)" -rd lefs="$(3)" \
+	  -rd blackboxes="$(GDS_BLACK_BOXES)" \
 	  > $(BUILD)/$(1)/pnr/logs/6_final_gds.log 2>&1 \
 	  || { tail -n 30 $(BUILD)/$(1)/pnr/logs/6_final_gds.log; exit 1; }
 endef

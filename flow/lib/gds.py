@@ -1,3 +1,4 @@
+import fnmatch
 import os
 import sys
 
@@ -6,6 +7,11 @@ import pya
 # A level without hardened blocks gives no block GDS or abstract
 globals().setdefault("blocks", "")
 globals().setdefault("lefs", "")
+globals().setdefault("blackboxes", "")
+
+
+def is_black_box(name):
+    return any(fnmatch.fnmatchcase(name, pattern) for pattern in blackboxes.split())
 
 
 def cell_names(path):
@@ -29,7 +35,8 @@ design = layout.cell(top)
 
 # CELLS
 # Every cell that a GDS file holds is emptied and filled from that file. The
-# SRAM macros have no GDS and keep the pins of their LEF, as black boxes.
+# SRAM macros are streamed empty, as black boxes that the memory's own layout
+# replaces at integration, so that no LEF shape stands in for their metal.
 drawn = set()
 for path in cells.split() + blocks.split():
     drawn |= cell_names(path)
@@ -38,6 +45,8 @@ for cell in layout.each_cell():
     if cell.cell_index() == design.cell_index() or cell.name.startswith("VIA"):
         continue
     if cell.name in drawn:
+        cell.clear()
+    elif is_black_box(cell.name):
         cell.clear()
     else:
         abstract.append(cell.name)
@@ -55,7 +64,7 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != design.cell_index():
         layout.prune_cell(cell.cell_index(), -1)
 
-empty = [cell.name for cell in layout.each_cell() if cell.is_empty()]
+empty = [cell.name for cell in layout.each_cell() if cell.is_empty() and not is_black_box(cell.name)]
 if empty:
     print(f"ERROR: cells without layout: {', '.join(sorted(empty))}")
     sys.exit(1)
@@ -72,4 +81,6 @@ for index in list(layout.layer_indexes()):
         design.shapes(metal).insert(design.shapes(index))
 
 layout.write(out)
-print(f"wrote {out}: {len(list(layout.each_cell()))} cells, abstract: {', '.join(sorted(set(abstract))) or 'none'}")
+black = sorted(cell.name for cell in layout.each_cell() if is_black_box(cell.name))
+print(f"wrote {out}: {len(list(layout.each_cell()))} cells, black boxes: {', '.join(black) or 'none'}, "
+      f"abstract: {', '.join(sorted(set(abstract))) or 'none'}")
