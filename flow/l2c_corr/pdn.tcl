@@ -32,9 +32,17 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # TILE GRID
-# The M7 straps land on the M6 supply pins of each tile.
+# Each tile draws its current through the M6 supply pins, so the tile grid
+# lands M7 on them at a pitch of its own, with M8 between, to bound the run
+# of current along each pin.
 define_pdn_grid -name tiles -macro -cells $tile_master -halo [lrepeat 4 $macro_halo] -voltage_domains CORE
+add_pdn_stripe -grid tiles -layer M7 -width $m7_strap_width -spacing 0.128 \
+    -pitch $tile_m7_pitch -offset [expr {$tile_m7_pitch / 4}]
+add_pdn_stripe -grid tiles -layer M8 -width $mesh_width -spacing 1.0 \
+    -pitch $tile_m8_pitch -offset [expr {$tile_m8_pitch / 4}]
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid tiles -layers {M7 M8}
+add_pdn_connect -grid tiles -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # SRAM GRID
 define_pdn_grid -name srams -macro -cells [list $buffer_sram $loop_sram] \

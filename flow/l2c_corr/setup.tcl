@@ -53,6 +53,8 @@ set m7_strap_width 0.544
 set m7_strap_pitch 10.8
 set mesh_width 1.6            ;# M8 and M9
 set mesh_pitch 21.6
+set tile_m7_pitch 5.4         ;# over the tiles, twice the core's density
+set tile_m8_pitch 10.8
 set m6_m7_cut_pitch 0.078     ;# V6 spacing of the kit's deck
 set m8_m9_cut_pitch 0.114
 set m8_resistance 8.4e-3      ;# kOhm per um at minimum width, from the extraction rules
