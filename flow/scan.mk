@@ -1,20 +1,21 @@
 include tools/scan.mk
 
 # SCAN STITCHING
-# Placement sources the stitching script, which the placement stamp does not
-# list, so a stamp of its own joins the placement's inputs.
+# Placement and the clock tree source the stitching script, which their
+# stamps do not list, so a stamp of its own joins both stages' inputs.
 $(STAMPS)/scan-stitch.sha: FORCE
 	$(call stamp,flow/lib/scan_stitch.tcl,)
 
-$(foreach block,$(BLOCKS),$(eval $(PNR_DIR_$(block))/3_place.odb: $(STAMPS)/scan-stitch.sha))
+$(foreach block,$(BLOCKS),$(eval $(PNR_DIR_$(block))/3_place.odb $(PNR_DIR_$(block))/4_cts.odb: $(STAMPS)/scan-stitch.sha))
 
 # SCAN SHIFT SIMULATION
-# Each level's placed netlist shifts a random pattern through every chain of
-# its chain report. The top takes the tile's netlist for its four macros.
+# Each level's routed netlist shifts a random pattern through every chain of
+# its chain report, which the clock-tree stage writes with the final order.
+# The top takes the tile's netlist for its four macros.
 SCAN_LIBERTY = $(sort $(wildcard $(BUILD)/tech/lib/tt/*.lib))
 SCAN_MODELS = $(sort $(wildcard tb/macros/*.sv))
-SCAN_NETLISTS_corr_tile = $(PNR_DIR_corr_tile)/3_place.v
-SCAN_NETLISTS_l2c_corr = $(PNR_DIR_l2c_corr)/3_place.v $(PNR_DIR_corr_tile)/3_place.v
+SCAN_NETLISTS_corr_tile = $(PNR_DIR_corr_tile)/6_final.v
+SCAN_NETLISTS_l2c_corr = $(PNR_DIR_l2c_corr)/6_final.v $(PNR_DIR_corr_tile)/6_final.v
 
 # $(call scan_bench,FOLDER,TOP,NETLISTS,REPORT)
 define scan_bench
@@ -27,14 +28,11 @@ endef
 
 define scan_rules
 .PHONY: scan-sim-$(1)
-scan-sim-$(1): $(SCAN_NETLISTS_$(1))
+scan-sim-$(1): $(PNR_DIR_$(1))/5_route.odb $(if $(filter l2c_corr,$(1)),$(PNR_DIR_corr_tile)/5_route.odb)
 	$$(call scan_bench,$(BUILD)/$(1)/scan_sim,$(1),$(SCAN_NETLISTS_$(1)),$(PNR_DIR_$(1))/reports/scan_chains.rpt)
 	$(BUILD)/$(1)/scan_sim/obj/Vscan_shift_tb $$(SCAN_SIM_RUN_FLAGS) > $(BUILD)/$(1)/scan_sim/run.log 2>&1; \
 	  status=$$$$?; grep -E '^(FAIL|scan:)' $(BUILD)/$(1)/scan_sim/run.log || tail -n 20 $(BUILD)/$(1)/scan_sim/run.log; \
 	  exit $$$$status
-
-$(PNR_DIR_$(1))/3_place.v: $(PNR_DIR_$(1))/3_place.odb flow/lib/write_netlist.tcl
-	$$(call pnr_run,$(1),flow/lib/write_netlist.tcl,3_place_netlist,FLOW_STAGE=3_place FLOW_NETLIST_OUT=$$@)
 endef
 
 $(foreach block,$(BLOCKS),$(eval $(call scan_rules,$(block))))
@@ -45,7 +43,7 @@ $(foreach block,$(BLOCKS),$(eval $(call scan_rules,$(block))))
 SCAN_BROKEN = $(BUILD)/tests/scan_broken
 
 .PHONY: test-scan-sim
-test-scan-sim: $(SCAN_NETLISTS_corr_tile)
+test-scan-sim: $(PNR_DIR_corr_tile)/5_route.odb
 	@mkdir -p $(SCAN_BROKEN)
 	$(PYTHON) scripts/scan_shift.py break --chain 3 --netlist $(SCAN_NETLISTS_corr_tile) \
 	  --report $(PNR_DIR_corr_tile)/reports/scan_chains.rpt $(addprefix --liberty ,$(SCAN_LIBERTY)) \

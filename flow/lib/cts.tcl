@@ -78,6 +78,10 @@ proc hang_on_register_tree {clock_net pins buffer_name} {
 # CLOCK TREE
 source $flow_dir/$block/clock.tcl
 
+# SCAN CHAINS BY CLOCK LEAF
+set chain_order leaf
+source $flow_dir/lib/scan_stitch.tcl
+
 # PORT BUFFERS
 # Every input port is to meet buffers alone, which sign-off asks of each port
 # that switches. Placement repair leaves a few on logic.

@@ -154,36 +154,269 @@ proc port_net {name} {
     return $net
 }
 
-# Bands of sqrt(3 * area / flops), at least two rows, keep the sum of steps
+# Bands of sqrt(3 * area / points), at least two rows, keep the sum of steps
 # near its least. lsort is stable, so the sort by x survives that by band.
-proc serpentine {flops down} {
-    if {![llength $flops]} {
+# Each point is {x y item}.
+proc serpentine {points down} {
+    if {![llength $points]} {
         return {}
-    }
-    set points {}
-    foreach flop $flops {
-        lappend points [concat [center $flop] $flop]
     }
     set xs [lsort -integer [lmap point $points {lindex $point 0}]]
     set ys [lsort -integer [lmap point $points {lindex $point 1}]]
     set width [expr {[lindex $xs end] - [lindex $xs 0] + 1}]
     set height [expr {[lindex $ys end] - [lindex $ys 0] + 1}]
-    set band_height [expr {max($::min_band_height, sqrt(3.0 * $width * $height / [llength $flops]))}]
+    set band_height [expr {max($::min_band_height, sqrt(3.0 * $width * $height / [llength $points]))}]
 
     set keyed {}
     foreach point $points {
-        lassign $point x y flop
+        lassign $point x y item
         set band [expr {int(($y - [lindex $ys 0]) / $band_height)}]
         if {$down} {
             set band [expr {-$band}]
         }
-        lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $flop]
+        lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $item]
     }
     set result {}
     foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
         lappend result [lindex $entry 2]
     }
     return $result
+}
+
+proc flop_points {flops} {
+    return [lmap flop $flops {concat [center $flop] [list $flop]}]
+}
+
+# Nearest flop next, from the point {x y}
+proc nearest_path {flops x y} {
+    set points [flop_points $flops]
+    set path {}
+    while {[llength $points]} {
+        set best 0
+        set best_distance -1
+        set index 0
+        foreach point $points {
+            set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        lassign [lindex $points $best] x y flop
+        lappend path $flop
+        set points [lreplace $points $best $best]
+    }
+    return $path
+}
+
+# Reversing a section wherever that shortens the path, whose two ends stay
+proc untangle {points} {
+    set last [expr {[llength $points] - 1}]
+    set better 1
+    while {$better} {
+        set better 0
+        for {set i 0} {$i < $last - 1} {incr i} {
+            lassign [lindex $points $i] ax ay
+            lassign [lindex $points $i+1] bx by
+            for {set j [expr {$i + 2}]} {$j < $last} {incr j} {
+                lassign [lindex $points $j] cx cy
+                lassign [lindex $points $j+1] dx dy
+                set gain [expr {abs($ax - $bx) + abs($ay - $by) + abs($cx - $dx) + abs($cy - $dy) \
+                    - abs($ax - $cx) - abs($ay - $cy) - abs($bx - $dx) - abs($by - $dy)}]
+                if {$gain > 0} {
+                    set points [concat [lrange $points 0 $i] [lreverse [lrange $points $i+1 $j]] \
+                        [lrange $points $j+1 end]]
+                    lassign [lindex $points $i+1] bx by
+                    set better 1
+                }
+            }
+        }
+    }
+    return $points
+}
+
+proc clock_leaf {flop} {
+    return [[[$flop findITerm CLK] getNet] getName]
+}
+
+# The clock gate above a flop's leaf, or its leaf where no gate is
+proc clock_group {flop} {
+    global group_cache
+    set net [[$flop findITerm CLK] getNet]
+    set leaf [$net getName]
+    if {[info exists group_cache($leaf)]} {
+        return $group_cache($leaf)
+    }
+    set group_cache($leaf) $leaf
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        if {[string match $::clock_gate_cells [[$inst getMaster] getName]]} {
+            set group_cache($leaf) [$inst getName]
+            break
+        }
+        if {![single_input $inst]} {
+            break
+        }
+        set net [[lindex [signal_inputs $inst] 0] getNet]
+    }
+    return $group_cache($leaf)
+}
+
+proc centroid {flops} {
+    set sum_x 0
+    set sum_y 0
+    foreach flop $flops {
+        lassign [center $flop] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]]
+}
+
+# Path through one group from the point {x y} towards {to_x to_y}: leaf by
+# leaf, the nearest leaf next, each leaf shortened with its ends held
+proc group_path {flops x y to_x to_y} {
+    set leaves [dict create]
+    foreach flop $flops {
+        dict lappend leaves [clock_leaf $flop] $flop
+    }
+    set pending [lmap members [dict values $leaves] {concat [centroid $members] [list $members]}]
+    set order {}
+    while {[llength $pending]} {
+        set best 0
+        set best_distance -1
+        set index 0
+        foreach leaf $pending {
+            set distance [expr {abs([lindex $leaf 0] - $x) + abs([lindex $leaf 1] - $y)}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        set members [lindex $pending $best 2]
+        set pending [lreplace $pending $best $best]
+        set target [list $to_x $to_y]
+        if {[llength $pending]} {
+            set target [lrange [lindex $pending 0] 0 1]
+        }
+        set path [concat [list [list $x $y {}]] [flop_points [nearest_path $members $x $y]] [list [concat $target {{}}]]]
+        set path [lrange [untangle $path] 1 end-1]
+        lassign [lindex $path end] x y
+        set order [concat $order [lmap point $path {lindex $point 2}]]
+    }
+    return $order
+}
+
+proc single_input {inst} {
+    set master [$inst getMaster]
+    return [expr {![$master isSequential] && ![$master isBlock] && [llength [signal_inputs $inst]] == 1}]
+}
+
+# First and last flop of a stitched chain, through the buffers at its ports
+proc chain_ends {bit} {
+    set odb_block [ord::get_db_block]
+    set first NULL
+    set net [[$odb_block findBTerm "scan_in\[$bit\]"] getNet]
+    for {set depth 0} {$depth < 32 && $first eq "NULL" && $net ne "NULL"} {incr depth} {
+        set next NULL
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[[$iterm getMTerm] getName] eq "SI" && [[$inst getMaster] isSequential]} {
+                set first $inst
+            } elseif {[single_input $inst]} {
+                set next [[$inst getFirstOutput] getNet]
+            }
+        }
+        set net $next
+    }
+
+    set last NULL
+    set buffer [$odb_block findInst "scan_out${bit}_buffer"]
+    set net [expr {$buffer eq "NULL" ? "NULL" : [[$buffer findITerm A] getNet]}]
+    for {set depth 0} {$depth < 32 && $last eq "NULL" && $net ne "NULL"} {incr depth} {
+        set driver [net_driver $net]
+        set net NULL
+        if {$driver ne "NULL"} {
+            set inst [$driver getInst]
+            if {[[$inst getMaster] isSequential]} {
+                set last $inst
+            } elseif {[single_input $inst]} {
+                set net [[lindex [signal_inputs $inst] 0] getNet]
+            }
+        }
+    }
+    if {$first eq "NULL" || $last eq "NULL"} {
+        error "scan chain $bit has no stitched ends to keep"
+    }
+    return [list $first $last]
+}
+
+# Out over the west half of a strip and back over the east, or the reverse
+proc by_location {strip west_first north ends} {
+    set half [expr {([llength $strip] + 1) / 2}]
+    set west [flop_points [lrange $strip 0 [expr {$half - 1}]]]
+    set east [flop_points [lrange $strip $half end]]
+    if {$west_first} {
+        return [concat [serpentine $west $north] [serpentine $east [expr {!$north}]]]
+    }
+    return [concat [serpentine $east $north] [serpentine $west [expr {!$north}]]]
+}
+
+# As by_location, over groups of flops under one clock gate, or on one leaf
+# where no gate is, which are taken whole. The chain keeps its two ends and
+# the buffered wires to its ports.
+proc by_leaf {strip west_first north ends} {
+    lassign $ends first last
+    set groups [dict create]
+    foreach flop $strip {
+        dict lappend groups [clock_group $flop] $flop
+    }
+    set keyed {}
+    dict for {group flops} $groups {
+        lassign [centroid $flops] x y
+        lappend keyed [list $x $y [list $x $y $flops]]
+    }
+    set keyed [lsort -integer -index 0 $keyed]
+
+    set half [expr {([llength $strip] + 1) / 2}]
+    set west {}
+    set east {}
+    set taken 0
+    foreach group $keyed {
+        if {$taken < $half} {
+            lappend west $group
+        } else {
+            lappend east $group
+        }
+        incr taken [llength [lindex $group 2 2]]
+    }
+    if {$west_first} {
+        set groups [concat [serpentine $west $north] [serpentine $east [expr {!$north}]]]
+    } else {
+        set groups [concat [serpentine $east $north] [serpentine $west [expr {!$north}]]]
+    }
+
+    # Each group runs from the end of the one before towards the middle of
+    # the next, and the last towards the last flop.
+    set order [list $first]
+    lassign [center $first] x y
+    lappend groups [concat [center $last] [list {}]]
+    for {set index 0} {$index < [llength $groups] - 1} {incr index} {
+        lassign [lindex $groups $index+1] to_x to_y
+        set path [group_path [lindex $groups $index 2] $x $y $to_x $to_y]
+        lassign [center [lindex $path end]] x y
+        set order [concat $order $path]
+    }
+    return [concat $order [list $last]]
 }
 
 # SCAN FLOPS BY DOMAIN
@@ -206,6 +439,18 @@ dict for {domain flops} $domains {
 # west to east in the order of the chains' ports along the edge. The scan
 # ports sit on one edge, so a chain runs away from it over one half of its
 # strip and back over the other, with both ends near its ports.
+#
+# Once the clock tree stands, the chains are stitched again by clock leaf. A
+# link between two leaves carries their skew, and the derates of the clock
+# paths past their common part, into its hold check, and most such links
+# took a hold buffer, while a link within a leaf seldom needs one. Links
+# between the leaves of one clock gate fare better than those between gates.
+# Each chain keeps its ends, and the flops between them are dealt into strips
+# by the x of their gate, or of their leaf where they have none, so that a
+# chain passes each gate and each leaf in one run.
+if {![info exists chain_order]} {
+    set chain_order location
+}
 set core [$odb_block getCoreArea]
 set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
 set dbu [$odb_block getDbUnitsPerMicron]
@@ -223,7 +468,7 @@ dict for {domain bits} $chain_plan {
     if {$total < $count} {
         error "$domain has $total scan flops for $count chains"
     }
-    puts "scan: $domain, $total flops in $count chains"
+    puts "scan: $domain, $total flops in $count chains by $chain_order"
     if {$longest > $max_chain_length} {
         puts "scan: $domain chains hold up to $longest flops, over the limit of $max_chain_length"
     }
@@ -238,15 +483,48 @@ dict for {domain bits} $chain_plan {
     }
     set ports [lsort -integer -index 1 $ports]
 
-    # Flops by x
+    # Kept ends
+    set ends [dict create]
+    if {$chain_order eq "leaf"} {
+        foreach port $ports {
+            set bit [lindex $port 0]
+            dict set ends $bit [chain_ends $bit]
+        }
+        set end_flops [dict create]
+        foreach flop [concat {*}[dict values $ends]] {
+            dict set end_flops $flop 1
+        }
+        set interior {}
+        foreach flop $flops {
+            if {![dict exists $end_flops $flop]} {
+                lappend interior $flop
+            }
+        }
+        set flops $interior
+        set total [expr {$total - 2 * $count}]
+    }
+
+    # Flops by x, or by the x of their group and then their own
     set keyed {}
     foreach flop $flops {
-        lappend keyed [concat [center $flop] $flop]
+        lassign [center $flop] x y
+        lappend keyed [list $x $y $flop]
     }
-    set by_x {}
-    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-        lappend by_x [lindex $entry 2]
+    set keyed [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+    if {$chain_order eq "leaf"} {
+        set group_x [dict create]
+        foreach entry $keyed {
+            dict lappend group_x [clock_group [lindex $entry 2]] [lindex $entry 0]
+        }
+        set rekeyed {}
+        foreach entry $keyed {
+            set group [clock_group [lindex $entry 2]]
+            set xs [dict get $group_x $group]
+            lappend rekeyed [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $group [lindex $entry 2]]
+        }
+        set keyed [lsort -integer -index 0 [lsort -index 1 $rekeyed]]
     }
+    set by_x [lmap entry $keyed {lindex $entry 2}]
 
     set start 0
     set index 0
@@ -255,50 +533,59 @@ dict for {domain bits} $chain_plan {
         set length [expr {$total / $count + ($index < $total % $count)}]
         set strip [lrange $by_x $start [expr {$start + $length - 1}]]
         incr start $length
+        set chain_ends {}
+        if {[dict exists $ends $bit]} {
+            set chain_ends [dict get $ends $bit]
+        }
+        set order [by_$chain_order $strip $west_first $north $chain_ends]
 
-        # Out over one half, back over the other
-        set half [expr {($length + 1) / 2}]
-        set west [lrange $strip 0 [expr {$half - 1}]]
-        set east [lrange $strip $half end]
-        if {$west_first} {
-            set order [concat [serpentine $west $north] [serpentine $east [expr {!$north}]]]
-        } else {
-            set order [concat [serpentine $east $north] [serpentine $west [expr {!$north}]]]
+        # Chain end off crossings. A kept end was chosen so already.
+        if {$chain_order eq "location"} {
+            set last [expr {[llength $order] - 1}]
+            while {$last >= 0 && [first_stage [lindex $order $last] $domain]} {
+                incr last -1
+            }
+            if {$last < 0} {
+                error "scan chain $bit on $domain holds only first stages of crossings"
+            }
+            set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
         }
-
-        # Chain end off crossings
-        set last [expr {[llength $order] - 1}]
-        while {$last >= 0 && [first_stage [lindex $order $last] $domain]} {
-            incr last -1
-        }
-        if {$last < 0} {
-            error "scan chain $bit on $domain holds only first stages of crossings"
-        }
-        set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
         lappend chains [list $bit $domain $order]
         incr index
     }
 }
 
 # STITCH
-# The SI pins leave the tie net of the scan stage, which is kept from repair.
+# The first stitch takes the SI pins off the tie net of the scan stage, which
+# is kept from repair. Stitching again leaves each chain's first SI pin and
+# its scan_out buffer as they are, and the buffers that fed only the SI pins
+# it moves go.
 set tie_net [$odb_block findNet scan_si_tie_lo]
-$tie_net setDoNotTouch 0
+if {$tie_net ne "NULL"} {
+    $tie_net setDoNotTouch 0
+}
 
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set left_nets {}
 foreach chain $chains {
     lassign $chain bit domain order
     set previous [port_net "scan_in\[$bit\]"]
     foreach flop $order {
         set si [$flop findITerm SI]
-        $si disconnect
-        $si connect $previous
+        if {$chain_order eq "location" || $flop ne [lindex $order 0]} {
+            lappend left_nets [$si getNet]
+            $si disconnect
+            $si connect $previous
+        }
         set qn [$flop findITerm QN]
         set previous [$qn getNet]
         if {$previous eq "NULL"} {
             set previous [odb::dbNet_create $odb_block "[$flop getName]_scan_qn"]
             $qn connect $previous
         }
+    }
+    if {[$odb_block findInst "scan_out${bit}_buffer"] ne "NULL"} {
+        continue
     }
 
     # The RTL ties scan_out low. That driver goes, and a buffer beside the
@@ -328,14 +615,36 @@ foreach chain $chains {
     $buffer setPlacementStatus PLACED
 }
 
-# Tie cell
-set left [net_loads $tie_net]
-if {[llength $left]} {
-    error "[llength $left] SI pins are still on the tie net, first [plain_name [[lindex $left 0] getInst]]"
+# Buffers left without loads, by name, as a removal can take a later net
+set removed 0
+foreach name [lsort -unique [lmap net $left_nets {$net getName}]] {
+    set net [$odb_block findNet $name]
+    if {$net eq "NULL" || $name eq "scan_si_tie_lo" || [llength [net_loads $net]] || [llength [$net getBTerms]]} {
+        continue
+    }
+    set driver [net_driver $net]
+    if {$driver ne "NULL" && [single_input [$driver getInst]]} {
+        remove_dead [$driver getInst]
+        incr removed
+    }
+    if {[llength [$net getITerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
 }
-remove_dead [[net_driver $tie_net] getInst]
-if {[$odb_block findNet scan_si_tie_lo] ne "NULL"} {
-    odb::dbNet_destroy $tie_net
+if {$removed} {
+    puts "scan: $removed buffers left without loads removed"
+}
+
+# Tie cell
+if {$tie_net ne "NULL"} {
+    set left [net_loads $tie_net]
+    if {[llength $left]} {
+        error "[llength $left] SI pins are still on the tie net, first [plain_name [[lindex $left 0] getInst]]"
+    }
+    remove_dead [[net_driver $tie_net] getInst]
+    if {[$odb_block findNet scan_si_tie_lo] ne "NULL"} {
+        odb::dbNet_destroy $tie_net
+    }
 }
 global_connect
 
