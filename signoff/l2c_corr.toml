@@ -55,11 +55,14 @@ gds = "$build/corr_tile/pnr/6_final.gds"
 lib = { slow = "$build/corr_tile/views/corr_tile_ss.lib", typical = "$build/corr_tile/views/corr_tile_tt.lib", fast = "$build/corr_tile/views/corr_tile_ff.lib" }
 
 # POWER
-# The workload fills the buffer with a fast sample clock and then runs every
-# clock at its own period; power is taken from there on.
+# Every clock runs at its own period from reset on. The workload fills the 64
+# buffer words that its windows replay, and then all four tiles search and
+# track while samples arrive at 4.092 Msps. The window is that steady part,
+# which the run prints as steady_start_ns and steady_end_ns.
 [power]
-workload = "test=workload"
-from_ns = "steady_start_ns"
+workload = "test=workload +nominal +fill_words=64"
+from_ns = 250600
+to_ns = 276548
 
 # SCAN
 [[inserted]]

@@ -267,6 +267,62 @@ package l2c_ref_pkg;
   // SEARCH WINDOW
   bit [31:0] bin_power [BINS];
 
+  // A search sums every column over the same replica, so the replica is cut once into runs of
+  // one chip value that the mask lets through, and each run takes its samples from prefix sums.
+  int prefix_i [PASS_SAMPLES + 1];
+  int prefix_q [PASS_SAMPLES + 1];
+  int run_start [REPLICA_LENGTH];
+  int run_end [REPLICA_LENGTH];
+  bit run_minus [REPLICA_LENGTH];
+  int runs;
+
+  function automatic void replica_runs(bit [1:0] mask);
+    runs = 0;
+    for (int m = 0; m < REPLICA_LENGTH; m++) begin
+      if (mask == MASK_CM && replica_cl[m]) continue;
+      if (mask == MASK_CL && !replica_cl[m]) continue;
+      if (runs > 0 && run_end[runs - 1] == m && run_minus[runs - 1] == replica_chip[m]) begin
+        run_end[runs - 1] = m + 1;
+      end else begin
+        run_start[runs] = m;
+        run_end[runs] = m + 1;
+        run_minus[runs] = replica_chip[m];
+        runs++;
+      end
+    end
+  endfunction
+
+  function automatic void prefix_sums();
+    prefix_i[0] = 0;
+    prefix_q[0] = 0;
+    for (int n = 0; n < PASS_SAMPLES; n++) begin
+      prefix_i[n + 1] = prefix_i[n] + rotated_i[n];
+      prefix_q[n + 1] = prefix_q[n] + rotated_q[n];
+    end
+  endfunction
+
+  // Sample n meets replica sample n - delay + LEAD, as in column_sum.
+  function automatic void column_sum_runs(int delay, output int sum_i, output int sum_q);
+    int first;
+    int last;
+    sum_i = 0;
+    sum_q = 0;
+    for (int r = 0; r < runs; r++) begin
+      first = run_start[r] + delay - LEAD;
+      last = run_end[r] + delay - LEAD;
+      if (first < 0) first = 0;
+      if (last > PASS_SAMPLES) last = PASS_SAMPLES;
+      if (first >= last) continue;
+      if (run_minus[r]) begin
+        sum_i -= prefix_i[last] - prefix_i[first];
+        sum_q -= prefix_q[last] - prefix_q[first];
+      end else begin
+        sum_i += prefix_i[last] - prefix_i[first];
+        sum_q += prefix_q[last] - prefix_q[first];
+      end
+    end
+  endfunction
+
   // Replica mode 1 searches on CM chips and every other mode on CL chips.
   function automatic bit [1:0] search_mask(bit [1:0] mode);
     return (mode == 2'd1) ? MASK_CM : MASK_CL;
@@ -293,10 +349,12 @@ package l2c_ref_pkg;
     code = win.code;
     for (int m = 0; m <= int'(win.ms_minus_1); m++) begin
       code_next = make_replica(code, win.code_freq, init);
+      replica_runs(search_mask(win.mode));
       for (int d = 0; d < DOPPLER_BINS; d++) begin
         rotate_pass(int'(win.w0) + 64 * m, 32'd0, bin_freq(win, d));
+        prefix_sums();
         for (int j = 0; j < COLUMNS; j++) begin
-          column_sum(2 * j, search_mask(win.mode), sum_i, sum_q);
+          column_sum_runs(2 * j, sum_i, sum_q);
           a = sum_i >>> 5;
           b = sum_q >>> 5;
           power = 32'(a * a + b * b);

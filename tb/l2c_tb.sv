@@ -77,13 +77,22 @@ module l2c_tb;
   bit [15:0] loop_gains = GAINS_RESET;   // LOOP_GAINS as the bench last wrote it
 
   // CLOCKS
+  localparam real SMP_NOMINAL = 61.095;
+  localparam real RING_NOMINAL = 20.0;
+
   real core_period = 1.111;
-  real smp_period = 61.095;
-  real ring_period = 20.0;
+  real smp_period = SMP_NOMINAL;
+  real ring_period = RING_NOMINAL;
   real fast_smp = 0.5;      // clk_smp period where a run needs samples quickly
-  real fill_smp = 0.25;     // clk_smp period for the long fill of the stale run
+  real fill_smp = 0.25;     // clk_smp period of the long fills
   real fast_ring = 1.0;
+  bit  nominal = 1'b0;      // every clock at its nominal period from reset on
   longint cycle = 0;
+
+  // Half periods are rounded up to the picosecond, so that no clock runs faster than its period.
+  function automatic real half_period(real period);
+    return $ceil(period * 500.0 - 0.001) / 1000.0;
+  endfunction
 
   initial begin
     real period;
@@ -92,7 +101,7 @@ module l2c_tb;
     end
     clk_core = 1'b0;
     forever begin
-      #(core_period / 2.0);
+      #(half_period(core_period));
       clk_core = ~clk_core;
     end
   end
@@ -112,7 +121,7 @@ module l2c_tb;
       if (!clk_smp && !(clocks_always || smp_active || smp_tail > 0)) begin
         wait (clocks_always || smp_active || smp_tail > 0);
       end
-      #(smp_period / 2.0);
+      #(half_period(smp_period));
       clk_smp = ~clk_smp;
     end
   end
@@ -123,7 +132,7 @@ module l2c_tb;
       if (!clk_ring && !(clocks_always || ring_keep || ring_active || ring_tail > 0)) begin
         wait (clocks_always || ring_keep || ring_active || ring_tail > 0);
       end
-      #(ring_period / 2.0);
+      #(half_period(ring_period));
       clk_ring = ~clk_ring;
     end
   end
@@ -245,11 +254,16 @@ module l2c_tb;
 
   assign smp_active = smp_feed && smp_count < smp_limit;
 
+  // Lets samples run up to a count while the run goes on.
+  function automatic void feed_start(longint count);
+    smp_limit = count;
+    smp_feed = 1'b1;
+  endfunction
+
   // Feeds samples up to a count and waits until they have been strobed.
   task automatic feed_to(longint count);
     int guard;
-    smp_limit = count;
-    smp_feed = 1'b1;
+    feed_start(count);
     guard = 0;
     while (smp_count < count && guard < 2000000) begin
       @(posedge clk_core);
@@ -1238,8 +1252,7 @@ module l2c_tb;
     for (int k = 0; k < passes; k++) begin
       limit = 64 * (longint'(first_word) + 64 * (k + 1) + 63);
       if (limit > sample_cap) limit = sample_cap;
-      smp_limit = limit;
-      smp_feed = 1'b1;
+      feed_start(limit);
       wait_tracks(channel, k + 1, 40000);
       core_wait(150);
     end
@@ -1273,16 +1286,13 @@ module l2c_tb;
       expect_equal($sformatf("CL end state of PRN %0d", prn), code_end_state(init.cl, CL_LENGTH), cl_end[prn-1]);
     end
 
-    set_clocks(fast_smp, fast_ring);
+    set_clocks(fill_smp, fast_ring);
     start_run();
-        signal_clear();
-    feed_to(64 * 130);
+    signal_clear();
 
     // Both short cycles in the first millisecond of a two-millisecond window, replica mode 3
     win = make_window(0, 3, 2, 0, random_code(CM_LENGTH - 250, CL_LENGTH - 300), hz(-1500.0), 22'(hz(500.0)),
                       32'h4000_0400);
-    write_init(0, prn_init(2));
-    open_window(win, prn_init(2), 1'b1);
 
     // Tracking across both short cycles
     ctx.carrier_phase = random32();
@@ -1290,6 +1300,11 @@ module l2c_tb;
     ctx.code = random_code(CM_LENGTH - 300, CL_LENGTH - 400);
     ctx.code_freq = 32'h4000_0258;
     ctx.word = 16'd0;
+
+    // The passes wait for their words, so the samples are fed while the host sets up
+    feed_start(64 * 130);
+    write_init(0, prn_init(2));
+    open_window(win, prn_init(2), 1'b1);
     open_track(3, ctx, prn_init(3));
 
     tile_run(0, 1'b1);
@@ -1362,7 +1377,7 @@ module l2c_tb;
     window_t win;
     bit [255:0] words;
 
-    set_clocks(fast_smp, fast_ring);
+    set_clocks(fill_smp, fast_ring);
     start_run();
     signal_clear();
     centre = hz(-1000.0);
@@ -1379,7 +1394,7 @@ module l2c_tb;
 
     // Replica mode 0 on a CM data symbol of -1, which a coherent sum of both codes would cancel
     emitter_cm_minus[0] = 1'b1;
-    feed_to(64 * 72);
+    feed_start(64 * 72);
 
     for (int s = 0; s < 2; s++) begin
       win = make_window(channel[s], mode[s], 1, word[s], code_for_column(s, start[s], word[s], column[s]),
@@ -1421,9 +1436,9 @@ module l2c_tb;
     real last_dll;
     real last_fll;
 
-    set_clocks(fast_smp, fast_ring);
+    set_clocks(fill_smp, fast_ring);
     start_run();
-        signal_clear();
+    signal_clear();
     carrier = hz(-2500.0);
     start = code_start(prn_init(1));
     start.phase = 32'h1234_5678;
@@ -1501,9 +1516,7 @@ module l2c_tb;
   // given order, so that their records reach the loop engine in that order and close together.
   task automatic group_start(int word, int order [TILES]);
     for (int t = 0; t < TILES; t++) tile_run(t, 1'b0);
-    set_clocks(fill_smp, fast_ring);
     feed_to(64 * (word + 64));
-    set_clocks(fast_smp, fast_ring);
     for (int k = 0; k < TILES; k++) begin
       tile_run(order[k], 1'b1);
       core_wait(8);
@@ -1675,20 +1688,19 @@ module l2c_tb;
       init[w].cl = ctx4[w][53:27];
     end
 
-    set_clocks(fast_smp, fast_ring);
+    set_clocks(fill_smp, fast_ring);
     start_run();
     for (int w = 0; w < 4; w++) begin
       ring_write64(ctx_address(win[w].channel, 4), ctx4[w]);
     end
     smp_preloaded = 1'b1;
-    set_clocks(fill_smp, fast_ring);
-    feed_to(8192 + 4096);
-    set_clocks(fast_smp, fast_ring);
-    smp_preloaded = 1'b0;
+    feed_start(8192 + 4096);
     for (int w = 0; w < 4; w++) begin
       open_window(win[w], init[w], 1'b1);
     end
     for (int t = 0; t < TILES; t++) tile_run(t, 1'b1);
+    feed_to(8192 + 4096);
+    smp_preloaded = 1'b0;
     wait_searches(4, 40000);
 
     // Reset epoch, drop count, cycle stamp, pass count and tile number are not compared
@@ -1736,7 +1748,7 @@ module l2c_tb;
     gains = case_words[0][31:0];
 
     channel = 0;
-    set_clocks(fast_smp, fast_ring);
+    set_clocks(fill_smp, fast_ring);
     start_run();
     ring_write(REG_LOOP_GAINS, gains);
     ring_write64(state_address(channel, 0), state[0]);
@@ -2022,7 +2034,7 @@ module l2c_tb;
 
     // Nominal periods of every clock, all running
     clocks_always = 1'b1;
-    set_clocks(61.095, 20.0);
+    set_clocks(SMP_NOMINAL, RING_NOMINAL);
     start_run();
     ring_write(REG_LOOP_GAINS, 32'h0000_1357);
     signal_clear();
@@ -2036,7 +2048,7 @@ module l2c_tb;
     write_lost_to_core_reset();
 
     // The register checks after the other resets go faster on a quicker ring
-    set_clocks(61.095, fast_ring);
+    set_clocks(SMP_NOMINAL, fast_ring);
     sample_reset(0.6 * smp_period);
     sample_reset(20.0 * smp_period);
     core_reset(0.6);
@@ -2045,7 +2057,7 @@ module l2c_tb;
     // Fast clocks: the data path after the resets, checked on tracking passes
     smp_feed = 1'b0;
     clocks_always = 1'b0;
-    set_clocks(fast_smp, fast_ring);
+    set_clocks(fill_smp, fast_ring);
     ctx.carrier_phase = random32();
     ctx.carrier_freq = hz(300.0);
     ctx.code = random_code(100, 100);
@@ -2071,7 +2083,7 @@ module l2c_tb;
     strobed = smp_count;
     set_clocks(0.05, fast_ring);
     feed_to(smp_count + 4096);
-    set_clocks(fast_smp, fast_ring);
+    set_clocks(fill_smp, fast_ring);
     core_wait(100);
     ring_read(REG_SMP_OVERFLOW, value);
     if (value == 0) begin
@@ -2144,9 +2156,9 @@ module l2c_tb;
     int last_word;
     int waited;
 
-    set_clocks(fast_smp, fast_ring);
+    set_clocks(fill_smp, fast_ring);
     start_run();
-        signal_clear();
+    signal_clear();
     start[0] = random_code(100, 1000);
     start[1] = random_code(200, 2000);
     add_emitter(0, 1, start[0], hz(1200.0), random32(), 0.4);
@@ -2167,8 +2179,7 @@ module l2c_tb;
 
     // Samples run ahead of the passes, which then follow each other at full rate
     last_word = 2 + 64 * 6;
-    smp_limit = 64 * last_word;
-    smp_feed = 1'b1;
+    feed_start(64 * last_word);
     tile_run(0, 1'b1);
     wait_tracks(0, 1, 20000);
     wait_tracks(1, 1, 20000);
@@ -2264,24 +2275,23 @@ module l2c_tb;
     bit [31:0] value;
     int tracks;
 
-    set_clocks(fast_smp, fast_ring);
+    set_clocks(fill_smp, fast_ring);
     start_run();
-        signal_clear();
+    signal_clear();
     start = random_code(500, 5000);
     add_emitter(0, 1, start, hz(-300.0), random32(), 0.4);
-    feed_to(64 * 140);
-
     ctx.word = 16'd2;
     ctx.code = code_for_column(0, start, 2, 1);
     ctx.code_freq = emitter_code_freq[0];
     ctx.carrier_freq = emitter_freq[0];
     ctx.carrier_phase = random32();
-    open_track(13, ctx, prn_init(1));
-
-    // First burst: a window, a record above 47 and a second window
     win[0] = make_window(0, SEARCH_CM, 1, 0, random_code(10, 10), hz(0.0), 22'(hz(500.0)), 32'h4000_0000);
     win[1] = make_window(50, SEARCH_MODE0, 1, 0, random_code(30, 30), hz(0.0), 22'(hz(500.0)), 32'h4000_0000);
     win[2] = make_window(1, SEARCH_CL, 1, 10, random_code(20, 20), hz(100.0), 22'(hz(300.0)), 32'h4000_0010);
+    feed_start(64 * 140);
+    open_track(13, ctx, prn_init(1));
+
+    // First burst: a window, a record above 47 and a second window
     for (int k = 0; k < 3; k++) begin
       aid_send(aid_record(win[k]), k < 2);
       if (k != 1) expect_window(win[k], prn_init(1));
@@ -2329,7 +2339,7 @@ module l2c_tb;
     bit [31:0] register;
     bit [255:0] words;
 
-    set_clocks(fast_smp, fast_ring);
+    set_clocks(fill_smp, fast_ring);
     start_run();
     signal_clear();
     centre = hz(1500.0);
@@ -2340,7 +2350,7 @@ module l2c_tb;
     start[1] = random_code(2000, 2000);
     add_emitter(0, 1, start[0], centre + 32'((bin[0] - DOPPLER_BINS / 2) * int'(step)), random32(), 0.4);
     add_emitter(1, 2, start[1], centre + 32'((bin[1] - DOPPLER_BINS / 2) * int'(step)), random32(), 0.4);
-    feed_to(64 * 76);
+    feed_start(64 * 76);
 
     win = make_window(0, SEARCH_MODE0, 1, 5, code_for_column(0, start[0], 5, column[0]), centre, step,
                       emitter_code_freq[0]);
@@ -2392,7 +2402,7 @@ module l2c_tb;
     int next_word;
     int target;
 
-    set_clocks(fast_smp, fast_ring);
+    set_clocks(fill_smp, fast_ring);
     start_run();
     signal_clear();
     start = random_code(100, 100);
@@ -2405,7 +2415,7 @@ module l2c_tb;
       ctx.carrier_phase = emitter_phase[0] + 32'(128) * emitter_freq[0];
       open_track(12 * k, ctx, prn_init(1));
     end
-    feed_to(64 * (2 + 64 * 2));
+    feed_start(64 * (2 + 64 * 2));
     tile_run(0, 1'b1);
     tile_run(1, 1'b1);
     wait_tracks(0, 2, 20000);
@@ -2422,12 +2432,9 @@ module l2c_tb;
     // Tile 1 stops and channel 0 goes idle while more than 16 ms of samples go by
     tile_run(1, 1'b0);
     write_word5(0, 64'd0);
-    core_wait(1200);
     next_word = int'(track_ctx[12].word);
     target = next_word + 1050;
-    set_clocks(fill_smp, fast_ring);
     feed_to(64 * target);
-    set_clocks(fast_smp, fast_ring);
 
     // A window on words that have all been overwritten
     win = make_window(6, SEARCH_MODE0, 1, target - 1100, random_code(400, 400), hz(0.0), 22'(hz(500.0)),
@@ -2473,10 +2480,28 @@ module l2c_tb;
     end
   endtask
 
+  // Waits until every tracking channel of the run has a number of records.
+  task automatic wait_all_tracks(int count, int limit);
+    int waited;
+    bit done;
+    waited = 0;
+    do begin
+      done = 1'b1;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (c % TILE_CHANNELS != TILE_CHANNELS - 1) done &= track_seen[c] >= count;
+      end
+      if (!done) begin
+        @(posedge clk_core);
+        waited++;
+      end
+    end while (!done && waited < limit);
+    if (!done) fail($sformatf("tracking channels short of %0d records", count));
+  endtask
+
   task automatic test_many_tracks();
     code_state_t start [3];
-    track_ctx_t ctx;
-    window_t win;
+    track_ctx_t ctx [CHANNELS];
+    window_t win [TILES];
     real search_only [TILES];
     real mixed;
     int first [TILES];
@@ -2487,7 +2512,7 @@ module l2c_tb;
     int waited;
     bit done;
 
-    set_clocks(fast_smp, fast_ring);
+    set_clocks(fill_smp, fast_ring);
     start_run();
     signal_clear();
 
@@ -2500,30 +2525,36 @@ module l2c_tb;
     end
     passes = 2;
     track_word = 72;
-    feed_to(64 * (track_word + 64 * passes));
 
     // Search alone, two windows back to back on every tile, while the tracking contexts are
     // written. Code counts stay far from the short cycles, so the initial states are not needed.
     for (int t = 0; t < TILES; t++) begin
-      win = make_window(TILE_CHANNELS * t + TILE_CHANNELS - 1, SEARCH_MODE0, 1, 0, random_code(10, 10), hz(0.0),
-                        22'(hz(500.0)), 32'h4000_0000);
-      open_window(win, prn_init(3), 1'b1);
+      win[t] = make_window(TILE_CHANNELS * t + TILE_CHANNELS - 1, SEARCH_MODE0, 1, 0, random_code(10, 10), hz(0.0),
+                           22'(hz(500.0)), 32'h4000_0000);
+    end
+    for (int t = 0; t < TILES; t++) begin
+      for (int local_channel = 0; local_channel < TILE_CHANNELS - 1; local_channel++) begin
+        channel = TILE_CHANNELS * t + local_channel;
+        emitter = channel % 3;
+        ctx[channel].word = 16'(track_word);
+        ctx[channel].code = code_for_column(emitter, start[emitter], track_word, 1);
+        ctx[channel].code_freq = emitter_code_freq[emitter];
+        ctx[channel].carrier_freq = emitter_freq[emitter] + hz(10.0 * (local_channel % 4));
+        ctx[channel].carrier_phase = emitter_phase[emitter] + 32'(64 * track_word) * emitter_freq[emitter];
+      end
+    end
+    feed_start(64 * (track_word + 64 * passes));
+    for (int t = 0; t < TILES; t++) begin
+      open_window(win[t], prn_init(3), 1'b1);
     end
     keep_searching = 1'b1;
     fork
       search_feeder();
     join_none
     for (int t = 0; t < TILES; t++) tile_run(t, 1'b1);
-    for (int t = 0; t < TILES; t++) begin
-      for (int local_channel = 0; local_channel < TILE_CHANNELS - 1; local_channel++) begin
-        channel = TILE_CHANNELS * t + local_channel;
-        emitter = channel % 3;
-        ctx.word = 16'(track_word);
-        ctx.code = code_for_column(emitter, start[emitter], track_word, 1);
-        ctx.code_freq = emitter_code_freq[emitter];
-        ctx.carrier_freq = emitter_freq[emitter] + hz(10.0 * (local_channel % 4));
-        ctx.carrier_phase = emitter_phase[emitter] + 32'(64 * track_word) * emitter_freq[emitter];
-        prepare_track(channel, ctx, prn_init(emitter + 1), 1'b0);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (c % TILE_CHANNELS != TILE_CHANNELS - 1) begin
+        prepare_track(c, ctx[c], prn_init(c % 3 + 1), 1'b0);
       end
     end
     waited = 0;
@@ -2547,19 +2578,11 @@ module l2c_tb;
       end
     end
 
-    waited = 0;
-    do begin
-      done = 1'b1;
-      for (int c = 0; c < CHANNELS; c++) begin
-        if (c % TILE_CHANNELS != TILE_CHANNELS - 1) done &= track_seen[c] >= passes;
-      end
-      if (!done) begin
-        @(posedge clk_core);
-        waited++;
-      end
-    end while (!done && waited < 80000);
-    if (!done) fail("tracking channels short of their passes");
+    // New windows stop once every channel has all but its last record, so that the windows still
+    // open end before the last records do
+    wait_all_tracks(passes - 1, 80000);
     keep_searching = 1'b0;
+    wait_all_tracks(passes, 80000);
     wait_no_window(30000);
 
     for (int t = 0; t < TILES; t++) begin
@@ -2577,60 +2600,126 @@ module l2c_tb;
   endtask
 
   // RUN WORKLOAD
+  localparam int WORKLOAD_TRACKS = 3;   // tracking channels a tile at nominal clocks
+
+  int fill_words = 150;   // buffer words written before the steady part
+
+  // Window 0 of a tile sums a code from a random state. Window 1 has both code registers at 0,
+  // so its replica is +1 wherever the mask lets a chip through, and the tone puts the mask of
+  // every column into the peak and the sum. Its code frequency, near the limit, makes cycles
+  // that cross three chips.
+  function automatic window_t workload_window(int tile, int index, int ms, int w0);
+    code_state_t flat;
+    if (index == 0) begin
+      return make_window(TILE_CHANNELS * tile, tile % 3, ms, w0, random_code(0, 1000 * tile), hz(-3000.0),
+                         22'(hz(500.0)), 32'h4000_0000);
+    end
+    flat = '0;
+    flat.phase = random32();
+    return make_window(TILE_CHANNELS * tile + 1, 1 + tile % 2, ms, w0, flat, hz(-2000.0), 22'(hz(500.0)),
+                       32'h5F00_0000 - 32'h0040_0000 * tile);
+  endfunction
+
+  // Front end at its own rate: one sample in four cycles of clk_smp
+  task automatic front_end_nominal();
+    set_clocks(SMP_NOMINAL, RING_NOMINAL);
+    smp_every = 4;
+    feed_start(64'd1 << 40);
+  endtask
+
+  // The fill runs with fast clocks, and the windows open once the front end is at its own rate.
+  // Window 0 of a tile sums two milliseconds.
+  task automatic workload_fast();
+    feed_to(64 * fill_words);
+    for (int t = 0; t < TILES; t++) tile_run(t, 1'b1);
+    front_end_nominal();
+    $display("FIGURE steady_start_ns %0d", int'($realtime) + 100);
+    for (int t = 0; t < TILES; t++) begin
+      open_window(workload_window(t, 0, 2, 4 * t), prn_init(1), 1'b1);
+      open_window(workload_window(t, 1, 1, 8 + 4 * t), prn_init(2), 1'b1);
+    end
+  endtask
+
+  // Every clock runs at its own period from reset on, and the fill writes words 0 to 63 only.
+  // Both windows of every tile replay them, one millisecond each, and so do two tracking
+  // channels a tile. A third one starts on word 1, so it runs once the front end, by then at
+  // its own rate, has written word 64.
+  task automatic workload_nominal(code_state_t start [3]);
+    window_t win [TILES][2];
+    track_ctx_t ctx [TILES][WORKLOAD_TRACKS];
+    int emitter;
+    int word;
+
+    // The random draws come before the samples, whose noise draws from the same stream
+    for (int t = 0; t < TILES; t++) begin
+      win[t][0] = workload_window(t, 0, 1, 0);
+      win[t][1] = workload_window(t, 1, 1, 0);
+      for (int k = 0; k < WORKLOAD_TRACKS; k++) begin
+        emitter = (t + k) % 3;
+        word = k / 2;
+        ctx[t][k].word = 16'(word);
+        ctx[t][k].code = code_for_column(emitter, start[emitter], word, 1);
+        ctx[t][k].code_freq = emitter_code_freq[emitter];
+        ctx[t][k].carrier_freq = emitter_freq[emitter] + hz(20.0 * k);
+        ctx[t][k].carrier_phase = emitter_phase[emitter] + 32'(64 * word) * emitter_freq[emitter];
+      end
+    end
+
+    // The host sets up while the buffer fills, and the passes wait for their words
+    feed_start(64 * fill_words);
+    check_ids();
+    for (int t = 0; t < TILES; t++) begin
+      open_window(win[t][0], prn_init(1), 1'b1);
+      open_window(win[t][1], prn_init(2), 1'b1);
+      for (int k = 0; k < WORKLOAD_TRACKS; k++) begin
+        open_track(TILE_CHANNELS * t + 2 + k, ctx[t][k], prn_init((t + k) % 3 + 1));
+      end
+    end
+    for (int t = 0; t < TILES; t++) tile_run(t, 1'b1);
+    feed_to(64 * fill_words);
+    front_end_nominal();
+    $display("FIGURE steady_start_ns %0d", int'($realtime));
+  endtask
+
   task automatic test_workload();
     code_state_t start [3];
-    window_t win;
     real worst;
     real cycles;
     bit [31:0] value;
-    code_state_t flat;
-    int window_ms [2] = '{2, 1};
-    int windows;
     int passes;
 
-    set_clocks(fast_smp, fast_ring);
+    set_clocks(fill_smp, fast_ring);
     start_run();
-    check_ids();
+    if (!nominal) check_ids();
     signal_clear();
     for (int k = 0; k < 3; k++) begin
       start[k] = random_code(100 * k, 1000 * k);
       add_emitter(k, k + 1, start[k], hz(-2000.0 + 1500.0 * k), random32(), 0.3);
     end
     add_tone(3, hz(500.0), random32(), 0.8);
-    feed_to(64 * 150);
-
-    // Front end at its own rate: one sample in four cycles of clk_smp
-    set_clocks(61.095, 20.0);
-    smp_every = 4;
-    smp_limit = 64'd1 << 40;
-    smp_feed = 1'b1;
-    $display("FIGURE steady_start_ns %0d", int'($realtime) + 100);
-
-    // Window 0 of a tile sums two milliseconds of a code from a random state. Window 1 has both
-    // code registers at 0, so its replica is +1 wherever the mask lets a chip through, and the
-    // tone puts the mask of every column into the peak and the sum. Its code frequency, near the
-    // limit, makes cycles that cross three chips.
-    windows = 2;
-    passes = (window_ms[0] + window_ms[1]) * DOPPLER_BINS;
-    for (int t = 0; t < TILES; t++) begin
-      win = make_window(TILE_CHANNELS * t, t % 3, window_ms[0], 4 * t, random_code(0, 1000 * t), hz(-3000.0),
-                        22'(hz(500.0)), 32'h4000_0000);
-      open_window(win, prn_init(1), 1'b1);
-      flat = '0;
-      flat.phase = random32();
-      win = make_window(TILE_CHANNELS * t + 1, 1 + t % 2, window_ms[1], 8 + 4 * t, flat, hz(-2000.0), 22'(hz(500.0)),
-                        32'h5F00_0000 - 32'h0040_0000 * t);
-      open_window(win, prn_init(2), 1'b1);
+    if (nominal) begin
+      workload_nominal(start);
+    end else begin
+      workload_fast();
     end
-    for (int t = 0; t < TILES; t++) tile_run(t, 1'b1);
-    $display("workload: tiles started at %0.0f ns", $realtime);
+    $display("workload: steady part from %0.0f ns", $realtime);
+
     for (int k = 0; k < 2; k++) begin
       core_wait(4000);
       read_tile_reg(k, TILE_PASS_COUNT, value);
       ring_other_packet();
     end
-    wait_searches(TILES * windows, 60000);
+    wait_searches(2 * TILES, 60000);
+    if (nominal) begin
+      for (int t = 0; t < TILES; t++) begin
+        for (int k = 0; k < WORKLOAD_TRACKS; k++) wait_tracks(TILE_CHANNELS * t + 2 + k, 1, 30000);
+      end
+      $display("FIGURE steady_end_ns %0d", int'($realtime));
+    end
     $display("workload: last search result at %0.0f ns", $realtime);
+
+    // The registers are read back on the fast ring, if the run has one
+    set_clocks(SMP_NOMINAL, fast_ring);
 
     worst = 0.0;
     for (int t = 0; t < TILES; t++) begin
@@ -2647,6 +2736,8 @@ module l2c_tb;
       fail($sformatf("%0.2f cycles between passes, more than 512", worst));
     end
     for (int t = 0; t < TILES; t++) begin
+      passes = nominal ? 2 * DOPPLER_BINS : 3 * DOPPLER_BINS;
+      for (int c = TILE_CHANNELS * t; c < TILE_CHANNELS * (t + 1); c++) passes += track_seen[c];
       read_tile_reg(t, TILE_PASS_COUNT, value);
       expect_equal($sformatf("PASS_COUNT of tile %0d", t), value, passes);
     end
@@ -2676,6 +2767,14 @@ module l2c_tb;
       test_name = "workload";
     end
     bench_report::test = test_name;
+    if ($test$plusargs("nominal")) begin
+      $display("every clock at its nominal period");
+      nominal = 1'b1;
+      clocks_always = 1'b1;
+      fast_smp = SMP_NOMINAL;
+      fill_smp = SMP_NOMINAL;
+      fast_ring = RING_NOMINAL;
+    end
     if ($value$plusargs("fast_smp_ns=%f", fast_smp)) begin
       $display("clk_smp fast period %0.3f ns", fast_smp);
     end
@@ -2686,10 +2785,14 @@ module l2c_tb;
     if ($value$plusargs("fast_ring_ns=%f", fast_ring)) begin
       $display("clk_ring fast period %0.3f ns", fast_ring);
     end
-    // Watchdog at about three times a run's length
+    if ($value$plusargs("fill_words=%d", fill_words)) begin
+      $display("workload fill of %0d words", fill_words);
+    end
+    // Watchdog at about three times a run's length, and twice the workload's fill on top
     case (test_name)
       "many_tracks": timeout_us = 300;
       "stale": timeout_us = 150;
+      "workload": timeout_us = 100 + int'($ceil(128.0 * fill_words * fill_smp / 1000.0));
       default: timeout_us = 100;
     endcase
     void'($value$plusargs("timeout_us=%d", timeout_us));
