@@ -235,8 +235,6 @@ help:
 	@echo "make test-fourstate        the four-state run fails on an RTL copy with a reset left out"
 	@echo "make reset-domains         asynchronous sets and clears of the RTL, each from its own domain"
 	@echo "make test-reset-domains    the reset-domain check fails on a case with clears from another domain"
-	@echo "make top-ir                static IR drop of the top, standing in for sign-off's power and ir"
-	@echo "make test-top-ir           the IR check fails at four times the power and without a tile figure"
 	@echo "make sim                   testbench build in $(SIM_DIR)"
 	@echo "make floorplan-NAME, gpl-NAME, place-NAME, views-corr_tile"
 	@echo "make scan-sim-NAME         scan shift through every chain of a placed level"
