@@ -205,12 +205,13 @@ include flow/handoff.mk
 # SIGN-OFF
 # Every level is rebuilt to GDS, signed off (the tile first, because the top
 # reads its run), and held to the project's own checks. All steps run, and
-# the target fails if any did.
+# the target fails if any did. SIGNOFF_FLAGS=--record writes the figures of
+# both runs to runs/signoff.csv.
 .PHONY: signoff
 signoff: final-l2c_corr
 	status=0; \
-	signoff run signoff/corr_tile.toml || status=1; \
-	signoff run signoff/l2c_corr.toml || status=1; \
+	signoff run signoff/corr_tile.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/l2c_corr.toml $(SIGNOFF_FLAGS) || status=1; \
 	for check in targets vt-mix fourstate reset-domains flat-timing scan-sim-corr_tile scan-sim-l2c_corr; do \
 	    $(MAKE) $$check || status=1; \
 	done; \
