@@ -37,17 +37,12 @@ footprint.
 Run
 ---
 
-The layouts were those in ``build/`` on 2026-12-20 (routed netlists of 10:03
-and 10:08, GDS of 10:10 and 10:11). The target was run
-with the report sent to a folder of our own::
-
-    make vt-mix VT_REPORT=build/h_vt/vt_mix.rpt
-
-``make vt-mix`` writes ``build/vt_mix.rpt`` with every section, and one
-file per section in ``build/vt_mix/``: ``corr_tile.rpt``, ``l2c_corr.rpt``
-and ``block.rpt``. The run took about 25 s and ended
-``PASS no SLVT or SRAM-Vt cell``, with the GDS and netlist counts equal at
-both levels and for the whole block.
+The figures below are from ``make vt-mix`` in the release run (``make
+signoff`` in a clean checkout of commit @RELEASE@, ``runs/release.rst``),
+which wrote ``build/vt_mix.rpt`` with every section, and one file per
+section in ``build/vt_mix/``: ``corr_tile.rpt``, ``l2c_corr.rpt`` and
+``block.rpt``. It ended ``PASS no SLVT or SRAM-Vt cell``, with the GDS and
+netlist counts equal at both levels and for the whole block.
 
 Functional cells:
 
@@ -62,26 +57,26 @@ Functional cells:
      - Area (um2)
      - LVT share of area
    * - ``corr_tile``
-     - 28,961
-     - 3,019
-     - 31,980
-     - 9.4%
-     - 5,125.86
-     - 8.3%
+     - 26,731
+     - 3,768
+     - 30,499
+     - 12.4%
+     - 5,012.62
+     - 11.2%
    * - ``l2c_corr``, own cells
-     - 27,202
-     - 1,908
-     - 29,110
-     - 6.6%
-     - 4,662.93
-     - 5.9%
+     - 22,736
+     - 1,834
+     - 24,570
+     - 7.5%
+     - 4,302.95
+     - 6.5%
    * - Whole block, four tiles
-     - 143,046
-     - 13,984
-     - 157,030
-     - 8.9%
-     - 25,166.38
-     - 7.9%
+     - 129,660
+     - 16,906
+     - 146,566
+     - 11.5%
+     - 24,353.43
+     - 10.4%
 
 Physical cells (none is SLVT, and there are no decap, antenna or end cap
 cells):
@@ -97,26 +92,26 @@ cells):
      - Total
      - Area (um2)
    * - ``corr_tile``
-     - 141,430
-     - 11,008
+     - 141,851
+     - 14,481
      - 1,258
      - 64
-     - 153,760
-     - 4,363.33
+     - 157,654
+     - 4,476.57
    * - ``l2c_corr``, own cells
-     - 499,693
-     - 20,398
+     - 514,084
+     - 18,022
      - 5,222
-     - 11
-     - 525,324
-     - 15,181.61
+     - 19
+     - 537,347
+     - 15,541.59
    * - Whole block, four tiles
-     - 1,065,413
-     - 64,430
+     - 1,081,488
+     - 75,946
      - 10,254
-     - 267
-     - 1,140,364
-     - 32,634.92
+     - 275
+     - 1,167,963
+     - 33,447.88
 
 Macros:
 
@@ -140,11 +135,15 @@ Macros:
      - 5, 4, 8
      - 1,805.76, 11,172.00, 5,617.92
 
+The tile's LVT share rose from 9.4% on the layouts of commit ``b541767`` to
+12.4%, since timing repair after the new chain order swapped fewer cells
+back to RVT (``runs/scan_hold.rst``).
+
 Before and after
 ----------------
 
-The earlier count, run on the same netlists, gave these LVT shares with fill
-included:
+The earlier count, run on the layouts of commit ``b541767``, gave these LVT
+shares with fill included, against the new count on the same netlists:
 
 .. list-table::
    :header-rows: 1
@@ -170,5 +169,4 @@ with its GDS (one SLVT instance, and the SLVT cell in the GDS), on that GDS
 without the netlist's LVT flop, on a missing netlist and GDS, and on a
 netlist and GDS given in each other's place. It passed.
 
-Not run here: ``make signoff`` and ``make handoff``, which call
-``make vt-mix`` on the whole build.
+``make signoff`` and ``make handoff`` both run ``make vt-mix``.
