@@ -6,8 +6,9 @@ Every run that decided something, in order. Timing is at the slow corner
 flow's reports unless the sign-off column says otherwise. A dash means the
 run did not reach that stage. Records: ``synth_columns.rst``,
 ``place_first.rst``, ``place_c24.rst``, ``route_first.rst``,
-``signoff_first.rst`` and ``review_cases.rst``; sign-off excerpts are in
-``signoff/``.
+``signoff_first.rst``, ``review_cases.rst``, ``scan_hold.rst``,
+``closure.rst``, ``vt_mix.rst``, ``tech_setup.rst``, ``handoff.rst`` and
+``release.rst``; sign-off excerpts are in ``signoff/``.
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +163,53 @@ run did not reach that stage. Records: ``synth_columns.rst``,
      - 0
      - 0
      - 17,035 cells
+   * - Tile grid over the tiles, own IR estimate
+     - ``654d8d3``
+     - top
+     - GDS
+     - +70.3
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - IR estimate 1.11% / 1.25%
+   * - Chains stitched by clock leaf
+     - ``d24451d``
+     - tile
+     - sign-off (slack, electrical)
+     - +83.0 (sign-off)
+     - 0
+     - +12.9 (sign-off)
+     - 0
+     - 0
+     - 1,573 hold buffers (3,057)
+   * - Chains stitched by clock leaf
+     - ``d24451d``
+     - top
+     - sign-off (slack, electrical)
+     - +59.0 (sign-off)
+     - 0
+     - +18.0 (sign-off)
+     - 0
+     - 0
+     - 1,289 hold buffers (5,887)
+   * - Release, clean checkout
+     - ``ad7500c``
+     - tile
+     - sign-off, release
+     - +83.0 (sign-off)
+     - 0
+     - +12.9 (sign-off)
+     - 0
+     - 0
+     - 30,563 placed cells, 55.7%
+   * - Release, clean checkout
+     - ``ad7500c``
+     - top
+     - sign-off, release
+     - +72.2 (sign-off)
+     - 0
+     - +6.2 (sign-off)
+     - 0
+     - 0
+     - 24,589 placed cells
