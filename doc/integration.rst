@@ -161,8 +161,8 @@ block spends all of it between its M9 pins and the cells:
    * - ``l2c_corr``, own grid
      - 2.0% (14 mV)
      - its M9 pins to the tiles' M6 pins and the top's cells
-     - 2.00% on VDD and 2.01% on VSS at the tiles' supply nodes, 1.33% at
-       the top's own cells (own static estimate, ``make top-ir``)
+     - 1.38% on VDD and 1.52% on VSS, worst at the loop SRAM (sign-off of
+       the top, workload power)
 
 The top's figure was found with the mesh fed on every M9 strap, so the drop
 in the chip's grid above the M9 pins is not part of the 3% and must be
@@ -296,7 +296,7 @@ chain.
 The lengths are those of the current layout (``scan_chains.rpt`` of each
 level), and they change when the layout is rebuilt. No chain mixes clock
 domains or holds more than 600 flops. ``make scan-sim-l2c_corr`` shifts a
-pattern through every chain of the placed netlist.
+pattern through every chain of the routed netlist.
 
 Port budgets
 ------------
@@ -393,19 +393,20 @@ on either and are therefore estimates:
   cells in place of the 5% of the other cells, and the hold buffers at the
   SRAM inputs were inserted against it,
 - the SRAMs' minimum period and pulse-width checks,
-- the tile's power (24.6 mW on the workload at TT) and its IR drop (0.34%),
+- the tile's power (25.4 mW on the workload at TT) and its IR drop (0.34%),
   in which each ``fakeram_256x64`` counts 2 mW and the ``fakeram7_128x64``
   1.5 mW,
-- the top's IR-drop estimate, with 4 mW for each ``fakeram7_256x256`` and
-  1.5 mW for the loop SRAM, besides the tiles at their own sign-off power and
-  the top's cells at a vectorless input activity of 0.1.
+- the top's power (137.6 mW on the workload at TT) and IR drop (1.38% and
+  1.52%), with 4 mW for each ``fakeram7_256x256`` and 1.5 mW for the loop
+  SRAM, besides the tiles at their own sign-off power.
 
 Timing with the views
 ---------------------
 
 Read back in the router's timer, one corner a session, the handed-off SDCs
-give these worst slacks on the current layouts, with the handed-off SPEF and
-with the parasitics that sign-off extracts itself, with via resistances:
+give these worst slacks on the layouts of the release run (commit
+``ad7500c``), with the handed-off SPEF and with the parasitics that sign-off
+extracts itself, with via resistances:
 
 .. list-table::
    :header-rows: 1
@@ -418,41 +419,41 @@ with the parasitics that sign-off extracts itself, with via resistances:
      - Hold at FF (ps), sign-off
    * - ``l2c_corr``
      - ``func``
-     - 55.8
-     - 62.6
-     - 11.6
-     - 14.7
+     - 60.1
+     - 72.2
+     - 3.6
+     - 6.2
    * - ``l2c_corr``
      - ``shift``
-     - 153.0
-     - 152.0
-     - 11.6
-     - 14.7
+     - 187.8
+     - 191.5
+     - 3.6
+     - 6.2
    * - ``corr_tile``
      - ``func``
-     - 64.9
-     - 70.9
-     - 12.2
-     - 13.5
+     - 62.7
+     - 83.0
+     - 12.3
+     - 12.9
    * - ``corr_tile``
      - ``shift``
-     - 6,435.6
-     - 6,465.3
-     - 12.2
-     - 13.5
+     - 6,448.6
+     - 6,470.3
+     - 12.3
+     - 12.9
 
-With sign-off's parasitics the same SDCs come within 1.3 ps of sign-off's
-figures, except for the tile's setup in ``shift`` (below). Two points are
-worth knowing when the block is timed with another tool:
+Sign-off's own extraction gives up to 10 ps more setup and 1.2 ps more hold
+than the handed-off SPEF. Two points are worth knowing when the block is
+timed with another tool:
 
 - OpenSTA, as OpenROAD runs it with the kit's Liberty, passes no clock edge
   through an ``ICG`` cell whose test enable is held at 1. In ``shift`` every
   register behind a clock gate is then left untimed (seen on the tile's
   ``scan_out[2]``). The router's timer and sign-off time them.
 - Timers differ in which clock arrival at a ``-reference_pin`` they take for
-  an output's setup check. The router's takes the early arrival and gives the
-  tile's outputs in ``shift`` 28 ps less slack than sign-off, which takes the
-  late one.
+  an output's setup check. The router's takes the early arrival and, with the
+  same constraints and parasitics, gives the tile 14 ps less setup slack
+  than sign-off in ``func`` and 26 ps less in ``shift``.
 
 The top's Liberty views leave out the path exceptions with ``-to``, which are
 the crossing bounds between the clocks, so they may be a little tighter than
@@ -461,19 +462,12 @@ the block itself.
 Open items
 ----------
 
-The tile is signed off. The top's sign-off run ends open, with three items on
-the project's pending list at the time of writing:
+Both levels are signed off (release run of commit ``ad7500c``) and the
+project's pending list is empty. What integration must still do:
 
-- power of the top: sign-off judges ``clk_smp`` over the whole workload,
-  while the bench must fill the buffer with a fast sample clock before the
-  window from which power is read, so no power is reported for the top,
-- IR drop of the top: follows from the power, and the own estimate above
-  (2.00% and 2.01%) stands in for it, just over the 2.0% share,
-- DRC rule ``M4.S.2``: 876 spacing markers, each between an M4 signal pin
-  of a ``fakeram7`` abstract and the macro's own M4 supply pin on the same
-  track. They lie inside the SRAM black boxes, and none lies between the
-  block's own wires. They must be checked again with the memory's own
-  layout in place.
-
-The list changes as items are closed, and the project's pending list is the
-one that counts.
+- replace the empty SRAM cells with the memory's own GDS and run DRC and LVS
+  again, since the block's DRC took the SRAMs as black boxes with their LEF
+  pins,
+- time the block again with the memory's own slow and fast views, since
+  paths through the SRAMs rest on their typical-only abstracts,
+- check the chip's grid above the M9 pins with the real bump sites.

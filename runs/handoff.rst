@@ -7,22 +7,11 @@ them the project's SDCs, which take their port delays from the sign-off
 command's arrival procedures and so cannot be read without it, and it had no
 abstract or timing view of the top.
 
-The views were made from the routed layouts in ``build/`` (tile DEF sha256
-``1a8c1448fca8...``, top ``9b96cfcce5b9...``), whose sign-off slacks equal
-those of the recorded sign-off runs. The layouts were not rebuilt: the
-routed databases, GDS and tile views were marked old (``make -o``), and the
-read-back ran in a work folder of its own:
-
-.. code-block:: text
-
-   make check-handoff HANDOFF_WORK=build/h_handoff HANDOFF_SIGNOFF=build/h_handoff/signoff \
-        HANDOFF_VT_MIX=build/h_handoff/vt_mix.rpt -o build/corr_tile/pnr/5_route.odb ...
-   make test-handoff HANDOFF_TESTS=build/h_handoff/tests -o build/corr_tile/pnr/5_route.odb
-
-The sign-off figures come from ``signoff run signoff/<block>.toml --only
-slack -j 2 --out build/h_handoff/signoff/<block>`` on the same layouts, and
-the Vt-mix report from ``make vt-mix VT_REPORT=build/h_handoff/vt_mix.rpt``.
-The whole ``check-handoff`` took 80 s.
+The views below come from the release run: ``make handoff`` in the clean
+checkout of commit ``ad7500c``, after ``make signoff`` there had passed at
+both levels (``runs/release.rst``). It rebuilt nothing, wrote the views and
+the read-back report ``build/handoff/readback.rpt`` (46 lines ``PASS``,
+3 ``NOTE``, no ``FAIL``) and took 83 s.
 
 Views and readers
 -----------------
@@ -47,10 +36,10 @@ Views and readers
      - one cell each, with exactly the signal pins of the LEF
    * - ``l2c_corr.v``, ``corr_tile.v``
      - router, ``read_verilog`` and ``link_design``
-     - 29,130 and 32,047 instances, no fill or tap
+     - 24,598 and 30,566 instances, no fill or tap
    * - ``l2c_corr_physical.v``, ``corr_tile_physical.v``
      - router, ``read_verilog`` and ``link_design``
-     - 554,443 and 185,743 instances, of which 525,313 and 153,696 fill and
+     - 561,926 and 188,156 instances, of which 537,328 and 157,590 fill and
        tap, the same logic as the netlists above
    * - ``*_func.sdc``, ``*_shift.sdc``
      - router's timer, ``read_sdc`` on the routed database
@@ -90,7 +79,7 @@ with ``set_propagated_clock [all_clocks]``, drops each ``set core
 Sign-off reads each corner alone and picks the pin for that corner
 (``u_tile_if.evt_data[9]`` at SS, ``u_dump_unit.power[18]`` at TT in the
 tile). Against the project's constraints read that way in the router, the
-copy's single pin costs at most 0.7 ps.
+copy's single pin cost at most 0.7 ps on the layouts of commit ``b541767`` and 1.4 ps in the release run.
 
 Each copy is timed three ways in the router, one corner a session: with the
 hand-off SPEF, with the SPEF that sign-off extracted, and, as the reference
@@ -99,7 +88,7 @@ with sign-off's SPEF. The check fails where the copy is more than 3 ps from
 that reference, or from sign-off unless the reference misses sign-off as
 well.
 
-.. list-table:: Worst slack (ps), setup at SS and hold at FF
+.. list-table:: Worst slack (ps), setup at SS and hold at FF, release run
    :header-rows: 1
 
    * - Level, mode, check
@@ -109,68 +98,66 @@ well.
      - Constraints, sign-off SPEF
      - Sign-off
    * - tile, func, setup
-     - 64.9
-     - 64.9
-     - 69.6
-     - 69.6
-     - 70.9
+     - 62.7
+     - 62.7
+     - 69.0
+     - 69.0
+     - 83.0
    * - tile, func, hold
-     - 12.2
-     - 11.4
-     - 13.1
-     - 13.5
-     - 13.5
+     - 12.3
+     - 11.5
+     - 13.0
+     - 13.0
+     - 12.9
    * - tile, shift, setup
-     - 6,435.6
+     - 6,448.6
      - 
-     - 6,437.1
-     - 6,437.8
-     - 6,465.3
+     - 6,444.6
+     - 6,443.4
+     - 6,470.3
    * - tile, shift, hold
-     - 12.2
+     - 12.3
      - 
-     - 13.1
-     - 13.5
-     - 13.5
+     - 13.0
+     - 13.0
+     - 12.9
    * - top, func, setup
-     - 55.8
-     - 55.8
-     - 61.8
-     - 61.8
-     - 62.6
+     - 60.1
+     - 60.1
+     - 70.4
+     - 70.4
+     - 72.2
    * - top, func, hold
-     - 11.6
-     - 4.5
-     - 14.6
-     - 14.6
-     - 14.7
+     - 3.6
+     - 5.7
+     - 4.8
+     - 6.2
+     - 6.2
    * - top, shift, setup
-     - 153.0
+     - 187.8
      - 
-     - 151.8
-     - 151.8
-     - 152.0
+     - 187.5
+     - 187.5
+     - 191.5
    * - top, shift, hold
-     - 11.6
+     - 3.6
      - 
-     - 14.6
-     - 14.6
-     - 14.7
+     - 4.8
+     - 6.2
+     - 6.2
 
-The flow's report (``5_route_timing.rpt``) covers ``func`` only. Three gaps
-need explaining:
+The flow's report (``5_route_timing.rpt``) covers ``func`` only. The gaps:
 
-- Hand-off SPEF against sign-off, 6 to 7 ps of setup. Sign-off extracts the
-  same database again, with its own via resistances, and its slack is the
-  better. With sign-off's SPEF the copy comes within 1.3 ps.
-- The flow's top hold at FF, 4.5 ps against 11.6 ps. The flow reports all
-  corners from one session, while sign-off and the read-back time each
-  corner alone.
-- The tile's setup in ``shift``, 28.2 ps below sign-off, at ``scan_out[2]``.
-  The project's constraints give the same in the router, so the copy is not
-  the cause. The router takes the early clock arrival at the reference pin
-  for an output's setup check, less the common path, where sign-off takes
-  the late one:
+- Hand-off SPEF against sign-off's, up to 10 ps of setup and 1.2 ps of hold.
+  Sign-off extracts the same database again, with its own via resistances.
+- The copy's single reference pin against the project's constraints, which
+  pick the pin again at each corner: 1.4 ps of the top's hold at FF.
+- The router's timer against sign-off, with the same constraints and SPEF:
+  14.0 ps of the tile's setup in ``func``, 25.7 ps in ``shift`` and 4.0 ps of
+  the top's in ``shift``, each recorded as a ``NOTE``. The router takes the
+  early clock arrival at the reference pin for an output's setup check,
+  less the common path, where sign-off takes the late one. On the layouts
+  of commit ``b541767`` the shift gap read:
 
   .. code-block:: text
 
@@ -180,10 +167,10 @@ need explaining:
      sign-off:      10.2325 ^ u_tile_if.evt_data[9]$_SDFFE_PP0P_/CLK
                      6.4653   slack (MET)
 
-  The read-back records this as a note. OpenROAD's timer, which sign-off
-  uses, could not stand in for the router here. On the routed DEF with the
-  kit's Liberty it found no path to ``scan_out[2]`` at all in ``shift``,
-  because its flop sits behind a clock gate whose test enable is held at 1.
+  OpenROAD's timer, which sign-off uses, could not stand in for the router
+  here. On the routed DEF with the kit's Liberty it found no path to
+  ``scan_out[2]`` at all in ``shift``, because its flop sits behind a clock
+  gate whose test enable is held at 1.
 
 Fixes on the way
 ----------------
@@ -220,9 +207,8 @@ and one for each level's missing sign-off report.
 Not checked
 -----------
 
-- ``make handoff`` as a whole was not run, since its ``final-l2c_corr`` and
-  ``vt-mix`` prerequisites would have rebuilt the layouts and report in use. Only the
-  views and the read-back were built.
+- The 14.0 ps setup gap of the tile in ``func`` between the router's timer
+  and sign-off was not traced path by path.
 - The SDCs were not read in a timer other than the router's, and no third
   timer was compared.
 - The top's Liberty views were not compared with flat timing. The router
