@@ -169,7 +169,7 @@ coverage is unchanged.
      - 93.3 G
    * - Release run
      - 
-     - 26.6 s (tile run) and 35.1 s (top run), each with a CI run beside it (load average about 20 on 15 cores)
+     - 26.6 s (tile run) and 35.1 s (top run), with a CI run in another clone beside the tile's run and the start of the top's (load average up to 20 on 15 cores)
 
 Open
 ----
