@@ -31,6 +31,13 @@ COMMON_RTL := $(filter-out $(PACKAGE),$(sort $(wildcard rtl/common/*.sv)))
 TILE_RTL := $(sort $(wildcard rtl/tile/*.sv))
 TOP_RTL := $(sort $(wildcard rtl/top/*.sv))
 
+# Release 1.1 keeps these sources frozen at release 1.0, which they still
+# build. Its own RTL, testbench and model are a copy with the patches of eco/
+# applied (flow/eco.mk).
+ECO_SRC := $(BUILD)/eco/src
+ECO_STAMP := $(ECO_SRC)/patches.txt
+RELEASE_RTL = $(addprefix $(ECO_SRC)/,$(PACKAGE) $(COMMON_RTL) $(TILE_RTL) $(TOP_RTL))
+
 # COLUMNS=N synthesizes from a copy of the package with that column count.
 COLUMNS ?=
 VARIANT := $(if $(COLUMNS),-columns$(COLUMNS))
@@ -74,14 +81,18 @@ $$(SYNTH_NETLIST_$(1)): $(STAMPS)/synth-$(1)$(VARIANT).sha $(TECH_TCL)
 	@mkdir -p $$(SYNTH_DIR_$(1))
 	$(if $(COLUMNS),sed -E 's/(localparam int COLUMNS = )[0-9]+;/\1$(COLUMNS);/' $(PACKAGE) > $$(SYNTH_PACKAGE_$(1)))
 	$(if $(COLUMNS),grep -q 'COLUMNS = $(COLUMNS);' $$(SYNTH_PACKAGE_$(1)))
-	SYNTH_TOP=$(1) SYNTH_DIR=$$(SYNTH_DIR_$(1)) TECH_TCL=$(TECH_TCL) \
-	SYNTH_RTL="$$(SYNTH_PACKAGE_$(1)) $$(SYNTH_SOURCES_$(1))" \
+	$$(call synth_command,$(1),$$(SYNTH_DIR_$(1)),$$(SYNTH_PACKAGE_$(1)) $$(SYNTH_SOURCES_$(1)))
+endef
+
+# $(call synth_command,BLOCK,FOLDER,RTL)
+define synth_command
+	SYNTH_TOP=$(1) SYNTH_DIR=$(2) TECH_TCL=$(TECH_TCL) SYNTH_RTL="$(3)" \
 	SYNTH_SDC=constraints/$(1)_func.sdc SYNTH_THREADS=$(SYNTH_THREADS) \
-	SYNTH_BLACKBOXES="$$(SYNTH_BLACKBOXES_$(1))" SYNTH_EXTRA_LIBS="$$(SYNTH_EXTRA_LIBS_$(1))" \
-	SYNTH_RESETS="$$(SYNTH_RESETS_$(1))" \
-	$(SYNTH_RUN) > $$(SYNTH_DIR_$(1))/synth.log 2>&1 \
-	  || { tail -n 30 $$(SYNTH_DIR_$(1))/synth.log; exit 1; }
-	@cat $$(SYNTH_DIR_$(1))/stat.txt
+	SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$(1))" SYNTH_EXTRA_LIBS="$(SYNTH_EXTRA_LIBS_$(1))" \
+	SYNTH_RESETS="$(SYNTH_RESETS_$(1))" \
+	$(SYNTH_RUN) > $(2)/synth.log 2>&1 \
+	  || { tail -n 30 $(2)/synth.log; exit 1; }
+	@cat $(2)/stat.txt
 endef
 
 $(foreach block,$(BLOCKS),$(eval $(call synth_rules,$(block))))
@@ -96,7 +107,7 @@ synth-all: $(addprefix synth-,$(BLOCKS))
 # from the set-up's LEF. A missing netlist, GDS or LEF fails.
 VT_REPORT = $(BUILD)/vt_mix.rpt
 VT_LEFS = $(BUILD)/tech/cells_rvt.lef $(BUILD)/tech/cells_lvt.lef $(wildcard $(BUILD)/tech/macros/*.lef)
-VT_LEVELS = $(foreach block,$(BLOCKS),--level $(block) $(BUILD)/$(block)/pnr/6_final.v $(BUILD)/$(block)/pnr/6_final.gds)
+VT_LEVELS = $(foreach block,$(BLOCKS),--level $(block) $(FINAL_DIR_$(block))/6_final.v $(FINAL_DIR_$(block))/6_final.gds)
 VT_TESTS = $(BUILD)/tests/vt_mix
 
 .PHONY: vt-mix test-vt-mix
@@ -171,13 +182,12 @@ test-tech:
 
 # SIMULATION
 SIM_DIR := $(BUILD)/sim
-SIM_SOURCES = $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(shell find rtl -name '*.sv'))) \
-              $(sort $(wildcard tb/macros/*.sv tb/cells/*.sv)) $(sort $(wildcard tb/*.sv))
+SIM_SOURCES = $(RELEASE_RTL) $(addprefix $(ECO_SRC)/,$(sort $(wildcard tb/macros/*.sv tb/cells/*.sv)) $(sort $(wildcard tb/*.sv)))
 
 .PHONY: sim
 sim: $(SIM_DIR)/Vl2c_tb
 
-$(STAMPS)/$(notdir $(SIM_DIR)).sha: FORCE
+$(STAMPS)/$(notdir $(SIM_DIR)).sha: FORCE $(ECO_STAMP)
 	$(call stamp,$(SIM_SOURCES),$(VERILATE) $(SIM_BUILD_FLAGS))
 
 $(SIM_DIR)/Vl2c_tb: $(STAMPS)/$(notdir $(SIM_DIR)).sha
@@ -201,14 +211,16 @@ include flow/checks.mk
 include flow/flat.mk
 
 include flow/handoff.mk
+include flow/eco.mk
 
 # SIGN-OFF
-# Every level is rebuilt to GDS, signed off (the tile first, because the top
-# reads its run), and held to the project's own checks. All steps run, and
+# Every level is rebuilt to GDS, the top through release 1.0's route and the
+# ECO stage, signed off (the tile first, because the top reads its run), and
+# held to the project's own checks. All steps run, and
 # the target fails if any did. SIGNOFF_FLAGS=--record writes the figures of
 # both runs to runs/signoff.csv.
 .PHONY: signoff
-signoff: final-l2c_corr
+signoff: final-corr_tile eco $(ECO_STAMP)
 	status=0; \
 	signoff run signoff/corr_tile.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/l2c_corr.toml $(SIGNOFF_FLAGS) || status=1; \

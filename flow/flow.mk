@@ -11,6 +11,14 @@ TILE_VIEW_FILES := $(TILE_VIEWS)/corr_tile.lef $(addprefix $(TILE_VIEWS)/corr_ti
 
 FLOW_COMMON := flow/lib/common.tcl
 
+# RELEASE 1.1
+# The tile's final layout is its route; the top's is the ECO stage's patch of
+# release 1.0's route (flow/eco.mk).
+FINAL_DIR_corr_tile = $(BUILD)/corr_tile/pnr
+FINAL_DB_corr_tile = $(FINAL_DIR_corr_tile)/5_route.odb
+FINAL_DIR_l2c_corr = $(BUILD)/l2c_corr/eco
+FINAL_DB_l2c_corr = $(FINAL_DIR_l2c_corr)/7_eco.odb
+
 # Files that each stage reads, apart from the databases
 FLOW_INPUTS_floorplan = flow/lib/floorplan.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl
 FLOW_INPUTS_scan = flow/lib/scan.tcl
@@ -58,14 +66,14 @@ endef
 # SRAM macros, streamed as empty cells for the memory's own layout
 GDS_BLACK_BOXES := fakeram7_256x256 fakeram7_128x64 fakeram_256x64
 
-# $(call gds_run,BLOCK,BLOCK_GDS,BLOCK_LEFS)
+# $(call gds_run,BLOCK,BLOCK_GDS,BLOCK_LEFS[,FOLDER])
 define gds_run
 	@mkdir -p $(BUILD)/$(1)/pnr/logs
-	$(TOOL_ENV) $(KLAYOUT) -zz -r flow/lib/gds.py -rd tech=$(LAYOUT_TECH) -rd def_file=$(BUILD)/$(1)/pnr/6_final.def \
-	  -rd top=$(1) -rd out=$(BUILD)/$(1)/pnr/6_final.gds -rd cells="$(CELL_GDS)" -rd blocks="$(2)" -rd lefs="$(3)" \
-	  -rd blackboxes="$(GDS_BLACK_BOXES)" \
-	  > $(BUILD)/$(1)/pnr/logs/6_final_gds.log 2>&1 \
-	  || { tail -n 30 $(BUILD)/$(1)/pnr/logs/6_final_gds.log; exit 1; }
+	$(TOOL_ENV) $(KLAYOUT) -zz -r flow/lib/gds.py -rd tech=$(LAYOUT_TECH) \
+	  -rd def_file=$(or $(4),$(BUILD)/$(1)/pnr)/6_final.def -rd top=$(1) -rd out=$(or $(4),$(BUILD)/$(1)/pnr)/6_final.gds \
+	  -rd cells="$(CELL_GDS)" -rd blocks="$(2)" -rd lefs="$(3)" -rd blackboxes="$(GDS_BLACK_BOXES)" \
+	  > $(or $(4),$(BUILD)/$(1)/pnr)/logs/6_final_gds.log 2>&1 \
+	  || { tail -n 30 $(or $(4),$(BUILD)/$(1)/pnr)/logs/6_final_gds.log; exit 1; }
 endef
 
 # The top's GDS takes in the routed tile's as the cell corr_tile.

@@ -8,8 +8,9 @@ foreach lef [concat $CELL_LEFS $MACRO_LEFS] {
 if {$block eq "l2c_corr"} {
     read_lef $tile_views/corr_tile.lef
 }
-read_def $pnr_dir/$stage.def
+set image_dir [setting FLOW_IMAGE_DIR $pnr_dir]
+read_def $image_dir/$stage.def
 
 # Supply nets hidden, so that the cells show
 save_image -width 2000 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    $report_dir/$stage.png
+    $image_dir/reports/$stage.png
