@@ -1,14 +1,39 @@
 include = "signoff/l2c_corr.limits.toml"
-design = "design.json"
+design = "eco/l2c_corr.json"
 
 # The build folder, which -D build=FOLDER points at another copy
 [vars]
 build = "build"
 
+# Release 1.1: the ECO's layout, and the synthesis of the patched RTL
 [files]
-synth = "$build/l2c_corr/synth/l2c_corr.v"
-def = "$build/l2c_corr/pnr/6_final.def"
-gds = "$build/l2c_corr/pnr/6_final.gds"
+synth = "$build/l2c_corr/eco/synth/l2c_corr.v"
+def = "$build/l2c_corr/eco/6_final.def"
+gds = "$build/l2c_corr/eco/6_final.gds"
+
+# ECO
+# The start is release 1.0's routed top, which the frozen sources rebuild.
+[frozen]
+start = "$build/l2c_corr/pnr/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+    "u_smp_front.drop_gray*", "u_buf_writer.u_drop_sync.*", "u_smp_front.drops*",
+    "u_smp_front.g_entry[*].entry[32]*", "u_smp_front.g_entry[*].entry[33]*",
+    "clkbuf_leaf_6__07915_", "clkbuf_leaf_6__07918_", "clkbuf_leaf_7__07915_", "clkbuf_leaf_7__07916_",
+    "clkbuf_leaf_7__07918_", "clkbuf_leaf_8__07916_", "clkbuf_leaf_10__07917_",
+    "clkbuf_leaf_11__07917_", "hold9560", "hold9561", "hold9575", "load_slew8458", "load_slew8459",
+    "rebuffer4953", "rebuffer4957", "rebuffer7267", "rebuffer7742", "rebuffer8923", "rebuffer8924",
+    "rebuffer8925", "_25246_", "_25247_", "_25645_", "_25646_", "_25647_", "_26286_", "_26287_",
+    "_26288_", "_26289_", "_26290_", "_26291_", "_26292_", "_26293_", "_26294_", "_26295_", "_26296_",
+    "_26297_", "_26298_", "_26299_", "_26300_", "_26301_", "_26302_", "_26303_", "_26304_", "_26305_",
+    "_26306_", "_26307_", "_26308_", "_26309_", "_26310_", "_26311_", "_26312_", "_26313_", "_26314_",
+    "_26315_", "_26316_", "_26317_", "_26318_", "_26319_", "_26320_", "_26321_", "_26322_", "_26323_",
+    "_26324_", "_26325_", "_26326_", "_26327_", "_26328_", "_26329_", "_26330_", "_26331_", "_26332_",
+    "_26333_", "_26334_", "_26335_", "_26336_", "_26337_", "_26338_", "_26339_", "_26340_", "_26341_",
+    "_26342_", "_26343_", "_26344_", "_26345_", "_26346_", "_26347_", "_26348_", "_26349_", "_26350_",
+    "_26351_", "_26352_"
+]
+reason = "the patch adds the new registers (drop_gray on clk_smp, the drop_sync synchronizer on clk_core) as sinks of existing clock leaves, and removes the two drops flops, bits 32 and 33 of the four FIFO entries, the gates and buffers that fed only them or the old SMP_OVERFLOW adder, and the leaf buffers left without a sink; the list of removed cells is the ECO stage's report reports/7_eco_changes.rpt"
 
 [[mode]]
 name = "func"
@@ -79,6 +104,11 @@ reason = "Gray-coded sample FIFO pointers and the ring request and acknowledge l
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_smp_front.drop_gray"]
+reason = "Gray count of FIFO entries lost in the sample domain, one bit changing at each step, published from a register of that domain and taken through two flops into SMP_OVERFLOW"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_buf_writer.u_rst.req", "u_buf_writer.u_rst.ack", "u_reg_bus.u_rst.req", "u_reg_bus.u_rst.ack",
         "u_ring_if.u_rst.req", "u_ring_if.u_rst.ack", "u_smp_front.u_rst.req", "u_smp_front.u_rst.ack"]
 reason = "reset request and acknowledge levels of the four-phase reset handshake between the halves of each crossing, taken through two flops on the other side"
@@ -103,5 +133,5 @@ reason = "request fields held in the ring domain while the request level is up; 
 [[crossing]]
 scheme = "qualified"
 from = ["u_smp_front.g_entry[*].entry"]
-to = ["u_buf_writer.g_slot[*].slot_data", "u_buf_writer.overflow"]
+to = ["u_buf_writer.g_slot[*].slot_data"]
 reason = "FIFO entries written in the sample domain and read only when the synchronized Gray write pointer shows them"
