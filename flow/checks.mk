@@ -6,8 +6,8 @@ include tools/fourstate.mk
 newest = $(if $(wildcard $(1)),$(firstword $(shell ls -t $(wildcard $(1)))),$(firstword $(1)))
 
 TARGETS_TILE_DEF = $(call newest,$(addprefix $(PNR_DIR_corr_tile)/,6_final.def 4_cts.def 3_place.def))
-TARGETS_TOP_DEF = $(call newest,$(addprefix $(PNR_DIR_l2c_corr)/,6_final.def 4_cts.def 3_place.def))
-TARGETS_TOP_NETLIST = $(call newest,$(addprefix $(PNR_DIR_l2c_corr)/,6_final.v 3_place.v 3_1_gpl.v) \
+TARGETS_TOP_DEF = $(call newest,$(FINAL_DIR_l2c_corr)/6_final.def $(addprefix $(PNR_DIR_l2c_corr)/,6_final.def 4_cts.def 3_place.def))
+TARGETS_TOP_NETLIST = $(call newest,$(FINAL_DIR_l2c_corr)/6_final.v $(addprefix $(PNR_DIR_l2c_corr)/,6_final.v 3_place.v 3_1_gpl.v) \
                         $(SYNTH_NETLIST_l2c_corr))
 
 .PHONY: targets test-targets
@@ -33,9 +33,9 @@ test-targets:
 # RTL file.
 FOURSTATE_DIR = $(BUILD)/fourstate
 FOURSTATE_REPLACE ?=
-FOURSTATE_RTL = $(PACKAGE) $(COMMON_RTL) $(TILE_RTL) $(TOP_RTL)
+FOURSTATE_RTL = $(RELEASE_RTL)
 FOURSTATE_SOURCES = $(foreach file,$(FOURSTATE_RTL),$(if $(filter $(file)=%,$(FOURSTATE_REPLACE)),$(patsubst $(file)=%,%,$(FOURSTATE_REPLACE)),$(file))) \
-                    $(sort $(wildcard tb/macros/*.sv tb/cells/*.sv)) tests/fourstate_tb.sv
+                    $(addprefix $(ECO_SRC)/,$(sort $(wildcard tb/macros/*.sv tb/cells/*.sv))) tests/fourstate_tb.sv
 
 define fourstate_files
 	@mkdir -p $(FOURSTATE_DIR)
@@ -44,7 +44,7 @@ define fourstate_files
 endef
 
 .PHONY: fourstate test-fourstate
-fourstate:
+fourstate: $(ECO_STAMP)
 	$(fourstate_files)
 	$(call fourstate_run,$(FOURSTATE_DIR)/files.f,$(FOURSTATE_DIR)/run.log) \
 	  || { tail -n 25 $(FOURSTATE_DIR)/run.log; exit 1; }
@@ -52,8 +52,8 @@ fourstate:
 
 # With the reset of one control flop left out, aid_ready stays unknown.
 test-fourstate: FOURSTATE_DIR = $(BUILD)/tests/fourstate
-test-fourstate: FOURSTATE_REPLACE = rtl/top/aid_in.sv=tests/cases/fourstate/aid_in.sv
-test-fourstate:
+test-fourstate: FOURSTATE_REPLACE = $(ECO_SRC)/rtl/top/aid_in.sv=tests/cases/fourstate/aid_in.sv
+test-fourstate: $(ECO_STAMP)
 	$(fourstate_files)
 	! $(call fourstate_run,$(FOURSTATE_DIR)/files.f,$(FOURSTATE_DIR)/run.log)
 	grep -m 2 'fourstate: aid_ready unknown after the resets' $(FOURSTATE_DIR)/run.log
@@ -67,7 +67,7 @@ test-fourstate:
 include tools/reset_domains.mk
 
 RESET_DOMAINS_DIR = $(BUILD)/reset_domains
-RESET_DOMAINS_RTL = $(PACKAGE) $(COMMON_RTL) $(TILE_RTL) $(TOP_RTL)
+RESET_DOMAINS_RTL = $(RELEASE_RTL)
 RESET_DOMAINS_ARGS = --domain clk_core:rst_core_n --domain clk_smp:rst_smp_n --domain clk_ring:rst_ring_n \
                      --static test_mode --clock-gate ICGx1_ASAP7_75t_R:CLK
 
@@ -76,7 +76,7 @@ reset_domains_check = $(PYTHON) scripts/reset_domains.py $(RESET_DOMAINS_DIR)/$(
                       --cells $(RESET_DOMAINS_DIR)/$(1)_cells.json --removed $(RESET_DOMAINS_DIR)/$(1)_removed.txt
 
 .PHONY: reset-domains test-reset-domains
-reset-domains: $(TECH_TCL)
+reset-domains: $(TECH_TCL) $(ECO_STAMP)
 	@mkdir -p $(RESET_DOMAINS_DIR)
 	$(call reset_domains_netlist,l2c_corr,$(RESET_DOMAINS_RTL),$(RESET_DOMAINS_DIR))
 	set -o pipefail; $(call reset_domains_check,l2c_corr) $(RESET_DOMAINS_ARGS) | tee $(RESET_DOMAINS_DIR)/l2c_corr.rpt

@@ -25,13 +25,15 @@ HANDOFF_CHECKS = $(foreach block,$(BLOCKS),$(block)_views $(block)_netlist $(blo
 HANDOFF_RESULTS = $(addprefix $(HANDOFF_WORK)/check/,$(addsuffix .txt,$(HANDOFF_CHECKS)))
 
 .PHONY: handoff check-handoff test-handoff
-handoff: final-l2c_corr vt-mix $(HANDOFF)/readback.rpt
+handoff: final-corr_tile eco vt-mix $(HANDOFF)/readback.rpt
 
 check-handoff: $(HANDOFF)/readback.rpt
 
-# $(call handoff_session,BLOCK,SCRIPT,LOG,ENVIRONMENT)
+# $(call handoff_session,BLOCK,SCRIPT,LOG,ENVIRONMENT). Each session reads the
+# final database of its level.
 handoff_session = FLOW_BLOCK=$(1) FLOW_BLOCK_DIR=$(BUILD)/$(1) FLOW_TECH=$(TECH_TCL) FLOW_THREADS=$(PNR_THREADS) \
-	FLOW_TILE_VIEWS=$(TILE_VIEWS) HANDOFF_DIR=$(HANDOFF)/$(1) $(4) $(PNR_RUN) $(2) > $(3) 2>&1
+	FLOW_TILE_VIEWS=$(TILE_VIEWS) HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_FINAL_DIR=$(FINAL_DIR_$(1)) \
+	HANDOFF_FINAL_STAGE=$(basename $(notdir $(FINAL_DB_$(1)))) $(4) $(PNR_RUN) $(2) > $(3) 2>&1
 
 # $(call handoff_run,BLOCK,SCRIPT,LOG,ENVIRONMENT)
 define handoff_run
@@ -51,22 +53,22 @@ define handoff_check
 endef
 
 # The top's sessions read the tile's views, and its checks the handed-off copies.
-HANDOFF_DB_corr_tile = $(PNR_DIR_corr_tile)/5_route.odb
-HANDOFF_DB_l2c_corr = $(PNR_DIR_l2c_corr)/5_route.odb $(TILE_VIEW_FILES)
+HANDOFF_DB_corr_tile = $(FINAL_DB_corr_tile)
+HANDOFF_DB_l2c_corr = $(FINAL_DB_l2c_corr) $(TILE_VIEW_FILES)
 HANDOFF_TILE_VIEWS = $(addprefix $(HANDOFF)/corr_tile/corr_tile,.lef _ss.lib _ff.lib)
 HANDOFF_CHECK_INPUTS_corr_tile = $(HANDOFF_DB_corr_tile) flow/lib/handoff_check.tcl
 HANDOFF_CHECK_INPUTS_l2c_corr = $(HANDOFF_DB_l2c_corr) $(HANDOFF_TILE_VIEWS) flow/lib/handoff_check.tcl
 
 # LAYOUT, PARASITICS, NETLISTS, CONSTRAINTS
 define handoff_rules
-$(HANDOFF)/$(1)/$(1).gds: $(PNR_DIR_$(1))/6_final.gds
+$(HANDOFF)/$(1)/$(1).gds: $(FINAL_DIR_$(1))/6_final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-# The route stage writes the SPEF beside its database.
-$(HANDOFF)/$(1)/$(1).spef: $(PNR_DIR_$(1))/5_route.odb
+# The route and ECO stages write the SPEF beside their databases.
+$(HANDOFF)/$(1)/$(1).spef: $(FINAL_DB_$(1))
 	@mkdir -p $$(@D)
-	cp $(PNR_DIR_$(1))/6_final.spef $$@
+	cp $(FINAL_DIR_$(1))/6_final.spef $$@
 
 $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_physical.v &: $$(HANDOFF_DB_$(1)) flow/lib/handoff_views.tcl
 	$$(call handoff_run,$(1),flow/lib/handoff_views.tcl,$(1)_netlist,HANDOFF_VIEW=netlist)
@@ -150,7 +152,8 @@ $(HANDOFF)/readback.rpt: $(HANDOFF_VIEWS) $(HANDOFF_RESULTS) scripts/handoff_che
 	@mkdir -p $(HANDOFF_WORK)
 	$(PYTHON) scripts/handoff_check.py --handoff $(HANDOFF) --results $(HANDOFF_WORK)/check --build $(BUILD) \
 	  --signoff $(HANDOFF_SIGNOFF) --platform $(ASAP7_PLATFORM) --work $(HANDOFF_WORK) \
-	  --tolerance $(HANDOFF_TOLERANCE) --report $(HANDOFF_WORK)/readback.rpt
+	  --tolerance $(HANDOFF_TOLERANCE) --report $(HANDOFF_WORK)/readback.rpt \
+	  --final l2c_corr=$(FINAL_DIR_l2c_corr):$(basename $(notdir $(FINAL_DB_l2c_corr)))
 	cp $(HANDOFF_WORK)/readback.rpt $@
 
 # The read-back must fail on an SDC that sources sign-off's arrival

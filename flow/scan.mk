@@ -9,13 +9,14 @@ $(STAMPS)/scan-stitch.sha: FORCE
 $(foreach block,$(BLOCKS),$(eval $(PNR_DIR_$(block))/3_place.odb $(PNR_DIR_$(block))/4_cts.odb: $(STAMPS)/scan-stitch.sha))
 
 # SCAN SHIFT SIMULATION
-# Each level's routed netlist shifts a random pattern through every chain of
-# its chain report, which the clock-tree stage writes with the final order.
+# Each level's final netlist shifts a random pattern through every chain of
+# its chain report, which the clock-tree stage writes with the final order
+# and the top's ECO stage updates.
 # The top takes the tile's netlist for its four macros.
 SCAN_LIBERTY = $(sort $(wildcard $(BUILD)/tech/lib/tt/*.lib))
 SCAN_MODELS = $(sort $(wildcard tb/macros/*.sv))
-SCAN_NETLISTS_corr_tile = $(PNR_DIR_corr_tile)/6_final.v
-SCAN_NETLISTS_l2c_corr = $(PNR_DIR_l2c_corr)/6_final.v $(PNR_DIR_corr_tile)/6_final.v
+SCAN_NETLISTS_corr_tile = $(FINAL_DIR_corr_tile)/6_final.v
+SCAN_NETLISTS_l2c_corr = $(FINAL_DIR_l2c_corr)/6_final.v $(FINAL_DIR_corr_tile)/6_final.v
 
 # $(call scan_bench,FOLDER,TOP,NETLISTS,REPORT)
 define scan_bench
@@ -28,8 +29,8 @@ endef
 
 define scan_rules
 .PHONY: scan-sim-$(1)
-scan-sim-$(1): $(PNR_DIR_$(1))/5_route.odb $(if $(filter l2c_corr,$(1)),$(PNR_DIR_corr_tile)/5_route.odb)
-	$$(call scan_bench,$(BUILD)/$(1)/scan_sim,$(1),$(SCAN_NETLISTS_$(1)),$(PNR_DIR_$(1))/reports/scan_chains.rpt)
+scan-sim-$(1): $(FINAL_DB_$(1)) $(if $(filter l2c_corr,$(1)),$(FINAL_DB_corr_tile))
+	$$(call scan_bench,$(BUILD)/$(1)/scan_sim,$(1),$(SCAN_NETLISTS_$(1)),$(FINAL_DIR_$(1))/reports/scan_chains.rpt)
 	$(BUILD)/$(1)/scan_sim/obj/Vscan_shift_tb $$(SCAN_SIM_RUN_FLAGS) > $(BUILD)/$(1)/scan_sim/run.log 2>&1; \
 	  status=$$$$?; grep -E '^(FAIL|scan:)' $(BUILD)/$(1)/scan_sim/run.log || tail -n 20 $(BUILD)/$(1)/scan_sim/run.log; \
 	  exit $$$$status

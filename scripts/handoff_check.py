@@ -147,7 +147,14 @@ def main():
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--tolerance", type=float, default=3.0, help="ps")
     parser.add_argument("--report", type=Path, required=True)
+    parser.add_argument("--final", action="append", default=[],
+                        help="BLOCK=FOLDER:STAGE of a level whose final layout is not its route")
     args = parser.parse_args()
+    finals = {}
+    for entry in args.final:
+        block, place = entry.split("=", 1)
+        folder, stage = place.rsplit(":", 1)
+        finals[block] = (Path(folder), stage)
 
     check = Check()
     comparison = []
@@ -204,7 +211,8 @@ def main():
         # arrival procedures in the same timer, and sign-off's own. Where the
         # constraints miss sign-off too, the gap is the timers' and is noted.
         spef = prefix / f"{block}.spef"
-        flow_report = args.build / block / "pnr" / "reports" / "5_route_timing.rpt"
+        final_dir, final_stage = finals.get(block, (args.build / block / "pnr", "5_route"))
+        flow_report = final_dir / "reports" / f"{final_stage}_timing.rpt"
         flow_slack = {}
         if flow_report.is_file():
             flow_slack = {(corner, side): float(value) for corner, side, value in FLOW_SLACK.findall(flow_report.read_text())}
@@ -214,7 +222,7 @@ def main():
             check.add(signoff_json, "-", False, "no sign-off report to compare with")
         else:
             report = json.loads(signoff_json.read_text())
-            routed_def = (args.build / block / "pnr" / "6_final.def").resolve()
+            routed_def = (final_dir / "6_final.def").resolve()
             hashes = [value for name, value in report.get("inputs", {}).items() if Path(name).resolve() == routed_def]
             if hashes != [sha256(routed_def)]:
                 check.add(signoff_json, "-", False, f"sign-off did not read the routed {routed_def}")

@@ -1,5 +1,9 @@
 source [file join [file dirname [info script]] common.tcl]
 
+# The level's final database: the route, or the top's ECO
+set pnr_dir [setting HANDOFF_FINAL_DIR $pnr_dir]
+set final_stage [setting HANDOFF_FINAL_STAGE 5_route]
+
 set check [setting HANDOFF_CHECK]
 set handoff_dir [setting HANDOFF_DIR]
 set result_file [setting HANDOFF_RESULT]
@@ -189,7 +193,7 @@ if {$check eq "timing"} {
     }
 
     # The arrival procedures measure the tree, so they need the parasitics.
-    load_stage 5_route $corner
+    load_stage $final_stage $corner
     if {$arrival} {
         set ::clock_tree_built 1
         quiet_run "read_spef [file tail $spef]" [list read_spef $spef]

@@ -1,5 +1,9 @@
 source [file join [file dirname [info script]] common.tcl]
 
+# The level's final database: the route, or the top's ECO
+set pnr_dir [setting HANDOFF_FINAL_DIR $pnr_dir]
+set final_stage [setting HANDOFF_FINAL_STAGE 5_route]
+
 set source_sdc [setting FLOW_SDC]
 set out_sdc [setting HANDOFF_SDC]
 set spef [setting HANDOFF_SPEF $pnr_dir/6_final.spef]
@@ -7,7 +11,7 @@ set spef [setting HANDOFF_SPEF $pnr_dir/6_final.spef]
 # ROUTED LAYOUT
 # Every corner is loaded, so each reference pin is the register nearest the
 # mean clock arrival at all of them.
-load_stage 5_route $timing_corners
+load_stage $final_stage $timing_corners
 foreach corner $timing_corners {
     read_spef -corner $corner $spef
 }

@@ -1,5 +1,9 @@
 source [file join [file dirname [info script]] common.tcl]
 
+# The level's final database: the route, or the top's ECO
+set pnr_dir [setting HANDOFF_FINAL_DIR $pnr_dir]
+set final_stage [setting HANDOFF_FINAL_STAGE 5_route]
+
 set view [setting HANDOFF_VIEW]
 set out_dir [setting HANDOFF_DIR]
 file mkdir $out_dir
@@ -8,7 +12,7 @@ file mkdir $out_dir
 # Fill and taps have no function, so the logical netlist leaves out every
 # master of the kinds that the kit marks as spacer, tap or end cap.
 if {$view eq "netlist"} {
-    load_stage 5_route
+    load_stage $final_stage
     write_verilog $out_dir/${block}_physical.v
     set physical {}
     foreach lib [[ord::get_db] getLibs] {
@@ -31,7 +35,7 @@ if {$view eq "netlist"} {
 
 # ABSTRACT
 if {$view eq "abstract"} {
-    load_stage 5_route
+    load_stage $final_stage
     write_abstract_lef -bloat_occupied_layers $out_dir/$block.lef
     exit
 }
@@ -41,7 +45,7 @@ if {$view eq "abstract"} {
 # that its port loads are timed with them.
 if {$view eq "liberty"} {
     set corner [setting FLOW_CORNER]
-    load_stage 5_route $corner
+    load_stage $final_stage $corner
     set ::clock_tree_built 1
     read_constraints
     read_spef [setting HANDOFF_SPEF $pnr_dir/6_final.spef]
