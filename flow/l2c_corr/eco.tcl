@@ -14,4 +14,4 @@ set eco_scan_places {{u_smp_front.drops\[0\]$_DFFE_PP_} u_smp_front.drop_gray*}
 # cells keep two free sites on either side, in the crowded middle of the top.
 set eco_near {u_buf_writer.u_drop_sync* u_buf_writer.overflow*}
 set eco_padding 2
-set eco_leaf_sinks 4
+set eco_leaf_sinks 16

@@ -434,34 +434,58 @@ foreach inst $new_cells {
 }
 place_near_neighbours $unplaced
 
-# Each new register takes the clock net of the nearest register of the start
-# that shares its clock in the new synthesis. A leaf takes a few new sinks
-# at most, so that its arrival and the hold of its registers hardly move.
-set leaf_sinks {}
+# CLOCKS
+# New registers of one clock get leaves of their own, a buffer for at most
+# eco_leaf_sinks of them at their centre. Each such buffer is a copy of the
+# nearest leaf buffer of a register of the start that shares the new
+# register's clock in the new synthesis, and hangs on the same net, so that
+# its arrival is that of its neighbours and no leaf of the start changes.
+legalize_new
+set groups {}
 dict for {name peers} $register_peers {
     set inst [find_inst $name]
     lassign [$inst getLocation] x y
     set best {}
-    foreach peer $peers {
-        set peer_net [[[find_inst $peer] findITerm CLK] getNet]
-        if {[dict exists $leaf_sinks [$peer_net getName]]
-                && [dict get $leaf_sinks [$peer_net getName]] >= $eco_leaf_sinks} {
-            continue
-        }
-        lassign [[find_inst $peer] getLocation] peer_x peer_y
-        set distance [expr {abs($peer_x - $x) + abs($peer_y - $y)}]
+    foreach peer [lsort -unique $peers] {
+        set leaf [[[find_inst $peer] findITerm CLK] getNet]
+        lassign [[[$leaf getFirstOutput] getInst] getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {![llength $best] || $distance < [lindex $best 0]} {
-            set best [list $distance $peer]
+            set best [list $distance [[$leaf getFirstOutput] getInst]]
         }
     }
-    if {![llength $best]} {
-        error "eco: no clock leaf left for $name"
+    set clock [[[[lindex $best 1] findITerm A] getNet] getName]
+    dict lappend groups $clock [list $inst [lindex $best 1]]
+}
+
+set leaf_count 0
+dict for {clock members} $groups {
+    for {set first 0} {$first < [llength $members]} {incr first $eco_leaf_sinks} {
+        set group [lrange $members $first [expr {$first + $eco_leaf_sinks - 1}]]
+        set sum_x 0
+        set sum_y 0
+        foreach member $group {
+            lassign [[lindex $member 0] getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set model [lindex $group 0 1]
+        set buffer [odb::dbInst_create $odb_block [$model getMaster] ${eco_prefix}_clkbuf_$leaf_count]
+        set leaf [odb::dbNet_create $odb_block ${eco_prefix}_clknet_$leaf_count]
+        $leaf setSigType CLOCK
+        [$buffer findITerm A] connect [$odb_block findNet $clock]
+        [$buffer getFirstOutput] connect $leaf
+        $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        foreach member $group {
+            [[lindex $member 0] findITerm CLK] connect $leaf
+        }
+        lappend new_cells $buffer
+        dict set touched_nets $clock 1
+        dict set touched_nets [$leaf getName] 1
+        puts "eco: [llength $group] registers on [$leaf getName], fed from $clock like [$model getName]"
+        incr leaf_count
     }
-    set clock_net [[[find_inst [lindex $best 1]] findITerm CLK] getNet]
-    dict incr leaf_sinks [$clock_net getName]
-    [$inst findITerm CLK] connect $clock_net
-    dict set touched_nets [$clock_net getName] 1
-    puts "eco: $name on [$clock_net getName], as [lindex $best 1]"
 }
 global_connect
 legalize_new
