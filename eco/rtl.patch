@@ -1,8 +1,7 @@
-diff --git a/rtl/top/buf_writer.sv b/rtl/top/buf_writer.sv
-index 8806479..bb27173 100644
+diff -ruN a/rtl/top/buf_writer.sv b/rtl/top/buf_writer.sv
 --- a/rtl/top/buf_writer.sv
 +++ b/rtl/top/buf_writer.sv
-@@ -14,7 +14,8 @@ module buf_writer (
+@@ -14,7 +14,8 @@
    // FIFO
    input  logic [2:0]       wr_gray,
    output logic [2:0]       rd_gray,
@@ -12,7 +11,7 @@ index 8806479..bb27173 100644
  
    // BUFFER WRITE
    input  logic             slot_odd,
-@@ -92,7 +93,7 @@ module buf_writer (
+@@ -92,7 +93,7 @@
    end
  
    // SAMPLE COUNT
@@ -21,7 +20,7 @@ index 8806479..bb27173 100644
    logic [28:0] entry_count;                   // sample count / 8
    logic [2:0]  slot;
  
-@@ -111,16 +112,32 @@ module buf_writer (
+@@ -111,16 +112,34 @@
      end
    end
  
@@ -29,8 +28,12 @@ index 8806479..bb27173 100644
 -  logic [16:0] overflow_sum;
 +  // SMP_OVERFLOW
 +  // The write half's Gray count returns to 0 in a core reset before the acknowledge that lets
-+  // this half run, so it is taken over only while running.
++  // this half run, so it is taken over only while running. Its binary value takes four levels
++  // of XOR, where a chain of fifteen would fill the clock period.
 +  logic [15:0] drop_gray_sync;
++  logic [15:0] drop_half;
++  logic [15:0] drop_quarter;
++  logic [15:0] drop_eighth;
 +  logic [15:0] drop_count;
  
 -  assign overflow_sum = 17'(overflow) + 17'(entry[33:32]);
@@ -42,12 +45,10 @@ index 8806479..bb27173 100644
 +    .q         (drop_gray_sync)
 +  );
 +
-+  always_comb begin
-+    drop_count[15] = drop_gray_sync[15];
-+    for (int i = 14; i >= 0; i--) begin
-+      drop_count[i] = drop_count[i + 1] ^ drop_gray_sync[i];
-+    end
-+  end
++  assign drop_half = drop_gray_sync ^ (drop_gray_sync >> 1);
++  assign drop_quarter = drop_half ^ (drop_half >> 2);
++  assign drop_eighth = drop_quarter ^ (drop_quarter >> 4);
++  assign drop_count = drop_eighth ^ (drop_eighth >> 8);
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
@@ -59,11 +60,10 @@ index 8806479..bb27173 100644
      end
    end
  
-diff --git a/rtl/top/l2c_corr.sv b/rtl/top/l2c_corr.sv
-index cd89e40..ad9ac02 100644
+diff -ruN a/rtl/top/l2c_corr.sv b/rtl/top/l2c_corr.sv
 --- a/rtl/top/l2c_corr.sv
 +++ b/rtl/top/l2c_corr.sv
-@@ -82,7 +82,8 @@ module l2c_corr
+@@ -82,7 +82,8 @@
    // SAMPLE PATH
    logic [2:0]       wr_gray;
    logic [2:0]       rd_gray;
@@ -73,7 +73,7 @@ index cd89e40..ad9ac02 100644
    logic             slot_odd;
    logic             wr_en;
    logic [1:0]       wr_bank;
-@@ -106,7 +107,8 @@ module l2c_corr
+@@ -106,7 +107,8 @@
      .smp_strobe      (smp_strobe),
      .wr_gray         (wr_gray),
      .rd_gray         (rd_gray),
@@ -83,7 +83,7 @@ index cd89e40..ad9ac02 100644
    );
  
    buf_writer u_buf_writer (
-@@ -121,6 +123,7 @@ module l2c_corr
+@@ -121,6 +123,7 @@
      .wr_gray         (wr_gray),
      .rd_gray         (rd_gray),
      .entries         (fifo_entries),
@@ -91,11 +91,10 @@ index cd89e40..ad9ac02 100644
      .slot_odd        (slot_odd),
      .wr_en           (wr_en),
      .wr_bank         (wr_bank),
-diff --git a/rtl/top/smp_front.sv b/rtl/top/smp_front.sv
-index fcd0077..d3dc3db 100644
+diff -ruN a/rtl/top/smp_front.sv b/rtl/top/smp_front.sv
 --- a/rtl/top/smp_front.sv
 +++ b/rtl/top/smp_front.sv
-@@ -18,7 +18,8 @@ module smp_front (
+@@ -18,7 +18,8 @@
    // FIFO
    output logic [2:0]       wr_gray,           // published write pointer
    input  logic [2:0]       rd_gray,           // published read pointer, from clk_core
@@ -105,7 +104,7 @@ index fcd0077..d3dc3db 100644
  );
  
    // RESETS
-@@ -127,20 +128,35 @@ module smp_front (
+@@ -127,20 +128,36 @@
    end
  
    // OVERFLOW
@@ -115,15 +114,16 @@ index fcd0077..d3dc3db 100644
 +  // FIFO fills only while clk_core is stopped or slowed, when the read half cannot follow it.
 +  // Like the write pointer, it keeps its value through this domain's own reset and returns to 0
 +  // only in a core reset, which clears SMP_OVERFLOW too.
++  logic [15:0] drop_half;
++  logic [15:0] drop_quarter;
++  logic [15:0] drop_eighth;
 +  logic [15:0] drop_count;                    // binary value of drop_gray
 +  logic [15:0] drop_next;
 +
-+  always_comb begin
-+    drop_count[15] = drop_gray[15];
-+    for (int i = 14; i >= 0; i--) begin
-+      drop_count[i] = drop_count[i + 1] ^ drop_gray[i];
-+    end
-+  end
++  assign drop_half = drop_gray ^ (drop_gray >> 1);
++  assign drop_quarter = drop_half ^ (drop_half >> 2);
++  assign drop_eighth = drop_quarter ^ (drop_quarter >> 4);
++  assign drop_count = drop_eighth ^ (drop_eighth >> 8);
 +
 +  assign drop_next = drop_count + 16'(drop_count != 16'hFFFF);
  
@@ -147,7 +147,7 @@ index fcd0077..d3dc3db 100644
  
      clk_gate u_gate (
        .clk       (clk),
-@@ -150,7 +166,7 @@ module smp_front (
+@@ -150,7 +167,7 @@
      );
  
      always_ff @(posedge entry_clk) begin

@@ -17,7 +17,7 @@ gds = "$build/l2c_corr/eco/6_final.gds"
 start = "$build/l2c_corr/pnr/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-    "u_smp_front.drop_gray*", "u_buf_writer.u_drop_sync.*", "u_smp_front.drops*",
+    "u_smp_front.drop_gray*", "u_buf_writer.u_drop_sync.*", "eco_1_1_clkbuf_*", "u_smp_front.drops*",
     "u_smp_front.g_entry[*].entry[32]*", "u_smp_front.g_entry[*].entry[33]*",
     "clkbuf_leaf_6__07915_", "clkbuf_leaf_6__07918_", "clkbuf_leaf_7__07915_", "clkbuf_leaf_7__07916_",
     "clkbuf_leaf_7__07918_", "clkbuf_leaf_8__07916_", "clkbuf_leaf_10__07917_",
