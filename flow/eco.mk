@@ -4,7 +4,7 @@
 # The patches in eco/ change a copy of the RTL, the testbench and the model;
 # the copy's synthesis gives the cones that the stage copies into the layout.
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := $(sort $(shell find rtl tb model -type f ! -path '*/__pycache__/*'))
+ECO_COPIED := $(sort $(shell find rtl tb model tests/cases -type f ! -path '*/__pycache__/*'))
 
 $(STAMPS)/eco-src.sha: FORCE
 	$(call stamp,$(ECO_COPIED) $(ECO_PATCHES),)
