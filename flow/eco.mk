@@ -27,9 +27,9 @@ ECO_DIR := $(FINAL_DIR_l2c_corr)
 ECO_NETLIST := $(ECO_DIR)/synth/l2c_corr.v
 ECO_SYNTH_RTL = $(addprefix $(ECO_SRC)/,$(PACKAGE) $(SYNTH_SOURCES_l2c_corr))
 
-$(STAMPS)/eco-synth.sha: FORCE $(STAMPS)/tech.sha $(TILE_VIEW_FILES)
-	$(call stamp,$(STAMPS)/eco-src.sha constraints/l2c_corr_func.sdc $(SYNTH_SCRIPT) $(TILE_VIEW_LIB) \
-	  $(STAMPS)/tech.sha,$(SYNTH_RESETS_l2c_corr))
+$(STAMPS)/eco-synth.sha: FORCE $(STAMPS)/tech.sha $(TILE_VIEW_FILES) $(ECO_SRC)/patches.txt
+	$(call stamp,$(ECO_SYNTH_RTL) constraints/l2c_corr_func.sdc $(SYNTH_SCRIPT) $(TILE_VIEW_LIB) \
+	  $(STAMPS)/tech.sha,$(SYNTH_BLACKBOXES_l2c_corr) $(SYNTH_RESETS_l2c_corr))
 
 $(ECO_NETLIST): $(STAMPS)/eco-synth.sha $(ECO_SRC)/patches.txt $(TECH_TCL)
 	@mkdir -p $(@D)
