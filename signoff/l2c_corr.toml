@@ -96,6 +96,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after placement"
 
+# FAULTS
+# Without the fix's patch the copy runs the RTL of release 1.0, whose
+# SMP_OVERFLOW the bench's FIFO-loss case must find wrong.
+[[fault]]
+patch = "tests/cases/faults/release_1_0_overflow.patch"
+build = "make eco-src"
+fails = "bench:run/test=resets"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
