@@ -5,8 +5,9 @@ The plan was reviewed before design work by readers who had no part in it
 and got only the requirements and the plan. Each row is a fault shown with a
 failing case. The plan carries every fix. The last column names the bench run
 (``+test=NAME`` of ``tb/l2c_tb.sv``) or flow run that covers the row. R12 to
-R15 came up while the specification was written, and R16 to R18 in a second
-review of the plan after the first layout.
+R15 came up while the specification was written, R16 to R18 in a second
+review of the plan after the first layout, and R19 after release 1.0, as the
+functional fix of release 1.1 (``runs/eco_1_1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -178,3 +179,34 @@ review of the plan after the first layout.
      - ``track`` (a channel reassigned while its record waits, and a loop
        state write during an update, both failing on the earlier RTL);
        headers checked in every run.
+   * - R19
+     - ``SMP_OVERFLOW`` added a 2-bit loss count carried in the next FIFO
+       entry that fitted, so a run of more than three lost entries counted
+       as three, and losses still in the FIFO at a sample reset were not
+       counted at all. After a front-end burst with ``clk_core`` stopped,
+       the register read 3 where hundreds of entries were lost, and a
+       search or tracking pass over the gap gave a code phase with no
+       warning.
+     - serious
+     - Release 1.1, made as an ECO on release 1.0's layout. A 16-bit Gray
+       count of lost entries, saturating at ``0xFFFF``, is kept on
+       ``clk_smp`` (``u_smp_front.drop_gray``, 16 registers added). Like the
+       write pointer it keeps its value through a sample reset and returns
+       to 0 in a core reset. A two-flop synchronizer takes it into
+       ``clk_core`` (``u_buf_writer.u_drop_sync``, 32 registers added), and
+       ``SMP_OVERFLOW`` (``u_buf_writer.overflow``, 16 registers on
+       ``clk_core``) loads its binary value while the core half runs. The
+       ``drops`` field goes (``u_smp_front.drops`` and bits 32 and 33 of
+       the four FIFO entries, 10 registers on ``clk_smp``), so entries are
+       32 bits. The new crossing has its own synchronizer entry in the
+       sign-off configuration. In the same release the RTL's concurrent
+       checks start from a count of clock edges since reset in place of a
+       ``##8`` delay, which started a thread every cycle and took half the
+       bench's simulation time. The checks are not synthesized, and both
+       levels' netlists are unchanged by it.
+     - ``resets``: runs of 1, 3, 4, 300 and 65,540 lost entries with
+       ``clk_core`` stopped, a sample reset held by the stopped clock and
+       one with it running, and core resets with the clock running and
+       stopped, each followed by exact reads of ``SMP_OVERFLOW`` and
+       ``SAMPLE_COUNT``; it fails nine times on the 1.0 RTL. The model's
+       ``SampleFifo`` tests; crossings in sign-off.

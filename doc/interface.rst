@@ -113,8 +113,13 @@ buffer. A word is written once its 64 samples are in.
 
 While ``rst_smp_n`` or ``rst_core_n`` is asserted, and until the reset
 handshake of the sample FIFO has ended, strobed samples are dropped. Samples
-are also dropped, eight at a time, while the crossing FIFO is full, which is
-counted in ``SMP_OVERFLOW``.
+are also dropped, eight at a time, when an entry is complete while the
+crossing FIFO is full. ``SMP_OVERFLOW`` counts every such lost entry. At the
+clock periods of the specification the FIFO never fills; it fills only while
+``clk_core`` is stopped or much slower than ``clk_smp``. A lost entry reaches
+``SMP_OVERFLOW`` within four ``clk_core`` edges, or once ``clk_core`` runs
+again. Entries lost before a sample reset are still counted after it, and a
+core reset clears the count. Samples dropped during a reset are not counted.
 
 L1 aid
 ------
@@ -342,9 +347,7 @@ The register bus has 16-bit addresses and 32-bit data.
    * - ``0x0006``
      - ``SMP_OVERFLOW``
      - R
-     - FIFO entries dropped, saturating at ``0xFFFF``; losses are carried with
-       the next entry that fits, so a run of more than three lost entries
-       counts as three
+     - FIFO entries lost while the FIFO was full, saturating at ``0xFFFF``
    * - ``0x0007``
      - ``AID_DROPS``
      - R

@@ -47,7 +47,10 @@ Sample buffer and replay
 Samples are 4 bits (``interface.rst``). ``smp_front`` packs eight of them
 into a 32-bit entry, sample ``i`` of the entry at bits ``[4i+3:4i]``, and
 passes it through a 4-entry asynchronous FIFO with Gray-coded pointers into
-``clk_core``. ``buf_writer`` places eight entries into a 256-bit word (entry
+``clk_core``. An entry completed while the FIFO is full is lost and steps a
+16-bit Gray count on ``clk_smp``, which ``buf_writer`` takes through a
+two-flop synchronizer as ``SMP_OVERFLOW``. The count keeps its value through
+a sample reset and returns to 0 in a core reset, like the write pointer. ``buf_writer`` places eight entries into a 256-bit word (entry
 ``e`` at bits ``[32e+31:32e]``) and writes it into the buffer in the next odd
 slot. The buffer holds 1,024 words in four ``fakeram7_256x256``: word ``w``
 is at row ``w[9:2]`` of bank ``w[1:0]``.
