@@ -13,6 +13,39 @@ Ports, records and registers are described in *Interface of the L2C
 correlator*, and the floorplan, budgets and grids are derived in *L2C
 correlator: specification* (Floorplan, Tile port budgets).
 
+Release 1.1
+-----------
+
+Release 1.1 changes one register's behaviour: ``SMP_OVERFLOW`` counts every
+entry lost to a full sample FIFO, saturating at ``0xFFFF``, where release 1.0
+counted a run of more than three as three (*Interface of the L2C
+correlator*, Registers). The fix was made as an ECO on release 1.0's routed
+top, so the block's outline, pins, pin order, cell placement and clock tree
+are those of release 1.0, apart from the cells that the ECO added or
+removed (``runs/eco_1_1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - View
+     - Release 1.1 against 1.0
+   * - ``l2c_corr.gds``, ``l2c_corr.v``, ``l2c_corr_physical.v``,
+       ``l2c_corr.spef``, ``l2c_corr_ss.lib``, ``l2c_corr_ff.lib``,
+       ``l2c_corr_func.sdc``, ``l2c_corr_shift.sdc``
+     - new: take them again
+   * - ``l2c_corr.lef``
+     - unchanged
+   * - every ``corr_tile`` view
+     - unchanged
+   * - ``tech_setup.py``
+     - unchanged
+   * - ``vt_mix.rpt``
+     - new, with the top's added cells
+
+Scan chain 60 (``clk_smp``) is 190 flops long, six more than in release 1.0.
+The other chains are unchanged.
+
 Views
 -----
 
@@ -404,8 +437,8 @@ Timing with the views
 ---------------------
 
 Read back in the router's timer, one corner a session, the handed-off SDCs
-give these worst slacks on the layouts of the release run (commit
-``ad7500c``), with the handed-off SPEF and with the parasitics that sign-off
+give these worst slacks on the layouts of the release run of release 1.1
+(commit ``4533019``), with the handed-off SPEF and with the parasitics that sign-off
 extracts itself, with via resistances:
 
 .. list-table::
@@ -419,16 +452,16 @@ extracts itself, with via resistances:
      - Hold at FF (ps), sign-off
    * - ``l2c_corr``
      - ``func``
-     - 60.1
+     - 55.2
      - 72.2
-     - 3.6
-     - 6.2
+     - 3.8
+     - 4.8
    * - ``l2c_corr``
      - ``shift``
-     - 187.8
-     - 191.5
-     - 3.6
-     - 6.2
+     - 537.9
+     - 547.5
+     - 3.8
+     - 4.8
    * - ``corr_tile``
      - ``func``
      - 62.7
@@ -442,8 +475,9 @@ extracts itself, with via resistances:
      - 12.3
      - 12.9
 
-Sign-off's own extraction gives up to 10 ps more setup and 1.2 ps more hold
-than the handed-off SPEF. Two points are worth knowing when the block is
+Sign-off's own extraction gives up to 15 ps more setup and 1 ps more hold
+than the handed-off SPEF. The top's worst ``shift`` path of release 1.0, from
+bit 32 of a FIFO entry to ``SMP_OVERFLOW``, went with the ECO. Two points are worth knowing when the block is
 timed with another tool:
 
 - OpenSTA, as OpenROAD runs it with the kit's Liberty, passes no clock edge
@@ -462,8 +496,8 @@ the block itself.
 Open items
 ----------
 
-Both levels are signed off (release run of commit ``ad7500c``) and the
-project's pending list is empty. What integration must still do:
+Both levels of release 1.1 are signed off (release run of commit
+``4533019``) and the project's pending list is empty. What integration must still do:
 
 - replace the empty SRAM cells with the memory's own GDS and run DRC and LVS
   again, since the block's DRC took the SRAMs as black boxes with their LEF

@@ -7,8 +7,9 @@ flow's reports unless the sign-off column says otherwise. A dash means the
 run did not reach that stage. Records: ``synth_columns.rst``,
 ``place_first.rst``, ``place_c24.rst``, ``route_first.rst``,
 ``signoff_first.rst``, ``review_cases.rst``, ``scan_hold.rst``,
-``closure.rst``, ``vt_mix.rst``, ``tech_setup.rst``, ``handoff.rst`` and
-``release.rst``; sign-off excerpts are in ``signoff/``.
+``closure.rst``, ``vt_mix.rst``, ``tech_setup.rst``, ``handoff.rst``,
+``release.rst`` and ``eco_1_1.rst``; sign-off excerpts are in
+``signoff/``.
 
 .. list-table::
    :header-rows: 1
@@ -213,3 +214,43 @@ run did not reach that stage. Records: ``synth_columns.rst``,
      - 0
      - 0
      - 24,589 placed cells
+   * - ECO of release 1.1, first route
+     - ``bfb01ff``
+     - top
+     - ECO to GDS, sign-off (clocks, electrical)
+     - +60.9 (router)
+     - 0
+     - +4.9 (router)
+     - 0
+     - 0
+     - 35 clock pins over 60 ps of slew at TT, one data pin at 0.45 ns
+   * - ECO with own leaf buffers, four XOR levels
+     - ``ff94bb2``
+     - top
+     - sign-off (clocks, slack, electrical, frozen, equiv)
+     - +72.2 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - 0
+     - 0
+     - 340 cells added, 102 removed, none moved
+   * - Release 1.1, clean checkout
+     - ``4533019``
+     - tile
+     - sign-off, release
+     - +83.0 (sign-off)
+     - 0
+     - +12.9 (sign-off)
+     - 0
+     - 0
+     - 30,563 placed cells, release 1.0's layout
+   * - Release 1.1, clean checkout
+     - ``4533019``
+     - top
+     - ECO, sign-off, release
+     - +72.2 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - 0
+     - 0
+     - 24,827 placed cells
