@@ -253,6 +253,7 @@ help:
 	@echo "make eco-src               release 1.1's RTL, testbench and model: the patches of eco/ on a copy"
 	@echo "make eco-synth             synthesis of release 1.1's top RTL"
 	@echo "make eco                   release 1.1's top: the ECO stage on release 1.0's routed top, to GDS"
+	@echo "make test-eco-start        the check of the ECO's start fails on a moved cell and a changed tile GDS"
 	@echo "make scan-sim-NAME         scan shift through every chain of a placed level"
 	@echo "make test-scan-sim         the scan shift fails on a tile netlist with a broken chain"
 	@echo "make handoff               views for chip integration in $(HANDOFF), each read back (readback.rpt)"

@@ -46,13 +46,36 @@ ECO_START := $(PNR_DIR_l2c_corr)/5_route.odb
 ECO_RELEASE_SUMS := eco/release_1_0.sha256
 ECO_START_FILES := $(PNR_DIR_l2c_corr)/6_final.def $(PNR_DIR_corr_tile)/6_final.v $(TILE_VIEW_FILES)
 
+# $(call eco_start_sums,FOLDER) prints the sums of a build folder's start.
+eco_start_sums = { cd $(1) && sha256sum $(patsubst $(BUILD)/%,%,$(ECO_START_FILES)); \
+	cd - > /dev/null && $(PYTHON) scripts/gds_digest.py --root $(1) $(1)/corr_tile/pnr/6_final.gds; }
+
 $(ECO_DIR)/start_check.txt: $(ECO_RELEASE_SUMS) $(ECO_START) $(ECO_START_FILES) $(PNR_DIR_corr_tile)/6_final.gds \
                             scripts/gds_digest.py
 	@mkdir -p $(@D)
-	{ cd $(BUILD) && sha256sum $(patsubst $(BUILD)/%,%,$(ECO_START_FILES)); \
-	  cd - > /dev/null && $(PYTHON) scripts/gds_digest.py --root $(BUILD) $(PNR_DIR_corr_tile)/6_final.gds; } > $@.new
+	$(call eco_start_sums,$(BUILD)) > $@.new
 	grep -v '^#' $(ECO_RELEASE_SUMS) | diff - $@.new
 	mv $@.new $@
+
+# A start whose top has one cell placed elsewhere and whose tile GDS has one
+# changed shape must fail the check on those two files alone.
+ECO_START_TEST := $(BUILD)/tests/eco_start
+
+.PHONY: test-eco-start
+test-eco-start: $(ECO_DIR)/start_check.txt
+	rm -rf $(ECO_START_TEST)
+	mkdir -p $(ECO_START_TEST)
+	cd $(BUILD) && cp --parents $(patsubst $(BUILD)/%,%,$(ECO_START_FILES)) corr_tile/pnr/6_final.gds \
+	  $(abspath $(ECO_START_TEST))
+	sed -i '0,/ PLACED ( \([0-9]*\) /s// PLACED ( 1\1 /' $(ECO_START_TEST)/l2c_corr/pnr/6_final.def
+	$(PYTHON) tests/cases/eco_start/move_shape.py $(ECO_START_TEST)/corr_tile/pnr/6_final.gds
+	$(call eco_start_sums,$(ECO_START_TEST)) > $(ECO_START_TEST)/sums.txt
+	grep -v '^#' $(ECO_RELEASE_SUMS) > $(ECO_START_TEST)/release.txt
+	! diff $(ECO_START_TEST)/release.txt $(ECO_START_TEST)/sums.txt > $(ECO_START_TEST)/diff.txt
+	cat $(ECO_START_TEST)/diff.txt
+	test "$$(grep -c '^>' $(ECO_START_TEST)/diff.txt)" = 2
+	grep -q '^> .*  l2c_corr/pnr/6_final.def$$' $(ECO_START_TEST)/diff.txt
+	grep -q '^> .*  corr_tile/pnr/6_final.gds (dates left out)$$' $(ECO_START_TEST)/diff.txt
 
 # ECO STAGE
 $(STAMPS)/pnr-l2c_corr-eco.sha: FORCE

@@ -121,7 +121,9 @@ release run, and the digest of the tile's GDS with its dates left out.
 
 The GDS files of two builds differ only in the dates of their library and
 structure records (984 bytes in the tile's), so they are compared by that
-digest.
+digest. ``make test-eco-start`` copies the start, places one cell of the
+top elsewhere in the DEF and moves one point of the tile's GDS by a
+database unit, and the check then fails on those two lines alone.
 
 The patch, from the stage's log and report (``reports/7_eco_changes.rpt``):
 
