@@ -320,7 +320,7 @@ chain.
    * - ``scan_in[60]``, ``scan_out[60]``
      - the top's registers on ``clk_smp``
      - ``clk_smp``
-     - 184
+     - 190
    * - ``scan_in[61]``, ``scan_out[61]``
      - the top's registers on ``clk_ring``
      - ``clk_ring``
