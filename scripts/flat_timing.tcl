@@ -4,23 +4,29 @@ proc fail {text} {
 }
 
 # SETTINGS
-# FLAT_PERIOD_SCALE, if set, scales the clk_core period.
+# FLAT_PERIOD_SCALE, if set, scales the clk_core period. FLAT_SDC and the
+# sign-off runs FLAT_TOP_RUN and FLAT_TILE_RUN select a speed grade.
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
 set corner $::env(FLAT_CORNER)
 if {$corner ni {SS FF}} { fail "unknown corner $corner" }
 set out_dir $::env(FLAT_DIR)
-set scale 1.0
-if {[info exists ::env(FLAT_PERIOD_SCALE)] && $::env(FLAT_PERIOD_SCALE) ne ""} {
-    set scale $::env(FLAT_PERIOD_SCALE)
-}
+set scale [setting FLAT_PERIOD_SCALE 1.0]
 set tiles {u_tile0 u_tile1 u_tile2 u_tile3}
 
 # INPUTS
 set tech build/tech/tech.tcl
-set top_netlist build/signoff/l2c_corr/layout/final.v
-set top_spef build/signoff/l2c_corr/parasitics/$corner.spef
-set tile_netlist build/signoff/corr_tile/layout/final.v
-set tile_spef build/signoff/corr_tile/parasitics/$corner.spef
-set sdc constraints/l2c_corr_func.sdc
+set top_run [setting FLAT_TOP_RUN build/signoff/l2c_corr]
+set tile_run [setting FLAT_TILE_RUN build/signoff/corr_tile]
+set top_netlist $top_run/layout/final.v
+set top_spef $top_run/parasitics/$corner.spef
+set tile_netlist $tile_run/layout/final.v
+set tile_spef $tile_run/parasitics/$corner.spef
+set sdc [setting FLAT_SDC constraints/l2c_corr_func.sdc]
 foreach file [list $tech $top_netlist $top_spef $tile_netlist $tile_spef $sdc] {
     if {![file isfile $file] || [file size $file] == 0} { fail "$corner missing input $file" }
 }
@@ -84,9 +90,13 @@ set report $out_dir/$corner.rpt
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 set channel [open $report w]
-puts $channel "flat l2c_corr $corner, clk_core scale $scale"
+puts $channel "flat l2c_corr $corner, $sdc, clk_core scale $scale"
 puts $channel "worst setup slack [format %.2f $setup] ps"
 puts $channel "worst hold slack [format %.2f $hold] ps"
+foreach side {max min} {
+    puts $channel [format "%s: %d failing endpoints, total negative slack %.2f ps" \
+        [expr {$side eq "max" ? "setup" : "hold"}] [sta::endpoint_violation_count $side] [total_negative_slack -$side]]
+}
 close $channel
 report_worst max "SETUP PATHS" $report
 report_worst min "HOLD PATHS" $report

@@ -1,0 +1,32 @@
+kind = "block"
+kit = "asap7"
+cells = 52000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power.macro_mw]
+fakeram_256x64 = 2.0
+fakeram7_128x64 = 1.5
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
+
+# Outline frozen at RTL freeze: 134.46 x 89.64 um, 1.5:1 at 56% utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 12000
+max = 12053
