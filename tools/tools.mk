@@ -17,3 +17,6 @@ SYNTH_RUN = $(TOOL_ENV) $(SYNTH) $(SYNTH_SCRIPT)
 
 # SIMULATION
 SIM_BUILD_FLAGS = --binary --timing -Wno-fatal -j $(SIM_THREADS)
+
+# PLACE AND ROUTE HOOKS
+ECO_REPAIR_HOOK = tools/repair.tcl
