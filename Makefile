@@ -212,19 +212,27 @@ include flow/flat.mk
 
 include flow/handoff.mk
 include flow/eco.mk
+include flow/eco_1_2.mk
 
 # SIGN-OFF
-# Every level is rebuilt to GDS, the top through release 1.0's route and the
-# ECO stage, signed off (the tile first, because the top reads its run), and
-# held to the project's own checks. All steps run, and
-# the target fails if any did. SIGNOFF_FLAGS=--record writes the figures of
-# both runs to runs/signoff.csv.
+# Every level is rebuilt to GDS through release 1.0's routes, release 1.1's
+# top ECO and release 1.2's timing ECO of both levels. Each level is signed
+# off at 900 MHz and at 1 GHz, the tile before the top, which reads its run,
+# and held to the project's own checks at both grades. The scan shift runs
+# once, since the shift clock is the same in both. All steps run, and the
+# target fails if any did. SIGNOFF_FLAGS=--record writes the figures of the
+# runs to runs/signoff.csv.
+SIGNOFF_CONFIGS := corr_tile l2c_corr corr_tile_1ghz l2c_corr_1ghz
+SIGNOFF_CHECKS := targets targets-1ghz vt-mix fourstate reset-domains flat-timing flat-timing-1ghz \
+                  scan-sim-corr_tile scan-sim-l2c_corr
+
 .PHONY: signoff
-signoff: final-corr_tile eco $(ECO_STAMP)
+signoff: final-corr_tile eco eco-1.2 $(ECO_STAMP)
 	status=0; \
-	signoff run signoff/corr_tile.toml $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/l2c_corr.toml $(SIGNOFF_FLAGS) || status=1; \
-	for check in targets vt-mix fourstate reset-domains flat-timing scan-sim-corr_tile scan-sim-l2c_corr; do \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
@@ -253,6 +261,10 @@ help:
 	@echo "make eco-src               release 1.1's RTL, testbench and model: the patches of eco/ on a copy"
 	@echo "make eco-synth             synthesis of release 1.1's top RTL"
 	@echo "make eco                   release 1.1's top: the ECO stage on release 1.0's routed top, to GDS"
+	@echo "make eco-1.2               release 1.2: the timing ECO of the tile's route and of release 1.1's top"
+	@echo "make eco-1.2-corr_tile     release 1.2's tile, with its views"
+	@echo "make flat-timing-1ghz      flat timing of the top with the tiles' netlists at 1 GHz (flat-timing: 900 MHz)"
+	@echo "make targets-1ghz          specification targets with the IR drop of the 1 GHz runs"
 	@echo "make test-eco-start        the check of the ECO's start fails on a moved cell and a changed tile GDS"
 	@echo "make scan-sim-NAME         scan shift through every chain of a placed level"
 	@echo "make test-scan-sim         the scan shift fails on a tile netlist with a broken chain"

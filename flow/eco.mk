@@ -23,7 +23,7 @@ $(ECO_SRC)/patches.txt: $(STAMPS)/eco-src.sha
 eco-src: $(ECO_SRC)/patches.txt
 
 # SYNTHESIS OF THE PATCHED RTL
-ECO_DIR := $(FINAL_DIR_l2c_corr)
+ECO_DIR := $(BUILD)/l2c_corr/eco
 ECO_NETLIST := $(ECO_DIR)/synth/l2c_corr.v
 ECO_SYNTH_RTL = $(addprefix $(ECO_SRC)/,$(PACKAGE) $(SYNTH_SOURCES_l2c_corr))
 

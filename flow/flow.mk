@@ -11,13 +11,15 @@ TILE_VIEW_FILES := $(TILE_VIEWS)/corr_tile.lef $(addprefix $(TILE_VIEWS)/corr_ti
 
 FLOW_COMMON := flow/lib/common.tcl
 
-# RELEASE 1.1
-# The tile's final layout is its route; the top's is the ECO stage's patch of
-# release 1.0's route (flow/eco.mk).
-FINAL_DIR_corr_tile = $(BUILD)/corr_tile/pnr
-FINAL_DB_corr_tile = $(FINAL_DIR_corr_tile)/5_route.odb
-FINAL_DIR_l2c_corr = $(BUILD)/l2c_corr/eco
+# RELEASES
+# Release 1.0 is the route of each level. Release 1.1 patches the top's route
+# (flow/eco.mk), and release 1.2, the final layout of both levels, repairs
+# the timing of the tile's route and of release 1.1's top (flow/eco_1_2.mk).
+FINAL_DIR_corr_tile = $(BUILD)/corr_tile/eco_1_2
+FINAL_DB_corr_tile = $(FINAL_DIR_corr_tile)/7_eco.odb
+FINAL_DIR_l2c_corr = $(BUILD)/l2c_corr/eco_1_2
 FINAL_DB_l2c_corr = $(FINAL_DIR_l2c_corr)/7_eco.odb
+FINAL_TILE_VIEWS = $(FINAL_DIR_corr_tile)/views
 
 # Files that each stage reads, apart from the databases
 FLOW_INPUTS_floorplan = flow/lib/floorplan.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl

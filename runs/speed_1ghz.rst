@@ -12,8 +12,8 @@ What was run
 ------------
 
 - ``signoff run signoff/corr_tile_1ghz.toml --only sdc,constrained,exceptions,clocks,slack``
-  and the same for ``l2c_corr_1ghz``, each with its own ``--out``, on
-  release 1.1's tile route and top ECO. The grade's SDCs
+  and the same for ``l2c_corr_1ghz``, each with its own ``--out`` and with
+  ``[files]`` on release 1.1's tile route and top ECO. The grade's SDCs
   (``constraints/*_func_1ghz.sdc``) passed ``sdc``, ``constrained``,
   ``exceptions`` and ``clocks`` at both levels on the first run.
 - ``make flat-timing-1ghz`` on the layouts and parasitics of those two runs.

@@ -2,7 +2,8 @@ source [file join [file dirname [info script]] common.tcl]
 
 set stage [setting FLOW_STAGE 3_place]
 set corner [setting FLOW_CORNER]
-set view_dir $block_dir/views
+set view_dir [setting FLOW_VIEW_DIR $block_dir/views]
+set pnr_dir [setting FLOW_VIEW_FROM $pnr_dir]
 file mkdir $view_dir
 
 # ABSTRACT
@@ -24,7 +25,7 @@ read_constraints
 if {[info exists ::clock_tree_built]} {
     set_propagated_clock [all_clocks]
 }
-if {[setting FLOW_RCX_RULES] ne "" && [string match 5_* $stage]} {
+if {[setting FLOW_RCX_RULES] ne "" && [regexp {^[57]_} $stage]} {
     set_extraction_rules_file [setting FLOW_RCX_RULES]
     extract_parasitics -for_timing
 } else {
