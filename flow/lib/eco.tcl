@@ -750,6 +750,18 @@ if {[info exists eco_changed]} {
         puts [exec cat $report_dir/$name.rpt]
     }
 
+    # Leakage at TT and SS, which the swaps to LVT raise
+    proc leakage_report {name} {
+        global report_dir
+        set file [open $report_dir/$name.rpt w]
+        foreach corner {tt ss} {
+            puts $file "corner $corner"
+            with_output_to_variable text {report_power -corner $corner -digits 4}
+            puts $file $text
+        }
+        close $file
+    }
+
     remove_fillers
     global_route -allow_congestion
     for {set round 1} {$round <= $eco_rounds} {incr round} {
@@ -760,6 +772,7 @@ if {[info exists eco_changed]} {
         extract_parasitics -for_timing
         if {$round == 1} {
             timing_report 7_eco_start_timing
+            leakage_report 7_eco_start_power
             tee -quiet -file $report_dir/7_eco_start_setup_ss.rpt \
                 {report_checks -path_delay max -scenes ss -group_path_count 20 -fields {slew cap fanout} -digits 1}
             tee -quiet -file $report_dir/7_eco_start_hold_ff.rpt \
@@ -934,6 +947,8 @@ if {[info exists eco_changed]} {
             error "eco: $name of the start moved"
         }
     }
+
+    leakage_report 7_eco_power
 
     set vt_only 0
     dict for {name master} $resized {
