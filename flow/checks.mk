@@ -5,17 +5,26 @@ include tools/fourstate.mk
 # the routed one, or the placement of a run that has not reached routing yet.
 newest = $(if $(wildcard $(1)),$(firstword $(shell ls -t $(wildcard $(1)))),$(firstword $(1)))
 
-TARGETS_TILE_DEF = $(call newest,$(addprefix $(PNR_DIR_corr_tile)/,6_final.def 4_cts.def 3_place.def))
+TARGETS_TILE_DEF = $(call newest,$(FINAL_DIR_corr_tile)/6_final.def $(addprefix $(PNR_DIR_corr_tile)/,6_final.def 4_cts.def 3_place.def))
 TARGETS_TOP_DEF = $(call newest,$(FINAL_DIR_l2c_corr)/6_final.def $(addprefix $(PNR_DIR_l2c_corr)/,6_final.def 4_cts.def 3_place.def))
 TARGETS_TOP_NETLIST = $(call newest,$(FINAL_DIR_l2c_corr)/6_final.v $(addprefix $(PNR_DIR_l2c_corr)/,6_final.v 3_place.v 3_1_gpl.v) \
                         $(SYNTH_NETLIST_l2c_corr))
 
-.PHONY: targets test-targets
-targets:
+# $(call targets_run,GRADE SUFFIX) takes the IR drop from that grade's runs.
+define targets_run
 	$(PYTHON) scripts/targets.py --tech $(TECH_TCL) --tile-setup flow/corr_tile/setup.tcl \
 	  --tile-floorplan $(PNR_DIR_corr_tile)/1_floorplan.def --tile-def $(TARGETS_TILE_DEF) \
 	  --tile-lef $(TILE_VIEWS)/corr_tile.lef --top-def $(TARGETS_TOP_DEF) --top-netlist $(TARGETS_TOP_NETLIST) \
-	  --signoff $(BUILD)/signoff --report $(BUILD)/targets.rpt
+	  --tile-limits signoff/corr_tile$(1).limits.toml --top-limits signoff/l2c_corr$(1).limits.toml \
+	  --signoff $(BUILD)/signoff --runs corr_tile$(1) l2c_corr$(1) --report $(BUILD)/targets$(1).rpt
+endef
+
+.PHONY: targets targets-1ghz test-targets
+targets:
+	$(call targets_run,)
+
+targets-1ghz:
+	$(call targets_run,_1ghz)
 
 # A top whose horizontal tile channel is 12 um wide must fail on both channel
 # rows, and on them only among the channels.

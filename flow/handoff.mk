@@ -1,8 +1,8 @@
 # HAND-OFF
 # The views that chip integration takes from the routed levels: GDS, LEF,
 # Liberty at SS and FF, netlists with and without fill and taps, SPEF and a
-# standalone SDC for each mode, with the technology set-up script and the
-# Vt-mix report. The tile's LEF and Liberty are the ones the top was built
+# standalone SDC for each mode and speed grade, with the technology set-up
+# script and the Vt-mix report. The tile's LEF and Liberty are the ones the top was built
 # with. Every view is read back, and readback.rpt is written only when all
 # of them pass. The read-back compares the SDCs with the sign-off runs of
 # both levels, which must be of the same layouts, and allows a gap of
@@ -13,11 +13,11 @@ HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 HANDOFF_VT_MIX ?= $(BUILD)/vt_mix.rpt
 HANDOFF_TOLERANCE ?= 3
 HANDOFF_TESTS ?= $(BUILD)/tests/handoff
-HANDOFF_MODES := func shift
+HANDOFF_MODES := func shift func_1ghz
 HANDOFF_CORNERS := ss ff
 
 HANDOFF_VIEWS = $(foreach block,$(BLOCKS),$(addprefix $(HANDOFF)/$(block)/$(block),\
-                  .gds .lef _ss.lib _ff.lib .v _physical.v .spef _func.sdc _shift.sdc)) \
+                  .gds .lef _ss.lib _ff.lib .v _physical.v .spef $(addprefix _,$(addsuffix .sdc,$(HANDOFF_MODES))))) \
                 $(HANDOFF)/tech_setup.py $(HANDOFF)/vt_mix.rpt
 HANDOFF_CHECKS = $(foreach block,$(BLOCKS),$(block)_views $(block)_netlist $(block)_physical \
                    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
@@ -25,14 +25,14 @@ HANDOFF_CHECKS = $(foreach block,$(BLOCKS),$(block)_views $(block)_netlist $(blo
 HANDOFF_RESULTS = $(addprefix $(HANDOFF_WORK)/check/,$(addsuffix .txt,$(HANDOFF_CHECKS)))
 
 .PHONY: handoff check-handoff test-handoff
-handoff: final-corr_tile eco vt-mix $(HANDOFF)/readback.rpt
+handoff: final-corr_tile eco eco-1.2 vt-mix $(HANDOFF)/readback.rpt
 
 check-handoff: $(HANDOFF)/readback.rpt
 
 # $(call handoff_session,BLOCK,SCRIPT,LOG,ENVIRONMENT). Each session reads the
 # final database of its level.
 handoff_session = FLOW_BLOCK=$(1) FLOW_BLOCK_DIR=$(BUILD)/$(1) FLOW_TECH=$(TECH_TCL) FLOW_THREADS=$(PNR_THREADS) \
-	FLOW_TILE_VIEWS=$(TILE_VIEWS) HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_FINAL_DIR=$(FINAL_DIR_$(1)) \
+	FLOW_TILE_VIEWS=$(FINAL_TILE_VIEWS) HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_FINAL_DIR=$(FINAL_DIR_$(1)) \
 	HANDOFF_FINAL_STAGE=$(basename $(notdir $(FINAL_DB_$(1)))) $(4) $(PNR_RUN) $(2) > $(3) 2>&1
 
 # $(call handoff_run,BLOCK,SCRIPT,LOG,ENVIRONMENT)
@@ -54,7 +54,7 @@ endef
 
 # The top's sessions read the tile's views, and its checks the handed-off copies.
 HANDOFF_DB_corr_tile = $(FINAL_DB_corr_tile)
-HANDOFF_DB_l2c_corr = $(FINAL_DB_l2c_corr) $(TILE_VIEW_FILES)
+HANDOFF_DB_l2c_corr = $(FINAL_DB_l2c_corr) $(ECO12_TILE_VIEW_FILES)
 HANDOFF_TILE_VIEWS = $(addprefix $(HANDOFF)/corr_tile/corr_tile,.lef _ss.lib _ff.lib)
 HANDOFF_CHECK_INPUTS_corr_tile = $(HANDOFF_DB_corr_tile) flow/lib/handoff_check.tcl
 HANDOFF_CHECK_INPUTS_l2c_corr = $(HANDOFF_DB_l2c_corr) $(HANDOFF_TILE_VIEWS) flow/lib/handoff_check.tcl
@@ -86,8 +86,8 @@ $(HANDOFF_WORK)/check/$(1)_physical.txt: $(HANDOFF)/$(1)/$(1)_physical.v $$(HAND
 	$$(call handoff_check,$(1),$(1)_physical,HANDOFF_CHECK=netlist HANDOFF_NETLIST=$$<)
 endef
 
-# $(call handoff_signoff_spef,BLOCK,CORNER)
-handoff_signoff_spef = $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(subst ss,SS,$(subst ff,FF,$(2))).spef
+# $(call handoff_signoff_spef,BLOCK,MODE,CORNER), from the sign-off run of the mode's grade
+handoff_signoff_spef = $(HANDOFF_SIGNOFF)/$(1)$(if $(filter func_1ghz,$(2)),_1ghz)/parasitics/$(subst ss,SS,$(subst ff,FF,$(3))).spef
 
 # $(call handoff_timing_rules,BLOCK,MODE,CORNER). Each SDC is timed with the
 # handed-off SPEF, and with sign-off's own extraction beside the project's
@@ -101,14 +101,14 @@ $(HANDOFF_WORK)/check/$(1)_$(2)_$(3)_own.txt: $(HANDOFF)/$(1)/$(1)_$(2).sdc $(HA
 	  HANDOFF_SDC=$(HANDOFF)/$(1)/$(1)_$(2).sdc HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1).spef)
 
 $(HANDOFF_WORK)/check/$(1)_$(2)_$(3)_signoff.txt: $(HANDOFF)/$(1)/$(1)_$(2).sdc $$(HANDOFF_CHECK_INPUTS_$(1)) \
-                                                  $(wildcard $(call handoff_signoff_spef,$(1),$(3)))
+                                                  $(wildcard $(call handoff_signoff_spef,$(1),$(2),$(3)))
 	$$(call handoff_check,$(1),$(1)_$(2)_$(3)_signoff,HANDOFF_CHECK=timing HANDOFF_MODE=$(2) FLOW_CORNER=$(3) \
-	  HANDOFF_SDC=$(HANDOFF)/$(1)/$(1)_$(2).sdc HANDOFF_SPEF=$(call handoff_signoff_spef,$(1),$(3)))
+	  HANDOFF_SDC=$(HANDOFF)/$(1)/$(1)_$(2).sdc HANDOFF_SPEF=$(call handoff_signoff_spef,$(1),$(2),$(3)))
 
 $(HANDOFF_WORK)/check/$(1)_$(2)_$(3)_arrival.txt: constraints/$(1)_$(2).sdc $$(HANDOFF_CHECK_INPUTS_$(1)) \
-                                                  $(wildcard $(call handoff_signoff_spef,$(1),$(3)))
+                                                  $(wildcard $(call handoff_signoff_spef,$(1),$(2),$(3)))
 	$$(call handoff_check,$(1),$(1)_$(2)_$(3)_arrival,HANDOFF_CHECK=timing HANDOFF_ARRIVAL=1 HANDOFF_MODE=$(2) \
-	  FLOW_CORNER=$(3) HANDOFF_SDC=constraints/$(1)_$(2).sdc HANDOFF_SPEF=$(call handoff_signoff_spef,$(1),$(3)))
+	  FLOW_CORNER=$(3) HANDOFF_SDC=constraints/$(1)_$(2).sdc HANDOFF_SPEF=$(call handoff_signoff_spef,$(1),$(2),$(3)))
 endef
 
 $(foreach block,$(BLOCKS),$(eval $(call handoff_rules,$(block))))
@@ -116,21 +116,23 @@ $(foreach block,$(BLOCKS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HAN
   $(eval $(call handoff_timing_rules,$(block),$(mode),$(corner))))))
 
 # TILE VIEWS
-$(HANDOFF)/corr_tile/corr_tile.lef: $(TILE_VIEWS)/corr_tile.lef
+$(HANDOFF)/corr_tile/corr_tile.lef: $(FINAL_TILE_VIEWS)/corr_tile.lef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/corr_tile/corr_tile_%.lib: $(TILE_VIEWS)/corr_tile_%.lib
+$(HANDOFF)/corr_tile/corr_tile_%.lib: $(FINAL_TILE_VIEWS)/corr_tile_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
 # TOP VIEWS
 # As for the tile, each corner has a session of its own and the SDC drops its
-# driving cells, which would be counted into every arc of the view.
+# driving cells, which would be counted into every arc of the view. Both
+# levels' views come from the 1 GHz constraints, so that the minimum period
+# of the clock pin counts that grade's setup uncertainty.
 $(HANDOFF)/l2c_corr/l2c_corr.lef: $(HANDOFF_DB_l2c_corr) flow/lib/handoff_views.tcl
 	$(call handoff_run,l2c_corr,flow/lib/handoff_views.tcl,l2c_corr_lef,HANDOFF_VIEW=abstract)
 
-$(HANDOFF_WORK)/l2c_corr_views.sdc: $(HANDOFF)/l2c_corr/l2c_corr_func.sdc
+$(HANDOFF_WORK)/l2c_corr_views.sdc: $(HANDOFF)/l2c_corr/l2c_corr_func_1ghz.sdc
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
@@ -161,7 +163,7 @@ $(HANDOFF)/readback.rpt: $(HANDOFF_VIEWS) $(HANDOFF_RESULTS) scripts/handoff_che
 # folder without views.
 HANDOFF_ARRIVAL_FAIL = needs sign-off's arrival procedures: source /opt/signoff/sdc.tcl
 HANDOFF_TEST_SESSION = HANDOFF_CHECK=timing HANDOFF_MODE=func FLOW_CORNER=ss \
-                       HANDOFF_SPEF=$(PNR_DIR_corr_tile)/6_final.spef
+                       HANDOFF_SPEF=$(FINAL_DIR_corr_tile)/6_final.spef
 
 test-handoff: $(HANDOFF_DB_corr_tile)
 	@mkdir -p $(HANDOFF_TESTS)/empty
@@ -176,5 +178,5 @@ test-handoff: $(HANDOFF_DB_corr_tile)
 	! $(PYTHON) scripts/handoff_check.py --handoff $(HANDOFF_TESTS)/empty --results $(HANDOFF_TESTS)/empty \
 	  --build $(BUILD) --signoff $(HANDOFF_TESTS)/empty --platform $(ASAP7_PLATFORM) --work $(HANDOFF_TESTS)/empty \
 	  --report $(HANDOFF_TESTS)/empty.rpt > /dev/null
-	test "$$(grep -c '^FAIL .* \[-\] missing or empty$$' $(HANDOFF_TESTS)/empty.rpt)" = 20
+	test "$$(grep -c '^FAIL .* \[-\] missing or empty$$' $(HANDOFF_TESTS)/empty.rpt)" = 22
 	grep -qx FAIL $(HANDOFF_TESTS)/empty.rpt

@@ -10,7 +10,11 @@ from pathlib import Path
 import klayout.db as db
 
 BLOCKS = ("corr_tile", "l2c_corr")
-MODES = ("func", "shift")
+MODES = ("func", "shift", "func_1ghz")
+# Each hand-off mode is a mode of one sign-off run: the run's suffix and mode
+SIGNOFF_MODES = {"func": ("", "func"), "shift": ("", "shift"), "func_1ghz": ("_1ghz", "func")}
+# The final stage's report is timed with the 1 GHz constraints.
+FLOW_MODE = "func_1ghz"
 CORNERS = ("ss", "ff")
 
 
@@ -216,20 +220,25 @@ def main():
         flow_slack = {}
         if flow_report.is_file():
             flow_slack = {(corner, side): float(value) for corner, side, value in FLOW_SLACK.findall(flow_report.read_text())}
-        signoff_json = args.signoff / block / "report.json"
-        figures = {}
-        if not signoff_json.is_file():
-            check.add(signoff_json, "-", False, "no sign-off report to compare with")
-        else:
+        run_figures = {}
+        for run in sorted({suffix for suffix, _ in SIGNOFF_MODES.values()}):
+            signoff_json = args.signoff / f"{block}{run}" / "report.json"
+            run_figures[run] = {}
+            if not signoff_json.is_file():
+                check.add(signoff_json, "-", False, "no sign-off report to compare with")
+                continue
             report = json.loads(signoff_json.read_text())
             routed_def = (final_dir / "6_final.def").resolve()
             hashes = [value for name, value in report.get("inputs", {}).items() if Path(name).resolve() == routed_def]
             if hashes != [sha256(routed_def)]:
                 check.add(signoff_json, "-", False, f"sign-off did not read the routed {routed_def}")
             else:
-                figures = report.get("figures", {})
+                run_figures[run] = report.get("figures", {})
 
         for mode in MODES:
+            run, signoff_mode = SIGNOFF_MODES[mode]
+            signoff_json = args.signoff / f"{block}{run}" / "report.json"
+            figures = run_figures[run]
             sdc = prefix / f"{block}_{mode}.sdc"
             if f"{block}/{block}_{mode}.sdc" not in present:
                 continue
@@ -243,9 +252,9 @@ def main():
                 for suffix, key in (("_own", "own"), ("_signoff", "copy"), ("_arrival", "project")):
                     if runs[suffix, corner] is not None:
                         row[key] = runs[suffix, corner][index]
-                if mode == "func" and (corner, side) in flow_slack:
+                if mode == FLOW_MODE and (corner, side) in flow_slack:
                     row["flow"] = flow_slack[(corner, side)]
-                figure = f"{side}_slack_{mode}_{corner.upper()}_ns"
+                figure = f"{side}_slack_{signoff_mode}_{corner.upper()}_ns"
                 if figure in figures:
                     row["signoff"] = figures[figure] * 1000
                 elif figures:
@@ -297,10 +306,10 @@ def main():
                ("signoff", "sign-off"))
     lines += ["", "SLACK (ps): the copy with the hand-off SPEF, the flow's routed report, the copy with sign-off's SPEF,",
               "the project's constraints with sign-off's SPEF, and sign-off", "",
-              f"{'block':10} {'mode':6} {'check':9}" + "".join(f" {title:>13}" for key, title in columns)]
+              f"{'block':10} {'mode':9} {'check':9}" + "".join(f" {title:>13}" for key, title in columns)]
     for row in comparison:
         cells = "".join(f" {row[key]:13.1f}" if key in row else f" {'-':>13}" for key, title in columns)
-        lines.append(f"{row['block']:10} {row['mode']:6} {row['check']:9}{cells}")
+        lines.append(f"{row['block']:10} {row['mode']:9} {row['check']:9}{cells}")
     lines += ["", "FAIL" if check.failed else "PASS"]
     args.report.parent.mkdir(parents=True, exist_ok=True)
     args.report.write_text("\n".join(lines) + "\n")

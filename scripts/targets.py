@@ -348,7 +348,7 @@ class Targets:
                               f"to rpl_data[0] through " + " > ".join(reversed(registers)))
         return latencies
 
-    def ir_split(self, tile_limits, top_limits, reports):
+    def ir_split(self, tile_limits, top_limits, reports, runs):
         bound = f"<= {IR_TOTAL_PCT:.0f} %"
         try:
             limits = []
@@ -363,7 +363,9 @@ class Targets:
             self.missing("IR drop limits, tile + top", bound, error)
 
         measured = {}
-        for path in sorted(Path(reports).glob("*/report.json"), key=lambda path: path.stat().st_mtime):
+        for path in [Path(reports) / run / "report.json" for run in runs]:
+            if not path.is_file():
+                continue
             try:
                 report = json.loads(path.read_text())
             except (OSError, json.JSONDecodeError) as error:
@@ -404,6 +406,8 @@ def main():
     parser.add_argument("--tile-limits", default="signoff/corr_tile.limits.toml")
     parser.add_argument("--top-limits", default="signoff/l2c_corr.limits.toml")
     parser.add_argument("--signoff", default="build/signoff", help="folder of sign-off runs")
+    parser.add_argument("--runs", nargs=2, default=["corr_tile", "l2c_corr"], metavar=("TILE", "TOP"),
+                        help="the sign-off runs of the grade, in that folder")
     parser.add_argument("--report", default="build/targets.rpt")
     args = parser.parse_args()
 
@@ -411,7 +415,7 @@ def main():
     targets.tile_outline(args.tile_floorplan, args.tile_def, args.tech, args.tile_setup)
     targets.top_outline(args.top_def, args.tile_lef)
     targets.replay_latency(args.top_netlist, args.tech, args.tile_lef)
-    targets.ir_split(args.tile_limits, args.top_limits, args.signoff)
+    targets.ir_split(args.tile_limits, args.top_limits, args.signoff, args.runs)
 
     failed = sum(row[3] == "FAIL" for row in targets.rows)
     passed = sum(row[3] == "pass" for row in targets.rows)

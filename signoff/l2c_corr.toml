@@ -5,35 +5,24 @@ design = "eco/l2c_corr.json"
 [vars]
 build = "build"
 
-# Release 1.1: the ECO's layout, and the synthesis of the patched RTL
+# Release 1.2: the timing ECO on release 1.1's top, and the synthesis of
+# release 1.1's patched RTL
 [files]
 synth = "$build/l2c_corr/eco/synth/l2c_corr.v"
-def = "$build/l2c_corr/eco/6_final.def"
-gds = "$build/l2c_corr/eco/6_final.gds"
+def = "$build/l2c_corr/eco_1_2/6_final.def"
+gds = "$build/l2c_corr/eco_1_2/6_final.gds"
 
 # ECO
-# The start is release 1.0's routed top, which the frozen sources rebuild.
+# The start is release 1.1's routed top, which the frozen sources and the
+# patches of eco/ rebuild.
 [frozen]
-start = "$build/l2c_corr/pnr/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+start = "$build/l2c_corr/eco/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "logic", "placement", "clock_tree"]
 except = [
-    "u_smp_front.drop_gray*", "u_buf_writer.u_drop_sync.*", "eco_1_1_clkbuf_*", "u_smp_front.drops*",
-    "u_smp_front.g_entry[*].entry[32]*", "u_smp_front.g_entry[*].entry[33]*",
-    "clkbuf_leaf_6__07915_", "clkbuf_leaf_6__07918_", "clkbuf_leaf_7__07915_", "clkbuf_leaf_7__07916_",
-    "clkbuf_leaf_7__07918_", "clkbuf_leaf_8__07916_", "clkbuf_leaf_10__07917_",
-    "clkbuf_leaf_11__07917_", "hold9560", "hold9561", "hold9575", "load_slew8458", "load_slew8459",
-    "rebuffer4953", "rebuffer4957", "rebuffer7267", "rebuffer7742", "rebuffer8923", "rebuffer8924",
-    "rebuffer8925", "_25246_", "_25247_", "_25645_", "_25646_", "_25647_", "_26286_", "_26287_",
-    "_26288_", "_26289_", "_26290_", "_26291_", "_26292_", "_26293_", "_26294_", "_26295_", "_26296_",
-    "_26297_", "_26298_", "_26299_", "_26300_", "_26301_", "_26302_", "_26303_", "_26304_", "_26305_",
-    "_26306_", "_26307_", "_26308_", "_26309_", "_26310_", "_26311_", "_26312_", "_26313_", "_26314_",
-    "_26315_", "_26316_", "_26317_", "_26318_", "_26319_", "_26320_", "_26321_", "_26322_", "_26323_",
-    "_26324_", "_26325_", "_26326_", "_26327_", "_26328_", "_26329_", "_26330_", "_26331_", "_26332_",
-    "_26333_", "_26334_", "_26335_", "_26336_", "_26337_", "_26338_", "_26339_", "_26340_", "_26341_",
-    "_26342_", "_26343_", "_26344_", "_26345_", "_26346_", "_26347_", "_26348_", "_26349_", "_26350_",
-    "_26351_", "_26352_"
+    "_23022_", "_24698_", "u_loop.u_divider.next_bit$_DFFE_PP_", "u_loop.u_multiplier.b_reg[2]$_DFF_P_",
+    "u_replay.slot[2]$_DFF_P_", "eco_1_1_clkbuf_4", "eco_1_2_skewbuf_0", "u_loop.u_cordic.y[19]$_DFFE_PP_"
 ]
-reason = "the patch adds the new registers (drop_gray on clk_smp, the drop_sync synchronizer on clk_core) as sinks of existing clock leaves, and removes the two drops flops, bits 32 and 33 of the four FIFO entries, the gates and buffers that fed only them or the old SMP_OVERFLOW adder, and the leaf buffers left without a sink; the list of removed cells is the ECO stage's report reports/7_eco_changes.rpt"
+reason = "five cells that the repair made larger did not fit where they stood and moved, four by up to 0.11 um along their row and u_loop.u_multiplier.b_reg[2] by 1.2 um; release 1.1's clk_smp leaf eco_1_1_clkbuf_4 becomes a BUFx16f fed one level higher, to clock the lost-entry count with the other clk_smp registers; u_loop.u_cordic.y[19] is clocked through a buffer of its own (eco_1_2_skewbuf_0) for useful skew on the CORDIC step; the ECO stage's reports/7_eco_changes.rpt lists every change"
 
 [[mode]]
 name = "func"
@@ -75,9 +64,9 @@ model = ["tb/macros/fakeram_256x64.sv"]
 
 [[macro]]
 name = "corr_tile"
-lef = "$build/corr_tile/views/corr_tile.lef"
-gds = "$build/corr_tile/pnr/6_final.gds"
-lib = { slow = "$build/corr_tile/views/corr_tile_ss.lib", typical = "$build/corr_tile/views/corr_tile_tt.lib", fast = "$build/corr_tile/views/corr_tile_ff.lib" }
+lef = "$build/corr_tile/eco_1_2/views/corr_tile.lef"
+gds = "$build/corr_tile/eco_1_2/6_final.gds"
+lib = { slow = "$build/corr_tile/eco_1_2/views/corr_tile_ss.lib", typical = "$build/corr_tile/eco_1_2/views/corr_tile_tt.lib", fast = "$build/corr_tile/eco_1_2/views/corr_tile_ff.lib" }
 
 # POWER
 # Every clock runs at its own period from reset on. The workload fills the 64

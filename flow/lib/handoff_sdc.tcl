@@ -38,9 +38,24 @@ proc reference_words {clock} {
 # Sign-off's arrival procedures propagate every clock once the tree is built
 # and name the register nearest the mean arrival. The copy states both as
 # plain commands, in place of the line that sources them and of their calls.
-set file [open $source_sdc]
-set lines [split [string trimright [read $file] \n] \n]
-close $file
+
+# A grade's SDC sources the functional one of 900 MHz, which the copy takes
+# in at that line.
+proc sdc_lines {path} {
+    set file [open $path]
+    set lines [split [string trimright [read $file] \n] \n]
+    close $file
+    set expanded {}
+    foreach line $lines {
+        if {[regexp {^\s*source\s+(constraints/\S+\.sdc)\s*$} $line -> included]} {
+            lappend expanded {*}[sdc_lines $included]
+        } else {
+            lappend expanded $line
+        }
+    }
+    return $expanded
+}
+set lines [sdc_lines $source_sdc]
 
 set references [dict create]
 set written {}

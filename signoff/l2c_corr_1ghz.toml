@@ -1,0 +1,136 @@
+include = "signoff/l2c_corr_1ghz.limits.toml"
+design = "designs/l2c_corr_1ghz.json"
+
+# The build folder, which -D build=FOLDER points at another copy
+[vars]
+build = "build"
+
+# Release 1.2: the timing ECO on release 1.1's top, and the synthesis of
+# release 1.1's patched RTL
+[files]
+synth = "$build/l2c_corr/eco/synth/l2c_corr.v"
+def = "$build/l2c_corr/eco_1_2/6_final.def"
+gds = "$build/l2c_corr/eco_1_2/6_final.gds"
+
+# ECO
+# The start is release 1.1's routed top, which the frozen sources and the
+# patches of eco/ rebuild.
+[frozen]
+start = "$build/l2c_corr/eco/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "logic", "placement", "clock_tree"]
+except = [
+    "_23022_", "_24698_", "u_loop.u_divider.next_bit$_DFFE_PP_", "u_loop.u_multiplier.b_reg[2]$_DFF_P_",
+    "u_replay.slot[2]$_DFF_P_", "eco_1_1_clkbuf_4", "eco_1_2_skewbuf_0", "u_loop.u_cordic.y[19]$_DFFE_PP_"
+]
+reason = "five cells that the repair made larger did not fit where they stood and moved, four by up to 0.11 um along their row and u_loop.u_multiplier.b_reg[2] by 1.2 um; release 1.1's clk_smp leaf eco_1_1_clkbuf_4 becomes a BUFx16f fed one level higher, to clock the lost-entry count with the other clk_smp registers; u_loop.u_cordic.y[19] is clocked through a buffer of its own (eco_1_2_skewbuf_0) for useful skew on the CORDIC step; the ECO stage's reports/7_eco_changes.rpt lists every change"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/l2c_corr_func_1ghz.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/l2c_corr_shift.sdc"]
+
+# SCAN PORTS IN FUNCTIONAL MODE
+# The chains carry no data while scan_en is 0, but every port keeps a budget
+# so that nothing is left unconstrained.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+# SHIFT MODE PORTS
+# Functional ports carry the test budget while the chains shift.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# MACROS
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/macros/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+# The tile's level comes from its own 1 GHz run.
+[[macro]]
+name = "corr_tile"
+report = "$build/signoff/corr_tile_1ghz/report.json"
+lef = "$build/corr_tile/eco_1_2/views/corr_tile.lef"
+gds = "$build/corr_tile/eco_1_2/6_final.gds"
+lib = { slow = "$build/corr_tile/eco_1_2/views/corr_tile_ss.lib", typical = "$build/corr_tile/eco_1_2/views/corr_tile_tt.lib", fast = "$build/corr_tile/eco_1_2/views/corr_tile_ff.lib" }
+
+# POWER
+# Every clock runs at its own period from reset on. The workload fills the 64
+# buffer words that its windows replay, and then all four tiles search and
+# track while samples arrive at 4.092 Msps. The window is that steady part,
+# which the run prints as steady_start_ns and steady_end_ns.
+[power]
+workload = "test=workload +nominal +fill_words=64"
+from_ns = 250600
+to_ns = 276548
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after placement"
+
+# FAULTS
+# Without the fix's patch the copy runs the RTL of release 1.0, whose
+# SMP_OVERFLOW the bench's FIFO-loss case must find wrong.
+[[fault]]
+patch = "tests/cases/faults/release_1_0_overflow.patch"
+build = "make eco-src"
+fails = "bench:run/test=resets"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_buf_writer.rd_gray", "u_reg_bus.ack", "u_ring_if.req", "u_smp_front.wr_gray"]
+reason = "Gray-coded sample FIFO pointers and the ring request and acknowledge levels, each published from a register of its own domain and taken through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_smp_front.drop_gray"]
+reason = "Gray count of FIFO entries lost in the sample domain, one bit changing at each step, published from a register of that domain and taken through two flops into SMP_OVERFLOW"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_buf_writer.u_rst.req", "u_buf_writer.u_rst.ack", "u_reg_bus.u_rst.req", "u_reg_bus.u_rst.ack",
+        "u_ring_if.u_rst.req", "u_ring_if.u_rst.ack", "u_smp_front.u_rst.req", "u_smp_front.u_rst.ack"]
+reason = "reset request and acknowledge levels of the four-phase reset handshake between the halves of each crossing, taken through two flops on the other side"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n", "rst_smp_n"]
+reason = "each reset port asserts its own domain at once and is released through a two-flop bridge there. It also clears the synchronizers and sets the handshake request flops of its own domain, and reaches no flop of another domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bus.result"]
+to = ["u_ring_if.result"]
+reason = "read data held in the core domain until the acknowledge, which the ring side takes through its synchronizer before it captures the word"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_if.hs_write", "u_ring_if.hs_wdata", "u_ring_if.hs_addr"]
+to = ["u_reg_bus.write_q", "u_reg_bus.data_q", "u_reg_bus.addr_q"]
+reason = "request fields held in the ring domain while the request level is up; the core captures them once that level has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_smp_front.g_entry[*].entry"]
+to = ["u_buf_writer.g_slot[*].slot_data"]
+reason = "FIFO entries written in the sample domain and read only when the synchronized Gray write pointer shows them"
