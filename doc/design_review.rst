@@ -6,8 +6,9 @@ and got only the requirements and the plan. Each row is a fault shown with a
 failing case. The plan carries every fix. The last column names the bench run
 (``+test=NAME`` of ``tb/l2c_tb.sv``) or flow run that covers the row. R12 to
 R15 came up while the specification was written, R16 to R18 in a second
-review of the plan after the first layout, and R19 after release 1.0, as the
-functional fix of release 1.1 (``runs/eco_1_1.rst``).
+review of the plan after the first layout, R19 after release 1.0, as the
+functional fix of release 1.1 (``runs/eco_1_1.rst``), and R20 and R21 with
+the 1 GHz grade of release 1.2 (``runs/speed_1ghz.rst``, ``runs/eco_1_2.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -210,3 +211,36 @@ functional fix of release 1.1 (``runs/eco_1_1.rst``).
        stopped, each followed by exact reads of ``SMP_OVERFLOW`` and
        ``SAMPLE_COUNT``; it fails nine times on the 1.0 RTL. The model's
        ``SampleFifo`` tests; crossings in sign-off.
+   * - R20
+     - The 1 GHz grade on release 1.1's layouts: with ``clk_core`` at 1.000 ns
+       and 30 ps of setup uncertainty, 17 tile endpoints missed setup by up
+       to 24.6 ps and 4 top endpoints by up to 35.4 ps, all register to
+       register in six units (channel sequencer, replica generator,
+       correlator array, dump unit, CORDIC, replay schedule) and in release
+       1.1's ``SMP_OVERFLOW`` load, which was sized in RVT for 900 MHz.
+     - serious
+     - Release 1.2, a timing ECO on release 1.1's routed tile and top that
+       holds the placement: larger cells, LVT twins and buffers on the
+       failing paths, with hold at FF repaired in the same stage. Two paths
+       that no size closed, the dump unit's ripple carry and the CORDIC
+       step, get useful skew on their capturing registers, whose own paths
+       have the slack for it. Those registers' scan inputs come straight
+       from another flop of the chain, so the tile's hold repair pads them
+       to 10 ps.
+     - Sign-off ``slack`` of ``corr_tile_1ghz`` and ``l2c_corr_1ghz``, with
+       ``frozen`` against release 1.1's routes; ``make flat-timing-1ghz``.
+   * - R21
+     - The tile's timing view gives its clock pin a minimum period, the
+       tile's worst internal path with the setup uncertainty of the SDC it
+       was written from. Written from the 900 MHz SDC, it was 1.048 ns on
+       release 1.1, so the top failed at 1 GHz on all four tile clock pins
+       while the tile's paths were not in the top's own timing. After a
+       first repair that met 1 GHz by 1.4 ps in sign-off, the view still
+       read 1.0000 ns in the router's timer.
+     - serious
+     - The views of both levels are written from the 1 GHz SDC, and the
+       tile is repaired to 10 ps in the router's timer, which reads its
+       paths 2 to 24 ps slower than sign-off.
+     - ``min_period`` items of the ``slack`` check in both top sign-off
+       runs.
+

@@ -1050,3 +1050,65 @@ is timed and no exception is needed. At the top each scan port is timed on
 the clock of its chain with 400 ps, which leaves 267 ps of the tile's 667 ps
 for the route between the top's scan pin and the tile pin. In the shift mode
 every port of both levels has 3 ns against the 10 ns shift clock.
+
+Speed grades
+------------
+
+Release 1.2 adds a 1 GHz grade, sold from the parts that pass a faster test
+on the same masks. Each level has one layout, signed off twice: at the
+900 MHz above with the locked limits, and at 1 GHz with limits of its own
+(``signoff/*_1ghz.limits.toml``) that differ only in the core clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 900 MHz
+     - 1 GHz
+   * - ``clk_core`` period at SS (0.63 V, 100 C)
+     - 1.111 ns
+     - 1.000 ns
+   * - Setup uncertainty, 3% of the period
+     - 33.4 ps
+     - 30 ps
+   * - Hold uncertainty, met at FF
+     - 8 ps
+     - 8 ps
+   * - Derates: cells and nets, SRAMs (typical views only)
+     - 5%, 10%
+     - 5%, 10%
+   * - L1 aid in, measurement out, sample in, ring in and out
+     - 500 ps, 555 ps, 24 ns, 8 ns and 9 ns
+     - the same
+   * - ``clk_smp``, ``clk_ring``, scan shift
+     - 61.095 ns, 20 ns, 10 ns
+     - the same
+   * - Crossing bound (``set_max_delay``), at most one core period
+     - 1.000 ns
+     - 1.000 ns
+   * - Tile port budget outside and inside the tile
+     - 667 ps and 444 ps
+     - 600 ps and 400 ps
+   * - IR drop share, tile and top
+     - 1.0% and 2.0%
+     - 1.0% and 2.0%, on the workload at 1.000 ns
+
+Outlines, utilization, the 24 columns, cell counts and the Vt rule (RVT and
+LVT only, no SLVT in any view) are those of 900 MHz. The grade's SDCs
+(``constraints/*_func_1ghz.sdc``) source the functional SDC of 900 MHz and
+redefine ``clk_core`` under its own name, which keeps every port delay,
+derate and exception that names the clock. The tile's SDC also sets its
+port budgets anew.
+
+The tile keeps 60% of the period outside its pins. On the top side a 250 um
+route still costs about 320 ps with the derate, which leaves 280 ps of the
+600 ps for clock skew between the levels and for detours. Inside the tile,
+400 ps less 30 ps of uncertainty and 30 ps of setup leave 340 ps, which is
+still more than two repeated stages need. Flat timing of the whole block at
+1 GHz (``make flat-timing-1ghz``) shows that the split holds.
+
+Both levels' timing views are written from the 1 GHz SDC. The minimum
+period that a view gives its clock pin is the level's own worst path with
+the grade's uncertainty, so the top at either grade checks the tile against
+1 GHz. The bench takes the core period from the design file of each grade,
+so the power of the 1 GHz runs is that of the workload at 1.000 ns.
