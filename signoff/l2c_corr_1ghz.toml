@@ -74,11 +74,12 @@ lib = { slow = "$build/corr_tile/eco_1_2/views/corr_tile_ss.lib", typical = "$bu
 # Every clock runs at its own period from reset on. The workload fills the 64
 # buffer words that its windows replay, and then all four tiles search and
 # track while samples arrive at 4.092 Msps. The window is that steady part,
-# which the run prints as steady_start_ns and steady_end_ns.
+# which the run prints as steady_start_ns and steady_end_ns; at 1.000 ns it
+# ends earlier than at 900 MHz.
 [power]
 workload = "test=workload +nominal +fill_words=64"
-from_ns = 250600
-to_ns = 276548
+from_ns = 250596
+to_ns = 273967
 
 # SCAN
 [[inserted]]
