@@ -155,7 +155,7 @@ $(HANDOFF)/readback.rpt: $(HANDOFF_VIEWS) $(HANDOFF_RESULTS) scripts/handoff_che
 	$(PYTHON) scripts/handoff_check.py --handoff $(HANDOFF) --results $(HANDOFF_WORK)/check --build $(BUILD) \
 	  --signoff $(HANDOFF_SIGNOFF) --platform $(ASAP7_PLATFORM) --work $(HANDOFF_WORK) \
 	  --tolerance $(HANDOFF_TOLERANCE) --report $(HANDOFF_WORK)/readback.rpt \
-	  --final l2c_corr=$(FINAL_DIR_l2c_corr):$(basename $(notdir $(FINAL_DB_l2c_corr)))
+	  $(foreach block,$(BLOCKS),--final $(block)=$(FINAL_DIR_$(block)):$(basename $(notdir $(FINAL_DB_$(block)))))
 	cp $(HANDOFF_WORK)/readback.rpt $@
 
 # The read-back must fail on an SDC that sources sign-off's arrival
