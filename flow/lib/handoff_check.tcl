@@ -198,7 +198,10 @@ if {$check eq "timing"} {
         set ::clock_tree_built 1
         quiet_run "read_spef [file tail $spef]" [list read_spef $spef]
     }
-    quiet_run "read_sdc [file tail $sdc]" [list read_sdc $sdc]
+    # The project's 1 GHz constraints redefine clk_core on purpose (STA-9735);
+    # the handed-off copies create it once.
+    set allowed [expr {$arrival ? {STA-9735} : {}}]
+    quiet_run "read_sdc [file tail $sdc]" [list read_sdc $sdc] $allowed
     if {!$arrival && [info commands at_mean_arrival] ne ""} {
         fail "$sdc brought in sign-off's arrival procedures"
     }

@@ -57,6 +57,28 @@ proc sdc_lines {path} {
 }
 set lines [sdc_lines $source_sdc]
 
+# A clock that the grade redefines is created once, with the grade's figures,
+# where the functional SDC first created it.
+set definitions {}
+foreach line $lines {
+    if {[regexp {^\s*create_clock\s.*-name\s+(\S+)} $line -> clock]} {
+        dict set definitions $clock $line
+    }
+}
+set created {}
+set single {}
+foreach line $lines {
+    if {[regexp {^\s*create_clock\s.*-name\s+(\S+)} $line -> clock]} {
+        if {[dict exists $created $clock]} {
+            continue
+        }
+        dict set created $clock 1
+        set line [dict get $definitions $clock]
+    }
+    lappend single $line
+}
+set lines $single
+
 set references [dict create]
 set written {}
 set replaced 0
