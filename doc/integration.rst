@@ -13,6 +13,50 @@ Ports, records and registers are described in *Interface of the L2C
 correlator*, and the floorplan, budgets and grids are derived in *L2C
 correlator: specification* (Floorplan, Tile port budgets).
 
+Release 1.2
+-----------
+
+Release 1.2 adds a 1 GHz speed grade to the 900 MHz part, on the same
+masks: one layout of each level meets both (*Specification of the L2C
+correlator*, Speed grades). The timing was repaired by an ECO on release
+1.1's routed tile and top, which changed cell sizes and thresholds, added a
+few buffers and held the outlines, pins, pin order, placement and clock
+trees apart from the listed cells (``runs/eco_1_2.rst``). Functions,
+registers and ports are those of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - View
+     - Release 1.2 against 1.1
+   * - ``corr_tile.lef``, ``l2c_corr.lef``
+     - unchanged, byte for byte
+   * - ``corr_tile_func.sdc``, ``corr_tile_shift.sdc``
+     - unchanged, byte for byte (the same reference registers)
+   * - ``corr_tile.gds``, ``corr_tile.v``, ``corr_tile_physical.v``,
+       ``corr_tile.spef``, ``corr_tile_ss.lib``, ``corr_tile_ff.lib``
+     - new: take them again. The timing views now come from the 1 GHz
+       constraints, and give the clock pin a minimum period of 0.990 ns
+   * - ``l2c_corr.gds``, ``l2c_corr.v``, ``l2c_corr_physical.v``,
+       ``l2c_corr.spef``, ``l2c_corr_ss.lib``, ``l2c_corr_ff.lib``,
+       ``l2c_corr_func.sdc``, ``l2c_corr_shift.sdc``
+     - new: take them again. The top's views give its clock pin a minimum
+       period of 0.996 ns at SS
+   * - ``corr_tile_func_1ghz.sdc``, ``l2c_corr_func_1ghz.sdc``
+     - new: the functional mode of the 1 GHz grade, the 900 MHz constraints
+       with ``clk_core`` redefined at 1.000 ns and 30 ps of setup
+       uncertainty; the tile's also sets its port budgets to 600 ps
+   * - ``tech_setup.py``
+     - unchanged
+   * - ``vt_mix.rpt``
+     - new: 12.5% of the tile's functional cells and 7.2% of the top's are
+       LVT, and no cell is SLVT
+
+The scan chains, their lengths and the shift mode are those of release 1.1.
+A part of the 1 GHz grade is timed with ``l2c_corr_func_1ghz.sdc`` and the
+same SPEF; the shift mode is the same in both grades.
+
 Release 1.1
 -----------
 
@@ -67,15 +111,17 @@ read-back compares the timing with the sign-off runs of both levels, so
      - abstract: size, pins, supply straps, obstructions on every metal
    * - ``<block>_ss.lib``, ``<block>_ff.lib``
      - timing views at SS (0.63 V, 100 C) and FF, each written in a session
-       of its own from the functional constraints without driving cells
+       of its own from the 1 GHz functional constraints without driving
+       cells
    * - ``<block>.v``
      - netlist without fill and tap cells, for timing and simulation
    * - ``<block>_physical.v``
      - netlist with fill and tap cells, for LVS
    * - ``<block>.spef``
      - routed parasitics, as the flow extracted them
-   * - ``<block>_func.sdc``, ``<block>_shift.sdc``
-     - constraints of each mode, standalone
+   * - ``<block>_func.sdc``, ``<block>_shift.sdc``, ``<block>_func_1ghz.sdc``
+     - constraints of each mode at 900 MHz and of the functional mode at
+       1 GHz, standalone
    * - ``tech_setup.py``
      - the script that sets up the RVT and LVT views of the kit
    * - ``vt_mix.rpt``

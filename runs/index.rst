@@ -8,7 +8,8 @@ run did not reach that stage. Records: ``synth_columns.rst``,
 ``place_first.rst``, ``place_c24.rst``, ``route_first.rst``,
 ``signoff_first.rst``, ``review_cases.rst``, ``scan_hold.rst``,
 ``closure.rst``, ``vt_mix.rst``, ``tech_setup.rst``, ``handoff.rst``,
-``release.rst`` and ``eco_1_1.rst``; sign-off excerpts are in
+``release.rst``, ``eco_1_1.rst``, ``speed_1ghz.rst`` and ``eco_1_2.rst``;
+sign-off excerpts are in
 ``signoff/``.
 
 .. list-table::
@@ -254,3 +255,63 @@ run did not reach that stage. Records: ``synth_columns.rst``,
      - 0
      - 0
      - 24,827 placed cells
+   * - Release 1.1 at 1 GHz, measured
+     - ``c0fee44``
+     - tile
+     - sign-off (slack, sdc, clocks), flat timing
+     - -24.6 (sign-off, 1.000 ns)
+     - -133.3
+     - +12.9 (sign-off)
+     - 0
+     - 0
+     - 17 endpoints fail, all register to register
+   * - Release 1.1 at 1 GHz, measured
+     - ``c0fee44``
+     - top
+     - sign-off (slack, sdc, clocks), flat timing
+     - -35.4 (sign-off, 1.000 ns)
+     - -99.4
+     - +4.8 (sign-off)
+     - 0
+     - 0
+     - 4 endpoints fail, and the tile view's minimum period by 48.3 ps
+   * - Timing ECO, attempt 1 (sizes, twins, buffers)
+     - not committed
+     - tile
+     - ECO to GDS, sign-off (slack, electrical)
+     - +1.4 (sign-off, 1.000 ns)
+     - 0
+     - +12.9 (sign-off)
+     - 0
+     - 0
+     - 65 resized, 2 added, 6 moved; view's minimum period 1.00004 ns
+   * - Timing ECO, attempt 1 (sizes, twins, buffers)
+     - not committed
+     - top
+     - ECO to GDS, sign-off (slack, electrical)
+     - +9.9 (sign-off, 1.000 ns)
+     - 0
+     - +6.2 (sign-off)
+     - 0
+     - 0
+     - 772 resized, 675 added, 112 moved; tile pins' minimum period -3.4 ps
+   * - Timing ECO, attempt 2 (with useful skew), released
+     - ``5ec58b2``
+     - tile
+     - ECO, sign-off at both grades
+     - +13.5 (sign-off, 1.000 ns), +121.1 (1.111 ns)
+     - 0
+     - +10.6 (sign-off)
+     - 0
+     - 0
+     - 61 resized, 6 added, 5 moved; 30,569 placed cells
+   * - Timing ECO, attempt 2 (with useful skew), released
+     - ``5ec58b2``
+     - top
+     - ECO, sign-off at both grades
+     - +11.2 (sign-off, 1.000 ns), +118.8 (1.111 ns)
+     - 0
+     - +5.3 (sign-off)
+     - 0
+     - 0
+     - 37 resized, 7 added, 5 moved; 24,834 placed cells
