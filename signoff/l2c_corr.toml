@@ -62,8 +62,10 @@ model = ["tb/macros/fakeram7_128x64.sv"]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]
 
+# The tile's level comes from its own 900 MHz run.
 [[macro]]
 name = "corr_tile"
+report = "$build/signoff/corr_tile/report.json"
 lef = "$build/corr_tile/eco_1_2/views/corr_tile.lef"
 gds = "$build/corr_tile/eco_1_2/6_final.gds"
 lib = { slow = "$build/corr_tile/eco_1_2/views/corr_tile_ss.lib", typical = "$build/corr_tile/eco_1_2/views/corr_tile_tt.lib", fast = "$build/corr_tile/eco_1_2/views/corr_tile_ff.lib" }
