@@ -483,9 +483,9 @@ Timing with the views
 ---------------------
 
 Read back in the router's timer, one corner a session, the handed-off SDCs
-give these worst slacks on the layouts of the release run of release 1.1
-(commit ``4533019``), with the handed-off SPEF and with the parasitics that sign-off
-extracts itself, with via resistances:
+give these worst slacks on the layouts of the release run of release 1.2,
+with the handed-off SPEF and with the parasitics that sign-off extracts
+itself, with via resistances:
 
 .. list-table::
    :header-rows: 1
@@ -498,32 +498,43 @@ extracts itself, with via resistances:
      - Hold at FF (ps), sign-off
    * - ``l2c_corr``
      - ``func``
-     - 55.2
-     - 72.2
-     - 3.8
-     - 4.8
+     - 111.7
+     - 118.8
+     - 3.4
+     - 5.3
+   * - ``l2c_corr``
+     - ``func_1ghz``
+     - 4.1
+     - 11.2
+     - 3.4
+     - 5.3
    * - ``l2c_corr``
      - ``shift``
      - 537.9
      - 547.5
-     - 3.8
-     - 4.8
+     - 3.4
+     - 5.3
    * - ``corr_tile``
      - ``func``
-     - 62.7
-     - 83.0
-     - 12.3
-     - 12.9
+     - 117.6
+     - 121.1
+     - 10.7
+     - 10.6
+   * - ``corr_tile``
+     - ``func_1ghz``
+     - 10.0
+     - 13.5
+     - 10.7
+     - 10.6
    * - ``corr_tile``
      - ``shift``
      - 6,448.6
-     - 6,470.3
-     - 12.3
-     - 12.9
+     - 6,469.7
+     - 10.7
+     - 10.6
 
-Sign-off's own extraction gives up to 15 ps more setup and 1 ps more hold
-than the handed-off SPEF. The top's worst ``shift`` path of release 1.0, from
-bit 32 of a FIFO entry to ``SMP_OVERFLOW``, went with the ECO. Two points are worth knowing when the block is
+Sign-off's own extraction gives up to 21 ps more setup and 2 ps more hold
+than the handed-off SPEF. Two points are worth knowing when the block is
 timed with another tool:
 
 - OpenSTA, as OpenROAD runs it with the kit's Liberty, passes no clock edge
@@ -542,8 +553,11 @@ the block itself.
 Open items
 ----------
 
-Both levels of release 1.1 are signed off (release run of commit
-``4533019``) and the project's pending list is empty. What integration must still do:
+Both levels of release 1.2 are signed off at 900 MHz. At 1 GHz every
+check of timing, layout and power passes, and the grade is open on the
+locked bench's ``resets`` run, which fails at a core period of exactly
+1.000 ns (``signoff/pending``, ``runs/eco_1_2.rst``); a part is sold at
+1 GHz only once that is settled. What integration must still do:
 
 - replace the empty SRAM cells with the memory's own GDS and run DRC and LVS
   again, since the block's DRC took the SRAMs as black boxes with their LEF
