@@ -1,6 +1,121 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 was built in a fresh clone with an empty ``build/`` (a link to
+an empty cache folder) and an empty HOME. ``make signoff`` started at commit
+``5ec58b2``. While it ran, the clone was fast-forwarded to ``319873a``
+and later to ``20d4d6a``, whose commits change only ``signoff/pending``,
+the tile report that ``signoff/l2c_corr.toml`` names, the hand-off scripts
+and documents, so the layouts are those of ``5ec58b2``. The steps, in
+order:
+
+.. code-block:: text
+
+   make signoff SIGNOFF_FLAGS=--record                                   6,348 s
+   signoff run signoff/l2c_corr_1ghz.toml --record                        1,918 s
+   signoff run signoff/corr_tile.toml --release --out ...                 1,383 s
+   signoff run signoff/corr_tile_1ghz.toml --release --out ...            1,452 s
+   make handoff                                                              279 s
+   signoff run signoff/l2c_corr.toml --release --out ...                  1,964 s
+   signoff run signoff/l2c_corr_1ghz.toml --release --out ...             1,724 s
+
+``make signoff`` built release 1.0's layout from the frozen sources, checked
+it against release 1.0's checksums, built release 1.1's top ECO and release
+1.2's timing ECO of both levels (``runs/eco_1_2.rst``), ran the four whole
+sign-off runs, which wrote their figures to ``runs/signoff.csv``, and the
+project's own checks at both grades. The whole run of ``l2c_corr_1ghz``
+failed on its ``faults`` check, whose case is the ``resets`` run that fails
+at 1.000 ns without the fault too; that row was added to
+``signoff/pending`` and the run was made again; its first repeat was
+stopped by the machine running out of memory beside the tile's two release
+runs, and the second ran beside one other run only. The first release run
+of ``l2c_corr`` failed ``levels`` and ``record``: with no report named for
+the tile it took the newest tile run, the tile's 1 GHz release run, and
+with it the tile's 1 GHz power. Its configuration now names the tile's
+900 MHz whole run, as the 1 GHz one names the tile's 1 GHz run (commit
+``20d4d6a``), and the run was made again. The other runs and the
+tile's release runs went side by side, and the hand-off and the top's
+release runs after them. The run times are longer than alone, since up to
+three sign-off runs and, during ``make signoff``, other work shared the
+machine.
+
+.. code-block:: text
+
+   SIGNOFF PASS corr_tile: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS l2c_corr: 31 passed; not applicable: antenna, rebuilt, record
+   SIGNOFF OPEN corr_tile_1ghz (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN l2c_corr_1ghz (not signed off): 25 passed; open: bench, coverage, mutants, gatesim, levels, faults; not applicable: antenna, rebuilt, record
+   SIGNOFF PASS corr_tile: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF FAIL corr_tile_1ghz (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS l2c_corr: 32 passed; not applicable: antenna, rebuilt
+   SIGNOFF FAIL l2c_corr_1ghz (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim, levels, faults; not applicable: antenna, rebuilt
+
+The first four lines are the whole runs, the last four the ``--release``
+runs. At 1 GHz every check of timing, layout, logic, power and IR drop
+passes, and the open ones are the rows of ``signoff/pending``: the locked
+bench's ``resets`` run at exactly 1.000 ns and the checks that need it
+(``runs/eco_1_2.rst``). A release run admits no open row, so the 1 GHz
+release runs fail on those checks; the 1 GHz grade is not signed off. Their
+excerpts, and those of the whole runs, are in ``runs/signoff/``. The
+project's own checks in the same run:
+
+.. code-block:: text
+
+   targets: 11 passed, 0 failed, 0 not measured                  (900 MHz)
+   targets: 11 passed, 0 failed, 0 not measured                  (1 GHz)
+   PASS no SLVT or SRAM-Vt cell
+   fourstate: PASS 3318 checks, no unknown output
+   reset_domains: PASS 40 registers with an asynchronous control, 0 cleared from another domain, 0 not traced
+   SS setup 118.84 ps hold 35.27 ps                              (flat, 900 MHz)
+   FF setup 381.45 ps hold 8.51 ps
+   SS setup 11.24 ps hold 35.27 ps                               (flat, 1 GHz)
+   FF setup 273.85 ps hold 8.51 ps
+   scan: 12 passed, 0 failed
+   scan: 62 passed, 0 failed
+
+The read-back of the hand-off passed 64 checks with one note, the tile's
+``shift`` setup, where the two timers differ by 25 ps on the same
+constraints. Of the handed-off files, both LEFs, the tile's two SDCs of
+900 MHz and ``tech_setup.py`` are byte for byte those of release 1.1; the
+1 GHz SDCs are new, and the other views are new.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``corr_tile``
+     - ``l2c_corr``
+   * - Setup slack at SS, 1.111 ns and 1.000 ns, sign-off
+     - +121.1 and +13.5 ps
+     - +118.8 and +11.2 ps
+   * - Hold slack at FF, sign-off
+     - +10.6 ps
+     - +5.3 ps
+   * - Cells after synthesis
+     - 27,282
+     - 17,208
+   * - Placed cells, fill and taps apart
+     - 30,569
+     - 24,834
+   * - Cells resized, added, removed, moved by the ECO
+     - 61, 6, 0, 5
+     - 37, 7, 0, 5
+   * - Functional cells in LVT
+     - 12.5%
+     - 7.2% (11.6% in the whole block)
+   * - Power on the workload, TT, 900 MHz and 1 GHz
+     - 25.4 and 27.6 mW
+     - 137.7 and 148.4 mW, tiles and SRAMs included
+   * - Static IR drop, 900 MHz and 1 GHz
+     - 0.34% and 0.37%
+     - 1.52% and 1.63%
+   * - Coverage, lines and branches (900 MHz)
+     - 98.6%, 98.5%
+     - 99.0%, 98.6%
+
 Release 1.1
 -----------
 
