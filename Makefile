@@ -214,6 +214,45 @@ include flow/handoff.mk
 include flow/eco.mk
 include flow/eco_1_2.mk
 
+# RESETS TRACE
+# The resets run at a core period of 1.000 ns in both simulators, with trace
+# lines from the processes of three time steps in the order in which they ran,
+# before and after eco/bench_order.patch (runs/resets_trace.rst).
+TRACE_DIR := $(BUILD)/trace
+TRACE_PERIOD := 1.0
+TRACE_WINDOWS := 526.99:527.16 27795.87:27795.88 32847.87:32849.88
+TRACE_PATCHES_before := $(filter-out eco/bench_order.patch,$(ECO_PATCHES))
+TRACE_PATCHES_after := $(ECO_PATCHES)
+TRACE_FILES = tb/trace_window.sv $(PACKAGE) $(COMMON_RTL) $(TILE_RTL) $(TOP_RTL) \
+              $(sort $(wildcard tb/macros/*.sv tb/cells/*.sv)) $(sort $(wildcard tb/*.sv))
+
+define trace_version
+$(TRACE_DIR)/$(1)/done: $(ECO_STAMP) scripts/trace_resets.py
+	rm -rf $(TRACE_DIR)/$(1)
+	mkdir -p $(TRACE_DIR)/$(1)/src
+	cp --parents $(ECO_COPIED) $(TRACE_DIR)/$(1)/src
+	for patch in $(TRACE_PATCHES_$(1)); do \
+	    patch -d $(TRACE_DIR)/$(1)/src -p1 -s --no-backup-if-mismatch < $$$$patch || exit 1; \
+	done
+	$(PYTHON) scripts/trace_resets.py $(TRACE_DIR)/$(1)/src
+	printf '%s\n' $(addprefix $(TRACE_DIR)/$(1)/src/,$(TRACE_FILES)) > $(TRACE_DIR)/$(1)/files.f
+	$(TOOL_ENV) $(VERILATE) $(SIM_BUILD_FLAGS) --top-module l2c_tb -Mdir $(TRACE_DIR)/$(1)/sim \
+	  -f $(TRACE_DIR)/$(1)/files.f > $(TRACE_DIR)/$(1)/build.log 2>&1 || { tail -n 30 $(TRACE_DIR)/$(1)/build.log; exit 1; }
+	for window in $(TRACE_WINDOWS); do \
+	    arguments="+test=resets +period_ns=$(TRACE_PERIOD) +trace_from=$$$${window%:*} +trace_to=$$$${window#*:}"; \
+	    $(TRACE_DIR)/$(1)/sim/Vl2c_tb $$$$arguments > $(TRACE_DIR)/$(1)/verilated_$$$${window%:*}.log 2>&1; \
+	    $$(call fourstate_bench_run,$(TRACE_DIR)/$(1)/files.f,$$$$arguments,$(TRACE_DIR)/$(1)/fourstate_$$$${window%:*}.log); \
+	done; true
+	touch $$@
+endef
+
+$(foreach version,before after,$(eval $(call trace_version,$(version))))
+
+.PHONY: resets-trace
+resets-trace: $(TRACE_DIR)/before/done $(TRACE_DIR)/after/done
+	! grep -L 'BENCH [PF]' $(TRACE_DIR)/*/*_*.log | grep .
+	grep -c 'BENCH FAIL resets: [^0-9]' $(TRACE_DIR)/*/*_*.log
+
 # SIGN-OFF
 # Every level is rebuilt to GDS through release 1.0's routes, release 1.1's
 # top ECO and release 1.2's timing ECO of both levels. Each level is signed
@@ -257,6 +296,7 @@ help:
 	@echo "make reset-domains         asynchronous sets and clears of the RTL, each from its own domain"
 	@echo "make test-reset-domains    the reset-domain check fails on a case with clears from another domain"
 	@echo "make sim                   testbench build in $(SIM_DIR)"
+	@echo "make resets-trace          the resets run at 1.000 ns with trace lines, both simulators, in $(TRACE_DIR)"
 	@echo "make floorplan-NAME, gpl-NAME, place-NAME, views-corr_tile"
 	@echo "make eco-src               release 1.1's RTL, testbench and model: the patches of eco/ on a copy"
 	@echo "make eco-synth             synthesis of release 1.1's top RTL"

@@ -8,7 +8,8 @@ run did not reach that stage. Records: ``synth_columns.rst``,
 ``place_first.rst``, ``place_c24.rst``, ``route_first.rst``,
 ``signoff_first.rst``, ``review_cases.rst``, ``scan_hold.rst``,
 ``closure.rst``, ``vt_mix.rst``, ``tech_setup.rst``, ``handoff.rst``,
-``release.rst``, ``eco_1_1.rst``, ``speed_1ghz.rst`` and ``eco_1_2.rst``;
+``release.rst``, ``eco_1_1.rst``, ``speed_1ghz.rst``, ``eco_1_2.rst`` and
+``resets_trace.rst``;
 sign-off excerpts are in
 ``signoff/``.
 
