@@ -253,6 +253,24 @@ resets-trace: $(TRACE_DIR)/before/done $(TRACE_DIR)/after/done
 	! grep -L 'BENCH [PF]' $(TRACE_DIR)/*/*_*.log | grep .
 	grep -c 'BENCH FAIL resets: [^0-9]' $(TRACE_DIR)/*/*_*.log
 
+# The resets run at core periods from 0.5 to 2.0 ns in both simulators; it
+# fails if any run does.
+RESETS_PERIODS := 0.5 0.75 0.95 1.0 1.001 1.05 1.111 1.25 1.5 2.0
+RESETS_DIR := $(BUILD)/resets
+
+.PHONY: resets-periods
+resets-periods: $(SIM_DIR)/Vl2c_tb
+	rm -rf $(RESETS_DIR)
+	mkdir -p $(RESETS_DIR)
+	printf '%s\n' $(SIM_SOURCES) > $(RESETS_DIR)/files.f
+	for period in $(RESETS_PERIODS); do \
+	    $(SIM_DIR)/Vl2c_tb +test=resets +period_ns=$$period > $(RESETS_DIR)/verilated_$$period.log 2>&1; \
+	    $(call fourstate_bench_run,$(RESETS_DIR)/files.f,+test=resets +period_ns=$$period,$(RESETS_DIR)/fourstate_$$period.log); \
+	    printf '%-6s %-40s %s\n' $$period "$$(grep -h '^BENCH' $(RESETS_DIR)/verilated_$$period.log | tail -n 1)" \
+	      "$$(grep -h '^BENCH' $(RESETS_DIR)/fourstate_$$period.log | tail -n 1)"; \
+	done | tee $(RESETS_DIR)/summary.txt
+	test "$$(grep -o 'BENCH PASS' $(RESETS_DIR)/summary.txt | wc -l)" = $$(( 2 * $(words $(RESETS_PERIODS)) ))
+
 # SIGN-OFF
 # Every level is rebuilt to GDS through release 1.0's routes, release 1.1's
 # top ECO and release 1.2's timing ECO of both levels. Each level is signed
@@ -297,6 +315,7 @@ help:
 	@echo "make test-reset-domains    the reset-domain check fails on a case with clears from another domain"
 	@echo "make sim                   testbench build in $(SIM_DIR)"
 	@echo "make resets-trace          the resets run at 1.000 ns with trace lines, both simulators, in $(TRACE_DIR)"
+	@echo "make resets-periods        the resets run at ten core periods from 0.5 to 2.0 ns, both simulators"
 	@echo "make floorplan-NAME, gpl-NAME, place-NAME, views-corr_tile"
 	@echo "make eco-src               release 1.1's RTL, testbench and model: the patches of eco/ on a copy"
 	@echo "make eco-synth             synthesis of release 1.1's top RTL"

@@ -7,8 +7,9 @@ failing case. The plan carries every fix. The last column names the bench run
 (``+test=NAME`` of ``tb/l2c_tb.sv``) or flow run that covers the row. R12 to
 R15 came up while the specification was written, R16 to R18 in a second
 review of the plan after the first layout, R19 after release 1.0, as the
-functional fix of release 1.1 (``runs/eco_1_1.rst``), and R20 and R21 with
-the 1 GHz grade of release 1.2 (``runs/speed_1ghz.rst``, ``runs/eco_1_2.rst``).
+functional fix of release 1.1 (``runs/eco_1_1.rst``), R20 and R21 with
+the 1 GHz grade of release 1.2 (``runs/speed_1ghz.rst``, ``runs/eco_1_2.rst``),
+and R22 and R23 with the resets run at 1.000 ns (``runs/resets_trace.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -244,3 +245,40 @@ the 1 GHz grade of release 1.2 (``runs/speed_1ghz.rst``, ``runs/eco_1_2.rst``).
      - ``min_period`` items of the ``slack`` check in both top sign-off
        runs.
 
+   * - R22
+     - The specification did not say on which side of an event a clock edge
+       in the same instant counts. At a core period of 1.000 ns the
+       ``clk_core`` edge that raises the core's acknowledge after a sample
+       reset falls together with a ``clk_smp`` edge, and so does the one
+       that drops the core's request after a core reset. The third
+       ``clk_smp`` edge after the event, from which samples are taken, is
+       then one edge apart between the two readings. The same holds for a
+       reset asserted at a ``clk_core`` edge and the first edge after it.
+     - minor
+     - ``doc/interface.rst`` counts such an edge as before the event, as
+       the design's flops read every value from before their edge, and says
+       that a host must not rely on the order in silicon.
+     - ``+test=resets`` at 1.000 ns in the 1 GHz sign-off runs;
+       ``make resets-trace``.
+   * - R23
+     - The resets run failed four checks at a core period of exactly
+       1.000 ns (and six at 0.5 ns), on RTL and netlists: ``SAMPLE_COUNT``
+       one entry short after a sample reset and after a core reset, both
+       with ``clk_core`` stopped, and ``aid_ready`` judged high in reset.
+       The bench's count of the handshake's ``clk_core`` edges was written
+       with blocking assignments and read by its ``clk_smp`` process in the
+       same time step, and the test wrote ``rst_core_n`` with a blocking
+       assignment in the step of a ``clk_core`` edge, so the bench counted
+       a shared edge on either side of the event by the order of its
+       processes. At 1.5 and 2.0 ns the fills at a ``clk_smp`` of 0.25 ns
+       were also faster than the sample FIFO can take with so slow a core.
+     - serious
+     - ``eco/bench_order.patch``: the handshake counts and the sample count
+       change by nonblocking assignments, every reset port changes 1 ps or
+       more away from any clock edge, and the fills run ``clk_smp`` at
+       0.225 core periods where that is slower than 0.25 ns. No check or
+       expected value changed, and ``clk_core`` and ``clk_smp`` edges still
+       meet at 1.000 ns (``runs/resets_trace.rst``).
+     - ``+test=resets`` at 1.000 ns in the 1 GHz sign-off runs and at 1.111 ns
+       in the 900 MHz runs; the run at ten periods from 0.5 to 2.0 ns in
+       both simulators.

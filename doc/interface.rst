@@ -76,6 +76,18 @@ eight periods of the slowest clock of its crossings (``clk_smp`` for
 ``rst_core_n``) before it is asserted again. A valid/ready pair transfers a
 word in each cycle in which both are 1 at the clock edge.
 
+A clock edge in the same instant as a change of a reset port, or as an edge
+of another clock that changes a signal crossing into this clock's domain,
+counts as before that change. A reset asserted or released at an edge is
+taken at the next edge of that clock, and the edges that the reset
+handshakes count (the plan's Clocks and resets) start with the next edge.
+The design's flops do this with every signal that another flop drives,
+since each reads the values from before its edge. A port driven from outside
+can change on either side of an edge in the same instant, in a simulator as
+in silicon, where the outcome can move by one edge. The testbench therefore
+changes the reset ports 1 ps or more away from every clock edge, and a host
+must not rely on the order where a reset or two clocks meet.
+
 Scan chains
 ~~~~~~~~~~~
 

@@ -180,3 +180,22 @@ test-handoff: $(HANDOFF_DB_corr_tile)
 	  --report $(HANDOFF_TESTS)/empty.rpt > /dev/null
 	test "$$(grep -c '^FAIL .* \[-\] missing or empty$$' $(HANDOFF_TESTS)/empty.rpt)" = 22
 	grep -qx FAIL $(HANDOFF_TESTS)/empty.rpt
+
+# RELEASE CHECKSUMS
+# Every hand-off view by its SHA-256, the GDS by its digest with the dates
+# left out, against those of the release before. The read-back report is not
+# a view and is left out.
+HANDOFF_RELEASE_SUMS ?= eco/release_1_2_handoff.sha256
+HANDOFF_SUMMED = $(filter-out %.gds,$(HANDOFF_VIEWS))
+
+handoff_sums = { cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(HANDOFF_SUMMED)); \
+	cd - > /dev/null && $(PYTHON) scripts/gds_digest.py --root $(HANDOFF) $(filter %.gds,$(HANDOFF_VIEWS)); }
+
+.PHONY: handoff-sums handoff-compare
+handoff-sums:
+	@$(handoff_sums)
+
+handoff-compare: $(HANDOFF)/readback.rpt
+	$(handoff_sums) > $(HANDOFF)/views.sha256
+	grep -v '^#' $(HANDOFF_RELEASE_SUMS) | diff - $(HANDOFF)/views.sha256
+	@echo "hand-off: all $$(wc -l < $(HANDOFF)/views.sha256) views as in $(HANDOFF_RELEASE_SUMS)"

@@ -278,18 +278,143 @@ the other of the event by the order of its processes. We record the
 reading of a shared edge in ``doc/interface.rst`` and as R22 in
 ``doc/design_review.rst``.
 
+The fix
+-------
+
+The bench is locked, so the fix is a patch of its own,
+``eco/bench_order.patch``, which make applies after ``eco/bench.patch`` to
+the copy in ``build/eco/src``. It changes no check and no expected value.
+
+- The handshake model's counts (``smp_ack_edges``, ``core_request_edges``,
+  ``core_ack_edges``, ``smp_since_release``) and the driver's
+  ``smp_count`` change by nonblocking assignments, as flops do. A process
+  of the other clock in the same step then reads them as the design's
+  synchronizers read the other half, from before the edge.
+- Every write of a reset port waits until the time step is 1 ps or more
+  away from every clock edge (``step_off_edges``). Each clock generator
+  keeps the times of its last and next edge for it.
+- The long fills run ``clk_smp`` at 0.225 core periods where that is slower
+  than 0.25 ns, so that ``clk_core`` is never more than 4.44 times slower
+  than ``clk_smp`` in a fill. At 1.111 and 1.000 ns the fill clock stays
+  0.25 ns.
+
+``clk_core`` is still started on a ``clk_smp`` edge, so at 1.000 ns the two
+clocks still share every ``clk_core`` edge after a restart. In the step of
+the acknowledge, now 527.001 ns after the 1 ps move of the sample reset,
+Verilator ran the ``clk_smp`` process first and the four-state simulator
+the ``clk_core`` process first, and both read the count from before the
+edge:
+
+.. code-block:: text
+
+   Verilator
+   527.001 ns  [tb model]    @clk_smp reads smp_ack_edges=2 core_request_edges=100, smp_since_release=0 before this edge
+   527.001 ns  [tb model]    @clk_core reads core_ack_edges=100, smp_ack_edges=2 core_request_edges=100 before this edge
+   four states
+   527.001 ns  [tb model]    @clk_core reads core_ack_edges=100, smp_ack_edges=2 core_request_edges=100 before this edge
+   527.001 ns  [tb model]    @clk_smp reads smp_ack_edges=2 core_request_edges=100, smp_since_release=0 before this edge
+   both
+   527.126 ns  [tb driver]   strobe counted, smp_count=96 before it
+   527.151 ns  [rtl]         l2c_tb.dut.u_smp_front @clk reads active=1 smp_strobe=1 pack_count=0
+
+The first counted strobe is now the one that the design takes first. The
+short core reset is asserted at 32847.877 ns, 1 ps after the ``clk_core``
+edge at 32847.876 ns, and the monitor judges ``aid_ready`` from the second
+edge after it, as the specification reads.
+
+A first version kept the edge times in ps, computed as ``$realtime *
+1000.0`` in a function and in a task. Verilator 5.046, which sign-off runs,
+gave that product in whole ns there, so the wait for a free step never
+ended and the run hit its watchdog in sign-off's ``bench`` check. The build
+of ``make sim`` and the four-state simulator computed it right. The patch
+now keeps the times in ns and reads ``$realtime`` into a variable first; a
+Verilator 5.046 build of the bench (``make sim VERILATE=verilator``) passes
+the run at every period below.
+
+The ``resets`` run before and after (``make resets-periods``, Verilator
+build of ``make sim`` and four-state simulator; ``SMP_OVERFLOW`` misses are
+those of the same bench on release 1.0's RTL, the case of the ``faults``
+check):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core period (ns)
+     - 0.5
+     - 0.75
+     - 0.95
+     - 1.0
+     - 1.001
+     - 1.05
+     - 1.111
+     - 1.25
+     - 1.5
+     - 2.0
+   * - Release 1.2's bench, errors
+     - 6
+     - pass
+     - pass
+     - 4
+     - pass
+     - pass
+     - pass
+     - pass
+     - 13
+     - 13
+   * - With ``eco/bench_order.patch``, both simulators
+     - pass
+     - pass
+     - pass
+     - pass
+     - pass
+     - pass
+     - pass
+     - pass
+     - pass
+     - pass
+   * - The same on release 1.0's RTL, ``SMP_OVERFLOW`` misses
+     - 9
+     - 9
+     - 9
+     - 9
+     - 9
+     - 9
+     - 9
+     - 9
+     - 9
+     - 9
+   * - Run length with the patch, cycles (Verilator, four states)
+     - 50,365, 50,367
+     - 37,482, 37,464
+     - 32,170, 32,168
+     - 31,224, 31,222
+     - 31,128, 31,128
+     - 30,192, 30,190
+     - 29,513, 29,513
+     - 27,824, 27,826
+     - 26,250, 26,248
+     - 23,502, 23,504
+
+At 1.111 ns every bench run (all twelve) has the same cycle count with and
+without the patch, so the 900 MHz runs see the same stimulus as before. With
+the patch the simulator's build prints no note on the bench.
+
 Not traced
 ----------
 
 - Which other checks of the bench read values written on another clock in
-  the same step; the four failures and the simulator's build note (below)
-  are what we followed. The handshake draws of all three clocks come from
-  one random stream, so where their falling edges meet, the order of the
-  processes decides which one gets which number.
-- The simulator prints, when it builds the bench, a note for the sample
-  driver's falling-edge block, which stores with blocking assignments what
-  other processes read in the same step (``tools/logs/bench_build_notes.txt``,
-  for the benches of releases 1.0 and 1.2). We did not find a failure that
-  it causes.
-- The netlists were not traced. They fail the same four checks at 1.000 ns
-  in sign-off's gate-level runs.
+  the same step; the four failures and the simulator's build note are what
+  we followed.
+- The run lengths of the two simulators still differ by up to 18 cycles at
+  some periods. The handshake draws of all three clocks come from one random
+  stream, so where their falling edges meet, the order of the processes
+  decides which one gets which number, and the ``meas_ready`` pattern
+  differs. Every check passes in both; the stream was left as it is, since
+  splitting it would change the stimulus at 900 MHz too.
+- Before the patch, the simulator printed a note, when it built the bench,
+  for the sample driver's falling-edge block, which stored with blocking
+  assignments what other processes read in the same step
+  (``tools/logs/bench_build_notes.txt``). The nonblocking ``smp_count``
+  removes it; we did not find a failure that it caused.
+- The netlists were not traced. Before the patch they failed the same four
+  checks at 1.000 ns in sign-off's gate-level runs.
