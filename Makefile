@@ -276,12 +276,13 @@ resets-periods: $(SIM_DIR)/Vl2c_tb
 # top ECO and release 1.2's timing ECO of both levels. Each level is signed
 # off at 900 MHz and at 1 GHz, the tile before the top, which reads its run,
 # and held to the project's own checks at both grades. The scan shift runs
-# once, since the shift clock is the same in both. All steps run, and the
-# target fails if any did. SIGNOFF_FLAGS=--record writes the figures of the
-# runs to runs/signoff.csv.
+# once, since the shift clock is the same in both, and the resets run at ten
+# core periods closes the list. All steps run, and the target fails if any
+# did. SIGNOFF_FLAGS=--record writes the figures of the runs to
+# runs/signoff.csv.
 SIGNOFF_CONFIGS := corr_tile l2c_corr corr_tile_1ghz l2c_corr_1ghz
 SIGNOFF_CHECKS := targets targets-1ghz vt-mix fourstate reset-domains flat-timing flat-timing-1ghz \
-                  scan-sim-corr_tile scan-sim-l2c_corr
+                  scan-sim-corr_tile scan-sim-l2c_corr resets-periods
 
 .PHONY: signoff
 signoff: final-corr_tile eco eco-1.2 $(ECO_STAMP)
