@@ -276,9 +276,11 @@ and R22 and R23 with the resets run at 1.000 ns (``runs/resets_trace.rst``).
      - ``eco/bench_order.patch``: the handshake counts and the sample count
        change by nonblocking assignments, every reset port changes 1 ps or
        more away from any clock edge, and the fills run ``clk_smp`` at
-       0.225 core periods where that is slower than 0.25 ns. No check or
-       expected value changed, and ``clk_core`` and ``clk_smp`` edges still
-       meet at 1.000 ns (``runs/resets_trace.rst``).
+       0.225 core periods, the ratio of 900 MHz, which also catches at
+       1 GHz a mutant of the FIFO's read half that fills at exactly two core
+       cycles an entry let through. No check or expected value changed, and
+       ``clk_core`` and ``clk_smp`` edges still meet at 1.000 ns
+       (``runs/resets_trace.rst``).
      - ``+test=resets`` at 1.000 ns in the 1 GHz sign-off runs and at 1.111 ns
        in the 900 MHz runs; the run at ten periods from 0.5 to 2.0 ns in
        both simulators.

@@ -260,16 +260,17 @@
      rst_core_n = 1'b0;
      rst_smp_n = 1'b0;
      rst_ring_n = 1'b0;
-@@ -2913,8 +2966,12 @@
+@@ -2913,8 +2966,13 @@
        $display("clk_smp fast period %0.3f ns", fast_smp);
      end
      void'($value$plusargs("case_dir=%s", case_dir));
-+    // With clk_core more than five times slower than clk_smp the sample FIFO loses entries, so
-+    // the fills slow down with a slow core.
++    // The fills keep the ratio of clocks of 900 MHz at any core period. With clk_core more than
++    // five times slower than clk_smp the sample FIFO loses entries, and at a whole number of core
++    // cycles per entry the entries always meet the buffer's write slot in the same phase.
      if ($value$plusargs("fill_smp_ns=%f", fill_smp)) begin
        $display("clk_smp fill period %0.3f ns", fill_smp);
 +    end else if (!nominal && $value$plusargs("period_ns=%f", core_ns)) begin
-+      if (0.225 * core_ns > fill_smp) fill_smp = 0.225 * core_ns;
++      fill_smp = 0.225 * core_ns;
      end
      if ($value$plusargs("fast_ring_ns=%f", fast_ring)) begin
        $display("clk_ring fast period %0.3f ns", fast_ring);

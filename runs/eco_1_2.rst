@@ -284,6 +284,13 @@ four checks that need the run (``bench``, ``gatesim``, ``coverage``,
 the top's ``levels`` check with them. At 900 MHz the same bench and RTL pass
 them all.
 
+Release 1.2.1 traced the four failures to their time steps
+(``runs/resets_trace.rst``). The bench counted an edge shared by
+``clk_core`` and ``clk_smp``, or by ``clk_core`` and a reset assertion, on
+the wrong side of the event, by the order of its own processes; the RTL was
+not at fault. The failures at 1.5 and 2.0 ns were mostly of another kind,
+fills too fast for the sample FIFO with so slow a core.
+
 What was not checked
 --------------------
 

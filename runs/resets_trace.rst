@@ -293,10 +293,11 @@ the copy in ``build/eco/src``. It changes no check and no expected value.
 - Every write of a reset port waits until the time step is 1 ps or more
   away from every clock edge (``step_off_edges``). Each clock generator
   keeps the times of its last and next edge for it.
-- The long fills run ``clk_smp`` at 0.225 core periods where that is slower
-  than 0.25 ns, so that ``clk_core`` is never more than 4.44 times slower
-  than ``clk_smp`` in a fill. At 1.111 and 1.000 ns the fill clock stays
-  0.25 ns.
+- The long fills run ``clk_smp`` at 0.225 core periods, the ratio of the
+  900 MHz runs, where they ran at 0.25 ns at every core period. At 1.111 ns
+  the fill clock is the same as before. At 1.000 ns it is 0.226 ns, so an
+  entry of eight samples no longer takes exactly two core cycles (see
+  below).
 
 ``clk_core`` is still started on a ``clk_smp`` edge, so at 1.000 ns the two
 clocks still share every ``clk_core`` edge after a restart. In the step of
@@ -384,12 +385,12 @@ check):
      - 9
      - 9
    * - Run length with the patch, cycles (Verilator, four states)
-     - 50,365, 50,367
-     - 37,482, 37,464
-     - 32,170, 32,168
-     - 31,224, 31,222
-     - 31,128, 31,128
-     - 30,192, 30,190
+     - 47,083, 47,081
+     - 36,476, 36,476
+     - 31,838, 31,838
+     - 31,004, 31,006
+     - 30,902, 30,902
+     - 30,096, 30,096
      - 29,513, 29,513
      - 27,824, 27,826
      - 26,250, 26,248
@@ -399,14 +400,36 @@ At 1.111 ns every bench run (all twelve) has the same cycle count with and
 without the patch, so the 900 MHz runs see the same stimulus as before. With
 the patch the simulator's build prints no note on the bench.
 
+Mutants at 1 GHz
+----------------
+
+The first version of the patch kept the fills at 0.25 ns at 1.000 ns. With
+it, sign-off's ``bench``, ``gatesim`` and ``coverage`` passed at both grades
+and levels (``signoff run ... --only bench,gatesim,coverage,mutants`` with
+their own ``--out``), and the mutants of both levels had the verdicts of
+release 1.2's 900 MHz runs, but for one: at the top at 1 GHz,
+``u_buf_writer.word_full`` stuck at 0 in ``!word_full`` (mutant 26), which
+lets the FIFO's read half take an entry while a whole word waits for its
+write slot, survived. At 900 MHz ``+test=acquire`` catches it. An entry of
+eight samples at 0.25 ns takes exactly two cycles of a 1.000 ns core, so
+every entry met the buffer's write slot in the same phase and the collision
+never came. In the ``make sim`` build with the mutant written into a copy
+of ``buf_writer.sv``, ``acquire``, ``workload`` and ``track`` passed at
+1.000 ns with 0.25 ns fills and failed with 3, 9 and 31 errors with fills of
+0.225, 0.2375 or 0.24 ns. The patch therefore runs the fills at 0.225 core
+periods at every period, which catches the mutant at 1.000 ns in those
+three runs. The sign-off runs of the release are the record of the mutant
+scores at both grades (``runs/release.rst``).
+
 Not traced
 ----------
 
 - Which other checks of the bench read values written on another clock in
   the same step; the four failures and the simulator's build note are what
   we followed.
-- The run lengths of the two simulators still differ by up to 18 cycles at
-  some periods. The handshake draws of all three clocks come from one random
+- The run lengths of the two simulators still differ by up to 2 cycles in
+  the resets run and by up to 18 in the other runs at 1.000 ns
+  (``many_tracks``). The handshake draws of all three clocks come from one random
   stream, so where their falling edges meet, the order of the processes
   decides which one gets which number, and the ``meas_ready`` pattern
   differs. Every check passes in both; the stream was left as it is, since
