@@ -13,6 +13,24 @@ Ports, records and registers are described in *Interface of the L2C
 correlator*, and the floorplan, budgets and grids are derived in *L2C
 correlator: specification* (Floorplan, Tile port budgets).
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 changes only the testbench, by ``eco/bench_order.patch``:
+the design, its layouts and every view are release 1.2's. ``make
+handoff-compare`` holds the hand-off folder to release 1.2's checksums
+(``eco/release_1_2_handoff.sha256``, the GDS by a digest with the dates left
+out), and in the release run all 22 views matched. Integration takes nothing
+again; a part built with release 1.2's views is a part of release 1.2.1.
+What changed is the sign-off of the 1 GHz grade, which now passes at both
+levels (``runs/release.rst``).
+
+The interface notes now say on which side of an event a clock edge in the
+same instant counts (*Interface of the L2C correlator*, Top ports). Such an
+edge counts as before a reset port's change or the other clock's edge. In
+silicon the outcome can move by one edge, so a host must not rely on the
+order where a reset or two clocks meet.
+
 Release 1.2
 -----------
 

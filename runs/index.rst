@@ -316,3 +316,23 @@ sign-off excerpts are in
      - 0
      - 0
      - 37 resized, 7 added, 5 moved; 24,834 placed cells
+   * - Release 1.2.1, bench fix, whole and release runs
+     - ``6932b81``
+     - tile
+     - sign-off at both grades, all ``SIGNOFF PASS``
+     - +13.5 (sign-off, 1.000 ns), +121.1 (1.111 ns)
+     - 0
+     - +10.6 (sign-off)
+     - 0
+     - 0
+     - release 1.2's layout, 30,569 placed cells
+   * - Release 1.2.1, bench fix, whole and release runs
+     - ``6932b81``
+     - top
+     - sign-off at both grades, all ``SIGNOFF PASS``
+     - +11.2 (sign-off, 1.000 ns), +118.8 (1.111 ns)
+     - 0
+     - +5.3 (sign-off)
+     - 0
+     - 0
+     - release 1.2's layout, 24,834 placed cells

@@ -1,6 +1,121 @@
 Releases
 ========
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 is release 1.2's layouts with the testbench fix of
+``eco/bench_order.patch`` (``runs/resets_trace.rst``). It was built in one
+fresh clone at commit ``6932b81``, with an empty ``build/`` (a link to an
+empty cache folder) and an empty HOME, and the clone stayed at that commit
+from the first step to the last. The steps, in order:
+
+.. code-block:: text
+
+   make signoff SIGNOFF_FLAGS=--record                                   4,913 s
+   make handoff                                                            170 s
+   make handoff-compare HANDOFF_RELEASE_SUMS=<a copy, one sum changed>    fails, as it must
+   make handoff-compare                                                   all 22 views as in release 1.2
+   signoff run signoff/corr_tile.toml --release --out ...                1,409 s
+   signoff run signoff/corr_tile_1ghz.toml --release --out ...           1,409 s
+   signoff run signoff/l2c_corr.toml --release --out ...                 1,340 s
+   signoff run signoff/l2c_corr_1ghz.toml --release --out ...            killed
+   signoff run signoff/l2c_corr_1ghz.toml --release --out ...            1,365 s
+
+The tile's two release runs went side by side, then the top's two. The
+machine ran out of memory with both top runs in their first checks and
+killed the 1 GHz one, which had printed no verdict; it was run again alone
+in the same clone, at the same commit and into the same folder. A first
+clone at ``742c397`` was stopped in its second sign-off run, when the
+working tree's sign-off runs of the 1 GHz grade showed a mutant that the
+bench caught at 900 MHz and not at 1 GHz (``runs/resets_trace.rst``,
+Mutants at 1 GHz); ``6932b81`` changes the fill clock of the bench for it.
+
+.. code-block:: text
+
+   SIGNOFF PASS corr_tile: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS l2c_corr: 31 passed; not applicable: antenna, rebuilt, record
+   SIGNOFF PASS corr_tile_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS l2c_corr_1ghz: 31 passed; not applicable: antenna, rebuilt, record
+   SIGNOFF PASS corr_tile: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS l2c_corr: 32 passed; not applicable: antenna, rebuilt
+   SIGNOFF PASS corr_tile_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS l2c_corr_1ghz: 32 passed; not applicable: antenna, rebuilt
+
+The first four lines are the whole runs of ``make signoff``, the last four
+the ``--release`` runs, and ``signoff/pending`` is empty. The excerpts of
+all eight are in ``runs/signoff/``. The project's own checks in the same
+run:
+
+.. code-block:: text
+
+   targets: 11 passed, 0 failed, 0 not measured                  (900 MHz)
+   targets: 11 passed, 0 failed, 0 not measured                  (1 GHz)
+   PASS no SLVT or SRAM-Vt cell
+   fourstate: PASS 3318 checks, no unknown output
+   reset_domains: PASS 40 registers with an asynchronous control, 0 cleared from another domain, 0 not traced
+   SS setup 118.84 ps hold 35.27 ps                              (flat, 900 MHz)
+   FF setup 381.45 ps hold 8.51 ps
+   SS setup 11.24 ps hold 35.27 ps                               (flat, 1 GHz)
+   FF setup 273.85 ps hold 8.51 ps
+   scan: 12 passed, 0 failed
+   scan: 62 passed, 0 failed
+   resets at 0.5, 0.75, 0.95, 1.0, 1.001, 1.05, 1.111, 1.25, 1.5 and 2.0 ns: BENCH PASS in both simulators
+
+The read-back of the hand-off passed 64 checks with one note, the tile's
+``shift`` setup, where the two timers differ by 25 ps on the same
+constraints, as in release 1.2. ``make handoff-compare`` found every view
+equal to release 1.2's (``eco/release_1_2_handoff.sha256``), the GDS of
+both levels by their digests with the dates left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``corr_tile``, 900 MHz
+     - ``corr_tile``, 1 GHz
+     - ``l2c_corr``, 900 MHz
+     - ``l2c_corr``, 1 GHz
+   * - Coverage, lines and branches
+     - 98.6%, 98.5%
+     - 98.6%, 98.5%
+     - 99.0%, 98.6%
+     - 99.0%, 98.6%
+   * - Mutants caught, main draw and controls
+     - 87% (26 of 30), 85% (17 of 20)
+     - 87% (26 of 30), 85% (17 of 20)
+     - 90% (27 of 30), 85% (17 of 20)
+     - 90% (27 of 30), 85% (17 of 20)
+   * - ``faults``: release 1.0's ``SMP_OVERFLOW``
+     - 
+     - 
+     - caught by the ``resets`` run
+     - caught by the ``resets`` run
+   * - Bench ``workload``: cycles, steady state from
+     - 35,527, 2,992 ns
+     - 35,549, 2,712 ns
+     - 35,527, 2,992 ns
+     - 35,549, 2,712 ns
+   * - Power on the workload at TT
+     - 25.4 mW
+     - 27.6 mW
+     - 137.7 mW
+     - 148.4 mW
+
+Every mutant has the same verdict at both grades and as in release 1.2 at
+900 MHz. The figures recorded in ``runs/signoff.csv`` are release 1.2's,
+but three at 1 GHz. The bench's workload run, whose fills now run at
+0.226 ns there, takes 35,549 cycles against 35,783 and reaches its steady
+state at 2,712 ns against 2,963 ns. The power on the nominal workload moved
+from 27.614 to 27.612 mW in the tile and from 148.408 to 148.398 mW in the
+whole block; we did not trace which change of the bench's stimulus moved it.
+
+``.ci/run``, in another fresh clone at ``6932b81`` with an empty HOME and
+beside the release run, printed ``ci: 21 passed, 0 failed`` after 1,140 s.
+It now runs the 1 GHz bench at the top and ``make resets-periods``. The
+commits after ``6932b81`` change only ``README.rst``, ``doc/`` and ``runs/``
+(``git diff --stat 6932b81``).
+
 Release 1.2
 -----------
 

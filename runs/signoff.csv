@@ -16,9 +16,9 @@ corr_tile,synth_cells,27282
 corr_tile,timed_endpoints,27335
 corr_tile,wire_length_um,174787
 corr_tile_1ghz,bench_columns,24
-corr_tile_1ghz,bench_cycles,35783
+corr_tile_1ghz,bench_cycles,35549
 corr_tile_1ghz,bench_pass_cycles,512
-corr_tile_1ghz,bench_steady_start_ns,2963
+corr_tile_1ghz,bench_steady_start_ns,2712
 corr_tile_1ghz,cell_area_um2,5017.07
 corr_tile_1ghz,core_area_um2,9934.4
 corr_tile_1ghz,die_area_um2,12053
@@ -26,7 +26,7 @@ corr_tile_1ghz,excepted_endpoints,0
 corr_tile_1ghz,exceptions,4
 corr_tile_1ghz,hold_slack_ns,0.010557
 corr_tile_1ghz,period_ns,1
-corr_tile_1ghz,power_mw,27.6144
+corr_tile_1ghz,power_mw,27.612
 corr_tile_1ghz,setup_slack_ns,0.01347
 corr_tile_1ghz,synth_cells,27282
 corr_tile_1ghz,timed_endpoints,27335
@@ -50,9 +50,9 @@ l2c_corr,synth_cells,17208
 l2c_corr,timed_endpoints,31833
 l2c_corr,wire_length_um,518948
 l2c_corr_1ghz,bench_columns,24
-l2c_corr_1ghz,bench_cycles,35783
+l2c_corr_1ghz,bench_cycles,35549
 l2c_corr_1ghz,bench_pass_cycles,512
-l2c_corr_1ghz,bench_steady_start_ns,2963
+l2c_corr_1ghz,bench_steady_start_ns,2712
 l2c_corr_1ghz,cell_area_um2,4337.11
 l2c_corr_1ghz,core_area_um2,85548.4
 l2c_corr_1ghz,die_area_um2,86894.5
@@ -62,7 +62,7 @@ l2c_corr_1ghz,hold_slack_ns,0.005342
 l2c_corr_1ghz,hypothesis_ms_per_kcycle,187.5
 l2c_corr_1ghz,max_delays_ns,1
 l2c_corr_1ghz,period_ns,1
-l2c_corr_1ghz,power_mw,148.408
+l2c_corr_1ghz,power_mw,148.398
 l2c_corr_1ghz,setup_slack_ns,0.011237
 l2c_corr_1ghz,synth_cells,17208
 l2c_corr_1ghz,timed_endpoints,31833
