@@ -31,12 +31,7 @@ COMMON_RTL := $(filter-out $(PACKAGE),$(sort $(wildcard rtl/common/*.sv)))
 TILE_RTL := $(sort $(wildcard rtl/tile/*.sv))
 TOP_RTL := $(sort $(wildcard rtl/top/*.sv))
 
-# Release 1.1 keeps these sources frozen at release 1.0, which they still
-# build. Its own RTL, testbench and model are a copy with the patches of eco/
-# applied (flow/eco.mk).
-ECO_SRC := $(BUILD)/eco/src
-ECO_STAMP := $(ECO_SRC)/patches.txt
-RELEASE_RTL = $(addprefix $(ECO_SRC)/,$(PACKAGE) $(COMMON_RTL) $(TILE_RTL) $(TOP_RTL))
+RELEASE_RTL = $(PACKAGE) $(COMMON_RTL) $(TILE_RTL) $(TOP_RTL)
 
 # COLUMNS=N synthesizes from a copy of the package with that column count.
 COLUMNS ?=
@@ -182,12 +177,12 @@ test-tech:
 
 # SIMULATION
 SIM_DIR := $(BUILD)/sim
-SIM_SOURCES = $(RELEASE_RTL) $(addprefix $(ECO_SRC)/,$(sort $(wildcard tb/macros/*.sv tb/cells/*.sv)) $(sort $(wildcard tb/*.sv)))
+SIM_SOURCES = $(RELEASE_RTL) $(sort $(wildcard tb/macros/*.sv tb/cells/*.sv)) $(sort $(wildcard tb/*.sv))
 
 .PHONY: sim
 sim: $(SIM_DIR)/Vl2c_tb
 
-$(STAMPS)/$(notdir $(SIM_DIR)).sha: FORCE $(ECO_STAMP)
+$(STAMPS)/$(notdir $(SIM_DIR)).sha: FORCE
 	$(call stamp,$(SIM_SOURCES),$(VERILATE) $(SIM_BUILD_FLAGS))
 
 $(SIM_DIR)/Vl2c_tb: $(STAMPS)/$(notdir $(SIM_DIR)).sha
@@ -211,47 +206,38 @@ include flow/checks.mk
 include flow/flat.mk
 
 include flow/handoff.mk
-include flow/eco.mk
-include flow/eco_1_2.mk
 
 # RESETS TRACE
 # The resets run at a core period of 1.000 ns in both simulators, with trace
-# lines from the processes of three time steps in the order in which they ran,
-# before and after eco/bench_order.patch (runs/resets_trace.rst).
+# lines from the processes of three time steps in the order in which they ran
+# (runs/resets_trace.rst).
 TRACE_DIR := $(BUILD)/trace
 TRACE_PERIOD := 1.0
 TRACE_WINDOWS := 526.99:527.16 27795.87:27795.88 32847.87:32849.88
-TRACE_PATCHES_before := $(filter-out eco/bench_order.patch,$(ECO_PATCHES))
-TRACE_PATCHES_after := $(ECO_PATCHES)
-TRACE_FILES = tb/trace_window.sv $(PACKAGE) $(COMMON_RTL) $(TILE_RTL) $(TOP_RTL) \
-              $(sort $(wildcard tb/macros/*.sv tb/cells/*.sv)) $(sort $(wildcard tb/*.sv))
+TRACE_FILES = tb/trace_window.sv $(SIM_SOURCES)
 
-define trace_version
-$(TRACE_DIR)/$(1)/done: $(ECO_STAMP) scripts/trace_resets.py
-	rm -rf $(TRACE_DIR)/$(1)
-	mkdir -p $(TRACE_DIR)/$(1)/src
-	cp --parents $(ECO_COPIED) $(TRACE_DIR)/$(1)/src
-	for patch in $(TRACE_PATCHES_$(1)); do \
-	    patch -d $(TRACE_DIR)/$(1)/src -p1 -s --no-backup-if-mismatch < $$$$patch || exit 1; \
-	done
-	$(PYTHON) scripts/trace_resets.py $(TRACE_DIR)/$(1)/src
-	printf '%s\n' $(addprefix $(TRACE_DIR)/$(1)/src/,$(TRACE_FILES)) > $(TRACE_DIR)/$(1)/files.f
-	$(TOOL_ENV) $(VERILATE) $(SIM_BUILD_FLAGS) --top-module l2c_tb -Mdir $(TRACE_DIR)/$(1)/sim \
-	  -f $(TRACE_DIR)/$(1)/files.f > $(TRACE_DIR)/$(1)/build.log 2>&1 || { tail -n 30 $(TRACE_DIR)/$(1)/build.log; exit 1; }
+$(STAMPS)/trace.sha: FORCE
+	$(call stamp,$(SIM_SOURCES) scripts/trace_resets.py,)
+
+$(TRACE_DIR)/done: $(STAMPS)/trace.sha
+	rm -rf $(TRACE_DIR)
+	mkdir -p $(TRACE_DIR)/src
+	cp --parents $(SIM_SOURCES) $(TRACE_DIR)/src
+	$(PYTHON) scripts/trace_resets.py $(TRACE_DIR)/src
+	printf '%s\n' $(addprefix $(TRACE_DIR)/src/,$(TRACE_FILES)) > $(TRACE_DIR)/files.f
+	$(TOOL_ENV) $(VERILATE) $(SIM_BUILD_FLAGS) --top-module l2c_tb -Mdir $(TRACE_DIR)/sim \
+	  -f $(TRACE_DIR)/files.f > $(TRACE_DIR)/build.log 2>&1 || { tail -n 30 $(TRACE_DIR)/build.log; exit 1; }
 	for window in $(TRACE_WINDOWS); do \
-	    arguments="+test=resets +period_ns=$(TRACE_PERIOD) +trace_from=$$$${window%:*} +trace_to=$$$${window#*:}"; \
-	    $(TRACE_DIR)/$(1)/sim/Vl2c_tb $$$$arguments > $(TRACE_DIR)/$(1)/verilated_$$$${window%:*}.log 2>&1; \
-	    $$(call fourstate_bench_run,$(TRACE_DIR)/$(1)/files.f,$$$$arguments,$(TRACE_DIR)/$(1)/fourstate_$$$${window%:*}.log); \
+	    arguments="+test=resets +period_ns=$(TRACE_PERIOD) +trace_from=$${window%:*} +trace_to=$${window#*:}"; \
+	    $(TRACE_DIR)/sim/Vl2c_tb $$arguments > $(TRACE_DIR)/verilated_$${window%:*}.log 2>&1; \
+	    $(call fourstate_bench_run,$(TRACE_DIR)/files.f,$$arguments,$(TRACE_DIR)/fourstate_$${window%:*}.log); \
 	done; true
-	touch $$@
-endef
-
-$(foreach version,before after,$(eval $(call trace_version,$(version))))
+	touch $@
 
 .PHONY: resets-trace
-resets-trace: $(TRACE_DIR)/before/done $(TRACE_DIR)/after/done
-	! grep -L 'BENCH [PF]' $(TRACE_DIR)/*/*_*.log | grep .
-	grep -c 'BENCH FAIL resets: [^0-9]' $(TRACE_DIR)/*/*_*.log
+resets-trace: $(TRACE_DIR)/done
+	! grep -L 'BENCH [PF]' $(TRACE_DIR)/*_*.log | grep .
+	grep -c 'BENCH FAIL resets: [^0-9]' $(TRACE_DIR)/*_*.log
 
 # The resets run at core periods from 0.5 to 2.0 ns in both simulators; it
 # fails if any run does.
@@ -272,9 +258,8 @@ resets-periods: $(SIM_DIR)/Vl2c_tb
 	test "$$(grep -o 'BENCH PASS' $(RESETS_DIR)/summary.txt | wc -l)" = $$(( 2 * $(words $(RESETS_PERIODS)) ))
 
 # SIGN-OFF
-# Every level is rebuilt to GDS through release 1.0's routes, release 1.1's
-# top ECO and release 1.2's timing ECO of both levels. Each level is signed
-# off at 900 MHz and at 1 GHz, the tile before the top, which reads its run,
+# Every level is rebuilt from its RTL to GDS. Each level is signed off at
+# 900 MHz and at 1 GHz on the same layout, the tile before the top, which reads its run,
 # and held to the project's own checks at both grades. The scan shift runs
 # once, since the shift clock is the same in both, and the resets run at ten
 # core periods closes the list. All steps run, and the target fails if any
@@ -285,7 +270,7 @@ SIGNOFF_CHECKS := targets targets-1ghz vt-mix fourstate reset-domains flat-timin
                   scan-sim-corr_tile scan-sim-l2c_corr resets-periods
 
 .PHONY: signoff
-signoff: final-corr_tile eco eco-1.2 $(ECO_STAMP)
+signoff: final-corr_tile final-l2c_corr
 	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	    signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
@@ -317,15 +302,9 @@ help:
 	@echo "make sim                   testbench build in $(SIM_DIR)"
 	@echo "make resets-trace          the resets run at 1.000 ns with trace lines, both simulators, in $(TRACE_DIR)"
 	@echo "make resets-periods        the resets run at ten core periods from 0.5 to 2.0 ns, both simulators"
-	@echo "make floorplan-NAME, gpl-NAME, place-NAME, views-corr_tile"
-	@echo "make eco-src               release 1.1's RTL, testbench and model: the patches of eco/ on a copy"
-	@echo "make eco-synth             synthesis of release 1.1's top RTL"
-	@echo "make eco                   release 1.1's top: the ECO stage on release 1.0's routed top, to GDS"
-	@echo "make eco-1.2               release 1.2: the timing ECO of the tile's route and of release 1.1's top"
-	@echo "make eco-1.2-corr_tile     release 1.2's tile, with its views"
+	@echo "make floorplan-NAME, gpl-NAME, place-NAME, cts-NAME, route-NAME, final-NAME, views-corr_tile"
 	@echo "make flat-timing-1ghz      flat timing of the top with the tiles' netlists at 1 GHz (flat-timing: 900 MHz)"
 	@echo "make targets-1ghz          specification targets with the IR drop of the 1 GHz runs"
-	@echo "make test-eco-start        the check of the ECO's start fails on a moved cell and a changed tile GDS"
 	@echo "make scan-sim-NAME         scan shift through every chain of a placed level"
 	@echo "make test-scan-sim         the scan shift fails on a tile netlist with a broken chain"
 	@echo "make handoff               views for chip integration in $(HANDOFF), each read back (readback.rpt)"

@@ -1,24 +1,24 @@
 {
   "top": "corr_tile",
   "files": [
-    "build/eco/src/rtl/common/l2c_pkg.sv",
-    "build/eco/src/rtl/common/cdc_sync.sv",
-    "build/eco/src/rtl/common/clk_gate.sv",
-    "build/eco/src/rtl/common/rst_sync.sv",
-    "build/eco/src/rtl/common/sram_128x64.sv",
-    "build/eco/src/rtl/common/sram_256x256.sv",
-    "build/eco/src/rtl/common/sram_256x64.sv",
-    "build/eco/src/rtl/tile/carrier_nco.sv",
-    "build/eco/src/rtl/tile/chan_seq.sv",
-    "build/eco/src/rtl/tile/code_gen.sv",
-    "build/eco/src/rtl/tile/corr_array.sv",
-    "build/eco/src/rtl/tile/corr_column.sv",
-    "build/eco/src/rtl/tile/corr_tile.sv",
-    "build/eco/src/rtl/tile/dump_unit.sv",
-    "build/eco/src/rtl/tile/replay_in.sv",
-    "build/eco/src/rtl/tile/replica_gen.sv",
-    "build/eco/src/rtl/tile/rotator.sv",
-    "build/eco/src/rtl/tile/tile_if.sv"
+    "rtl/common/l2c_pkg.sv",
+    "rtl/common/cdc_sync.sv",
+    "rtl/common/clk_gate.sv",
+    "rtl/common/rst_sync.sv",
+    "rtl/common/sram_128x64.sv",
+    "rtl/common/sram_256x256.sv",
+    "rtl/common/sram_256x64.sv",
+    "rtl/tile/carrier_nco.sv",
+    "rtl/tile/chan_seq.sv",
+    "rtl/tile/code_gen.sv",
+    "rtl/tile/corr_array.sv",
+    "rtl/tile/corr_column.sv",
+    "rtl/tile/corr_tile.sv",
+    "rtl/tile/dump_unit.sv",
+    "rtl/tile/replay_in.sv",
+    "rtl/tile/replica_gen.sv",
+    "rtl/tile/rotator.sv",
+    "rtl/tile/tile_if.sv"
   ],
   "inc": [],
   "clocks": [
@@ -36,23 +36,23 @@
   "bench": {
     "top": "l2c_tb",
     "files": [
-      "build/eco/src/rtl/top/aid_in.sv",
-      "build/eco/src/rtl/top/buf_writer.sv",
-      "build/eco/src/rtl/top/cmd_arbiter.sv",
-      "build/eco/src/rtl/top/evt_router.sv",
-      "build/eco/src/rtl/top/l2c_corr.sv",
-      "build/eco/src/rtl/top/loop_cordic.sv",
-      "build/eco/src/rtl/top/loop_divider.sv",
-      "build/eco/src/rtl/top/loop_engine.sv",
-      "build/eco/src/rtl/top/loop_multiplier.sv",
-      "build/eco/src/rtl/top/meas_out.sv",
-      "build/eco/src/rtl/top/reg_bus.sv",
-      "build/eco/src/rtl/top/replay_ctrl.sv",
-      "build/eco/src/rtl/top/ring_if.sv",
-      "build/eco/src/rtl/top/sample_buffer.sv",
-      "build/eco/src/rtl/top/smp_front.sv",
-      "build/eco/src/tb/l2c_ref_pkg.sv",
-      "build/eco/src/tb/l2c_tb.sv"
+      "rtl/top/aid_in.sv",
+      "rtl/top/buf_writer.sv",
+      "rtl/top/cmd_arbiter.sv",
+      "rtl/top/evt_router.sv",
+      "rtl/top/l2c_corr.sv",
+      "rtl/top/loop_cordic.sv",
+      "rtl/top/loop_divider.sv",
+      "rtl/top/loop_engine.sv",
+      "rtl/top/loop_multiplier.sv",
+      "rtl/top/meas_out.sv",
+      "rtl/top/reg_bus.sv",
+      "rtl/top/replay_ctrl.sv",
+      "rtl/top/ring_if.sv",
+      "rtl/top/sample_buffer.sv",
+      "rtl/top/smp_front.sv",
+      "tb/l2c_ref_pkg.sv",
+      "tb/l2c_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -77,7 +77,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "build/eco/src/model/l2c_model.py",
+  "model": "model/l2c_model.py",
   "macros": [
     "fakeram_256x64",
     "fakeram7_128x64",

@@ -44,7 +44,7 @@ FOURSTATE_DIR = $(BUILD)/fourstate
 FOURSTATE_REPLACE ?=
 FOURSTATE_RTL = $(RELEASE_RTL)
 FOURSTATE_SOURCES = $(foreach file,$(FOURSTATE_RTL),$(if $(filter $(file)=%,$(FOURSTATE_REPLACE)),$(patsubst $(file)=%,%,$(FOURSTATE_REPLACE)),$(file))) \
-                    $(addprefix $(ECO_SRC)/,$(sort $(wildcard tb/macros/*.sv tb/cells/*.sv))) tests/fourstate_tb.sv
+                    $(sort $(wildcard tb/macros/*.sv tb/cells/*.sv)) tests/fourstate_tb.sv
 
 define fourstate_files
 	@mkdir -p $(FOURSTATE_DIR)
@@ -53,7 +53,7 @@ define fourstate_files
 endef
 
 .PHONY: fourstate test-fourstate
-fourstate: $(ECO_STAMP)
+fourstate:
 	$(fourstate_files)
 	$(call fourstate_run,$(FOURSTATE_DIR)/files.f,$(FOURSTATE_DIR)/run.log) \
 	  || { tail -n 25 $(FOURSTATE_DIR)/run.log; exit 1; }
@@ -61,8 +61,8 @@ fourstate: $(ECO_STAMP)
 
 # With the reset of one control flop left out, aid_ready stays unknown.
 test-fourstate: FOURSTATE_DIR = $(BUILD)/tests/fourstate
-test-fourstate: FOURSTATE_REPLACE = $(ECO_SRC)/rtl/top/aid_in.sv=tests/cases/fourstate/aid_in.sv
-test-fourstate: $(ECO_STAMP)
+test-fourstate: FOURSTATE_REPLACE = rtl/top/aid_in.sv=tests/cases/fourstate/aid_in.sv
+test-fourstate:
 	$(fourstate_files)
 	! $(call fourstate_run,$(FOURSTATE_DIR)/files.f,$(FOURSTATE_DIR)/run.log)
 	grep -m 2 'fourstate: aid_ready unknown after the resets' $(FOURSTATE_DIR)/run.log
@@ -85,7 +85,7 @@ reset_domains_check = $(PYTHON) scripts/reset_domains.py $(RESET_DOMAINS_DIR)/$(
                       --cells $(RESET_DOMAINS_DIR)/$(1)_cells.json --removed $(RESET_DOMAINS_DIR)/$(1)_removed.txt
 
 .PHONY: reset-domains test-reset-domains
-reset-domains: $(TECH_TCL) $(ECO_STAMP)
+reset-domains: $(TECH_TCL)
 	@mkdir -p $(RESET_DOMAINS_DIR)
 	$(call reset_domains_netlist,l2c_corr,$(RESET_DOMAINS_RTL),$(RESET_DOMAINS_DIR))
 	set -o pipefail; $(call reset_domains_check,l2c_corr) $(RESET_DOMAINS_ARGS) | tee $(RESET_DOMAINS_DIR)/l2c_corr.rpt

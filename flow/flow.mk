@@ -11,15 +11,13 @@ TILE_VIEW_FILES := $(TILE_VIEWS)/corr_tile.lef $(addprefix $(TILE_VIEWS)/corr_ti
 
 FLOW_COMMON := flow/lib/common.tcl
 
-# RELEASES
-# Release 1.0 is the route of each level. Release 1.1 patches the top's route
-# (flow/eco.mk), and release 1.2, the final layout of both levels, repairs
-# the timing of the tile's route and of release 1.1's top (flow/eco_1_2.mk).
-FINAL_DIR_corr_tile = $(BUILD)/corr_tile/eco_1_2
-FINAL_DB_corr_tile = $(FINAL_DIR_corr_tile)/7_eco.odb
-FINAL_DIR_l2c_corr = $(BUILD)/l2c_corr/eco_1_2
-FINAL_DB_l2c_corr = $(FINAL_DIR_l2c_corr)/7_eco.odb
-FINAL_TILE_VIEWS = $(FINAL_DIR_corr_tile)/views
+# FINAL LAYOUTS
+# The route of each level is its final layout, and the tile's views come from it.
+FINAL_DIR_corr_tile = $(BUILD)/corr_tile/pnr
+FINAL_DB_corr_tile = $(FINAL_DIR_corr_tile)/5_route.odb
+FINAL_DIR_l2c_corr = $(BUILD)/l2c_corr/pnr
+FINAL_DB_l2c_corr = $(FINAL_DIR_l2c_corr)/5_route.odb
+FINAL_TILE_VIEWS = $(TILE_VIEWS)
 
 # Files that each stage reads, apart from the databases
 FLOW_INPUTS_floorplan = flow/lib/floorplan.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl
@@ -30,7 +28,7 @@ FLOW_INPUTS_cts = flow/lib/cts.tcl flow/lib/reports.tcl flow/$(1)/clock.tcl cons
 FLOW_INPUTS_route = flow/lib/route.tcl flow/lib/reports.tcl constraints/$(1)_func.sdc
 FLOW_INPUTS_gds = flow/lib/gds.py
 FLOW_INPUTS_image = flow/lib/image.tcl
-FLOW_INPUTS_views = flow/lib/views.tcl constraints/$(1)_func.sdc
+FLOW_INPUTS_views = flow/lib/views.tcl constraints/$(1)_func.sdc constraints/$(1)_func_1ghz.sdc
 FLOW_INPUTS_check = scripts/check_floorplan.py
 
 # $(call pnr_stamp_rule,BLOCK,STAGE). The netlist is a build output with a
@@ -146,7 +144,9 @@ test-check-floorplan: $(TECH_TCL)
 # TILE VIEWS
 # The abstract and one timing view a corner come from the routed tile. Each
 # corner has a session of its own, and the SDC drops its driving cells, which
-# would be counted into every arc of the view.
+# would be counted into every arc of the view. The timing views take the
+# 1 GHz clock, so that the minimum period that they give the tile's clock pin
+# counts the setup uncertainty of that grade.
 TILE_DB = $(PNR_DIR_corr_tile)/5_route.odb
 
 $(eval $(call pnr_stamp_rule,corr_tile,views))
@@ -160,7 +160,8 @@ views-corr_tile: $(TILE_VIEW_FILES)
 
 $(TILE_VIEWS)/corr_tile_views.sdc: $(STAMPS)/pnr-corr_tile-views.sha
 	@mkdir -p $(@D)
-	grep -v set_driving_cell constraints/corr_tile_func.sdc > $@
+	{ grep -v set_driving_cell constraints/corr_tile_func.sdc; \
+	  grep -v '^source constraints/corr_tile_func.sdc$$' constraints/corr_tile_func_1ghz.sdc; } > $@
 
 $(TILE_VIEWS)/corr_tile.lef: $(STAMPS)/pnr-corr_tile-views.sha $(TILE_DB)
 	$(call pnr_run,corr_tile,flow/lib/views.tcl,views_lef,FLOW_STAGE=$(basename $(notdir $(TILE_DB))))

@@ -25,7 +25,7 @@ HANDOFF_CHECKS = $(foreach block,$(BLOCKS),$(block)_views $(block)_netlist $(blo
 HANDOFF_RESULTS = $(addprefix $(HANDOFF_WORK)/check/,$(addsuffix .txt,$(HANDOFF_CHECKS)))
 
 .PHONY: handoff check-handoff test-handoff
-handoff: final-corr_tile eco eco-1.2 vt-mix $(HANDOFF)/readback.rpt
+handoff: final-corr_tile final-l2c_corr vt-mix $(HANDOFF)/readback.rpt
 
 check-handoff: $(HANDOFF)/readback.rpt
 
@@ -54,7 +54,7 @@ endef
 
 # The top's sessions read the tile's views, and its checks the handed-off copies.
 HANDOFF_DB_corr_tile = $(FINAL_DB_corr_tile)
-HANDOFF_DB_l2c_corr = $(FINAL_DB_l2c_corr) $(ECO12_TILE_VIEW_FILES)
+HANDOFF_DB_l2c_corr = $(FINAL_DB_l2c_corr) $(TILE_VIEW_FILES)
 HANDOFF_TILE_VIEWS = $(addprefix $(HANDOFF)/corr_tile/corr_tile,.lef _ss.lib _ff.lib)
 HANDOFF_CHECK_INPUTS_corr_tile = $(HANDOFF_DB_corr_tile) flow/lib/handoff_check.tcl
 HANDOFF_CHECK_INPUTS_l2c_corr = $(HANDOFF_DB_l2c_corr) $(HANDOFF_TILE_VIEWS) flow/lib/handoff_check.tcl
@@ -65,7 +65,7 @@ $(HANDOFF)/$(1)/$(1).gds: $(FINAL_DIR_$(1))/6_final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-# The route and ECO stages write the SPEF beside their databases.
+# The route stage writes the SPEF beside its database.
 $(HANDOFF)/$(1)/$(1).spef: $(FINAL_DB_$(1))
 	@mkdir -p $$(@D)
 	cp $(FINAL_DIR_$(1))/6_final.spef $$@
@@ -181,21 +181,13 @@ test-handoff: $(HANDOFF_DB_corr_tile)
 	test "$$(grep -c '^FAIL .* \[-\] missing or empty$$' $(HANDOFF_TESTS)/empty.rpt)" = 22
 	grep -qx FAIL $(HANDOFF_TESTS)/empty.rpt
 
-# RELEASE CHECKSUMS
+# CHECKSUMS
 # Every hand-off view by its SHA-256, the GDS by its digest with the dates
-# left out, against those of the release before. The read-back report is not
-# a view and is left out.
-HANDOFF_RELEASE_SUMS ?= eco/release_1_2_handoff.sha256
+# left out, for the release record. The read-back report is not a view and is
+# left out.
 HANDOFF_SUMMED = $(filter-out %.gds,$(HANDOFF_VIEWS))
 
-handoff_sums = { cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(HANDOFF_SUMMED)); \
-	cd - > /dev/null && $(PYTHON) scripts/gds_digest.py --root $(HANDOFF) $(filter %.gds,$(HANDOFF_VIEWS)); }
-
-.PHONY: handoff-sums handoff-compare
+.PHONY: handoff-sums
 handoff-sums:
-	@$(handoff_sums)
-
-handoff-compare: $(HANDOFF)/readback.rpt
-	$(handoff_sums) > $(HANDOFF)/views.sha256
-	grep -v '^#' $(HANDOFF_RELEASE_SUMS) | diff - $(HANDOFF)/views.sha256
-	@echo "hand-off: all $$(wc -l < $(HANDOFF)/views.sha256) views as in $(HANDOFF_RELEASE_SUMS)"
+	@cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(HANDOFF_SUMMED))
+	@$(PYTHON) scripts/gds_digest.py --root $(HANDOFF) $(filter %.gds,$(HANDOFF_VIEWS))

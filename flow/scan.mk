@@ -10,8 +10,7 @@ $(foreach block,$(BLOCKS),$(eval $(PNR_DIR_$(block))/3_place.odb $(PNR_DIR_$(blo
 
 # SCAN SHIFT SIMULATION
 # Each level's final netlist shifts a random pattern through every chain of
-# its chain report, which the clock-tree stage writes with the final order
-# and the top's ECO stage updates.
+# its chain report, which the clock-tree stage writes with the final order.
 # The top takes the tile's netlist for its four macros.
 SCAN_LIBERTY = $(sort $(wildcard $(BUILD)/tech/lib/tt/*.lib))
 SCAN_MODELS = $(sort $(wildcard tb/macros/*.sv))

@@ -341,6 +341,84 @@ def pass_samples(samples, word):
     return codes
 
 
+# SAMPLE FIFO
+
+ENTRY_SAMPLES = 8
+FIFO_ENTRIES = 4
+OVERFLOW_LIMIT = 0xFFFF
+
+
+# Entries, not cycles. A read side that runs takes every entry as soon as it is written. A held
+# one stands for clk_core stopped or far slower than clk_smp and takes nothing, so the FIFO
+# fills after four entries and every entry completed after that is lost and counted.
+class SampleFifo:
+    def __init__(self):
+        self.read_held = False
+        self.sample_port = False        # rst_smp_n asserted
+        self.core_port = False          # rst_core_n asserted
+        self.waiting_ack = False        # sample reset released, read side not yet run
+        self.clear()
+
+    def clear(self):
+        self.packed = []
+        self.entries = []
+        self.buffer = []                # samples that entered the buffer writer
+        self.overflow = 0               # SMP_OVERFLOW
+
+    @property
+    def sample_count(self):
+        return len(self.buffer)
+
+    @property
+    def taking(self):
+        return not (self.core_port or self.sample_port or self.waiting_ack)
+
+    def strobe(self, samples):
+        if not self.taking:
+            return
+        packed = self.packed + list(samples)
+        whole = len(packed) - len(packed) % ENTRY_SAMPLES
+        self.packed = packed[whole:]
+        if not self.read_held:
+            self.buffer.extend(packed[:whole])
+            return
+
+        # Held read side: entries past the free ones are lost
+        free = FIFO_ENTRIES - len(self.entries)
+        done = whole // ENTRY_SAMPLES
+        kept = min(done, free)
+        for k in range(kept):
+            self.entries.append(packed[k * ENTRY_SAMPLES:(k + 1) * ENTRY_SAMPLES])
+        self.overflow = min(OVERFLOW_LIMIT, self.overflow + done - kept)
+
+    def hold_read(self, held):
+        self.read_held = held
+        if held:
+            return
+        for entry in self.entries:
+            self.buffer.extend(entry)
+        self.entries = []
+        self.waiting_ack = False
+
+    # The FIFO empties and the buffer writer drops its partial word. The loss count stays. The
+    # sample half leaves reset only once the read side has acknowledged, so with that side held
+    # it stays in reset after the port is released.
+    def sample_reset(self, asserted):
+        if asserted:
+            self.packed = []
+            self.entries = []
+            del self.buffer[len(self.buffer) - len(self.buffer) % WORD_SAMPLES:]
+        elif self.sample_port:
+            self.waiting_ack = self.read_held
+        self.sample_port = asserted
+
+    def core_reset(self, asserted):
+        if asserted:
+            self.clear()
+            self.waiting_ack = False
+        self.core_port = asserted
+
+
 # SEARCH WINDOW
 
 @dataclasses.dataclass(frozen=True)

@@ -290,3 +290,152 @@ def test_record_of_another_assignment_is_discarded():
                                  case["initial"], 2)
     assert [update for _, update, _ in steps] == [None, None]
     assert steps[-1][2].carrier_frequency == context.carrier_frequency
+
+
+# SAMPLE FIFO OVERFLOW
+
+def sample_values(count, start=0):
+    return [(start + k) % 16 for k in range(count)]
+
+
+# Holds the read side while the four free entries and `lost` more arrive, then lets it run.
+def lose_entries(fifo, lost):
+    fifo.hold_read(True)
+    fifo.strobe(sample_values(model.ENTRY_SAMPLES * (model.FIFO_ENTRIES + lost)))
+    fifo.hold_read(False)
+
+
+def test_running_read_side_loses_nothing():
+    fifo = model.SampleFifo()
+    samples = sample_values(10_000, 5)
+    fifo.strobe(samples[:3])
+    fifo.strobe(samples[3:])
+    assert fifo.overflow == 0
+    assert fifo.buffer == samples
+
+
+def test_each_lost_entry_counts():
+    fifo = model.SampleFifo()
+    count = 0
+    for lost, expected in [(1, 1), (3, 4), (4, 8), (300, 308)]:
+        lose_entries(fifo, lost)
+        count += model.ENTRY_SAMPLES * model.FIFO_ENTRIES
+        assert fifo.overflow == expected
+        assert fifo.sample_count == count
+
+
+def test_entry_lost_at_its_eighth_sample():
+    fifo = model.SampleFifo()
+    fifo.hold_read(True)
+    fifo.strobe(sample_values(8 * 4 + 7))
+    assert fifo.overflow == 0
+    fifo.strobe([9])
+    assert fifo.overflow == 1
+    fifo.strobe(sample_values(7))
+    assert fifo.overflow == 1
+    fifo.hold_read(False)
+    assert fifo.buffer == sample_values(32)
+
+    # The partial entry is still packed and completes once the read side runs
+    fifo.strobe([3])
+    assert fifo.overflow == 1
+    assert fifo.buffer == sample_values(32) + sample_values(7) + [3]
+
+
+def test_held_read_side_keeps_the_first_four_entries():
+    fifo = model.SampleFifo()
+    samples = sample_values(8 * 20, 2)
+    fifo.hold_read(True)
+    fifo.strobe(samples)
+    fifo.hold_read(False)
+    assert fifo.buffer == samples[:32]
+    assert fifo.overflow == 16
+
+
+def test_count_saturates():
+    fifo = model.SampleFifo()
+    lose_entries(fifo, 65_534)
+    assert fifo.overflow == 65_534
+    lose_entries(fifo, 1)
+    assert fifo.overflow == 0xFFFF
+    lose_entries(fifo, 1)
+    assert fifo.overflow == 0xFFFF
+
+    fifo = model.SampleFifo()
+    lose_entries(fifo, 1)
+    lose_entries(fifo, 65_540)
+    assert fifo.overflow == 0xFFFF
+    lose_entries(fifo, 2)
+    assert fifo.overflow == 0xFFFF
+    assert fifo.sample_count == 3 * 32
+
+
+def test_count_kept_through_sample_reset():
+    fifo = model.SampleFifo()
+    lose_entries(fifo, 4)
+    lose_entries(fifo, 3)
+    fifo.sample_reset(True)
+    fifo.strobe(sample_values(800))
+    fifo.sample_reset(False)
+    assert fifo.overflow == 7
+    assert fifo.sample_count == 64
+    lose_entries(fifo, 300)
+    assert fifo.overflow == 307
+    assert fifo.sample_count == 96
+
+
+def test_sample_reset_against_held_read_side():
+    fifo = model.SampleFifo()
+    lose_entries(fifo, 8)
+    fifo.strobe(sample_values(96))
+    assert fifo.sample_count == 128
+
+    # Released while the read side is held: the sample half waits for its acknowledge, and
+    # what arrives meanwhile is dropped without a count
+    fifo.hold_read(True)
+    fifo.sample_reset(True)
+    fifo.sample_reset(False)
+    fifo.strobe(sample_values(8 * 100))
+    assert fifo.overflow == 8
+    fifo.hold_read(False)
+    fifo.strobe(sample_values(16))
+    assert fifo.overflow == 8
+    assert fifo.sample_count == 128 + 16
+
+
+def test_sample_reset_drops_packed_samples_and_held_entries():
+    fifo = model.SampleFifo()
+    fifo.strobe(sample_values(70))
+    fifo.hold_read(True)
+    fifo.strobe(sample_values(8 * 3 + 5))
+    fifo.sample_reset(True)
+    fifo.sample_reset(False)
+    fifo.hold_read(False)
+    assert fifo.sample_count == 64
+    assert fifo.overflow == 0
+
+    # Packing starts again from the reset, so four whole entries fit again
+    lose_entries(fifo, 2)
+    assert fifo.overflow == 2
+    assert fifo.sample_count == 96
+
+
+def test_core_reset_clears_count():
+    fifo = model.SampleFifo()
+    lose_entries(fifo, 300)
+    assert fifo.overflow == 300
+    fifo.core_reset(True)
+    fifo.strobe(sample_values(8 * 50))
+    assert fifo.overflow == 0
+    fifo.core_reset(False)
+    assert (fifo.overflow, fifo.sample_count) == (0, 0)
+    lose_entries(fifo, 1)
+    assert fifo.overflow == 1
+
+    lose_entries(fifo, 70_000)
+    assert fifo.overflow == 0xFFFF
+    fifo.core_reset(True)
+    fifo.core_reset(False)
+    assert fifo.overflow == 0
+    lose_entries(fifo, 3)
+    assert fifo.overflow == 3

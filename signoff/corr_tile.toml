@@ -7,23 +7,8 @@ build = "build"
 
 [files]
 synth = "$build/corr_tile/synth/corr_tile.v"
-def = "$build/corr_tile/eco_1_2/6_final.def"
-gds = "$build/corr_tile/eco_1_2/6_final.gds"
-
-# ECO
-# Release 1.2 repairs the timing of release 1.1's tile route, which the
-# frozen sources rebuild.
-[frozen]
-start = "$build/corr_tile/pnr/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "logic", "placement", "clock_tree"]
-except = [
-    "_30132_", "_31820_", "rebuffer1182", "u_dump_unit.state[0]$_SDFFE_PP0P_",
-    "u_replica_gen.g_generator[1].u_code_gen.phase[2]$_DFFE_PP_",
-    "eco_1_2_skewbuf_0", "eco_1_2_skewbuf_1", "eco_1_2_skewbuf_2",
-    "u_dump_unit.bin_new[24]$_DFFE_PP_", "u_dump_unit.bin_new[25]$_DFFE_PP_",
-    "u_dump_unit.bin_new[26]$_DFFE_PP_", "u_dump_unit.bin_new[27]$_DFFE_PP_"
-]
-reason = "five cells that the repair made larger did not fit where they stood and moved by up to 0.22 um along their row; the top four bits of u_dump_unit.bin_new are clocked through buffers of their own (eco_1_2_skewbuf_0 to 2) for useful skew on the power-bin adder; the ECO stage's reports/7_eco_changes.rpt lists every change"
+def = "$build/corr_tile/pnr/6_final.def"
+gds = "$build/corr_tile/pnr/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -5,24 +5,10 @@ design = "designs/l2c_corr_1ghz.json"
 [vars]
 build = "build"
 
-# Release 1.2: the timing ECO on release 1.1's top, and the synthesis of
-# release 1.1's patched RTL
 [files]
-synth = "$build/l2c_corr/eco/synth/l2c_corr.v"
-def = "$build/l2c_corr/eco_1_2/6_final.def"
-gds = "$build/l2c_corr/eco_1_2/6_final.gds"
-
-# ECO
-# The start is release 1.1's routed top, which the frozen sources and the
-# patches of eco/ rebuild.
-[frozen]
-start = "$build/l2c_corr/eco/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "logic", "placement", "clock_tree"]
-except = [
-    "_23022_", "_24698_", "u_loop.u_divider.next_bit$_DFFE_PP_", "u_loop.u_multiplier.b_reg[2]$_DFF_P_",
-    "u_replay.slot[2]$_DFF_P_", "eco_1_1_clkbuf_4", "eco_1_2_skewbuf_0", "u_loop.u_cordic.y[19]$_DFFE_PP_"
-]
-reason = "five cells that the repair made larger did not fit where they stood and moved, four by up to 0.11 um along their row and u_loop.u_multiplier.b_reg[2] by 1.2 um; release 1.1's clk_smp leaf eco_1_1_clkbuf_4 becomes a BUFx16f fed one level higher, to clock the lost-entry count with the other clk_smp registers; u_loop.u_cordic.y[19] is clocked through a buffer of its own (eco_1_2_skewbuf_0) for useful skew on the CORDIC step; the ECO stage's reports/7_eco_changes.rpt lists every change"
+synth = "$build/l2c_corr/synth/l2c_corr.v"
+def = "$build/l2c_corr/pnr/6_final.def"
+gds = "$build/l2c_corr/pnr/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -66,9 +52,9 @@ model = ["tb/macros/fakeram_256x64.sv"]
 [[macro]]
 name = "corr_tile"
 report = "$build/signoff/corr_tile_1ghz/report.json"
-lef = "$build/corr_tile/eco_1_2/views/corr_tile.lef"
-gds = "$build/corr_tile/eco_1_2/6_final.gds"
-lib = { slow = "$build/corr_tile/eco_1_2/views/corr_tile_ss.lib", typical = "$build/corr_tile/eco_1_2/views/corr_tile_tt.lib", fast = "$build/corr_tile/eco_1_2/views/corr_tile_ff.lib" }
+lef = "$build/corr_tile/views/corr_tile.lef"
+gds = "$build/corr_tile/pnr/6_final.gds"
+lib = { slow = "$build/corr_tile/views/corr_tile_ss.lib", typical = "$build/corr_tile/views/corr_tile_tt.lib", fast = "$build/corr_tile/views/corr_tile_ff.lib" }
 
 # POWER
 # Every clock runs at its own period from reset on. The workload fills the 64
@@ -89,11 +75,10 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after placement"
 
 # FAULTS
-# Without the fix's patch the copy runs the RTL of release 1.0, whose
-# SMP_OVERFLOW the bench's FIFO-loss case must find wrong.
+# The reverse of the fix puts back release 1.0's SMP_OVERFLOW, which the
+# bench's FIFO-loss case must find wrong.
 [[fault]]
 patch = "tests/cases/faults/release_1_0_overflow.patch"
-build = "make eco-src"
 fails = "bench:run/test=resets"
 
 # CROSSINGS

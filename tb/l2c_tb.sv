@@ -87,11 +87,24 @@ module l2c_tb;
   real fill_smp = 0.25;     // clk_smp period of the long fills
   real fast_ring = 1.0;
   bit  nominal = 1'b0;      // every clock at its nominal period from reset on
+  bit  core_stopped = 1'b0; // clk_core held low from its next falling edge
   longint cycle = 0;
 
   // Half periods are rounded up to the picosecond, so that no clock runs faster than its period.
   function automatic real half_period(real period);
     return $ceil(period * 500.0 - 0.001) / 1000.0;
+  endfunction
+
+  // Times of each clock's last and next edge
+  real core_edges [2] = '{-1.0, -1.0};
+  real smp_edges [2] = '{-1.0, -1.0};
+  real ring_edges [2] = '{-1.0, -1.0};
+
+  function automatic bit at_edge(real now, real edges [2]);
+    foreach (edges[k]) begin
+      if (now > edges[k] - 0.0005 && now < edges[k] + 0.0005) return 1'b1;
+    end
+    return 1'b0;
   endfunction
 
   initial begin
@@ -101,8 +114,13 @@ module l2c_tb;
     end
     clk_core = 1'b0;
     forever begin
+      if (!clk_core && core_stopped) begin
+        wait (!core_stopped);
+      end
+      core_edges[1] = $realtime + half_period(core_period);
       #(half_period(core_period));
       clk_core = ~clk_core;
+      core_edges[0] = $realtime;
     end
   end
 
@@ -121,8 +139,10 @@ module l2c_tb;
       if (!clk_smp && !(clocks_always || smp_active || smp_tail > 0)) begin
         wait (clocks_always || smp_active || smp_tail > 0);
       end
+      smp_edges[1] = $realtime + half_period(smp_period);
       #(half_period(smp_period));
       clk_smp = ~clk_smp;
+      smp_edges[0] = $realtime;
     end
   end
 
@@ -132,8 +152,10 @@ module l2c_tb;
       if (!clk_ring && !(clocks_always || ring_keep || ring_active || ring_tail > 0)) begin
         wait (clocks_always || ring_keep || ring_active || ring_tail > 0);
       end
+      ring_edges[1] = $realtime + half_period(ring_period);
       #(half_period(ring_period));
       clk_ring = ~clk_ring;
+      ring_edges[0] = $realtime;
     end
   end
 
@@ -156,6 +178,23 @@ module l2c_tb;
 
   task automatic core_wait(int cycles);
     repeat (cycles) @(posedge clk_core);
+  endtask
+
+  // Resets change 1 ps or more away from every clock edge. In the time step of an edge the
+  // simulator may run the change before or after the processes of that edge, which then count
+  // the edge in or out of the reset in either order.
+  task automatic step_off_edges();
+    real now;
+    now = $realtime;
+    while (at_edge(now, core_edges) || at_edge(now, smp_edges) || at_edge(now, ring_edges)) begin
+      #0.001;
+      now = $realtime;
+    end
+  endtask
+
+  task automatic stop_core_clock();
+    core_stopped = 1'b1;
+    @(negedge clk_core);
   endtask
 
   // FAILURES
@@ -210,28 +249,30 @@ module l2c_tb;
   int core_ack_edges = 100;       // clk_smp edges since rst_core_n fell
   int core_request_edges = 100;   // clk_core edges since the core release and the sample half's acknowledge
 
+  // The counts change as flops do, so that a process of the other clock on the same edge reads
+  // them as the design's synchronizers read the other half: as they were before the edge.
   always @(negedge rst_smp_n or negedge rst_core_n) begin
-    smp_since_release = 0;
+    smp_since_release <= 0;
   end
 
   always @(negedge rst_smp_n) begin
-    smp_ack_edges = 0;
+    smp_ack_edges <= 0;
   end
 
   always @(negedge rst_core_n) begin
-    core_ack_edges = 0;
-    core_request_edges = 0;
+    core_ack_edges <= 0;
+    core_request_edges <= 0;
   end
 
   always @(posedge clk_core) begin
-    smp_ack_edges = saturate(smp_ack_edges);
-    core_request_edges = (rst_core_n && core_ack_edges >= 3) ? saturate(core_request_edges) : 0;
+    smp_ack_edges <= saturate(smp_ack_edges);
+    core_request_edges <= (rst_core_n && core_ack_edges >= 3) ? saturate(core_request_edges) : 0;
   end
 
   always @(posedge clk_smp) begin
-    core_ack_edges = saturate(core_ack_edges);
-    smp_since_release = (rst_smp_n && rst_core_n && smp_ack_edges >= 3 && core_request_edges >= 5)
-                        ? saturate(smp_since_release) : 0;
+    core_ack_edges <= saturate(core_ack_edges);
+    smp_since_release <= (rst_smp_n && rst_core_n && smp_ack_edges >= 3 && core_request_edges >= 5)
+                         ? saturate(smp_since_release) : 0;
   end
 
   always @(negedge clk_smp) begin
@@ -244,7 +285,7 @@ module l2c_tb;
       samples[smp_count] = value;
       smp_data = value;
       smp_strobe = 1'b1;
-      smp_count++;
+      smp_count <= smp_count + 1;
     end else begin
       smp_strobe = 1'b0;
     end
@@ -1130,6 +1171,7 @@ module l2c_tb;
     always_before = clocks_always;
     clocks_always = 1'b1;
     judging = 1'b0;
+    step_off_edges();
     rst_core_n = 1'b0;
     rst_smp_n = 1'b0;
     rst_ring_n = 1'b0;
@@ -1141,6 +1183,7 @@ module l2c_tb;
     #(hold / 2.0);
     model_reset();
     smp_count = 0;
+    step_off_edges();
     rst_core_n = 1'b1;
     rst_smp_n = 1'b1;
     rst_ring_n = 1'b1;
@@ -1810,11 +1853,13 @@ module l2c_tb;
 
     epoch_high++;
     #(smp_period * 0.37);
+    step_off_edges();
     rst_smp_n = 1'b0;
     #(length);
     count_before = smp_count;
     smp_limit = count_before + 16;
     smp_feed = 1'b1;
+    step_off_edges();
     rst_smp_n = 1'b1;
     waited = 0;
     while (smp_count < count_before + 16 && waited < 200000) begin
@@ -1854,6 +1899,7 @@ module l2c_tb;
       @(negedge clk_ring);
       if (!write_in_flight && k == 3) begin
         #(ring_period * 0.3);
+        step_off_edges();
         rst_ring_n = 1'b0;
       end
     end
@@ -1869,9 +1915,11 @@ module l2c_tb;
       end
       repeat (3) @(posedge clk_ring);
       #(ring_period * 0.3);
+      step_off_edges();
       rst_ring_n = 1'b0;
     end
     #(length);
+    step_off_edges();
     rst_ring_n = 1'b1;
 
     // The synchronizer takes two edges, and the next packet's first byte meets the third
@@ -1937,9 +1985,11 @@ module l2c_tb;
     end
 
     #(2.0 * ring_period);
+    step_off_edges();
     rst_core_n = 1'b0;
     smp_count = 0;
     #(0.6);
+    step_off_edges();
     rst_core_n = 1'b1;
     model_reset();
     waited = 0;
@@ -1971,10 +2021,12 @@ module l2c_tb;
     win = make_window(60, 0, 1, 0, random_code(0, 0), 32'd0, 22'd0, 32'h4000_0000);
     records = aid_records;
     asserted = $realtime;
+    step_off_edges();
     rst_core_n = 1'b0;
     smp_count = 0;
     if (length < core_period) begin
       #(length);
+      step_off_edges();
       rst_core_n = 1'b1;
     end
 
@@ -1994,6 +2046,7 @@ module l2c_tb;
       if ($realtime < asserted + length) begin
         #(asserted + length - $realtime);
       end
+      step_off_edges();
       rst_core_n = 1'b1;
     end
     model_reset();
@@ -2112,9 +2165,11 @@ module l2c_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       write_word5(c, {48'd0, 14'd0, MODE_SEARCH});
     end
+    step_off_edges();
     rst_core_n = 1'b0;
     smp_count = 0;
     #(100.0);
+    step_off_edges();
     rst_core_n = 1'b1;
     model_reset();
     core_wait(10);
@@ -2143,6 +2198,137 @@ module l2c_tb;
       read_tile_reg(t, TILE_PASS_COUNT, value);
       expect_equal($sformatf("PASS_COUNT of tile %0d after windows on words not yet written", t), value, 0);
     end
+  endtask
+
+  // RUN RESETS, PART 1: FIFO OVERFLOW
+  // With clk_core stopped the FIFO fills after four entries, and every entry completed after
+  // them is lost. Each run of losses starts with the FIFO empty and the packing on an entry
+  // boundary, so the bench knows the exact count.
+  int overflow_expected = 0;
+
+  task automatic check_overflow(string when);
+    bit [31:0] lost;
+    bit [31:0] count;
+    ring_read(REG_SMP_OVERFLOW, lost);
+    expect_equal($sformatf("SMP_OVERFLOW %s", when), lost, overflow_expected);
+    ring_read(REG_SAMPLE_COUNT, count);
+    expect_equal($sformatf("SAMPLE_COUNT %s", when), count, smp_count);
+    $display("overflow: SMP_OVERFLOW %0d, SAMPLE_COUNT %0d %s", lost, count, when);
+  endtask
+
+  task automatic lose_entries(int lost);
+    longint start;
+    start = smp_count;
+    stop_core_clock();
+    feed_start(start + 8 * (4 + lost));
+    wait (smp_count == smp_limit);
+    repeat (4) @(posedge clk_smp);
+    smp_feed = 1'b0;
+    core_stopped = 1'b0;
+
+    // Only the four entries that fit reach the sample count
+    smp_count = start + 32;
+    core_wait(40);
+    overflow_expected = (overflow_expected + lost < 32'hFFFF) ? overflow_expected + lost : 32'hFFFF;
+    if (lost == 1) begin
+      check_overflow("after a run of 1 lost entry");
+    end else begin
+      check_overflow($sformatf("after a run of %0d lost entries", lost));
+    end
+  endtask
+
+  // Strobes go on through the reset and its handshake, and none of them may count as lost. The
+  // sample half leaves reset only after the core has acknowledged, so with clk_core stopped it
+  // stays in reset long after the release.
+  task automatic overflow_sample_reset(bit clock_stopped);
+    longint kept;
+    bit [31:0] value;
+    string when;
+
+    when = clock_stopped ? "after a sample reset held by the stopped clk_core" : "after a sample reset";
+    kept = smp_count - smp_count % 64;
+    epoch_high++;
+    if (clock_stopped) stop_core_clock();
+    step_off_edges();
+    rst_smp_n = 1'b0;
+    feed_start(smp_count + 16);
+    repeat (20) @(posedge clk_smp);
+    step_off_edges();
+    rst_smp_n = 1'b1;
+    if (clock_stopped) begin
+      repeat (800) @(posedge clk_smp);
+      core_stopped = 1'b0;
+    end
+    feed_to(smp_limit);
+    smp_feed = 1'b0;
+
+    // The partial word is dropped
+    smp_count = kept + 16;
+    check_overflow(when);
+    ring_read(REG_STATUS, value);
+    expect_equal($sformatf("STATUS %s", when), value, epoch_high);
+    epoch_low = epoch_high;
+  endtask
+
+  // clk_smp runs through the handshake, with no samples strobed.
+  task automatic core_reset_quiet();
+    smp_feed = 1'b0;
+    clocks_always = 1'b1;
+    step_off_edges();
+    rst_core_n = 1'b0;
+    smp_count = 0;
+    #(20.0 * core_period);
+    step_off_edges();
+    rst_core_n = 1'b1;
+    model_reset();
+    core_wait(20);
+    clocks_always = 1'b0;
+    overflow_expected = 0;
+    check_overflow("after a core reset");
+  endtask
+
+  // The core's request reaches the sample half even while clk_core is stopped, so the strobes
+  // are dropped and not counted from the assertion on, also after the release until clk_core
+  // runs again. Sampling then starts exactly as after a core reset with the clock running.
+  task automatic overflow_core_reset_core_stopped();
+    stop_core_clock();
+    feed_start(smp_count + 8 * (4 + 20));
+    wait (smp_count == smp_limit);
+    step_off_edges();
+    rst_core_n = 1'b0;
+    smp_count = 0;
+    feed_start(16);
+    repeat (200) @(posedge clk_smp);
+    step_off_edges();
+    rst_core_n = 1'b1;
+    repeat (200) @(posedge clk_smp);
+    core_stopped = 1'b0;
+    model_reset();
+    feed_to(16);
+    smp_feed = 1'b0;
+    overflow_expected = 0;
+    check_overflow("after a core reset with clk_core stopped");
+  endtask
+
+  task automatic test_overflow();
+    set_clocks(0.05, fast_ring);
+    start_run();
+    signal_clear();
+    check_overflow("after reset");
+
+    lose_entries(1);
+    lose_entries(3);
+    lose_entries(4);
+    overflow_sample_reset(1'b1);
+    lose_entries(300);
+    core_reset_quiet();
+
+    lose_entries(1);
+    lose_entries(65540);
+    lose_entries(2);
+    overflow_sample_reset(1'b0);
+    overflow_core_reset_core_stopped();
+    final_checks();
   endtask
 
   // RUN MEASUREMENT STALL
@@ -2747,6 +2933,7 @@ module l2c_tb;
   // MAIN
   initial begin
     int timeout_us;
+    real core_ns;
     rst_core_n = 1'b0;
     rst_smp_n = 1'b0;
     rst_ring_n = 1'b0;
@@ -2779,8 +2966,13 @@ module l2c_tb;
       $display("clk_smp fast period %0.3f ns", fast_smp);
     end
     void'($value$plusargs("case_dir=%s", case_dir));
+    // The fills keep the ratio of clocks of 900 MHz at any core period. With clk_core more than
+    // five times slower than clk_smp the sample FIFO loses entries, and at a whole number of core
+    // cycles per entry the entries always meet the buffer's write slot in the same phase.
     if ($value$plusargs("fill_smp_ns=%f", fill_smp)) begin
       $display("clk_smp fill period %0.3f ns", fill_smp);
+    end else if (!nominal && $value$plusargs("period_ns=%f", core_ns)) begin
+      fill_smp = 0.225 * core_ns;
     end
     if ($value$plusargs("fast_ring_ns=%f", fast_ring)) begin
       $display("clk_ring fast period %0.3f ns", fast_ring);
@@ -2811,7 +3003,10 @@ module l2c_tb;
       "codes": test_codes();
       "acquire": test_acquire();
       "track": test_track();
-      "resets": test_resets();
+      "resets": begin
+        test_overflow();
+        test_resets();
+      end
       "meas_stall": test_meas_stall();
       "aid_burst": test_aid_burst();
       "back_to_back": test_back_to_back();

@@ -718,13 +718,29 @@ module chan_seq
   assign done_stamp = current_stamp;
 
   // CHECKS
-  // A check judges the state eight edges after it starts, so that nothing before the first reset
-  // is judged when a simulation starts from random values.
-  assert property (@(posedge clk) disable iff (!rst_n) ##8 ~(writeback_access && (load_issue || command_locked)))
+  // A check judges the state only from the eighth edge after reset, so that nothing before the
+  // first reset is judged when a simulation starts from random values. The edges are counted,
+  // because a ##8 delay starts a thread in every cycle and costs far more simulation time. The
+  // count is kept from synthesis and starts at 0, so a random start opens no check early.
+`ifndef SYNTHESIS
+  logic [3:0] edges_since_reset = '0;   // saturates at 8
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      edges_since_reset <= '0;
+    end else if (edges_since_reset != 4'd8) begin
+      edges_since_reset <= edges_since_reset + 4'd1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   edges_since_reset == 4'd8 |-> ~(writeback_access && (load_issue || command_locked)))
     else $error("context write-back meets another access");
-  assert property (@(posedge clk) disable iff (!rst_n) ##8 ~(data_start && current_held && ~handover))
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   edges_since_reset == 4'd8 |-> ~(data_start && current_held && ~handover))
     else $error("pass starts before the previous one is handed to the dump unit");
-  assert property (@(posedge clk) disable iff (!rst_n) ##8 ~(data_start && ~next_requested))
+  assert property (@(posedge clk) disable iff (!rst_n) edges_since_reset == 4'd8 |-> ~(data_start && ~next_requested))
     else $error("pass starts without its requests");
+`endif
 
 endmodule

@@ -313,9 +313,23 @@ module dump_unit
   end
 
   // CHECKS
-  // A check judges the state eight edges after it starts, so that nothing before the first reset
-  // is judged when a simulation starts from random values.
-  assert property (@(posedge clk) disable iff (!rst_n) ##8 ~(acc_last && sums_pending))
+  // A check judges the state only from the eighth edge after reset, so that nothing before the
+  // first reset is judged when a simulation starts from random values. The edges are counted,
+  // because a ##8 delay starts a thread in every cycle and costs far more simulation time. The
+  // count is kept from synthesis and starts at 0, so a random start opens no check early.
+`ifndef SYNTHESIS
+  logic [3:0] edges_since_reset = '0;   // saturates at 8
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      edges_since_reset <= '0;
+    end else if (edges_since_reset != 4'd8) begin
+      edges_since_reset <= edges_since_reset + 4'd1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) edges_since_reset == 4'd8 |-> ~(acc_last && sums_pending))
     else $error("pass sums complete while the previous sums wait for the dump");
+`endif
 
 endmodule

@@ -155,15 +155,29 @@ module replay_in (
   end
 
   // CHECKS
-  // A check judges the state eight edges after it starts, so that nothing before the first reset
-  // is judged when a simulation starts from random values. The replay source drops the words in
-  // flight when it enters reset, while a running pass goes on until rst_n, so the checks stop
-  // one cycle earlier, with rst_port_n.
+  // A check judges the state only from the eighth edge after reset, so that nothing before the
+  // first reset is judged when a simulation starts from random values. The edges are counted,
+  // because a ##8 delay starts a thread in every cycle and costs far more simulation time. The
+  // count is kept from synthesis and starts at 0, so a random start opens no check early.
+  // The replay source drops the words in flight when it enters reset, while a running pass goes
+  // on until rst_n, so the checks stop one cycle earlier, with rst_port_n.
+`ifndef SYNTHESIS
+  logic [3:0] edges_since_reset = '0;   // saturates at 8
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !rst_port_n) begin
+      edges_since_reset <= '0;
+    end else if (edges_since_reset != 4'd8) begin
+      edges_since_reset <= edges_since_reset + 4'd1;
+    end
+  end
+
   assert property (@(posedge clk) disable iff (!rst_n || !rst_port_n)
-                   ##8 ~(running && valid_q && running_cycle[2:0] != 3'd0))
+                   edges_since_reset == 4'd8 |-> ~(running && valid_q && running_cycle[2:0] != 3'd0))
     else $error("replay word out of step with the pass");
   assert property (@(posedge clk) disable iff (!rst_n || !rst_port_n)
-                   ##8 ~(running && running_cycle[2:0] == 3'd0 && ~valid_q))
+                   edges_since_reset == 4'd8 |-> ~(running && running_cycle[2:0] == 3'd0 && ~valid_q))
     else $error("replay word missing during a pass");
+`endif
 
 endmodule

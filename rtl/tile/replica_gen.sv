@@ -152,13 +152,30 @@ module replica_gen
     $fatal(1, "pre-roll of %0d cycles is short of column %0d", PREROLL, COLUMNS - 1);
   end
 
-  // A check judges the state eight edges after it starts, so that nothing before the first reset
-  // is judged when a simulation starts from random values.
-  assert property (@(posedge clk) disable iff (!rst_n) ##8 ~(preroll_active[0] && preroll_active[1]))
+  // A check judges the state only from the eighth edge after reset, so that nothing before the
+  // first reset is judged when a simulation starts from random values. The edges are counted,
+  // because a ##8 delay starts a thread in every cycle and costs far more simulation time. The
+  // count is kept from synthesis and starts at 0, so a random start opens no check early.
+`ifndef SYNTHESIS
+  logic [3:0] edges_since_reset = '0;   // saturates at 8
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      edges_since_reset <= '0;
+    end else if (edges_since_reset != 4'd8) begin
+      edges_since_reset <= edges_since_reset + 4'd1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   edges_since_reset == 4'd8 |-> ~(preroll_active[0] && preroll_active[1]))
     else $error("both generators pre-roll at once");
-  assert property (@(posedge clk) disable iff (!rst_n) ##8 ~(preroll && ~multiples_ready[preroll_generator]))
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   edges_since_reset == 4'd8 |-> ~(preroll && ~multiples_ready[preroll_generator]))
     else $error("pre-roll before the code frequency multiples are ready");
-  assert property (@(posedge clk) disable iff (!rst_n) ##8 ~(run_valid && preroll_active[run_generator]))
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   edges_since_reset == 4'd8 |-> ~(run_valid && preroll_active[run_generator]))
     else $error("generator runs a pass during its pre-roll");
+`endif
 
 endmodule

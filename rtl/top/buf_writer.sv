@@ -14,7 +14,8 @@ module buf_writer (
   // FIFO
   input  logic [2:0]       wr_gray,
   output logic [2:0]       rd_gray,
-  input  logic [3:0][33:0] entries,
+  input  logic [3:0][31:0] entries,
+  input  logic [15:0]      drop_gray,         // Gray count of entries lost by the write half
 
   // BUFFER WRITE
   input  logic             slot_odd,
@@ -92,7 +93,7 @@ module buf_writer (
   end
 
   // SAMPLE COUNT
-  logic [33:0] entry;
+  logic [31:0] entry;
   logic [28:0] entry_count;                   // sample count / 8
   logic [2:0]  slot;
 
@@ -111,16 +112,34 @@ module buf_writer (
     end
   end
 
-  // SMP_OVERFLOW saturates at 0xFFFF.
-  logic [16:0] overflow_sum;
+  // SMP_OVERFLOW
+  // The write half's Gray count returns to 0 in a core reset before the acknowledge that lets
+  // this half run, so it is taken over only while running. Its binary value takes four levels
+  // of XOR, where a chain of fifteen would fill the clock period.
+  logic [15:0] drop_gray_sync;
+  logic [15:0] drop_half;
+  logic [15:0] drop_quarter;
+  logic [15:0] drop_eighth;
+  logic [15:0] drop_count;
 
-  assign overflow_sum = 17'(overflow) + 17'(entry[33:32]);
+  cdc_sync #(.WIDTH(16)) u_drop_sync (
+    .clk       (clk),
+    .rst_n     (rst_port_n),
+    .test_mode (test_mode),
+    .d         (drop_gray),
+    .q         (drop_gray_sync)
+  );
+
+  assign drop_half = drop_gray_sync ^ (drop_gray_sync >> 1);
+  assign drop_quarter = drop_half ^ (drop_half >> 2);
+  assign drop_eighth = drop_quarter ^ (drop_quarter >> 4);
+  assign drop_count = drop_eighth ^ (drop_eighth >> 8);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       overflow <= '0;
-    end else if (pop) begin
-      overflow <= overflow_sum[15:0] | {16{overflow_sum[16]}};
+    end else if (run) begin
+      overflow <= drop_count;
     end
   end
 

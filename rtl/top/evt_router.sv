@@ -300,28 +300,42 @@ module evt_router
     assign rsp_data[t] = in_data;
 
     // FRAMING CHECKS
-    // A check judges the state eight edges after it starts, so that nothing before the first
-    // reset is judged when a simulation starts from random values. The decode counts each record
-    // by the length of its type, so a record that is too long or too short shows up as a word
-    // without a known type where the next header is due, or as bits set in a field that the
-    // tile always sends as 0. The pacing check has no delay, because Verilator misjudges $past
-    // behind one. The tile leaves reset after this side, so its first cycles are judged safely.
+    // The decode counts each record by the length of its type, so a record that is too long or
+    // too short shows up as a word without a known type where the next header is due, or as bits
+    // set in a field that the tile always sends as 0. These checks judge the state only from the
+    // eighth edge after reset, so that nothing before the first reset is judged when a simulation
+    // starts from random values. The edges are counted, because a ##8 delay starts a thread in
+    // every cycle and costs far more simulation time. The count is kept from synthesis and starts
+    // at 0, so a random start opens no check early. The pacing check does not wait, since the tile
+    // leaves reset after this side and its first cycles are judged safely.
     assert property (@(posedge clk) disable iff (!rst_n) ~(evt_valid[t] && $past(evt_valid[t])))
       else $error("tile %0d shows event words in two cycles in a row", t);
+`ifndef SYNTHESIS
+    logic [3:0] edges_since_reset = '0;   // saturates at 8
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        edges_since_reset <= '0;
+      end else if (edges_since_reset != 4'd8) begin
+        edges_since_reset <= edges_since_reset + 4'd1;
+      end
+    end
+
     assert property (@(posedge clk) disable iff (!rst_n)
-                     ##8 ~(header && kind_in == KIND_OTHER))
+                     edges_since_reset == 4'd8 |-> ~(header && kind_in == KIND_OTHER))
       else $error("tile %0d event header of unknown type %0d", t, in_data[31:28]);
     assert property (@(posedge clk) disable iff (!rst_n)
-                     ##8 ~(header && kind_in != KIND_READ
-                           && (in_data[27:24] > 4'(TILE_CHANNELS - 1) || in_data[22:20] != 3'd0)))
+                     edges_since_reset == 4'd8 |-> ~(header && kind_in != KIND_READ
+                       && (in_data[27:24] > 4'(TILE_CHANNELS - 1) || in_data[22:20] != 3'd0)))
       else $error("tile %0d event header 0x%08h with a bad channel or reserved bits", t, in_data);
     assert property (@(posedge clk) disable iff (!rst_n)
-                     ##8 ~(track_done && in_data[31:15] != '0))
+                     edges_since_reset == 4'd8 |-> ~(track_done && in_data[31:15] != '0))
       else $error("tile %0d tracking record ends on word 0x%08h", t, in_data);
     assert property (@(posedge clk) disable iff (!rst_n)
-                     ##8 ~(data && kind == KIND_SEARCH && number == 3'd2
-                           && (in_data[31:13] != '0 || in_data[7:6] != 2'd0)))
+                     edges_since_reset == 4'd8 |-> ~(data && kind == KIND_SEARCH && number == 3'd2
+                       && (in_data[31:13] != '0 || in_data[7:6] != 2'd0)))
       else $error("tile %0d search record with peak place 0x%08h", t, in_data);
+`endif
   end
 
   // LOOP ENGINE, TILES IN TURN

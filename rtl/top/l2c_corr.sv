@@ -82,7 +82,8 @@ module l2c_corr
   // SAMPLE PATH
   logic [2:0]       wr_gray;
   logic [2:0]       rd_gray;
-  logic [3:0][33:0] fifo_entries;
+  logic [3:0][31:0] fifo_entries;
+  logic [15:0]      fifo_drop_gray;
   logic             slot_odd;
   logic             wr_en;
   logic [1:0]       wr_bank;
@@ -106,7 +107,8 @@ module l2c_corr
     .smp_strobe      (smp_strobe),
     .wr_gray         (wr_gray),
     .rd_gray         (rd_gray),
-    .entries         (fifo_entries)
+    .entries         (fifo_entries),
+    .drop_gray       (fifo_drop_gray)
   );
 
   buf_writer u_buf_writer (
@@ -121,6 +123,7 @@ module l2c_corr
     .wr_gray         (wr_gray),
     .rd_gray         (rd_gray),
     .entries         (fifo_entries),
+    .drop_gray       (fifo_drop_gray),
     .slot_odd        (slot_odd),
     .wr_en           (wr_en),
     .wr_bank         (wr_bank),

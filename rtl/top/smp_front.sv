@@ -18,7 +18,8 @@ module smp_front (
   // FIFO
   output logic [2:0]       wr_gray,           // published write pointer
   input  logic [2:0]       rd_gray,           // published read pointer, from clk_core
-  output logic [3:0][33:0] entries            // {drops before the entry, eight samples}
+  output logic [3:0][31:0] entries,           // eight samples each
+  output logic [15:0]      drop_gray          // published Gray count of lost entries
 );
 
   // RESETS
@@ -127,20 +128,36 @@ module smp_front (
   end
 
   // OVERFLOW
-  logic [1:0] drops;                          // entries lost since the last one written, saturating
+  // Each entry lost to a full FIFO steps a Gray count, saturating at 0xFFFF, which the read half
+  // takes through its synchronizer as SMP_OVERFLOW. The count is kept here in full, because the
+  // FIFO fills only while clk_core is stopped or slowed, when the read half cannot follow it.
+  // Like the write pointer, it keeps its value through this domain's own reset and returns to 0
+  // only in a core reset, which clears SMP_OVERFLOW too.
+  logic [15:0] drop_half;
+  logic [15:0] drop_quarter;
+  logic [15:0] drop_eighth;
+  logic [15:0] drop_count;                    // binary value of drop_gray
+  logic [15:0] drop_next;
+
+  assign drop_half = drop_gray ^ (drop_gray >> 1);
+  assign drop_quarter = drop_half ^ (drop_half >> 2);
+  assign drop_eighth = drop_quarter ^ (drop_quarter >> 4);
+  assign drop_count = drop_eighth ^ (drop_eighth >> 8);
+
+  assign drop_next = drop_count + 16'(drop_count != 16'hFFFF);
 
   always_ff @(posedge clk) begin
-    if (!active || write) begin
-      drops <= '0;
-    end else if (entry_done) begin
-      drops <= drops + 2'(drops != 2'd3);
+    if (core_reset) begin
+      drop_gray <= '0;
+    end else if (active && entry_done && full) begin
+      drop_gray <= drop_next ^ (drop_next >> 1);
     end
   end
 
   // ENTRIES
   for (genvar i = 0; i < 4; i++) begin : g_entry
     logic        entry_clk;
-    logic [33:0] entry;
+    logic [31:0] entry;
 
     clk_gate u_gate (
       .clk       (clk),
@@ -150,7 +167,7 @@ module smp_front (
     );
 
     always_ff @(posedge entry_clk) begin
-      entry <= {drops, sample_q, pack_data};
+      entry <= {sample_q, pack_data};
     end
 
     assign entries[i] = entry;
