@@ -47,6 +47,13 @@ $(STAMPS)/tech.sha: FORCE
 $(TECH_TCL): $(STAMPS)/tech.sha
 	$(PYTHON) scripts/tech_setup.py --platform $(ASAP7_PLATFORM) --out $(BUILD)/tech
 
+# LAYOUT CONSTRAINTS
+# Both levels are synthesized and laid out for the 1 GHz grade, whose
+# constraints read the 900 MHz ones and redefine clk_core. The 900 MHz grade
+# is signed off on the same layout.
+layout_sdc = constraints/$(1)_func_1ghz.sdc
+layout_sdc_inputs = constraints/$(1)_func.sdc constraints/$(1)_func_1ghz.sdc
+
 # SYNTHESIS
 # The top reads the tile as a macro: its timing view once the tile has one,
 # else a black box with the tile's ports.
@@ -63,7 +70,7 @@ define synth_rules
 SYNTH_DIR_$(1) := $(BUILD)/$(1)/synth$(VARIANT)
 SYNTH_NETLIST_$(1) := $$(SYNTH_DIR_$(1))/$(1).v
 SYNTH_PACKAGE_$(1) := $(if $(COLUMNS),$$(SYNTH_DIR_$(1))/l2c_pkg.sv,$(PACKAGE))
-SYNTH_INPUTS_$(1) = $(PACKAGE) $$(SYNTH_SOURCES_$(1)) constraints/$(1)_func.sdc \
+SYNTH_INPUTS_$(1) = $(PACKAGE) $$(SYNTH_SOURCES_$(1)) $(call layout_sdc_inputs,$(1)) \
                     $(SYNTH_SCRIPT) $$(SYNTH_EXTRA_LIBS_$(1)) $(STAMPS)/tech.sha
 
 .PHONY: synth-$(1)
@@ -82,7 +89,7 @@ endef
 # $(call synth_command,BLOCK,FOLDER,RTL)
 define synth_command
 	SYNTH_TOP=$(1) SYNTH_DIR=$(2) TECH_TCL=$(TECH_TCL) SYNTH_RTL="$(3)" \
-	SYNTH_SDC=constraints/$(1)_func.sdc SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_SDC=$(call layout_sdc,$(1)) SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$(1))" SYNTH_EXTRA_LIBS="$(SYNTH_EXTRA_LIBS_$(1))" \
 	SYNTH_RESETS="$(SYNTH_RESETS_$(1))" \
 	$(SYNTH_RUN) > $(2)/synth.log 2>&1 \

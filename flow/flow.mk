@@ -22,10 +22,10 @@ FINAL_TILE_VIEWS = $(TILE_VIEWS)
 # Files that each stage reads, apart from the databases
 FLOW_INPUTS_floorplan = flow/lib/floorplan.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl
 FLOW_INPUTS_scan = flow/lib/scan.tcl
-FLOW_INPUTS_gpl = flow/lib/gpl.tcl flow/$(1)/place.tcl constraints/$(1)_func.sdc
-FLOW_INPUTS_place = flow/lib/place.tcl flow/lib/reports.tcl constraints/$(1)_func.sdc
-FLOW_INPUTS_cts = flow/lib/cts.tcl flow/lib/reports.tcl flow/$(1)/clock.tcl constraints/$(1)_func.sdc
-FLOW_INPUTS_route = flow/lib/route.tcl flow/lib/reports.tcl constraints/$(1)_func.sdc
+FLOW_INPUTS_gpl = flow/lib/gpl.tcl flow/$(1)/place.tcl $(call layout_sdc_inputs,$(1))
+FLOW_INPUTS_place = flow/lib/place.tcl flow/lib/reports.tcl $(call layout_sdc_inputs,$(1))
+FLOW_INPUTS_cts = flow/lib/cts.tcl flow/lib/reports.tcl flow/$(1)/clock.tcl $(call layout_sdc_inputs,$(1))
+FLOW_INPUTS_route = flow/lib/route.tcl flow/lib/reports.tcl $(call layout_sdc_inputs,$(1))
 FLOW_INPUTS_gds = flow/lib/gds.py
 FLOW_INPUTS_image = flow/lib/image.tcl
 FLOW_INPUTS_views = flow/lib/views.tcl constraints/$(1)_func.sdc constraints/$(1)_func_1ghz.sdc
@@ -42,7 +42,7 @@ endef
 define pnr_run
 	@mkdir -p $(BUILD)/$(1)/pnr/logs
 	FLOW_BLOCK=$(1) FLOW_BLOCK_DIR=$(BUILD)/$(1) FLOW_TECH=$(TECH_TCL) FLOW_THREADS=$(PNR_THREADS) \
-	FLOW_NETLIST=$(SYNTH_NETLIST_$(1)) FLOW_SDC=constraints/$(1)_func.sdc FLOW_TILE_VIEWS=$(TILE_VIEWS) $(4) \
+	FLOW_NETLIST=$(SYNTH_NETLIST_$(1)) FLOW_SDC=$(call layout_sdc,$(1)) FLOW_TILE_VIEWS=$(TILE_VIEWS) $(4) \
 	$(PNR_RUN) $(2) > $(BUILD)/$(1)/pnr/logs/$(3).log 2>&1 \
 	  || { tail -n 30 $(BUILD)/$(1)/pnr/logs/$(3).log; exit 1; }
 endef
