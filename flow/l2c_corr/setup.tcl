@@ -90,6 +90,8 @@ set balance_tolerance 5.0     ;# ps
 # REPAIR
 set port_buffer BUFx4_ASAP7_75t_R
 set hold_margin 20            ;# ps
+set slew_margin 20            ;# percent below the library's limits
+set cap_margin 20             ;# percent
 
 # ROUTING
 set clock_routing_layers M4-M7

@@ -97,11 +97,14 @@ foreach port [all_inputs -no_clocks] {
 
 # TIMING REPAIR
 # Port budgets count from the mean clock arrival at the registers, which the
-# SDC finds only once the tree is built, so it is read again here.
+# SDC finds only once the tree is built, so it is read again here. The
+# chains were stitched again by clock leaf, so their new wires are repaired
+# for slew before timing.
 set ::clock_tree_built 1
 read_sdc [setting FLOW_SDC constraints/${block}_func.sdc]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup_margin 0 -hold_margin $hold_margin
 
 # DETAILED PLACEMENT
