@@ -20,3 +20,4 @@ SIM_BUILD_FLAGS = --binary --timing -Wno-fatal -j $(SIM_THREADS)
 
 # PLACE AND ROUTE HOOKS
 ECO_REPAIR_HOOK = tools/repair.tcl
+TIMER_HOOK = tools/timer.tcl
