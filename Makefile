@@ -211,6 +211,7 @@ include tools/equiv.mk
 include flow/scan.mk
 include flow/checks.mk
 include flow/flat.mk
+include flow/correlation.mk
 
 include flow/handoff.mk
 
