@@ -5,7 +5,7 @@
 # for sign-off's (runs/respin_2_0.rst, section Flow correlation).
 RELEASE_121 ?= /var/cache/l2c_release121
 CORR_DIR := $(BUILD)/correlation
-CORR_SETUPS := flow spef inputs spef_inputs spef_inputs_liberty
+CORR_SETUPS := flow spef inputs spef_inputs spef_inputs_liberty after
 
 corr_signoff = $(RELEASE_121)/signoff/$(1)_1ghz
 corr_facts = $(call corr_signoff,$(1))/timing/func/SS/sta.tsv
@@ -14,6 +14,7 @@ corr_env_spef = CORR_SPEF=$(call corr_signoff,$(1))/parasitics/SS.spef
 corr_env_inputs = $(call corr_env_flow,$(1)) CORR_EXTRA=$(TIMER_HOOK)
 corr_env_spef_inputs = $(call corr_env_spef,$(1)) CORR_EXTRA=$(TIMER_HOOK)
 corr_env_spef_inputs_liberty = $(call corr_env_spef_inputs,$(1)) CORR_LIBS=$(CORR_DIR)/$(1)_signoff_libs.txt
+corr_env_after = FLOW_TIMER_HOOK=$(TIMER_HOOK) FLOW_EXTRACTOR=$(OPENROAD)
 
 # $(call corr_run,LEVEL,SETUP)
 define corr_run
@@ -43,7 +44,7 @@ $(addprefix correlation-,$(BLOCKS)): correlation-%: $(TECH_TCL)
 	$(PYTHON) scripts/correlate.py spef --flow $(RELEASE_121)/$*/eco_1_2/6_final.spef \
 	  --signoff $(call corr_signoff,$*)/parasitics/SS.spef | tee $(CORR_DIR)/$*_spef.txt
 	$(foreach setup,$(CORR_SETUPS),$(call corr_run,$*,$(setup)))
-	$(call corr_table,$*,--csv runs/correlation_$*_1_2_1.csv)
+	$(call corr_table,$*,--csv runs/correlation_$*_1_2_1.csv --check)
 
 # The flow's timing of release 1.2.1 is far outside 5 ps, which the check must
 # report.

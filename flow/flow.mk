@@ -11,6 +11,13 @@ TILE_VIEW_FILES := $(TILE_VIEWS)/corr_tile.lef $(addprefix $(TILE_VIEWS)/corr_ti
 
 FLOW_COMMON := flow/lib/common.tcl
 
+# TIMING SET-UP
+# The stages from placement to route time as sign-off does, with the tools'
+# timer settings and, once the layout is routed, OpenROAD's extractor. The
+# tile's timing views are left as they were. The top's sign-off reads the
+# same view files as the top's layout, so they open no gap between the two.
+FLOW_TIMING = FLOW_TIMER_HOOK=$(TIMER_HOOK) FLOW_RCX_RULES=$(RCX_RULES) FLOW_EXTRACTOR=$(OPENROAD)
+
 # FINAL LAYOUTS
 # The route of each level is its final layout, and the tile's views come from it.
 FINAL_DIR_corr_tile = $(BUILD)/corr_tile/pnr
@@ -22,10 +29,11 @@ FINAL_TILE_VIEWS = $(TILE_VIEWS)
 # Files that each stage reads, apart from the databases
 FLOW_INPUTS_floorplan = flow/lib/floorplan.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl
 FLOW_INPUTS_scan = flow/lib/scan.tcl
-FLOW_INPUTS_gpl = flow/lib/gpl.tcl flow/$(1)/place.tcl $(call layout_sdc_inputs,$(1))
-FLOW_INPUTS_place = flow/lib/place.tcl flow/lib/reports.tcl $(call layout_sdc_inputs,$(1))
-FLOW_INPUTS_cts = flow/lib/cts.tcl flow/lib/reports.tcl flow/$(1)/clock.tcl $(call layout_sdc_inputs,$(1))
-FLOW_INPUTS_route = flow/lib/route.tcl flow/lib/reports.tcl $(call layout_sdc_inputs,$(1))
+FLOW_INPUTS_gpl = flow/lib/gpl.tcl flow/$(1)/place.tcl $(call layout_sdc_inputs,$(1)) $(TIMER_HOOK)
+FLOW_INPUTS_place = flow/lib/place.tcl flow/lib/reports.tcl $(call layout_sdc_inputs,$(1)) $(TIMER_HOOK)
+FLOW_INPUTS_cts = flow/lib/cts.tcl flow/lib/reports.tcl flow/$(1)/clock.tcl $(call layout_sdc_inputs,$(1)) $(TIMER_HOOK)
+FLOW_INPUTS_route = flow/lib/route.tcl flow/lib/reports.tcl flow/lib/extract.tcl $(call layout_sdc_inputs,$(1)) \
+	$(TIMER_HOOK)
 FLOW_INPUTS_gds = flow/lib/gds.py
 FLOW_INPUTS_image = flow/lib/image.tcl
 FLOW_INPUTS_views = flow/lib/views.tcl constraints/$(1)_func.sdc constraints/$(1)_func_1ghz.sdc
@@ -102,17 +110,17 @@ $$(PNR_DIR_$(1))/2_scan.odb: $(STAMPS)/pnr-$(1)-scan.sha $$(PNR_DIR_$(1))/1_floo
 	$$(call pnr_run,$(1),flow/lib/scan.tcl,2_scan)
 
 $$(PNR_DIR_$(1))/3_1_gpl.odb: $(STAMPS)/pnr-$(1)-gpl.sha $$(PNR_DIR_$(1))/2_scan.odb
-	$$(call pnr_run,$(1),flow/lib/gpl.tcl,3_1_gpl)
+	$$(call pnr_run,$(1),flow/lib/gpl.tcl,3_1_gpl,$(FLOW_TIMING))
 
 $$(PNR_DIR_$(1))/3_place.odb: $(STAMPS)/pnr-$(1)-place.sha $$(PNR_DIR_$(1))/3_1_gpl.odb
-	$$(call pnr_run,$(1),flow/lib/place.tcl,3_place)
+	$$(call pnr_run,$(1),flow/lib/place.tcl,3_place,$(FLOW_TIMING))
 
 $$(PNR_DIR_$(1))/4_cts.odb: $(STAMPS)/pnr-$(1)-cts.sha $$(PNR_DIR_$(1))/3_place.odb
-	$$(call pnr_run,$(1),flow/lib/cts.tcl,4_cts)
+	$$(call pnr_run,$(1),flow/lib/cts.tcl,4_cts,$(FLOW_TIMING))
 
-# The route stage also writes 6_final.def and 6_final.v.
+# The route stage also writes 6_final.def, 6_final.v and 6_final.spef.
 $$(PNR_DIR_$(1))/5_route.odb: $(STAMPS)/pnr-$(1)-route.sha $$(PNR_DIR_$(1))/4_cts.odb
-	$$(call pnr_run,$(1),flow/lib/route.tcl,5_route,FLOW_RCX_RULES=$(RCX_RULES))
+	$$(call pnr_run,$(1),flow/lib/route.tcl,5_route,$(FLOW_TIMING))
 
 $$(PNR_DIR_$(1))/6_final.gds: $(STAMPS)/pnr-$(1)-gds.sha $$(PNR_DIR_$(1))/5_route.odb $$(GDS_BLOCKS_$(1)) $$(GDS_LEFS_$(1))
 	$$(call gds_run,$(1),$$(GDS_BLOCKS_$(1)),$$(GDS_LEFS_$(1)))

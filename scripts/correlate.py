@@ -57,6 +57,8 @@ def spef_nets(path):
             fields = line.split()
             if not fields:
                 continue
+            if fields[0] in ("*C_UNIT", "*R_UNIT") and fields[1:] not in (["1", "PF"], ["1", "OHM"]):
+                raise InputError(f"{path}: {line.strip()} is not the unit of 1 pF or 1 ohm")
             if fields[0] == "*NAME_MAP":
                 section = "map"
             elif fields[0] == "*D_NET":

@@ -61,7 +61,7 @@ foreach file $extra {
 
 # PARASITICS
 if {$spef eq ""} {
-    read_parasitics
+    read_parasitics $pnr_dir/after.spef
 } elseif {![read_spef $spef]} {
     fail "cannot read $spef"
 }

@@ -67,6 +67,27 @@ proc read_constraints {} {
     global RC_TCL block
     read_sdc [setting FLOW_SDC constraints/${block}_func.sdc]
     source $RC_TCL
+    if {[setting FLOW_TIMER_HOOK] ne ""} {
+        source [setting FLOW_TIMER_HOOK]
+    }
+}
+
+# Routed parasitics, extracted by OpenROAD from a DEF of the layout with the
+# rules and cut resistances that sign-off uses. The router's own extractor
+# reads the same rules with about 10% more capacitance on the tile.
+proc read_parasitics {spef} {
+    global flow_dir
+    set base [file rootname $spef]
+    write_def ${base}_extract.def
+    set ::env(EXTRACT_DEF) ${base}_extract.def
+    set ::env(EXTRACT_SPEF) $spef
+    set ::env(EXTRACT_RULES) [setting FLOW_RCX_RULES]
+    exec {*}[setting FLOW_EXTRACTOR openroad] -no_init -no_splash -exit $flow_dir/lib/extract.tcl \
+        > ${base}_extract.log 2>@1
+    file delete ${base}_extract.def
+    if {![read_spef $spef]} {
+        error "cannot read $spef"
+    }
 }
 
 # Snap a length down to a pitch, keeping micron units

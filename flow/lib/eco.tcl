@@ -769,7 +769,7 @@ if {[info exists eco_changed]} {
             remove_fillers
         }
         global_route -start_incremental
-        extract_parasitics -for_timing
+        read_parasitics $eco_dir/7_eco_round.spef
         if {$round == 1} {
             timing_report 7_eco_start_timing
             leakage_report 7_eco_start_power
@@ -934,7 +934,7 @@ if {[info exists eco_changed]} {
         global_connect
         check_placement -verbose
 
-        extract_parasitics -for_timing
+        read_parasitics $eco_dir/7_eco_round.spef
         timing_report 7_eco_round${round}_timing
         if {[sta::worst_slack_scene [sta::find_scene ss] max] >= 0} {
             break
@@ -1055,7 +1055,5 @@ write_db $eco_dir/7_eco.odb
 write_def $eco_dir/6_final.def
 write_verilog $eco_dir/6_final.v
 
-set_extraction_rules_file [setting FLOW_RCX_RULES]
-extract_parasitics -for_timing
-write_spef $eco_dir/6_final.spef
+read_parasitics $eco_dir/6_final.spef
 corner_reports 7_eco

@@ -160,7 +160,5 @@ write_def $pnr_dir/6_final.def
 write_verilog $pnr_dir/6_final.v
 
 # REPORTS
-set_extraction_rules_file [setting FLOW_RCX_RULES]
-extract_parasitics -for_timing
-write_spef $pnr_dir/6_final.spef
+read_parasitics $pnr_dir/6_final.spef
 corner_reports 5_route
