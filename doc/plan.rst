@@ -320,17 +320,47 @@ The PLL error is the four-quadrant arctangent of the CL prompt,
 ``tp = cordic(PI, PQ).angle``, because the pilot carries no data and the
 Costas discriminators of [2.10.1] do not apply. The FLL error [2.10.2] uses the
 previous CL prompt ``(I0, Q0)`` when the previous-prompt bit is set and the
-previous pass was on word ``W - 64``, and is 0 otherwise:
+previous pass was on word ``W - 64``, and is 0 otherwise. Both sums are
+scaled by one common left shift ``n`` before the arctangent. A common scale
+leaves the angle as it is, and the shift keeps its bits at low signal
+levels:
 
 .. code-block:: text
 
-   dot   = (I0*PI + Q0*PQ) >>> 15
-   cross = (I0*PQ - Q0*PI) >>> 15
-   tf    = cordic(dot, cross).angle
+   dot   = I0*PI + Q0*PQ
+   cross = I0*PQ - Q0*PI
+   m     = max(|dot|, |cross|)
+   n     = 0              if m = 0 or m >= 2^30
+           30 - msb(m)    otherwise
+   tf    = cordic((dot << n) >>> 15, (cross << n) >>> 15).angle
+
+``msb(m)`` is the bit position of the leading one of ``m`` (``msb(1)`` is
+0), so ``n`` is at most 30. Release 1.2.1 used ``n = 0`` for every pair.
 
 The products and their sums are exact; the 32-bit wrap below applies to
-``f_int``, ``carr`` and ``code`` only. Note that ``cordic(0, 0)`` gives the
-angle 18181.
+``f_int``, ``carr`` and ``code`` only. The shift count follows from these
+bounds and rules:
+
+- ``dot`` and ``cross`` lie within -2^31 to 2^31 (``dot`` is 2^31 only when
+  all four values are -32768), so each is held in 33 bits, two's complement.
+  A shifted sum stays within the same bounds, and the CORDIC takes its bits
+  32 to 15.
+- ``m`` is formed from true magnitudes. A negative power of two ``-2^k`` is
+  shifted exactly like ``2^k``, to -2^30, which is one place less than a
+  count of redundant sign bits gives.
+- A pair with ``m >= 2^30`` is not shifted and gives release 1.2.1's result.
+  Any other nonzero pair reaches the CORDIC with its larger input between
+  2^15 and 2^16 in magnitude.
+- ``dot`` and ``cross`` are both 0 only when one of the two prompts is
+  (0, 0). Then ``n`` is 0 and ``tf`` is the angle of ``cordic(0, 0)``, which
+  is 18181.
+- Every CORDIC input lies within -2^16 to 2^16, as in release 1.2.1. The
+  CORDIC's ``x`` and ``y`` then stay below 1.647 x 2^16.5 (152,625 at most),
+  inside 18 bits plus sign.
+
+An update without the shift takes about 105 cycles, so the count can be
+found and applied one place a cycle within the limit of 300.
+
 The DLL error [2.11.1] is the normalised early-minus-late envelope,
 ``e = ((rE - rL) * 2^15) / (rE + rL)``, computed without overflow, truncated
 toward zero, limited to -32767 to 32767, and 0 when the denominator is 0,
