@@ -713,6 +713,28 @@ def cordic(x, y):
     return signed(angle, 16), x
 
 
+# Release 1.2.1 kept (dot >> 15, cross >> 15), which leaves only a few bits at low signal
+# levels. It stays selectable for the loop study.
+FLL_ARITHMETIC = "2.0"
+FLL_ARITHMETICS = ("2.0", "1.2.1")
+
+
+def fll_inputs(previous, prompt, arithmetic=FLL_ARITHMETIC):
+    if arithmetic not in FLL_ARITHMETICS:
+        raise ValueError(f"no FLL arithmetic {arithmetic!r}")
+    i0, q0 = (int(value) for value in previous)
+    i1, q1 = (int(value) for value in prompt)
+    dot = i0 * i1 + q0 * q1
+    cross = i0 * q1 - q0 * i1
+
+    # Common shift from the larger true magnitude
+    shift = 0
+    largest = max(abs(dot), abs(cross))
+    if arithmetic == "2.0" and 0 < largest < 1 << 30:
+        shift = 31 - largest.bit_length()
+    return (dot << shift) >> 15, (cross << shift) >> 15
+
+
 def dll_error(early, late):
     denominator = early + late
     if denominator == 0:
@@ -735,7 +757,7 @@ class Update:
     stale: bool = False
 
 
-def loop_update(record, state, gains, fll_angles=False):
+def loop_update(record, state, gains, fll_angles=False, fll_arithmetic=FLL_ARITHMETIC):
     # A record of an earlier assignment of the channel is dropped whole: None
     # stands for no write-back, no LOOP command and no measurement.
     if record.assignment != state.assignment:
@@ -752,9 +774,8 @@ def loop_update(record, state, gains, fll_angles=False):
             previous, _ = cordic(state.prompt_i, state.prompt_q)
             fll = signed(pll - previous, 16)
         else:
-            dot = (state.prompt_i * prompt_i + state.prompt_q * prompt_q) >> 15
-            cross = (state.prompt_i * prompt_q - state.prompt_q * prompt_i) >> 15
-            fll, _ = cordic(dot, cross)
+            previous = (state.prompt_i, state.prompt_q)
+            fll, _ = cordic(*fll_inputs(previous, record.prompt, fll_arithmetic))
 
     _, early = cordic(*record.early)
     _, late = cordic(*record.late)
@@ -803,11 +824,11 @@ def loop_command_words(record, update):
 
 
 def track_sequence(context, state, gains, samples, initial, passes, channel=0, columns=COLUMNS,
-                   fll_angles=False):
+                   fll_angles=False, fll_arithmetic=FLL_ARITHMETIC):
     steps = []
     for _ in range(passes):
         record, context = track_pass(context, samples, initial, channel, columns)
-        update = loop_update(record, state, gains, fll_angles)
+        update = loop_update(record, state, gains, fll_angles, fll_arithmetic)
         if update is None:
             steps.append((record, update, context))
             continue

@@ -13,6 +13,7 @@ PRN = 2
 DOPPLER = 1500.0
 START_CHIP = 200000.125
 CARRIER_PHASE = 0.3
+RESET_GAINS = 0x3442
 
 
 @functools.lru_cache(maxsize=8)
@@ -23,7 +24,7 @@ def received(passes, cn0, seed):
 
 
 def closed_loop(gains, frequency_error=50.0, chip_error=0.25, cn0=45.0, passes=200, seed=1,
-                fll_angles=False, columns=model.COLUMNS):
+                fll_angles=False, columns=model.COLUMNS, fll_arithmetic=model.FLL_ARITHMETIC):
     initial = model.INITIAL[PRN]
     samples = received(passes, cn0, seed)
 
@@ -35,7 +36,7 @@ def closed_loop(gains, frequency_error=50.0, chip_error=0.25, cn0=45.0, passes=2
 
     rows = []
     steps = model.track_sequence(context, state, gains, samples, initial, passes, columns=columns,
-                                 fll_angles=fll_angles)
+                                 fll_angles=fll_angles, fll_arithmetic=fll_arithmetic)
     for record, update, following in steps:
         integrator = model.units_to_hertz(update.state.f_int) - DOPPLER
         carrier = model.units_to_hertz(model.wrap32(update.carrier_frequency)) - DOPPLER
@@ -79,31 +80,52 @@ def scenarios(seeds):
             for frequency, chip in ((50.0, 0.25), (-50.0, -0.25), (50.0, -0.25), (-50.0, 0.25))]
 
 
-def evaluate(arguments):
-    word, cn0, passes, seeds, fll_angles = arguments
-    gains = model.Gains.from_word(word)
-    results = [summary(closed_loop(gains, frequency_error, chip_error, cn0, passes, seed, fll_angles))
-               for frequency_error, chip_error, seed in scenarios(seeds)]
-    worst = {key: max(figures[key] for figures in results) for key in results[0]}
-    return word, sum(locked(figures) for figures in results), worst
+def fll_name(fll_angles, fll_arithmetic):
+    return "angles" if fll_angles else f"products {fll_arithmetic}"
 
 
-def compare(words, cn0, passes, seeds, fll_angles, workers=2):
-    jobs = [(word, cn0, passes, seeds, fll_angles) for word in words]
+def run_trial(arguments):
+    word, cn0, passes, scenario, fll_angles, fll_arithmetic = arguments
+    frequency_error, chip_error, seed = scenario
+    rows = closed_loop(model.Gains.from_word(word), frequency_error, chip_error, cn0, passes, seed,
+                       fll_angles, fll_arithmetic=fll_arithmetic)
+    return summary(rows), np.mean(rows[20:, 0])
+
+
+# Trials rather than settings go to the workers, so that one setting also
+# spreads over all of them.
+def evaluate_all(words, cn0, passes, seeds, fll_angles, fll_arithmetic, workers):
+    trials = scenarios(seeds)
+    jobs = [(word, cn0, passes, scenario, fll_angles, fll_arithmetic)
+            for word in words for scenario in trials]
     with multiprocessing.Pool(workers) as pool:
-        results = pool.map(evaluate, jobs)
-    for word, count, figures in results:
-        print(f"0x{word:08X} {cn0} dB-Hz {'angles' if fll_angles else 'products'}: "
-              f"locked {count}/{4 * seeds}, worst {format_figures(figures)}")
+        outcomes = pool.map(run_trial, jobs)
+    results = []
+    for index, word in enumerate(words):
+        chunk = outcomes[index * len(trials):(index + 1) * len(trials)]
+        figures = [figure for figure, _ in chunk]
+        worst = {key: max(figure[key] for figure in figures) for key in figures[0]}
+        offsets = [integrator for figure, integrator in chunk if locked(figure)]
+        offset = np.mean(offsets) if offsets else float("nan")
+        results.append((word, sum(locked(figure) for figure in figures), worst, offset))
     return results
 
 
-def sweep(kd, cn0, passes, seeds, fll_angles):
+def compare(words, cn0, passes, seeds, fll_angles, fll_arithmetic=model.FLL_ARITHMETIC, workers=2):
+    results = evaluate_all(words, cn0, passes, seeds, fll_angles, fll_arithmetic, workers)
+    for word, count, figures, offset in results:
+        print(f"0x{word:08X} {cn0} dB-Hz {fll_name(fll_angles, fll_arithmetic)}: "
+              f"locked {count}/{4 * seeds}, f_int mean {offset:+.2f} Hz when locked, "
+              f"worst {format_figures(figures)}")
+    return results
+
+
+def sweep(kd, cn0, passes, seeds, fll_angles, fll_arithmetic=model.FLL_ARITHMETIC, workers=2):
     words = [model.Gains(kp, ki, kf, kd).word
              for kp, ki, kf in itertools.product(range(0, 6), range(0, 10), range(0, 8))
              if ki > kp]
-    with multiprocessing.Pool(2) as pool:
-        results = pool.map(evaluate, [(word, cn0, passes, seeds, fll_angles) for word in words])
+    results = [result[:3] for result in evaluate_all(words, cn0, passes, seeds, fll_angles, fll_arithmetic,
+                                                     workers)]
     ranked = sorted(results, key=lambda item: (-item[1], item[2]["phase_rms"] + 100 * item[2]["chip_rms"]))
     count = sum(item[1] == 4 * seeds for item in ranked)
     print(f"{count} of {len(results)} settings lock in all {4 * seeds} scenarios")
@@ -111,9 +133,11 @@ def sweep(kd, cn0, passes, seeds, fll_angles):
         print(f"0x{word:08X} {model.Gains.from_word(word)} {locks} {format_figures(figures)}")
 
 
-def trace(word, frequency_error, chip_error, cn0, passes, seed=1, fll_angles=False):
+def trace(word, frequency_error, chip_error, cn0, passes, seed=1, fll_angles=False,
+          fll_arithmetic=model.FLL_ARITHMETIC):
     gains = model.Gains.from_word(word)
-    rows = closed_loop(gains, frequency_error, chip_error, cn0, passes, seed, fll_angles)
+    rows = closed_loop(gains, frequency_error, chip_error, cn0, passes, seed, fll_angles,
+                       fll_arithmetic=fll_arithmetic)
     print(f"LOOP_GAINS 0x{word:08X} {gains}, start {frequency_error:+} Hz {chip_error:+} chip, "
           f"{cn0} dB-Hz, seed {seed}")
     for index in (0, 1, 2, 4, 9, 14, 19, 29, 49, 99, 199, 299, 499):
@@ -141,7 +165,7 @@ def signs():
         print(f"{name} 0x{gains.word:04X} from {frequency_error:+} Hz {chip_error:+} chip: {steps}")
 
 
-def fll_bias(passes):
+def fll_bias(passes, fll_arithmetic=model.FLL_ARITHMETIC):
     # Exact carrier and code, loops held open, so the true frequency error
     # is 0 and the FLL output should average 0.
     initial = model.INITIAL[PRN]
@@ -149,26 +173,32 @@ def fll_bias(passes):
     code_frequency = model.NOMINAL_CODE + ((carrier * model.CODE_SCALE) >> 32)
     code = signal.aligned_code_state(START_CHIP, code_frequency, 1, initial)
     held = model.Gains(15, 15, 15, 15)
+
+    # In lock the PLL term cancels the mean FLL term in f_int, and carr stays
+    # unbiased, so f_int is off by that mean times 2^(ki - kp).
+    gains = model.Gains.from_word(RESET_GAINS)
+    offset_scale = 2.0 ** (4 - gains.kf + gains.ki - gains.kp) / model.hertz_to_units(1.0)
+
     for cn0 in (50.0, 45.0, 40.0, 35.0):
         context = model.Context(0, carrier, code, code_frequency, 0)
         steps = model.track_sequence(context, model.LoopState(carrier), held, received(passes, cn0, 1),
-                                     initial, passes)
+                                     initial, passes, fll_arithmetic=fll_arithmetic)
         records = [record for record, _, _ in steps]
         products = []
         angles = []
         zeros = 0
         for previous, record in zip(records, records[1:]):
             state = model.LoopState(0, *previous.prompt, previous.word, True)
-            products.append(model.loop_update(record, state, held).fll)
+            products.append(model.loop_update(record, state, held, fll_arithmetic=fll_arithmetic).fll)
             angles.append(model.loop_update(record, state, held, fll_angles=True).fll)
-            i0, q0 = previous.prompt
-            i1, q1 = record.prompt
-            zeros += (i0 * i1 + q0 * q1) >> 15 == 0 and (i0 * q1 - q0 * i1) >> 15 == 0
+            zeros += model.fll_inputs(previous.prompt, record.prompt, fll_arithmetic) == (0, 0)
         magnitude = np.mean([np.hypot(*record.prompt) for record in records])
         scale = 360 / 65536
-        print(f"{cn0} dB-Hz: |prompt| {magnitude:.0f}, products mean {np.mean(products) * scale:+.2f} deg "
-              f"rms {np.std(products) * scale:.1f} deg, dot and cross 0 in {zeros} of {len(products)}; "
-              f"angles mean {np.mean(angles) * scale:+.2f} deg rms {np.std(angles) * scale:.1f} deg")
+        print(f"{cn0} dB-Hz: |prompt| {magnitude:.0f}; products {fll_arithmetic} mean "
+              f"{np.mean(products) * scale:+.2f} deg rms {np.std(products) * scale:.1f} deg, "
+              f"CORDIC input 0 in {zeros} of {len(products)}, f_int offset "
+              f"{np.mean(products) * offset_scale:+.2f} Hz; angles mean {np.mean(angles) * scale:+.2f} deg "
+              f"rms {np.std(angles) * scale:.1f} deg, f_int offset {np.mean(angles) * offset_scale:+.2f} Hz")
 
 
 if __name__ == "__main__":
@@ -183,17 +213,21 @@ if __name__ == "__main__":
     parser.add_argument("--passes", type=int, default=200)
     parser.add_argument("--seeds", type=int, default=1)
     parser.add_argument("--fll-angles", action="store_true")
+    parser.add_argument("--fll-arithmetic", choices=model.FLL_ARITHMETICS, default=model.FLL_ARITHMETIC)
+    parser.add_argument("--workers", type=int, default=2)
     arguments = parser.parse_args()
 
     if arguments.signs:
         signs()
     if arguments.fll_bias:
-        fll_bias(arguments.passes)
+        fll_bias(arguments.passes, arguments.fll_arithmetic)
     if arguments.sweep:
-        sweep(arguments.kd, arguments.cn0, arguments.passes, arguments.seeds, arguments.fll_angles)
+        sweep(arguments.kd, arguments.cn0, arguments.passes, arguments.seeds, arguments.fll_angles,
+              arguments.fll_arithmetic, arguments.workers)
     if arguments.compare:
-        compare(arguments.compare, arguments.cn0, arguments.passes, arguments.seeds, arguments.fll_angles)
+        compare(arguments.compare, arguments.cn0, arguments.passes, arguments.seeds, arguments.fll_angles,
+                arguments.fll_arithmetic, arguments.workers)
     if arguments.trace is not None:
         for frequency_error, chip_error, seed in scenarios(arguments.seeds):
             trace(arguments.trace, frequency_error, chip_error, arguments.cn0, arguments.passes, seed,
-                  arguments.fll_angles)
+                  arguments.fll_angles, arguments.fll_arithmetic)

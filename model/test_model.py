@@ -107,6 +107,62 @@ def test_cordic():
     assert abs(model.cordic(0, -5000)[0] + 16384) <= 2
 
 
+# FLL ERROR
+
+FLL_PAIRS = [
+    # previous prompt, prompt, CORDIC inputs of release 2.0 and of release 1.2.1
+    ((3, 4), (3, 4), (51200, 0), (0, 0)),
+    ((217, 474), (249, 436), (65174, -5854), (7, -1)),
+    ((0, 0), (120, -45), (0, 0), (0, 0)),
+    ((-1, 0), (1024, 0), (-32768, 0), (-1, 0)),
+    ((1, 0), (0, -1), (0, -32768), (0, -1)),
+    ((32767, 2), (32767, 32767), (65535, 65528), (32767, 32764)),
+    ((-32768, 0), (-32768, 0), (32768, 0), (32768, 0)),
+    ((-32768, -32768), (-32768, -32768), (65536, 0), (65536, 0)),
+]
+
+
+# By hand: (3, 4) twice gives dot 25 and n = 26. The tracking case's second pass gives
+# dot 260697 and cross -23414, so n = 13 and the inputs are the sums >> 2. Both zero
+# stays (0, 0). -1024 is shifted like 1024, to -2^30. A sum of -1 takes the largest
+# shift, 30. 2^30 - 1 takes one place, and 2^30 and 2^31 none.
+@pytest.mark.parametrize("previous, prompt, inputs, old_inputs", FLL_PAIRS)
+def test_fll_normalisation(previous, prompt, inputs, old_inputs):
+    assert model.fll_inputs(previous, prompt) == inputs
+    assert model.fll_inputs(previous, prompt, "1.2.1") == old_inputs
+
+
+def test_fll_error_of_weak_prompts():
+    case = make_cases.tracking()
+    record = dataclasses.replace(case["steps"][1][0], prompt=(3, 4))
+    state = dataclasses.replace(case["steps"][0][1].state, prompt_i=3, prompt_q=4)
+    gains = model.Gains.from_word(case["gains"])
+    assert abs(model.loop_update(record, state, gains).fll) <= 2
+    assert model.loop_update(record, state, gains, fll_arithmetic="1.2.1").fll == 18181
+    assert model.loop_update(dataclasses.replace(record, prompt=(0, 0)), state, gains).fll == 18181
+
+
+def test_fll_angle_at_every_level():
+    rng = np.random.RandomState(11)
+    for level in (2, 5, 20, 100, 300, 3000, 32767):
+        for _ in range(300):
+            values = [int(value) for value in rng.randint(-level, level + 1, size=4)]
+            previous, prompt = tuple(values[:2]), tuple(values[2:])
+            if previous == (0, 0) or prompt == (0, 0):
+                continue
+            x, y = model.fll_inputs(previous, prompt)
+            assert max(abs(x), abs(y)) <= 2**16
+            assert max(abs(x), abs(y)) >= 2**15
+            turns = (np.arctan2(prompt[1], prompt[0]) - np.arctan2(previous[1], previous[0])) / (2 * np.pi)
+            error = (model.cordic(x, y)[0] - turns * 65536 + 32768) % 65536 - 32768
+            assert abs(error) < 4, (previous, prompt, error)
+
+
+def test_fll_arithmetic_is_checked():
+    with pytest.raises(ValueError):
+        model.fll_inputs((1, 2), (3, 4), "1.2")
+
+
 def test_dll_error():
     assert model.dll_error(0, 0) == 0
     assert model.dll_error(300, 100) == 16384
