@@ -65,9 +65,15 @@ def summary(rows, settle=20):
     }
 
 
+LIMITS = {"hz@20": 5, "chip@20": 0.15, "chip_max": 0.35, "drift_max": 90}
+
+
+def missed(figures):
+    return [key for key, limit in LIMITS.items() if not figures[key] < limit]
+
+
 def locked(figures):
-    return (figures["hz@20"] < 5 and figures["chip@20"] < 0.15 and figures["chip_max"] < 0.35
-            and figures["drift_max"] < 90)
+    return not missed(figures)
 
 
 def format_figures(figures):
@@ -107,16 +113,21 @@ def evaluate_all(words, cn0, passes, seeds, fll_angles, fll_arithmetic, workers)
         worst = {key: max(figure[key] for figure in figures) for key in figures[0]}
         offsets = [integrator for figure, integrator in chunk if locked(figure)]
         offset = np.mean(offsets) if offsets else float("nan")
-        results.append((word, sum(locked(figure) for figure in figures), worst, offset))
+        results.append((word, sum(locked(figure) for figure in figures), worst, offset, figures))
     return results
 
 
-def compare(words, cn0, passes, seeds, fll_angles, fll_arithmetic=model.FLL_ARITHMETIC, workers=2):
+def compare(words, cn0, passes, seeds, fll_angles, fll_arithmetic=model.FLL_ARITHMETIC, workers=2,
+            per_trial=False):
     results = evaluate_all(words, cn0, passes, seeds, fll_angles, fll_arithmetic, workers)
-    for word, count, figures, offset in results:
+    for word, count, figures, offset, trials in results:
         print(f"0x{word:08X} {cn0} dB-Hz {fll_name(fll_angles, fll_arithmetic)}: "
               f"locked {count}/{4 * seeds}, f_int mean {offset:+.2f} Hz when locked, "
               f"worst {format_figures(figures)}")
+        if per_trial:
+            for (frequency_error, chip_error, seed), trial in zip(scenarios(seeds), trials):
+                print(f"  seed {seed} {frequency_error:+} Hz {chip_error:+} chip: "
+                      f"{' '.join(missed(trial)) or 'locked'}")
     return results
 
 
@@ -184,21 +195,28 @@ def fll_bias(passes, fll_arithmetic=model.FLL_ARITHMETIC):
         steps = model.track_sequence(context, model.LoopState(carrier), held, received(passes, cn0, 1),
                                      initial, passes, fll_arithmetic=fll_arithmetic)
         records = [record for record, _, _ in steps]
-        products = []
-        angles = []
+        errors = {"products " + fll_arithmetic: [], "angles": []}
+        floats = []
         zeros = 0
         for previous, record in zip(records, records[1:]):
             state = model.LoopState(0, *previous.prompt, previous.word, True)
-            products.append(model.loop_update(record, state, held, fll_arithmetic=fll_arithmetic).fll)
-            angles.append(model.loop_update(record, state, held, fll_angles=True).fll)
+            errors["products " + fll_arithmetic].append(
+                model.loop_update(record, state, held, fll_arithmetic=fll_arithmetic).fll)
+            errors["angles"].append(model.loop_update(record, state, held, fll_angles=True).fll)
+            floats.append(np.arctan2(record.prompt[1], record.prompt[0])
+                          - np.arctan2(previous.prompt[1], previous.prompt[0]))
             zeros += model.fll_inputs(previous.prompt, record.prompt, fll_arithmetic) == (0, 0)
         magnitude = np.mean([np.hypot(*record.prompt) for record in records])
+        print(f"{cn0} dB-Hz: |prompt| {magnitude:.0f}, CORDIC input 0 in {zeros} of {len(records) - 1}")
+
+        floats = np.array(floats) * 65536 / (2 * np.pi)
         scale = 360 / 65536
-        print(f"{cn0} dB-Hz: |prompt| {magnitude:.0f}; products {fll_arithmetic} mean "
-              f"{np.mean(products) * scale:+.2f} deg rms {np.std(products) * scale:.1f} deg, "
-              f"CORDIC input 0 in {zeros} of {len(products)}, f_int offset "
-              f"{np.mean(products) * offset_scale:+.2f} Hz; angles mean {np.mean(angles) * scale:+.2f} deg "
-              f"rms {np.std(angles) * scale:.1f} deg, f_int offset {np.mean(angles) * offset_scale:+.2f} Hz")
+        for name, values in errors.items():
+            values = np.array(values)
+            deviation = (values - floats + 32768) % 65536 - 32768
+            print(f"  {name}: mean {np.mean(values) * scale:+.2f} deg, rms {np.std(values) * scale:.1f} deg, "
+                  f"{np.sqrt(np.mean(deviation ** 2)):.1f} LSB rms from the float angle, "
+                  f"f_int offset {np.mean(values) * offset_scale:+.2f} Hz")
 
 
 if __name__ == "__main__":
@@ -215,6 +233,7 @@ if __name__ == "__main__":
     parser.add_argument("--fll-angles", action="store_true")
     parser.add_argument("--fll-arithmetic", choices=model.FLL_ARITHMETICS, default=model.FLL_ARITHMETIC)
     parser.add_argument("--workers", type=int, default=2)
+    parser.add_argument("--per-trial", action="store_true")
     arguments = parser.parse_args()
 
     if arguments.signs:
@@ -226,7 +245,7 @@ if __name__ == "__main__":
               arguments.fll_arithmetic, arguments.workers)
     if arguments.compare:
         compare(arguments.compare, arguments.cn0, arguments.passes, arguments.seeds, arguments.fll_angles,
-                arguments.fll_arithmetic, arguments.workers)
+                arguments.fll_arithmetic, arguments.workers, arguments.per_trial)
     if arguments.trace is not None:
         for frequency_error, chip_error, seed in scenarios(arguments.seeds):
             trace(arguments.trace, frequency_error, chip_error, arguments.cn0, arguments.passes, seed,
