@@ -377,10 +377,15 @@ Update [2.10.3, 2.12]. With the shifts of ``LOOP_GAINS``:
 
 The reset value of ``LOOP_GAINS`` (``kp`` 2, ``ki`` 4, ``kf`` 4, ``kd`` 3) pulls in
 a 50 Hz and a quarter-chip error within about 20 ms at 45 dB-Hz in the
-reference model (``model/loop_study.py``). Note that the FLL error is coarse
-at low signal levels, because ``dot`` and ``cross`` keep only a few bits
-after the shift by 15: at 40 dB-Hz the model locks in 13 of 32 trials, and
-the frequency integrator carries a bias of a few hertz.
+reference model (``model/loop_study.py``). With the shift ``n`` of the FLL
+error, the model locks in 32 of 32 trials at 45 dB-Hz and 24 of 32 at
+40 dB-Hz over 300 passes, against 31 and 24 with the exact difference of
+the prompt angles and 31 and 11 with release 1.2.1's FLL error. A set of 32
+trials at 40 dB-Hz varies by a few locks, and over 512 trials the shift,
+the exact angles and release 1.2.1 give 262, 270 and 194 locks. In lock at 40 dB-Hz the frequency integrator's mean
+error is 0.05 Hz, against -6.1 Hz with release 1.2.1's FLL error. No trial
+locks at 35 dB-Hz with these gains, whichever FLL error is used. The runs
+are in the run record *Release 2.0 respin*, section FLL discriminator.
 
 ``tp << 4`` turns a phase error over one pass into NCO frequency units
 (``2^32 / 4096`` per turn), and ``3579139 = round(2^32 / 1200)`` scales the
