@@ -70,6 +70,15 @@ proc read_constraints {} {
     if {[setting FLOW_TIMER_HOOK] ne ""} {
         source [setting FLOW_TIMER_HOOK]
     }
+    if {[setting FLOW_REPAIR_HOOK] ne ""} {
+        source [setting FLOW_REPAIR_HOOK]
+    }
+}
+
+# Setup and hold repair on the global routes. A hook may give the router's
+# own options.
+proc repair_route_timing {setup_margin hold_margin} {
+    repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 }
 
 # Routed parasitics, extracted by OpenROAD from a DEF of the layout with the

@@ -105,7 +105,7 @@ read_sdc [setting FLOW_SDC constraints/${block}_func.sdc]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup_margin 0 -hold_margin $hold_margin
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 
 # DETAILED PLACEMENT
 set_placement_padding -global -left $cell_padding -right $cell_padding

@@ -18,13 +18,7 @@ tee -file $overflow_report {global_route -congestion_report_file $report_dir/5_r
 # setup and hold are repaired once more before detailed routing.
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_timing -setup_margin 0 -hold_margin $hold_margin
-
-# SLEW REPAIR
-# Cells that timing repair rebuilt or moved can drive more wire than the
-# slew limit allows, which only the extracted routes show, so their nets
-# are repaired with a margin after it.
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_route_timing $setup_margin $hold_margin
 
 # TEST ENABLES
 # Repairs leave the test enables alone under the func SDC's case analysis,
