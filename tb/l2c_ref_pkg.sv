@@ -482,6 +482,38 @@ package l2c_ref_pkg;
     magnitude = x;
   endfunction
 
+  function automatic int leading_one(longint value);
+    for (int b = 62; b > 0; b--) begin
+      if (value[b]) return b;
+    end
+    return 0;
+  endfunction
+
+  // dot and cross take one common left shift that brings the leading one of the larger magnitude
+  // to bit 30. A negative power of two is shifted by its magnitude, one place short of a count of
+  // sign bits. Pairs at or above 2^30, and the pair (0, 0), are not shifted.
+  function automatic void fll_inputs(int prev_i, int prev_q, int prompt_i, int prompt_q, output int x,
+                                     output int y);
+    longint dot_sum;
+    longint cross_sum;
+    longint larger;
+    int shift;
+
+    dot_sum = longint'(prev_i) * prompt_i + longint'(prev_q) * prompt_q;
+    cross_sum = longint'(prev_i) * prompt_q - longint'(prev_q) * prompt_i;
+    larger = (dot_sum < 0) ? -dot_sum : dot_sum;
+    if (cross_sum > larger) larger = cross_sum;
+    if (-cross_sum > larger) larger = -cross_sum;
+
+    shift = 0;
+    if (larger != 0 && larger < (64'sd1 <<< 30)) begin
+      shift = 30 - leading_one(larger);
+    end
+
+    x = int'((dot_sum <<< shift) >>> 15);
+    y = int'((cross_sum <<< shift) >>> 15);
+  endfunction
+
   function automatic int signed16(bit [15:0] value);
     return int'(signed'(value));
   endfunction
@@ -496,8 +528,8 @@ package l2c_ref_pkg;
     int prev_q;
     int prompt_i;
     int prompt_q;
-    longint dot_product;
-    longint cross_product;
+    int fll_x;
+    int fll_y;
     int tp;
     int tf;
     longint numerator;
@@ -521,9 +553,8 @@ package l2c_ref_pkg;
     if (state.valid && state.prev_word == word - 16'd64) begin
       prev_i = signed16(state.prev_i);
       prev_q = signed16(state.prev_q);
-      dot_product = (longint'(prev_i) * prompt_i + longint'(prev_q) * prompt_q) >>> 15;
-      cross_product = (longint'(prev_i) * prompt_q - longint'(prev_q) * prompt_i) >>> 15;
-      cordic(int'(dot_product), int'(cross_product), angle, magnitude_early);
+      fll_inputs(prev_i, prev_q, prompt_i, prompt_q, fll_x, fll_y);
+      cordic(fll_x, fll_y, angle, magnitude_early);
       tf = signed16(angle);
     end
 
