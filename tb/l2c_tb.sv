@@ -667,6 +667,7 @@ module l2c_tb;
   int          track_log_fll [$];
   int          track_log_dll [$];
   bit [319:0]  track_log_words [$];
+  longint      track_log_offered [$];
   bit [3:0]    word5_number [CHANNELS];       // number in context word 5 as the bench last wrote it
 
   // An assignment replaced while one of its records may still be on its way
@@ -730,6 +731,7 @@ module l2c_tb;
   bit        meas_repeat_due = 1'b0;
   bit [63:0] meas_refused_word = '0;
   int        meas_refusals = 0;
+  longint    meas_header_offered = 0;   // first offer of the header being received
 
   always @(posedge clk_core) begin
     bit [3:0] kind;
@@ -741,6 +743,7 @@ module l2c_tb;
         fail($sformatf("word 0x%016h not taken, then meas_valid %b with 0x%016h two cycles later",
                        meas_refused_word, meas_valid, meas_data));
       end
+      if (meas_valid === 1'b1 && meas_index == 0 && !meas_repeat_due) meas_header_offered = cycle;
       meas_repeat_due = meas_refused;
       meas_refused = (meas_valid === 1'b1 && meas_ready !== 1'b1);
       meas_offered = (meas_valid === 1'b1);
@@ -877,6 +880,7 @@ module l2c_tb;
     track_seen[channel]++;
     track_total++;
     track_log_words.push_back({meas_words[4], meas_words[3], meas_words[2], meas_words[1], meas_words[0]});
+    track_log_offered.push_back(meas_header_offered);
     if (!track_on[channel] && !retired) begin
       fail($sformatf("tracking measurement for channel %0d, which does not track", channel));
       return;
@@ -1555,6 +1559,28 @@ module l2c_tb;
     if (!done) fail("records of a group of passes missing");
   endtask
 
+  // LOOP UPDATE TIME
+  // The records of a group reach the loop engine within a few cycles of each other, so from the
+  // second on each one waits for the update before it and is taken once that update's measurement
+  // has been accepted. The interval between the first offers of consecutive measurement headers is
+  // then one update. The engine's own start is not seen at the ports, so no other run is timed.
+  localparam int UPDATE_LIMIT = 300;
+
+  int update_worst = 0;
+
+  function automatic void group_updates(int logged);
+    longint interval;
+    for (int k = logged + 1; k < track_log_offered.size(); k++) begin
+      interval = track_log_offered[k] - track_log_offered[k - 1];
+      $display("track: update of channel %0d in %0d cycles", track_log_words[k][59:54], interval);
+      if (interval > update_worst) update_worst = int'(interval);
+      if (interval > longint'(UPDATE_LIMIT)) begin
+        fail($sformatf("loop update of channel %0d took %0d cycles, more than %0d", track_log_words[k][59:54], interval,
+                       UPDATE_LIMIT));
+      end
+    end
+  endfunction
+
   // Feeds the words of a group of passes with the tiles stopped, then starts the tiles in the
   // given order, so that their records reach the loop engine in that order and close together.
   task automatic group_start(int word, int order [TILES]);
@@ -1581,6 +1607,7 @@ module l2c_tb;
     int word;
     int cancelled;
     int moved;
+    int logged;
     int heads [TILES];
     longint previous;
     longint base;
@@ -1612,6 +1639,7 @@ module l2c_tb;
     cancelled = channel[0];
     moved = channel[1];
     for (int t = 0; t < TILES; t++) heads[t] = header_seen[channel[t]];
+    logged = track_log_offered.size();
     group_start(word, order);
     ring_keep = 1'b1;
     meas_policy = 0;
@@ -1668,6 +1696,7 @@ module l2c_tb;
     seen[0] = -1;
     seen[1] = -1;
     wait_group(channel, seen, 8000);
+    group_updates(logged);
     core_wait(800);
     ring_read64(state_address(cancelled, 0), value);
     expect_equal($sformatf("loop state word 0 of channel %0d after a host write during its update", cancelled), value,
@@ -1681,9 +1710,12 @@ module l2c_tb;
     for (int g = 0; g < 2; g++) begin
       word += 64;
       for (int t = 0; t < TILES; t++) seen[t] = track_seen[channel[t]];
+      logged = track_log_offered.size();
       group_start(word, order);
       wait_group(channel, seen, 8000);
+      group_updates(logged);
     end
+    $display("FIGURE loop_update_cycles %0d", update_worst);
     expect_equal($sformatf("cancelled updates of channel %0d", cancelled), track_cancelled[cancelled], 1);
     if (retired_seen[moved] != 0) begin
       fail($sformatf("a measurement of the earlier assignment of channel %0d came out: its record was either updated before the reassignment reached the loop state or not dropped",
