@@ -51,6 +51,7 @@ module loop_engine
     S_CORDIC,
     S_DIVIDE,
     S_FLL,
+    S_NORMALISE,
     S_UPDATE,
     S_WRITE0,
     S_WRITE1
@@ -100,9 +101,11 @@ module loop_engine
   logic [16:0] r_early;
   logic [31:0] carr;
   logic [33:0] acc;                     // low 32 bits hold code at the end
-  logic [17:0] fll_dot;
+  logic [32:0] fll_dot;                 // shifts with the cross sum in acc
   logic        e_negative;
   logic        e_zero;
+  logic        normalise_start;
+  logic        normalise_more;
 
   // STATE SRAM
   logic        sram_ce;
@@ -260,9 +263,19 @@ module loop_engine
 
         S_FLL: begin
           step <= step + 4'd1;
-          if (step == 4'd7) begin
+          if (step == 4'd7 && normalise_start) begin
+            state <= S_NORMALISE;
+          end
+          if (step == 4'd8) begin
             job <= JOB_FLL;
             state <= S_CORDIC;
+          end
+        end
+
+        // Step stays at 8, which starts the CORDIC on the way back.
+        S_NORMALISE: begin
+          if (!normalise_more) begin
+            state <= S_FLL;
           end
         end
 
@@ -386,9 +399,9 @@ module loop_engine
         cordic_x = 18'(signed'(rec_late[31:16]));
         cordic_y = 18'(signed'(rec_late[15:0]));
       end
-    end else if (state == S_FLL && step == 4'd7) begin
+    end else if (state == S_FLL && step == 4'd8) begin
       cordic_start = 1'b1;
-      cordic_x = fll_dot;
+      cordic_x = fll_dot[32:15];
       cordic_y = acc[32:15];
     end
   end
@@ -452,9 +465,23 @@ module loop_engine
     end
 
     if (state == S_FLL && step == 4'd5) begin
-      fll_dot <= acc[32:15];
+      fll_dot <= acc[32:0];
+    end else if (state == S_NORMALISE) begin
+      fll_dot <= {fll_dot[31:0], 1'b0};
     end
   end
+
+  // FLL NORMALISATION
+  // Every cycle in S_NORMALISE shifts dot and cross left by one place, so the
+  // decision to go on is made on the values after that shift. A negative sum
+  // is below 2^30 in magnitude only if some bit under bit 30 is set, which
+  // stops -2^30 where 2^30 stops. A pair of zeros is never shifted.
+  function automatic logic below_limit(input logic [32:0] value);
+    return value[32:30] == 3'b000 || (value[32:30] == 3'b111 && value[29:0] != '0);
+  endfunction
+
+  assign normalise_start = below_limit(fll_dot) && below_limit(acc[32:0]) && (fll_dot != '0 || acc[32:0] != '0);
+  assign normalise_more = below_limit({fll_dot[31:0], 1'b0}) && below_limit({acc[31:0], 1'b0});
 
   // MULTIPLIER OPERANDS
   always_comb begin
@@ -589,6 +616,8 @@ module loop_engine
   always_ff @(posedge clk) begin
     if (alu_enable) begin
       acc <= alu_sum;
+    end else if (state == S_NORMALISE) begin
+      acc <= {acc[32:0], 1'b0};
     end
     if (state == S_UPDATE && step == 4'd3) begin
       carr <= acc[31:0];
