@@ -81,6 +81,12 @@ reason = "scan flops are swapped in after the floorplan and chains are stitched 
 patch = "tests/cases/faults/release_1_0_overflow.patch"
 fails = "bench:run/test=resets"
 
+# Release 1.2.1's FLL error, without the common shift of dot and cross, gives
+# other FLL fields than the tracking case file of release 2.0.
+[[fault]]
+patch = "tests/cases/faults/release_1_2_1_fll.patch"
+fails = "bench:run/test=model_trk"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
