@@ -310,6 +310,7 @@ help:
 	@echo "make resets-trace          the resets run at 1.000 ns with trace lines, both simulators, in $(TRACE_DIR)"
 	@echo "make resets-periods        the resets run at ten core periods from 0.5 to 2.0 ns, both simulators"
 	@echo "make floorplan-NAME, gpl-NAME, place-NAME, cts-NAME, route-NAME, final-NAME, views-corr_tile"
+	@echo "make path-slack-NAME       worst slack of the level's named path groups at PATH_STAGE (3_place)"
 	@echo "make flat-timing-1ghz      flat timing of the top with the tiles' netlists at 1 GHz (flat-timing: 900 MHz)"
 	@echo "make targets-1ghz          specification targets with the IR drop of the 1 GHz runs"
 	@echo "make scan-sim-NAME         scan shift through every chain of a placed level"

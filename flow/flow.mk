@@ -132,6 +132,24 @@ endef
 
 $(foreach block,$(BLOCKS),$(eval $(call pnr_rules,$(block))))
 
+# PATH SLACK
+# The worst path of each group of a level at one stage, PATH_STAGE=3_place by
+# default, in reports/<stage>_path_slack.rpt. A group is a start and an end
+# pattern of register names, and a start of * takes any start.
+PATH_STAGE ?= 3_place
+PATH_GROUPS_corr_tile := u_dump_unit.held_first_ms* u_dump_unit.bin_new[* * u_dump_unit.bin_new[*
+PATH_GROUPS_l2c_corr := * u_loop.u_cordic.y[* * u_loop.u_cordic.x[*
+
+define path_slack_rule
+.PHONY: path-slack-$(1)
+path-slack-$(1): $$(PNR_DIR_$(1))/$$(PATH_STAGE).odb flow/lib/path_slack.tcl
+	$$(call pnr_run,$(1),flow/lib/path_slack.tcl,$$(PATH_STAGE)_path_slack,FLOW_STAGE=$$(PATH_STAGE) FLOW_PATHS='$$(PATH_GROUPS_$(1))')
+	@grep -h -e '^worst slack' $$(PNR_DIR_$(1))/logs/$$(PATH_STAGE)_path_slack.log
+	@grep -h -e ' -> ' $$(PNR_DIR_$(1))/reports/$$(PATH_STAGE)_path_slack.rpt
+endef
+
+$(foreach block,$(BLOCKS),$(eval $(call path_slack_rule,$(block))))
+
 # CHECKER CASE
 # A DEF with one fault of each kind, which the floorplan check must find.
 .PHONY: test-check-floorplan
