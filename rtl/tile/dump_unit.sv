@@ -200,7 +200,10 @@ module dump_unit
   end
 
   // BIN READ-MODIFY-WRITE
-  // Column j is read in step 2j+4, summed in step 2j+6 and written in step 2j+7.
+  // Column j is read in step 2j+4, summed in step 2j+6 and written in step 2j+7. The sum is held
+  // split at bit 16, as the lower half with its carry and both upper sums, and the carry selects
+  // the upper half in the write step. No carry then ripples through all 32 bits in one cycle, and
+  // bin_new has the value of one 32-bit add in every cycle.
   logic        in_bins;
   logic        read_now;
   logic        write_now;
@@ -211,6 +214,11 @@ module dump_unit
   logic [8:0]  write_bin;
   logic        read_bank;
   logic [31:0] bin_old;
+  logic [16:0] low_sum;
+  logic [15:0] bin_low;
+  logic        bin_carry;
+  logic [15:0] bin_high;
+  logic [15:0] bin_high_carried;         // bin_high + 1
   logic [31:0] bin_new;
   logic [63:0] bank_rdata [2];
 
@@ -242,10 +250,22 @@ module dump_unit
     if (in_bins && step[0] && !held_first_ms) begin
       bin_old <= bank_rdata[read_bank][31:0];
     end
+  end
+
+  // BIN ADD
+  // The first millisecond takes the power as it is, which keeps held_first_ms off the carry.
+  assign low_sum = {1'b0, bin_old[15:0]} + {1'b0, power[15:0]};
+
+  always_ff @(posedge clk) begin
     if (in_bins && !step[0]) begin
-      bin_new <= (held_first_ms ? 32'd0 : bin_old) + 32'(power);
+      bin_low <= held_first_ms ? power[15:0] : low_sum[15:0];
+      bin_carry <= !held_first_ms && low_sum[16];
+      bin_high <= held_first_ms ? 16'(power[21:16]) : bin_old[31:16] + 16'(power[21:16]);
+      bin_high_carried <= bin_old[31:16] + 16'(power[21:16]) + 16'd1;
     end
   end
+
+  assign bin_new = {bin_carry ? bin_high_carried : bin_high, bin_low};
 
   // PEAK AND TOTAL OF THE LAST MILLISECOND
   logic [31:0] peak;
