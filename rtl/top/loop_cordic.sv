@@ -1,4 +1,4 @@
-// Serial CORDIC in vectoring mode: angle and magnitude, one iteration a cycle.
+// Serial CORDIC in vectoring mode: angle and magnitude, one iteration in two cycles.
 module loop_cordic (
   input  logic               clk,
   input  logic               rst_n,
@@ -17,30 +17,32 @@ module loop_cordic (
   logic        [15:0] a;
   logic        [3:0]  iteration;
   logic               busy;
+  logic               add_step;        // the shifted operands are ready
 
   logic signed [19:0] x_start;
   logic signed [19:0] y_start;
   logic signed [19:0] x_shifted;
   logic signed [19:0] y_shifted;
+  logic        [15:0] table_angle;
   logic        [15:0] step_angle;
 
   // ARCTANGENT TABLE
   always_comb begin
     case (iteration)
-      4'd0:    step_angle = 16'd8192;
-      4'd1:    step_angle = 16'd4836;
-      4'd2:    step_angle = 16'd2555;
-      4'd3:    step_angle = 16'd1297;
-      4'd4:    step_angle = 16'd651;
-      4'd5:    step_angle = 16'd326;
-      4'd6:    step_angle = 16'd163;
-      4'd7:    step_angle = 16'd81;
-      4'd8:    step_angle = 16'd41;
-      4'd9:    step_angle = 16'd20;
-      4'd10:   step_angle = 16'd10;
-      4'd11:   step_angle = 16'd5;
-      4'd12:   step_angle = 16'd3;
-      default: step_angle = 16'd1;
+      4'd0:    table_angle = 16'd8192;
+      4'd1:    table_angle = 16'd4836;
+      4'd2:    table_angle = 16'd2555;
+      4'd3:    table_angle = 16'd1297;
+      4'd4:    table_angle = 16'd651;
+      4'd5:    table_angle = 16'd326;
+      4'd6:    table_angle = 16'd163;
+      4'd7:    table_angle = 16'd81;
+      4'd8:    table_angle = 16'd41;
+      4'd9:    table_angle = 16'd20;
+      4'd10:   table_angle = 16'd10;
+      4'd11:   table_angle = 16'd5;
+      4'd12:   table_angle = 16'd3;
+      default: table_angle = 16'd1;
     endcase
   end
 
@@ -49,8 +51,17 @@ module loop_cordic (
   assign x_start = x_in[17] ? -20'(x_in) : 20'(x_in);
   assign y_start = x_in[17] ? -20'(y_in) : 20'(y_in);
 
-  assign x_shifted = x >>> iteration;
-  assign y_shifted = y >>> iteration;
+  // SHIFTED OPERANDS
+  // An iteration registers x >>> i, y >>> i and its table angle in its first cycle and adds them
+  // in its second, to keep the barrel shift and the table out of the adding cycle. These registers
+  // do not look at start, which would add loads to the path from the loop engine's state.
+  always_ff @(posedge clk) begin
+    if (busy && !add_step) begin
+      x_shifted <= x >>> iteration;
+      y_shifted <= y >>> iteration;
+      step_angle <= table_angle;
+    end
+  end
 
   // ITERATIONS
   always_ff @(posedge clk) begin
@@ -59,7 +70,7 @@ module loop_cordic (
       y <= y_start;
       a <= x_in[17] ? 16'h8000 : 16'h0000;
       iteration <= '0;
-    end else if (busy) begin
+    end else if (busy && add_step) begin
       if (!y[19]) begin
         x <= x + y_shifted;
         y <= y - x_shifted;
@@ -77,10 +88,12 @@ module loop_cordic (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
+      add_step <= 1'b0;
       done <= 1'b0;
     end else begin
-      busy <= start || (busy && iteration != 4'(LAST));
-      done <= busy && iteration == 4'(LAST);
+      busy <= start || (busy && !(add_step && iteration == 4'(LAST)));
+      add_step <= !start && busy && !add_step;
+      done <= busy && add_step && iteration == 4'(LAST);
     end
   end
 
