@@ -137,8 +137,8 @@ $(foreach block,$(BLOCKS),$(eval $(call pnr_rules,$(block))))
 # default, in reports/<stage>_path_slack.rpt. A group is a start and an end
 # pattern of register names, and a start of * takes any start.
 PATH_STAGE ?= 3_place
-PATH_GROUPS_corr_tile := u_dump_unit.held_first_ms* u_dump_unit.bin_new[* * u_dump_unit.bin_new[*
-PATH_GROUPS_l2c_corr := * u_loop.u_cordic.y[* * u_loop.u_cordic.x[*
+PATH_GROUPS_corr_tile := u_dump_unit.held_first_ms* u_dump_unit.bin_* * u_dump_unit.bin_*
+PATH_GROUPS_l2c_corr := u_loop.u_cordic.* u_loop.u_cordic.y[* u_loop.u_cordic.* u_loop.u_cordic.x[* * u_loop.u_cordic.*
 
 define path_slack_rule
 .PHONY: path-slack-$(1)
