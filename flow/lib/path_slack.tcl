@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set stage [setting FLOW_STAGE 3_place]
-set placed [expr {$stage in {3_1_gpl 3_place}}]
+set placed [expr {$stage in {1_floorplan 2_scan 3_1_gpl 3_place}}]
 load_stage $stage
 
 # PARASITICS
