@@ -18,9 +18,8 @@ module loop_cordic (
   logic        [3:0]  iteration;
   logic               busy;
   logic               add_step;        // the shifted operands are ready
+  logic               turn;
 
-  logic signed [19:0] x_start;
-  logic signed [19:0] y_start;
   logic signed [19:0] x_shifted;
   logic signed [19:0] y_shifted;
   logic        [15:0] table_angle;
@@ -46,19 +45,20 @@ module loop_cordic (
     endcase
   end
 
-  // START VECTOR
-  // A vector in the left half-plane is turned by half a turn first.
-  assign x_start = x_in[17] ? -20'(x_in) : 20'(x_in);
-  assign y_start = x_in[17] ? -20'(y_in) : 20'(y_in);
+  // HALF TURN
+  // A vector in the left half-plane is turned by half a turn in the first cycle of iteration 0,
+  // whose shift is 0, and a[15] marks it until then. The start vector is loaded as it comes, so
+  // that the path from the loop engine's state through x_in ends without the negation.
+  assign turn = iteration == 4'd0 && a[15];
 
   // SHIFTED OPERANDS
   // An iteration registers x >>> i, y >>> i and its table angle in its first cycle and adds them
   // in its second, to keep the barrel shift and the table out of the adding cycle. These registers
-  // do not look at start, which would add loads to the path from the loop engine's state.
+  // do not look at start, which would add loads to that path too.
   always_ff @(posedge clk) begin
     if (busy && !add_step) begin
-      x_shifted <= x >>> iteration;
-      y_shifted <= y >>> iteration;
+      x_shifted <= turn ? -x : x >>> iteration;
+      y_shifted <= turn ? -y : y >>> iteration;
       step_angle <= table_angle;
     end
   end
@@ -66,10 +66,13 @@ module loop_cordic (
   // ITERATIONS
   always_ff @(posedge clk) begin
     if (start) begin
-      x <= x_start;
-      y <= y_start;
+      x <= 20'(x_in);
+      y <= 20'(y_in);
       a <= x_in[17] ? 16'h8000 : 16'h0000;
       iteration <= '0;
+    end else if (busy && !add_step && turn) begin
+      x <= -x;
+      y <= -y;
     end else if (busy && add_step) begin
       if (!y[19]) begin
         x <= x + y_shifted;
