@@ -218,7 +218,7 @@ module dump_unit
   logic [15:0] bin_low;
   logic        bin_carry;
   logic [15:0] bin_high;
-  logic [15:0] bin_high_carried;         // bin_high + 1
+  logic [15:0] bin_high_carried;         // upper sum with a carry in
   logic [31:0] bin_new;
   logic [63:0] bank_rdata [2];
 
