@@ -61,7 +61,7 @@ set sram_clock_buffer BUFx12_ASAP7_75t_R   ;# one for each SRAM clock pin
 # REPAIR
 set port_buffer BUFx4_ASAP7_75t_R
 set setup_margin 10           ;# ps, at 1 GHz
-set hold_margin 20            ;# ps
+set hold_margin 10            ;# ps
 set slew_margin 20            ;# percent below the library's limits
 set cap_margin 20             ;# percent
 

@@ -90,7 +90,7 @@ set balance_tolerance 5.0     ;# ps
 # REPAIR
 set port_buffer BUFx4_ASAP7_75t_R
 set setup_margin 10           ;# ps, at 1 GHz
-set hold_margin 20            ;# ps
+set hold_margin 10            ;# ps
 set slew_margin 20            ;# percent below the library's limits
 set cap_margin 20             ;# percent
 

@@ -7,7 +7,10 @@ set_routing_layers -signal $routing_layers
 
 source $flow_dir/$block/place.tcl
 
+# The timing-driven passes buffer and size for timing while the cells still
+# overlap. Kept, that added 6,648 buffers at the top, so only their net
+# weights are used, and the later stages repair on legal places.
 global_placement -timing_driven -routability_driven -density $place_density \
-    -pad_left $cell_padding -pad_right $cell_padding
+    -pad_left $cell_padding -pad_right $cell_padding -keep_resize_below_overflow 0
 
 save_stage 3_1_gpl 1
