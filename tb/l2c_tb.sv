@@ -1404,7 +1404,29 @@ module l2c_tb;
     expect_equal("SAMPLE_COUNT", register, smp_count);
     ring_read(REG_STATUS, register);
     expect_equal("STATUS", register, 0);
+    answers_like_headers();
     final_checks();
+  endtask
+
+  // Read answers whose values carry the type field of a READ or SEARCH event. Every tile gets
+  // one in each half of a context word, and the next read of the same tile must still find its
+  // own answer.
+  task automatic answers_like_headers();
+    bit [63:0] written;
+    bit [63:0] value;
+    bit [31:0] register;
+    int channel;
+
+    for (int t = 0; t < TILES; t++) begin
+      channel = TILE_CHANNELS * t + TILE_CHANNELS - 1;
+      written = {4'(EVT_SEARCH), 4'(t), 24'h5A_0F1E, 4'(EVT_READ), 4'(t), 24'hC3_3CA5};
+      ring_write64(ctx_address(channel, 0), written);
+      ring_read64(ctx_address(channel, 0), value);
+      expect_equal($sformatf("context word 0 of channel %0d", channel), value, written);
+      read_tile_reg(t, TILE_ID, register);
+      expect_equal($sformatf("TILE_ID of tile %0d after a read answer of 0x%08h", t, written[63:32]), register,
+                   {16'd0, 8'(TILE_CHANNELS), 8'(COLUMNS)});
+    end
   endtask
 
   // RUN ACQUIRE
@@ -1459,7 +1481,63 @@ module l2c_tb;
         end
       end
     end
+    window_on_partial_words();
     final_checks();
+  endtask
+
+  // A window on channel 5 is opened with tile 0 stopped, while only 40 of its 64 words are
+  // written, and no pass may run until the last word is in. W0 has bit 5 set, so a word test
+  // that dropped that bit would start the window at once.
+  task automatic window_on_partial_words();
+    localparam int CHANNEL = 5;
+    localparam int COLUMN = 21;
+    localparam int BIN = 8;
+    code_state_t start;
+    bit [31:0] centre;
+    bit [21:0] step;
+    bit [31:0] passes;
+    bit [31:0] value;
+    bit [255:0] words;
+    longint base;
+    int w0;
+    int found;
+    window_t win;
+
+    tile_run(0, 1'b0);
+    wait (smp_count == smp_limit);
+    base = smp_count;
+    signal_clear();
+    centre = hz(-1000.0);
+    step = 22'(hz(500.0));
+    start = random_code(5000, 200000);
+    add_emitter(0, 1, start, centre + 32'((BIN - DOPPLER_BINS / 2) * int'(step)), random32(), 0.5);
+
+    w0 = 64 * int'((words_written() + 63) / 64) + 32;
+    feed_to(64 * (longint'(w0) + 40));
+    read_tile_reg(0, TILE_PASS_COUNT, passes);
+    win = make_window(CHANNEL, SEARCH_CM, 1, w0,
+                      advance_samples(start, emitter_code_freq[0], emitter_init[0],
+                                      64 * w0 - int'(base) - LEAD + 2 * COLUMN),
+                      centre, step, emitter_code_freq[0]);
+    open_window(win, emitter_init[0], 1'b1);
+    tile_run(0, 1'b1);
+    core_wait(1500);
+    read_tile_reg(0, TILE_PASS_COUNT, value);
+    expect_equal("PASS_COUNT of tile 0 with 40 words of a window written", value, passes);
+
+    feed_to(64 * (longint'(w0) + 64));
+    wait_searches(3, 30000);
+    found = 0;
+    foreach (search_log_words[k]) begin
+      words = search_log_words[k];
+      if (int'(words[59:54]) != CHANNEL) continue;
+      found++;
+      if (int'(words[135:128]) != COLUMN || int'(words[143:136]) != BIN) begin
+        fail($sformatf("signal on channel %0d found at column %0d bin %0d, sent at column %0d bin %0d", CHANNEL,
+                       words[135:128], words[143:136], COLUMN, BIN));
+      end
+    end
+    expect_equal($sformatf("search results of channel %0d", CHANNEL), found, 1);
   endtask
 
   // RUN TRACK
@@ -1932,6 +2010,31 @@ module l2c_tb;
     if (write_in_flight) loop_gains = 16'h2468;
   endtask
 
+  // A byte that enters on the second ring edge after the release still meets the reset, which
+  // the synchronizer holds until that edge. The monitor then requires ring_out_valid 0 through
+  // the fourth edge.
+  task automatic ring_byte_after_release();
+    ring_lock = 1'b1;
+    @(negedge clk_ring);
+    #(ring_period * 0.3);
+    step_off_edges();
+    rst_ring_n = 1'b0;
+    #(2.0 * ring_period);
+    step_off_edges();
+    rst_ring_n = 1'b1;
+
+    @(posedge clk_ring);
+    @(negedge clk_ring);
+    ring_in_valid = 1'b1;
+    ring_in_data = 8'h00;
+    @(negedge clk_ring);
+    ring_in_valid = 1'b0;
+    ring_in_data = 8'(handshake_random());
+    repeat (4) @(posedge clk_ring);
+    ring_lock = 1'b0;
+    first_read_after_reset("ring reset with a byte on its second edge");
+  endtask
+
   // After any reset the previous read result is 0.
   task automatic first_read_after_reset(string reset);
     bit [3:0] answer;
@@ -2097,6 +2200,7 @@ module l2c_tb;
     ring_reset(12.0, 1'b0);
     ring_other_packet();
     ring_reset(400.0, 1'b1);
+    ring_byte_after_release();
     ring_write(REG_LOOP_GAINS, 32'h0000_1357);
     write_lost_to_core_reset();
 
@@ -2575,7 +2679,77 @@ module l2c_tb;
     if (tile_stamps[0].size() == 2 && longint'(register) <= tile_stamps[0][1]) begin
       fail("CYCLE_COUNT is behind the last cycle stamp");
     end
+    window_cut_by_core_reset();
     final_checks();
+  endtask
+
+  // A core reset in the last pass of a window, before its write-back. The window is not done
+  // in its context, so when the host sets the channel to search again through word 5 alone,
+  // the window runs once more from millisecond 0 and bin 0 and sends its result.
+  task automatic window_cut_by_core_reset();
+    localparam int CHANNEL = 2;
+    code_init_t init;
+    window_t win;
+    bit [63:0] word6;
+    bit [31:0] passes;
+    bit [31:0] value;
+    int w0;
+    int waited;
+
+    init = prn_init(1);
+    write_init(CHANNEL, init);
+    w0 = int'(words_written()) + 1;
+    feed_to(64 * (longint'(w0) + 64));
+    smp_feed = 1'b0;
+    win = make_window(CHANNEL, SEARCH_CL, 1, w0, random_code(100, 100), hz(300.0), 22'(hz(500.0)), 32'h4000_0100);
+    read_tile_reg(0, TILE_PASS_COUNT, passes);
+    open_window(win, init, 1'b1);
+
+    // Last pass of the window
+    waited = 0;
+    do begin
+      read_tile_reg(0, TILE_PASS_COUNT, value);
+      waited++;
+    end while (value - passes < DOPPLER_BINS - 1 && waited < 2000);
+    if (value - passes != DOPPLER_BINS - 1) begin
+      fail($sformatf("PASS_COUNT of tile 0 went from %0d to %0d, not to the last pass of a window", passes, value));
+    end
+    step_off_edges();
+    rst_core_n = 1'b0;
+    smp_count = 0;
+    #(100.0);
+    step_off_edges();
+    rst_core_n = 1'b1;
+    model_reset();
+    core_wait(10);
+
+    // The host sets up the window again with word 6 as the reset left it. A write is refused
+    // until the reset handshake has ended, so the read of word 6 comes after the writes.
+    w0 = 2;
+    feed_to(64 * (longint'(w0) + 64));
+    win.w0 = 16'(w0);
+    ring_write64(ctx_address(CHANNEL, 0), {win.code.phase, 32'd0});
+    ring_write64(ctx_address(CHANNEL, 1), {win.code_freq, win.centre});
+    ring_write64(ctx_address(CHANNEL, 2), {22'd0, win.code.parity, win.code.cm_count, win.code.cm});
+    ring_write64(ctx_address(CHANNEL, 3), {17'd0, win.code.cl_count, win.code.cl});
+    ring_write64(ctx_address(CHANNEL, 7), {10'd0, win.step, win.centre});
+    ring_read64(ctx_address(CHANNEL, 6), word6);
+    if (word6[16]) begin
+      fail($sformatf("context word 6 of channel %0d is 0x%016h after a core reset in the last pass of its window",
+                     CHANNEL, word6));
+    end
+    expect_window(win, init);
+    write_word5(CHANNEL, {32'd0, win.w0, win.ms_minus_1, 4'd0, win.mode, MODE_SEARCH});
+    tile_run(0, 1'b1);
+    waited = 0;
+    while (window_pending[CHANNEL] && waited < 30000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (window_pending[CHANNEL]) begin
+      fail($sformatf("no search result for channel %0d, set to search again after a core reset cut its window",
+                     CHANNEL));
+    end
   endtask
 
   // RUN STALE
