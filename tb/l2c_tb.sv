@@ -2679,8 +2679,43 @@ module l2c_tb;
     if (tile_stamps[0].size() == 2 && longint'(register) <= tile_stamps[0][1]) begin
       fail("CYCLE_COUNT is behind the last cycle stamp");
     end
+    window_after_tracking();
     window_cut_by_core_reset();
     final_checks();
+  endtask
+
+  // One tracking pass on older words and then, while the sequencer still counts that pass among
+  // the last three, a window on channel 4. The choice of the next pass then goes straight to the
+  // search, and may meet the SEARCH command still writing the context. Channels 0 and 1 are
+  // still in search mode with their windows done.
+  task automatic window_after_tracking();
+    localparam int TRACKED = 3;
+    localparam int SEARCHED = 4;
+    track_ctx_t ctx;
+    window_t win;
+    int waited;
+
+    ctx.carrier_phase = random32();
+    ctx.carrier_freq = hz(300.0);
+    ctx.code = random_code(100, 100);
+    ctx.code_freq = 32'h4000_0100;
+    ctx.word = 16'(words_written() - 64);
+    open_track(TRACKED, ctx, prn_init(1));
+    wait_tracks(TRACKED, 1, 20000);
+    write_word5(TRACKED, 64'd0);
+    track_on[TRACKED] = 1'b0;
+
+    win = make_window(SEARCHED, SEARCH_CL, 1, int'(ctx.word) - 4, random_code(200, 200), hz(-300.0), 22'(hz(500.0)),
+                      32'h4000_0000);
+    open_window(win, prn_init(1), 1'b1);
+    waited = 0;
+    while (window_pending[SEARCHED] && waited < 30000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (window_pending[SEARCHED]) begin
+      fail($sformatf("no search result for channel %0d after a tracking pass", SEARCHED));
+    end
   endtask
 
   // A core reset in the last pass of a window, before its write-back. The window is not done
