@@ -191,3 +191,27 @@ HANDOFF_SUMMED = $(filter-out %.gds,$(HANDOFF_VIEWS))
 handoff-sums:
 	@cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(HANDOFF_SUMMED))
 	@$(PYTHON) scripts/gds_digest.py --root $(HANDOFF) $(filter %.gds,$(HANDOFF_VIEWS))
+
+# PINS AGAINST RELEASE 1.2.1
+# Both LEFs must keep release 1.2.1's outline, pins, pin order and shapes, so
+# that chip integration takes new views but no new floorplan.
+PINS_TESTS = $(BUILD)/tests/pins
+
+.PHONY: pins-compare test-pins-compare
+pins-compare: $(HANDOFF)/corr_tile/corr_tile.lef $(HANDOFF)/l2c_corr/l2c_corr.lef
+	status=0; \
+	for level in $(BLOCKS); do \
+	    $(PYTHON) scripts/lef_pins.py $(HANDOFF)/$$level/$$level.lef --against tests/cases/pins_1_2_1_$$level.txt \
+	      || status=1; \
+	done; \
+	exit $$status
+
+# One pin of the tile moved by a track must fail.
+test-pins-compare: $(TILE_VIEWS)/corr_tile.lef
+	@mkdir -p $(PINS_TESTS)
+	sed '0,/RECT  67.2 0 67.224 0.084/s//RECT  67.248 0 67.272 0.084/' $(TILE_VIEWS)/corr_tile.lef > $(PINS_TESTS)/moved.lef
+	! $(PYTHON) scripts/lef_pins.py $(PINS_TESTS)/moved.lef --against tests/cases/pins_1_2_1_corr_tile.txt \
+	  > $(PINS_TESTS)/moved.txt
+	cat $(PINS_TESTS)/moved.txt
+	grep -qx -- '- 0 clk_core INPUT M5 67.2 0 67.224 0.084' $(PINS_TESTS)/moved.txt
+	grep -q '^FAIL .*: 2 lines differ' $(PINS_TESTS)/moved.txt
