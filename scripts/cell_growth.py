@@ -11,7 +11,7 @@ CAUSES = [
     ('hold buffers', r'^hold\d'),
     ('timing repair', r'^(rebuffer|remap|split|clone|gate_clone|eco_1_2_)'),
     ('repeaters and slew repair', r'^(load_slew|max_length|max_cap|wire\d|fanout)'),
-    ('port and test buffers', r'^(port_buffer|input\d|output\d|scan_out\d+_buffer|scan_in\d+_buffer|test_buffer)'),
+    ('port and test buffers', r'^(port_buffer|input\d|output\d|scan_out\d+_buffer|scan_in\d+_buffer|test_buffer|enable_buffer)'),
 ]
 PHYSICAL = re.compile(r'^(TAPCELL|FILLER|DECAP|TAP_)')
 TIE = re.compile(r'^TIE(HI|LO)')

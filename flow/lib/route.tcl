@@ -32,13 +32,9 @@ repair_route_timing $setup_margin $hold_margin
 set test_slew_limit 100         ;# ps
 set repeater_distance 40.0      ;# um
 
-proc slow_test_nets {port_names slew_limit} {
+proc slow_nets {pending slew_limit} {
     set odb_block [ord::get_db_block]
     set units [expr {double([$odb_block getDbUnitsPerMicron])}]
-    set pending {}
-    foreach name $port_names {
-        lappend pending [[$odb_block findBTerm $name] getNet]
-    }
     set slow {}
     while {[llength $pending]} {
         set pending [lassign $pending net]
@@ -103,20 +99,46 @@ proc driver_distance {buffer_name} {
     return [list [expr {(abs($x1 - $x2) + abs($y1 - $y2)) / $units}] $place]
 }
 
-foreach entry [slow_test_nets {scan_en test_mode} $test_slew_limit] {
-    lassign $entry net_name loads centre_x centre_y worst
+# CLOCK GATE ENABLES
+# The tree builder moves each clock gate to its registers after the enable's
+# driver was placed and repaired for slew. At the top one enable then ran
+# 83 um from a BUFx3 and reached 360 ps at sign-off. Enable nets whose
+# estimated slew passes half the limit are treated as the test nets are.
+set enable_slew_limit 160       ;# ps
+
+set odb_block [ord::get_db_block]
+set test_nets {}
+foreach name {scan_en test_mode} {
+    lappend test_nets [[$odb_block findBTerm $name] getNet]
+}
+set enable_nets {}
+foreach inst [$odb_block getInsts] {
+    if {[string match $clock_gate_cells [[$inst getMaster] getName]]} {
+        lappend enable_nets [[$inst findITerm ENA] getNet]
+    }
+}
+set slow {}
+foreach entry [slow_nets $test_nets $test_slew_limit] {
+    lappend slow [list test {*}$entry]
+}
+foreach entry [slow_nets [lsort -unique $enable_nets] $enable_slew_limit] {
+    lappend slow [list enable {*}$entry]
+}
+
+foreach entry $slow {
+    lassign $entry kind net_name loads centre_x centre_y worst
     set pins {}
     foreach iterm $loads {
         lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
-    puts "test net $net_name: [llength $pins] loads up to $worst ps, buffer at $centre_x $centre_y"
+    puts "$kind net $net_name: [llength $pins] loads up to $worst ps, buffer at $centre_x $centre_y"
     set buffer [get_full_name [insert_buffer -buffer_cell $port_buffer -load_pins $pins \
-        -location [list $centre_x $centre_y] -buffer_name test_buffer -net_name test_net]]
+        -location [list $centre_x $centre_y] -buffer_name ${kind}_buffer -net_name ${kind}_net]]
     lassign [driver_distance $buffer] length place
     while {$length > $repeater_distance && [llength $place]} {
         puts "  repeater at $place for $length um"
         set buffer [get_full_name [insert_buffer -buffer_cell $port_buffer -load_pins [get_pins $buffer/A] \
-            -location $place -buffer_name test_buffer -net_name test_net]]
+            -location $place -buffer_name ${kind}_buffer -net_name ${kind}_net]]
         lassign [driver_distance $buffer] length place
     }
 }
