@@ -217,6 +217,9 @@ def module_ports(text, module):
 def read_report(path):
     chains = []
     for line in Path(path).read_text().splitlines()[1:]:
+        # Flops outside the chains follow a blank line.
+        if not line.strip():
+            break
         match = REPORT_ROW.match(line)
         if not match:
             fail(f'{path}: cannot read the row "{line}"')

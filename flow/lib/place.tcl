@@ -6,6 +6,11 @@ read_constraints
 set_dont_use $DONT_USE
 set_routing_layers -signal $routing_layers
 
+# SPARE CELLS
+# Groups for metal-only ECOs go in after global placement, before the
+# chains, which leave them out.
+source $flow_dir/lib/spares.tcl
+
 # SCAN STITCHING
 # Chains are stitched by location after this first global placement.
 source $flow_dir/lib/scan_stitch.tcl

@@ -422,8 +422,16 @@ proc by_leaf {strip west_first north ends} {
 # SCAN FLOPS BY DOMAIN
 set odb_block [ord::get_db_block]
 set domains [dict create]
+set spare_flops {}
 foreach inst [$odb_block getInsts] {
     if {[$inst findITerm SI] eq "NULL" || ![[$inst getMaster] isSequential]} {
+        continue
+    }
+
+    # A spare flop has its clock tied low and would count as a flop of a
+    # tie cell's domain. Spares are taken out by name.
+    if {[string match spare_* [$inst getName]]} {
+        lappend spare_flops $inst
         continue
     }
     dict lappend domains [clock_domain $inst] $inst
@@ -746,6 +754,17 @@ set report [open $report_dir/scan_chains.rpt w]
 puts $report [format $row_format chain domain length wire_um first last]
 foreach line [lsort -integer -index 0 $lines] {
     puts $report [lindex $line 1]
+}
+
+# Flops outside the chains
+if {[llength $spare_flops]} {
+    set row_format "%-24s  %-24s  %s"
+    puts $report ""
+    puts $report [format $row_format non_scan cell reason]
+    foreach name [lsort -dictionary [lmap flop $spare_flops {$flop getName}]] {
+        puts $report [format $row_format $name [[[$odb_block findInst $name] getMaster] getName] \
+            "spare for metal-only ECOs, clock and inputs tied low"]
+    }
 }
 close $report
 puts [exec cat $report_dir/scan_chains.rpt]
