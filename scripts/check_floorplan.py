@@ -11,6 +11,7 @@ ORIENTATIONS = {'N': 'R0', 'S': 'R180', 'FN': 'MY', 'FS': 'MX', 'W': 'R90', 'E':
                 'FW': 'MX90', 'FE': 'MY90'}
 SCAN_FLOP = re.compile(r'^SDF[HL]x\d+_')
 PLAIN_FLOP = re.compile(r'^DFF[HL]Q')
+SPARE = 'spare_'
 
 
 def split_tcl_list(text):
@@ -189,17 +190,24 @@ class Checker:
         if abs(ratio - target) > 0.05 * target:
             self.fail(f'outline: aspect ratio {ratio:.3f}, target {target}')
         core_area = (self.core[2] - self.core[0]) * (self.core[3] - self.core[1]) / self.layout.dbu ** 2
-        used = 0.0
-        for master, *_ in self.layout.components.values():
+        used = spare_area = 0.0
+        spares = 0
+        for name, (master, *_) in self.layout.components.items():
             width, height = self.lef.size[master]
             kind = self.lef.kind.get(master, '')
             if 'SPACER' in kind or master.startswith(('FILLER', 'DECAP')):
                 continue
             used += width * height
+            if name.startswith(SPARE):
+                spares += 1
+                spare_area += width * height
         utilization = used / core_area
         limit = float(self.setting('max_utilization', 1.0))
         self.notes.append(f'die {(x2 - x1) / self.layout.dbu:.3f} x {(y2 - y1) / self.layout.dbu:.3f} um, '
                           f'utilization {100 * utilization:.1f}% (limit {100 * limit:.0f}%)')
+        if spares:
+            self.notes.append(f'spare cells {spares}, {spare_area:.1f} um2, utilization without them '
+                              f'{100 * (used - spare_area) / core_area:.1f}%')
         if utilization > limit:
             self.fail(f'utilization: {100 * utilization:.1f}% over {100 * limit:.0f}%')
         if self.layout.unplaced:
@@ -322,7 +330,10 @@ class Checker:
 
     # SCAN
     def check_scan(self):
-        components = self.layout.components
+        # Spare flops stay out of the chains and are known by name.
+        components = {name: comp for name, comp in self.layout.components.items() if not name.startswith(SPARE)}
+        spare_flops = [name for name, comp in self.layout.components.items()
+                       if name.startswith(SPARE) and SCAN_FLOP.match(comp[0])]
         excluded = split_tcl_list(self.setting('async_clear_pins', ''))
         plain = [name for name, comp in components.items() if PLAIN_FLOP.match(comp[0])]
         if plain:
@@ -333,10 +344,11 @@ class Checker:
             if not set(self.lef.pins.get(components[name][0], [])) & set(excluded):
                 self.fail(f'scan: {name} ({components[name][0]}) is left without scan and has no asynchronous clear')
         scan_flops = [name for name, comp in components.items() if SCAN_FLOP.match(comp[0])]
-        self.notes.append(f'scan flops {len(scan_flops)}, non-scan flops {len(nonscan)}')
-        self.check_chains(scan_flops)
+        self.notes.append(f'scan flops {len(scan_flops)}, non-scan flops {len(nonscan)}, '
+                          f'spare flops {len(spare_flops)}')
+        self.check_chains(scan_flops, spare_flops)
 
-    def check_chains(self, scan_flops):
+    def check_chains(self, scan_flops, spare_flops):
         driver, sinks = {}, {}
         for net, pins in self.layout.nets.items():
             for inst, pin in pins:
@@ -350,10 +362,16 @@ class Checker:
                     driver[net] = (inst, pin)
                 sinks[inst, pin] = net
         previous = {}
-        for flop in scan_flops:
+        for flop in scan_flops + spare_flops:
             source = self.trace(driver, sinks, sinks.get((flop, 'SI')), ('QN', 'Q'))
             if source and source[0] in self.layout.components and SCAN_FLOP.match(self.layout.components[source[0]][0]):
                 previous[flop] = source[0]
+        linked = set(previous) | set(previous.values())
+        for flop in spare_flops:
+            if flop in linked:
+                self.fail(f'scan: spare flop {flop} is in a scan chain')
+        previous = {after: before for after, before in previous.items()
+                    if after not in spare_flops and before not in spare_flops}
         if not previous:
             self.notes.append('scan chains not stitched yet')
             return

@@ -5,7 +5,7 @@ DESIGN corr_tile ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 132678 89100 ) ;
 ROW ROW_0 asap7sc7p5t 1080 1080 N DO 2417 BY 1 STEP 54 0 ;
-COMPONENTS 7 ;
+COMPONENTS 10 ;
     - u_bin0 fakeram_256x64 + FIXED ( 114878 46020 ) FN ;
     - u_bin1 fakeram_256x64 + FIXED ( 109878 1080 ) N ;
     - u_ctx fakeram7_128x64 + FIXED ( 1080 66420 ) FN ;
@@ -13,6 +13,9 @@ COMPONENTS 7 ;
     - u_plain_flop DFFHQNx1_ASAP7_75t_R + PLACED ( 50004 50220 ) N ;
     - u_scan0 SDFHx1_ASAP7_75t_R + PLACED ( 60000 50220 ) N ;
     - u_scan1 SDFHx1_ASAP7_75t_R + PLACED ( 62000 50220 ) N ;
+    - spare_0_flop SDFHx1_ASAP7_75t_R + PLACED ( 64000 50220 ) N ;
+    - spare_1_tielo TIELOx1_ASAP7_75t_R + PLACED ( 69000 50220 ) N ;
+    - spare_1_flop SDFHx1_ASAP7_75t_R + PLACED ( 70000 50220 ) N ;
 END COMPONENTS
 PINS 8 ;
     - clk_core + NET clk_core + DIRECTION INPUT + USE SIGNAL
@@ -48,10 +51,12 @@ PINS 8 ;
         + LAYER M6 ( -65259 -144 ) ( 65259 144 )
         + FIXED ( 66339 85164 ) N ;
 END PINS
-NETS 6 ;
+NETS 8 ;
     - clk_core ( PIN clk_core ) ( u_scan0 CLK ) ( u_plain_flop CLK ) + USE SIGNAL ;
     - rpl_frame ( PIN rpl_frame ) ( u_scan1 CLK ) + USE SIGNAL ;
     - chain_link ( u_scan0 QN ) ( u_scan1 SI ) + USE SIGNAL ;
+    - spare_link ( u_scan1 QN ) ( spare_0_flop SI ) + USE SIGNAL ;
+    - spare_1_lo ( spare_1_tielo L ) ( spare_1_flop CLK ) ( spare_1_flop D ) ( spare_1_flop SE ) ( spare_1_flop SI ) + USE SIGNAL ;
     - rpl_data[0] ( PIN rpl_data[0] ) ( u_halo_buffer A ) + USE SIGNAL ;
     - evt_valid ( PIN evt_valid ) ( u_halo_buffer Y ) + USE SIGNAL
       + ROUTED M7 ( 100020 20000 ) ( * 89058 ) ;
