@@ -52,7 +52,7 @@ set pin_keepout 3.0           ;# soft strip beside the SRAM pin edges
 set max_utilization 0.72
 
 # SPARE CELLS
-set spare_groups 28           ;# of ten cells, about 1% of the placed cells
+set spare_groups 32           ;# of ten cells, about 1% of the placed cells
 
 # CLOCK TREE
 set timing_corners {ss tt ff}
