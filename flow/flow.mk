@@ -141,6 +141,18 @@ test-check-floorplan: $(TECH_TCL)
 	  --setup flow/corr_tile/setup.tcl --tech $(TECH_TCL) > $(BUILD)/tests/check_floorplan.txt
 	grep '^FAIL ' $(BUILD)/tests/check_floorplan.txt | diff tests/cases/floorplan/bad_tile.expected -
 
+# SPARE REPORTS
+# runs/spares_NAME.rst lists the spare groups of a level's routed DEF.
+define spare_report_rule
+.PHONY: spare-report-$(1)
+spare-report-$(1): $(FINAL_DB_$(1))
+	$(PYTHON) scripts/spare_report.py --def $(FINAL_DIR_$(1))/6_final.def --setup flow/$(1)/setup.tcl \
+	  --tech $(TECH_TCL) $(if $(filter l2c_corr,$(1)),--lef $(TILE_VIEWS)/corr_tile.lef) --level $(1) \
+	  --out runs/spares_$(1).rst
+endef
+
+$(foreach block,$(BLOCKS),$(eval $(call spare_report_rule,$(block))))
+
 # TILE VIEWS
 # The abstract and one timing view a corner come from the routed tile. Each
 # corner has a session of its own, and the SDC drops its driving cells, which
