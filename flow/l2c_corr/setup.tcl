@@ -77,7 +77,7 @@ set routing_column_cells {u_replay.rpl_data*}          ;# replay bus register
 set sram_channel_cells {u_buffer.* u_buf_writer.g_slot*} ;# bank output and write registers
 
 # SPARE CELLS
-set spare_groups 25           ;# of ten cells, about 1% of the placed cells
+set spare_groups 28           ;# of ten cells, about 1% of the placed cells
 
 # CLOCK TREE
 set timing_corners {ss tt ff}
