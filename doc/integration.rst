@@ -395,6 +395,83 @@ level), and they change when the layout is rebuilt. No chain mixes clock
 domains or holds more than 600 flops. ``make scan-sim-l2c_corr`` shifts a
 pattern through every chain of the routed netlist.
 
+Spare cells
+-----------
+
+Each level carries groups of spare cells for metal-only ECOs, about 1% of its
+standard cells: 32 groups in each tile and 28 in the top's own logic. The
+layout flow adds them after global placement, not the RTL, so the RTL, its
+coverage and its mutants are the same with or without them. The groups are
+spread by free row area over the core, in the channels between the macros
+too, and never under a macro or its halo. Each group is fixed in one row and
+holds the same ten RVT cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - Instance
+     - Cell
+     - Inputs
+   * - ``spare_<n>_nand2``
+     - ``NAND2x1_ASAP7_75t_R``
+     - tied high
+   * - ``spare_<n>_nor2``
+     - ``NOR2x1_ASAP7_75t_R``
+     - tied low
+   * - ``spare_<n>_aoi22``
+     - ``AOI22x1_ASAP7_75t_R``
+     - tied low
+   * - ``spare_<n>_ao22``
+     - ``AO22x1_ASAP7_75t_R``
+     - tied low, a mux with the inverter, since the kit has no MUX2
+   * - ``spare_<n>_inv``
+     - ``INVx1_ASAP7_75t_R``
+     - tied low
+   * - ``spare_<n>_buf``
+     - ``BUFx2_ASAP7_75t_R``
+     - tied low
+   * - ``spare_<n>_xor2``
+     - ``XOR2x1_ASAP7_75t_R``
+     - tied low
+   * - ``spare_<n>_flop``
+     - ``SDFHx1_ASAP7_75t_R``
+     - ``CLK``, ``D``, ``SE`` and ``SI`` tied low
+   * - ``spare_<n>_tiehi``
+     - ``TIEHIx1_ASAP7_75t_R``
+     - drives net ``spare_<n>_hi``
+   * - ``spare_<n>_tielo``
+     - ``TIELOx1_ASAP7_75t_R``
+     - drives net ``spare_<n>_lo``
+
+Every input sits at the value that does not control its gate, and every
+output is open. The spare flops are not on any chain. The stitcher and the
+floorplan check leave out ``spare_*`` by name, because a flop whose clock is
+tied low traces back to a tie cell and not to a clock port, and the chain
+report lists each spare flop as non-scan. ``make spare-report-corr_tile`` and
+``make spare-report-l2c_corr`` write ``runs/spares_corr_tile.rst`` and
+``runs/spares_l2c_corr.rst`` from the routed DEF, with the place of each group,
+its state (tied or used) and the counts and areas of the level.
+
+A metal-only ECO uses them as follows:
+
+- Take the nearest group that is still tied to the logic to be changed, from
+  the spare report or the DEF.
+- Lift only the inputs that the new function needs from the group's tie net
+  and connect them and the output. The inputs left on the tie do not change
+  the function: a NAND2 with one input high is an inverter, an AO22 or AOI22
+  with one pair low is an AND2 or NAND2, and an XOR2 with one input low is a
+  buffer.
+- A spare flop needs its ``CLK`` moved from the tie net to a clock leaf of
+  its domain, and ``D`` connected. ``SE`` and ``SI`` stay low, so the flop is
+  not scanned.
+- Only metal and vias change: V1 and M2 to M6 in the tile, V1 and M2 to M7 at
+  the top. The cells, their places and the fill stay as they are.
+- The sign-off configuration's ``[frozen]`` section keeps ``base_layers`` and
+  ``placement`` and excepts the spares by name (``except = ["spare_*"]``), with
+  a reason, because the netlist and the clock tree check count a reconnected
+  spare as a change.
+
 Port budgets
 ------------
 
