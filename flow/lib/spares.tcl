@@ -105,6 +105,22 @@ if {$free < $spare_groups} {
     error "spares: $free free places for $spare_groups groups"
 }
 
+# Index of the point nearest x y, of points that start with their x y
+proc nearest {points x y} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach point $points {
+        set distance [expr {($x - [lindex $point 0]) ** 2 + ($y - [lindex $point 1]) ** 2}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+        incr index
+    }
+    return $best
+}
+
 # The groups start at an even stride over the places, row by row, and then
 # move to the centres of the places nearest to them. That spreads them by the
 # free row area, in the channels between macros too.
@@ -116,17 +132,7 @@ for {set round 0} {$round < 30} {incr round} {
     set sums [lrepeat $spare_groups {0 0 0}]
     foreach place $places {
         lassign $place x y
-        set best 0
-        set best_distance -1
-        set index 0
-        foreach centre $centres {
-            set distance [expr {($x - [lindex $centre 0]) ** 2 + ($y - [lindex $centre 1]) ** 2}]
-            if {$best_distance < 0 || $distance < $best_distance} {
-                set best $index
-                set best_distance $distance
-            }
-            incr index
-        }
+        set best [nearest $centres $x $y]
         lassign [lindex $sums $best] sum_x sum_y count
         lset sums $best [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [incr count]]
     }
@@ -144,20 +150,7 @@ for {set round 0} {$round < 30} {incr round} {
 # may then overlap it.
 set slots {}
 foreach centre $centres {
-    lassign $centre centre_x centre_y
-    set best -1
-    set best_distance -1
-    set index 0
-    foreach place $places {
-        lassign $place x y
-        set distance [expr {($x - $centre_x) ** 2 + ($y - $centre_y) ** 2}]
-        if {$best_distance < 0 || $distance < $best_distance} {
-            set best $index
-            set best_distance $distance
-        }
-        incr index
-    }
-    lassign [lindex $places $best] x y row left
+    lassign [lindex $places [nearest $places {*}$centre]] x y row left
     lappend slots [list $row $left]
     set kept {}
     foreach place $places {
