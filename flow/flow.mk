@@ -31,7 +31,8 @@ FINAL_TILE_VIEWS = $(TILE_VIEWS)
 FLOW_INPUTS_floorplan = flow/lib/floorplan.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl
 FLOW_INPUTS_scan = flow/lib/scan.tcl
 FLOW_INPUTS_gpl = flow/lib/gpl.tcl flow/$(1)/place.tcl $(call layout_sdc_inputs,$(1)) $(TIMER_HOOK) $(ECO_REPAIR_HOOK)
-FLOW_INPUTS_place = flow/lib/place.tcl flow/lib/reports.tcl $(call layout_sdc_inputs,$(1)) $(TIMER_HOOK) $(ECO_REPAIR_HOOK)
+FLOW_INPUTS_place = flow/lib/place.tcl flow/lib/spares.tcl flow/lib/reports.tcl $(call layout_sdc_inputs,$(1)) \
+	$(TIMER_HOOK) $(ECO_REPAIR_HOOK)
 FLOW_INPUTS_cts = flow/lib/cts.tcl flow/lib/reports.tcl flow/$(1)/clock.tcl $(call layout_sdc_inputs,$(1)) $(TIMER_HOOK) $(ECO_REPAIR_HOOK)
 FLOW_INPUTS_route = flow/lib/route.tcl flow/lib/reports.tcl flow/lib/extract.tcl $(call layout_sdc_inputs,$(1)) \
 	$(TIMER_HOOK) $(ECO_REPAIR_HOOK)
@@ -167,6 +168,18 @@ test-check-floorplan: $(TECH_TCL)
 	-$(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan/bad_tile.def \
 	  --setup flow/corr_tile/setup.tcl --tech $(TECH_TCL) > $(BUILD)/tests/check_floorplan.txt
 	grep '^FAIL ' $(BUILD)/tests/check_floorplan.txt | diff tests/cases/floorplan/bad_tile.expected -
+
+# SPARE REPORTS
+# runs/spares_NAME.rst lists the spare groups of a level's routed DEF.
+define spare_report_rule
+.PHONY: spare-report-$(1)
+spare-report-$(1): $(FINAL_DB_$(1))
+	$(PYTHON) scripts/spare_report.py --def $(FINAL_DIR_$(1))/6_final.def --setup flow/$(1)/setup.tcl \
+	  --tech $(TECH_TCL) $(if $(filter l2c_corr,$(1)),--lef $(TILE_VIEWS)/corr_tile.lef) --level $(1) \
+	  --out runs/spares_$(1).rst
+endef
+
+$(foreach block,$(BLOCKS),$(eval $(call spare_report_rule,$(block))))
 
 # TILE VIEWS
 # The abstract and one timing view a corner come from the routed tile. Each
