@@ -19,5 +19,5 @@ SYNTH_RUN = $(TOOL_ENV) $(SYNTH) $(SYNTH_SCRIPT)
 SIM_BUILD_FLAGS = --binary --timing -Wno-fatal -j $(SIM_THREADS)
 
 # PLACE AND ROUTE HOOKS
-ECO_REPAIR_HOOK = tools/repair.tcl
+REPAIR_HOOK = tools/repair.tcl
 TIMER_HOOK = tools/timer.tcl
