@@ -16,7 +16,7 @@ FLOW_COMMON := flow/lib/common.tcl
 # timer settings and, once the layout is routed, OpenROAD's extractor. The
 # tile's timing views are left as they were. The top's sign-off reads the
 # same view files as the top's layout, so they open no gap between the two.
-FLOW_TIMING = FLOW_TIMER_HOOK=$(TIMER_HOOK) FLOW_REPAIR_HOOK=$(ECO_REPAIR_HOOK) FLOW_RCX_RULES=$(RCX_RULES) \
+FLOW_TIMING = FLOW_TIMER_HOOK=$(TIMER_HOOK) FLOW_REPAIR_HOOK=$(REPAIR_HOOK) FLOW_RCX_RULES=$(RCX_RULES) \
               FLOW_EXTRACTOR=$(OPENROAD)
 
 # FINAL LAYOUTS
@@ -30,12 +30,12 @@ FINAL_TILE_VIEWS = $(TILE_VIEWS)
 # Files that each stage reads, apart from the databases
 FLOW_INPUTS_floorplan = flow/lib/floorplan.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl
 FLOW_INPUTS_scan = flow/lib/scan.tcl
-FLOW_INPUTS_gpl = flow/lib/gpl.tcl flow/$(1)/place.tcl $(call layout_sdc_inputs,$(1)) $(TIMER_HOOK) $(ECO_REPAIR_HOOK)
+FLOW_INPUTS_gpl = flow/lib/gpl.tcl flow/$(1)/place.tcl $(call layout_sdc_inputs,$(1)) $(TIMER_HOOK) $(REPAIR_HOOK)
 FLOW_INPUTS_place = flow/lib/place.tcl flow/lib/spares.tcl flow/lib/reports.tcl $(call layout_sdc_inputs,$(1)) \
-	$(TIMER_HOOK) $(ECO_REPAIR_HOOK)
-FLOW_INPUTS_cts = flow/lib/cts.tcl flow/lib/reports.tcl flow/$(1)/clock.tcl $(call layout_sdc_inputs,$(1)) $(TIMER_HOOK) $(ECO_REPAIR_HOOK)
+	$(TIMER_HOOK) $(REPAIR_HOOK)
+FLOW_INPUTS_cts = flow/lib/cts.tcl flow/lib/reports.tcl flow/$(1)/clock.tcl $(call layout_sdc_inputs,$(1)) $(TIMER_HOOK) $(REPAIR_HOOK)
 FLOW_INPUTS_route = flow/lib/route.tcl flow/lib/reports.tcl flow/lib/extract.tcl $(call layout_sdc_inputs,$(1)) \
-	$(TIMER_HOOK) $(ECO_REPAIR_HOOK)
+	$(TIMER_HOOK) $(REPAIR_HOOK)
 FLOW_INPUTS_gds = flow/lib/gds.py
 FLOW_INPUTS_image = flow/lib/image.tcl
 FLOW_INPUTS_views = flow/lib/views.tcl constraints/$(1)_func.sdc constraints/$(1)_func_1ghz.sdc
