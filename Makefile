@@ -320,4 +320,8 @@ help:
 	@echo "make handoff               views for chip integration in $(HANDOFF), each read back (readback.rpt)"
 	@echo "make check-handoff         the views and their read-back, without a new Vt-mix report"
 	@echo "make test-handoff          the read-back fails on SDCs in tests/cases/handoff and on missing views"
+	@echo "make pins-compare          both hand-off LEFs against release 1.2.1's outline, pins and pin order"
+	@echo "make test-pins-compare     the comparison fails on a tile LEF with one pin moved"
+	@echo "make correlation           the flow's routed slack against the 1 GHz sign-off runs, 100 worst endpoints"
+	@echo "make handoff-sums          checksums of the hand-off views, the GDS without its dates"
 	@echo "make clean"

@@ -10,6 +10,9 @@ review of the plan after the first layout, R19 after release 1.0, as the
 functional fix of release 1.1 (``runs/eco_1_1.rst``), R20 and R21 with
 the 1 GHz grade of release 1.2 (``runs/speed_1ghz.rst``, ``runs/eco_1_2.rst``),
 and R22 and R23 with the resets run at 1.000 ns (``runs/resets_trace.rst``).
+S1 to S5 came from one reading of the release 2.0 plan against the project
+as released at 1.2.1, and R24 is the FLL change of that release
+(``runs/respin_2_0.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +35,8 @@ and R22 and R23 with the resets run at 1.000 ns (``runs/resets_trace.rst``).
      - ``many_tracks``: 44 tracked channels (11 a tile, since a tile's twelfth
        channel searches) with one search channel a tile; every update applied
        before the channel's next millisecond, and the tiles' pass cadence
-       within 1% of a search-only stretch.
+       within 1% of a search-only stretch; ``track``'s ``loop_update_cycles``
+       figure, which fails above 300.
    * - R2
      - At a pass boundary column 31 needs the next channel's replica 62
        samples before the pass starts, while a single generator still makes
@@ -273,7 +277,8 @@ and R22 and R23 with the resets run at 1.000 ns (``runs/resets_trace.rst``).
        processes. At 1.5 and 2.0 ns the fills at a ``clk_smp`` of 0.25 ns
        were also faster than the sample FIFO can take with so slow a core.
      - serious
-     - ``eco/bench_order.patch``: the handshake counts and the sample count
+     - ``eco/bench_order.patch``, folded into ``tb/`` in release 2.0: the
+       handshake counts and the sample count
        change by nonblocking assignments, every reset port changes 1 ps or
        more away from any clock edge, and the fills run ``clk_smp`` at
        0.225 core periods, the ratio of 900 MHz, which also catches at
@@ -284,3 +289,72 @@ and R22 and R23 with the resets run at 1.000 ns (``runs/resets_trace.rst``).
      - ``+test=resets`` at 1.000 ns in the 1 GHz sign-off runs and at 1.111 ns
        in the 900 MHz runs; the run at ten periods from 0.5 to 2.0 ns in
        both simulators.
+   * - S1
+     - The bench and ``eco/bench.patch`` were locked for release 1.2, so
+       folding the bench patches into ``tb/`` failed the lock check, and the
+       new FLL arithmetic disagreed with the bench's reference on the loop's
+       carrier word in every run with two passes of one channel in a row.
+     - serious
+     - The bench is no longer locked and changes with the design, while the
+       limits stay locked. The bench's reference took the new FLL rule from
+       the specification before the RTL did, each written by another hand.
+     - ``signoff run --only lock,design,bench`` at both levels and grades at
+       the fold commit ``290bd66`` and again with the FLL in bench and RTL
+       (``build/signoff/fold_*``, ``fll_*``; ``runs/respin_2_0.rst``).
+   * - S2
+     - The top's fault for release 1.0's ``SMP_OVERFLOW`` deleted
+       ``eco/smp_overflow.patch`` and rebuilt with ``make eco-src``. With the
+       fix folded into ``rtl/top/``, the patch would plant nothing or fail
+       to apply, and ``faults`` would fail at both top grades.
+     - serious
+     - The fault is the reverse of the fix against ``rtl/top/``, with no
+       build step, and ``make eco-src`` is gone.
+     - ``faults`` at ``l2c_corr`` and ``l2c_corr_1ghz``; a dry run of the
+       patch, after which the three files equal release 1.0's.
+   * - S3
+     - The spare mix named MUX2, which ASAP7 does not have, and a spare
+       flop with its clock tied low resolves to a tie cell as its clock, on
+       which the scan stitcher stops.
+     - serious
+     - AO22 stands for the mux. The spares come from the layout flow, so no
+       RTL module and no coverage exclusion is needed. The stitcher and the
+       floorplan check skip ``spare_*`` by name, and spare flops are listed
+       as non-scan with the reason.
+     - ``structure``, ``equiv``, ``lvs`` and ``coverage`` at both levels;
+       ``make scan-sim-*`` and ``make test-check-floorplan``; the generated
+       ``runs/spares_corr_tile.rst`` and ``runs/spares_l2c_corr.rst``.
+   * - S4
+     - A survivor "shown equivalent by a proof" changes no verdict of the
+       sign-off mutants check, which already replaces what its own proof
+       settles. The tile's main draw sat at the bar (26 of 30), so one new
+       survivor would fail both tile grades.
+     - serious
+     - Every survivor of release 1.2.1 got a test where a port shows it, and
+       the others are listed with the reason. The tile's main-draw margin is
+       tracked.
+     - ``mutants`` at both levels and both grades, with each former
+       survivor's verdict in ``runs/respin_2_0.rst`` (Surviving mutants).
+   * - S5
+     - A new layout without post-tree skew loses what closed 1 GHz in
+       release 1.2: the tile met by +1.4 ps on the 24-stage ripple of the
+       power-bin adder, and the top needed 772 resized and 675 added cells
+       on the CORDIC step. Removing the flow timer's pessimism removes the
+       margin that ECO rested on.
+     - serious
+     - The bin add is split at bit 16 with a register cut, and the CORDIC's
+       shifted operands come from registers. The flow times as sign-off
+       does and repairs to +10 ps at 1 GHz. No useful skew is used.
+     - ``make path-slack-NAME`` at placement and route, before and after;
+       ``slack`` at both grades; ``make correlation``.
+   * - R24
+     - At 40 dB-Hz the loop locked in 11 to 14 of 32 model trials and the
+       frequency integrator carried a bias of about 6 Hz, because ``dot``
+       and ``cross`` kept only a few bits after the fixed shift by 15.
+     - minor
+     - ``dot`` and ``cross`` are normalised by one common left shift from the
+       leading one of the larger magnitude before the CORDIC, one place a
+       cycle, within the 300 cycles of an update.
+     - The model study (``model/loop_study.py``); ``model_trk`` against the
+       model's case file and ``track`` against the bench's reference; the
+       ``loop_update_cycles`` figure; the fault
+       ``tests/cases/faults/release_1_2_1_fll.patch`` at both top grades.
