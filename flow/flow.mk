@@ -28,7 +28,7 @@ FINAL_DB_l2c_corr = $(FINAL_DIR_l2c_corr)/5_route.odb
 FINAL_TILE_VIEWS = $(TILE_VIEWS)
 
 # Files that each stage reads, apart from the databases
-FLOW_INPUTS_floorplan = flow/lib/floorplan.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl
+FLOW_INPUTS_floorplan = flow/lib/floorplan.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl $(wildcard flow/$(1)/ports.txt)
 FLOW_INPUTS_scan = flow/lib/scan.tcl
 FLOW_INPUTS_gpl = flow/lib/gpl.tcl flow/$(1)/place.tcl $(call layout_sdc_inputs,$(1)) $(TIMER_HOOK) $(REPAIR_HOOK)
 FLOW_INPUTS_place = flow/lib/place.tcl flow/lib/spares.tcl flow/lib/reports.tcl $(call layout_sdc_inputs,$(1)) \

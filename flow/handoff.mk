@@ -195,15 +195,16 @@ handoff-sums:
 # PINS AGAINST RELEASE 1.2.1
 # Both LEFs must keep release 1.2.1's outline, pins, pin order and shapes, so
 # that chip integration takes new views but no new floorplan.
+# The top's listing is also the floorplan's list of port places.
 PINS_TESTS = $(BUILD)/tests/pins
+PINS_1_2_1_corr_tile = tests/cases/pins_1_2_1_corr_tile.txt
+PINS_1_2_1_l2c_corr = flow/l2c_corr/ports.txt
 
 .PHONY: pins-compare test-pins-compare
 pins-compare: $(HANDOFF)/corr_tile/corr_tile.lef $(HANDOFF)/l2c_corr/l2c_corr.lef
 	status=0; \
-	for level in $(BLOCKS); do \
-	    $(PYTHON) scripts/lef_pins.py $(HANDOFF)/$$level/$$level.lef --against tests/cases/pins_1_2_1_$$level.txt \
-	      || status=1; \
-	done; \
+	$(foreach level,$(BLOCKS),$(PYTHON) scripts/lef_pins.py $(HANDOFF)/$(level)/$(level).lef \
+	  --against $(PINS_1_2_1_$(level)) || status=1;) \
 	exit $$status
 
 # One pin of the tile moved by a track must fail.

@@ -168,30 +168,28 @@ set mouth [odb::dbBlockage_create $odb_block [expr {round(($tile_west_x - 4.0) *
 $mouth setSoft
 
 # PINS
-# Samples and ring on the west edge north and south of the SRAMs, aid and
-# measurements on the east edge, clock, reset and test on the south edge
-# with the clock under the vertical channel.
-set clock_x [on_grid [expr {$channel_west + ($tile_east_x - $channel_west) / 2}]]
-place_pin -pin_name clk_core -layer $pin_layer_horizontal_edge \
-    -location [list $clock_x 0] -force_to_die_boundary
-
-set samples [concat [ports_matching clk_smp rst_smp_n smp_strobe] [ports_matching smp_data*]]
-set ring [concat [ports_matching clk_ring rst_ring_n ring_in_valid ring_out_valid] \
-    [ports_matching ring_in_data*] [ports_matching ring_out_data*]]
-set aid [concat [ports_matching aid_valid aid_ready] [ports_matching aid_data*]]
-set measurements [concat [ports_matching meas_valid meas_ready] [ports_matching meas_data*]]
-set control [ports_matching rst_core_n scan_en test_mode]
-set scan_inputs [ports_matching scan_in*]
-set scan_outputs [ports_matching scan_out*]
-
-set_io_pin_constraint -pin_names $samples -region left:[expr {$sram_north_y + $sram_height + 1}]-$core_top
-set_io_pin_constraint -pin_names $ring -region left:$core_bottom-[expr {$sram_south_y - 1}]
-set_io_pin_constraint -pin_names [concat $aid $measurements] \
-    -region right:$core_bottom-[expr {$core_top - $loop_height - $macro_halo}]
-set_io_pin_constraint -pin_names [concat $control $scan_inputs] -region bottom:$tile_west_x-[expr {$clock_x - 2}]
-set_io_pin_constraint -pin_names $scan_outputs -region bottom:[expr {$clock_x + 2}]-[expr {$tile_east_x + $tile_width}]
-foreach group [list $samples $ring $aid $measurements $control $scan_inputs $scan_outputs] {
-    set_io_pin_constraint -pin_names $group -group -order
+# The ports keep the places of release 1.2.1, so that chip integration takes
+# new views but no new floorplan. ports.txt lists each port's layer and
+# rectangle, from that release's LEF, and the supply pins come from the
+# grid. The groups were first placed there by
+# the pin placer: samples and ring on the west edge north and south of the
+# SRAMs, aid and measurements on the east edge, clock, reset and test on the
+# south edge with the clock under the vertical channel.
+set port_file [open $flow_dir/l2c_corr/ports.txt]
+set port_count 0
+foreach line [split [read $port_file] \n] {
+    if {[string match #* $line] || [string match outline* $line] || $line eq ""} {
+        continue
+    }
+    lassign $line order name direction layer x1 y1 x2 y2
+    if {$layer eq $core_pin_layer} {
+        continue
+    }
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+        -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    incr port_count
 }
-place_pins -hor_layers $pin_layer_vertical_edge -ver_layers $pin_layer_horizontal_edge \
-    -min_distance $pin_spacing_tracks -min_distance_in_tracks -corner_avoidance $core_margin
+close $port_file
+if {$port_count != [llength [$odb_block getBTerms]]} {
+    error "ports.txt places $port_count of [llength [$odb_block getBTerms]] ports"
+}

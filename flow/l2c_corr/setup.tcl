@@ -26,7 +26,6 @@ set macro_targets {
 # PINS
 set pin_layer_horizontal_edge M5
 set pin_layer_vertical_edge M4
-set pin_spacing_tracks 4
 set pin_sides {
     smp_*      west
     clk_smp    west

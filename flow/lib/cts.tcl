@@ -82,19 +82,6 @@ source $flow_dir/$block/clock.tcl
 set chain_order leaf
 source $flow_dir/lib/scan_stitch.tcl
 
-# PORT BUFFERS
-# Every input port is to meet buffers alone, which sign-off asks of each port
-# that switches. Placement repair leaves a few on logic.
-foreach port [all_inputs -no_clocks] {
-    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
-        if {![get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_buffer]} {
-            insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects $port] \
-                -buffer_name port_buffer -net_name port_net
-            break
-        }
-    }
-}
-
 # TIMING REPAIR
 # Port budgets count from the mean clock arrival at the registers, which the
 # SDC finds only once the tree is built, so it is read again here. The
@@ -105,6 +92,22 @@ read_sdc [setting FLOW_SDC constraints/${block}_func.sdc]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# PORT BUFFERS
+# Every input port is to meet buffers alone, which sign-off asks of each port
+# that switches. Placement repair leaves a few on logic, and slew repair
+# takes out a buffer that stands alone behind a port (rst_ring_n at the top),
+# so the buffers go in after it.
+foreach port [all_inputs -no_clocks] {
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+        if {![get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_buffer]} {
+            insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects $port] \
+                -buffer_name port_buffer -net_name port_net
+            break
+        }
+    }
+}
+
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 
 # DETAILED PLACEMENT
