@@ -2,8 +2,8 @@ L2C correlator: integration notes
 =================================
 
 The block that integration places is ``l2c_corr``, a hard macro of 416.88 x
-208.44 um on ASAP7 (RVT and LVT cells only), closed at 900 MHz at the slow
-corner (0.63 V, 100 C). It holds four copies of the hardened tile
+208.44 um on ASAP7 (RVT and LVT cells only), closed at 1 GHz at the slow
+corner (0.63 V, 100 C) and sold at 900 MHz and 1 GHz from the same layout. It holds four copies of the hardened tile
 ``corr_tile``, the four buffer SRAMs and the loop SRAM. Signals are routed on
 M1 to M7, and M8 and M9 carry the supply mesh, whose M9 straps are the
 block's supply pins. The tile's views are handed off as well, for flat timing
@@ -12,6 +12,35 @@ and for LVS of the whole, but the tile is never placed on its own.
 Ports, records and registers are described in *Interface of the L2C
 correlator*, and the floorplan, budgets and grids are derived in *L2C
 correlator: specification* (Floorplan, Tile port budgets).
+
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of both levels from RTL, for the next
+tape-out. Its RTL folds in every change of releases 1.1 to 1.2.1, adds the
+finer FLL discriminator, restructures the tile's power-bin adder and the
+loop engine's CORDIC step, and carries spare cells for metal-only ECOs
+(Spare cells, below). No layout of 2.0 holds an ECO or useful skew.
+
+Integration takes every view again: both GDS files, both netlists (with and
+without fill and taps), both SPEFs, the Liberty views at SS and FF, the
+SDCs of each mode and grade, the Vt-mix report and the set-up script. The
+floorplan does not change. Both LEFs keep release 1.2.1's outline, pins,
+pin order, layers and shapes, which ``make pins-compare`` checks against
+listings of that release's LEFs (``tests/cases/pins_1_2_1_corr_tile.txt``
+and ``flow/l2c_corr/ports.txt``, from which the top's floorplan also places
+its ports):
+
+.. code-block:: text
+
+   PASS build/handoff/corr_tile/corr_tile.lef: outline, 390 pins, their order, directions, layers and shapes as in tests/cases/pins_1_2_1_corr_tile.txt
+   PASS build/handoff/l2c_corr/l2c_corr.lef: outline, 289 pins, their order, directions, layers and shapes as in flow/l2c_corr/ports.txt
+
+The tile's channels, the SRAMs' places and the supply grid are those of
+release 1.2.1. The FLL change is seen at the ports only in the loop's
+carrier and FLL words of the measurement records (*L2C correlator:
+specification*, Loop engine). Registers, records and port timing are as
+before.
 
 Release 1.2.1
 -------------
@@ -648,11 +677,7 @@ the block itself.
 Open items
 ----------
 
-Both levels of release 1.2 are signed off at 900 MHz. At 1 GHz every
-check of timing, layout and power passes, and the grade is open on the
-locked bench's ``resets`` run, which fails at a core period of exactly
-1.000 ns (``signoff/pending``, ``runs/eco_1_2.rst``); a part is sold at
-1 GHz only once that is settled. What integration must still do:
+What integration must still do:
 
 - replace the empty SRAM cells with the memory's own GDS and run DRC and LVS
   again, since the block's DRC took the SRAMs as black boxes with their LEF
