@@ -8,8 +8,8 @@ run did not reach that stage. Records: ``synth_columns.rst``,
 ``place_first.rst``, ``place_c24.rst``, ``route_first.rst``,
 ``signoff_first.rst``, ``review_cases.rst``, ``scan_hold.rst``,
 ``closure.rst``, ``vt_mix.rst``, ``tech_setup.rst``, ``handoff.rst``,
-``release.rst``, ``eco_1_1.rst``, ``speed_1ghz.rst``, ``eco_1_2.rst`` and
-``resets_trace.rst``;
+``release.rst``, ``eco_1_1.rst``, ``speed_1ghz.rst``, ``eco_1_2.rst``,
+``resets_trace.rst`` and ``respin_2_0.rst``;
 sign-off excerpts are in
 ``signoff/``.
 
@@ -336,3 +336,93 @@ sign-off excerpts are in
      - 0
      - 0
      - release 1.2's layout, 24,834 placed cells
+   * - Fold, first route at 1 GHz
+     - ``628d6ea``
+     - tile
+     - route; sign-off slack at 1 GHz
+     - +57.7 (+65.4 sign-off)
+     - 0
+     - +8.2 (+8.7 sign-off)
+     - 214 first-route tracks
+     - 0
+     - 31,520 placed cells
+   * - Fold, first route at 1 GHz
+     - ``628d6ea``
+     - top
+     - route; sign-off fails slew
+     - +64.5 (+74.0 sign-off)
+     - 0
+     - +15.2 (+16.0 sign-off)
+     - 0
+     - 0
+     - 30 pins over the slew limit, up to 1.008 ns
+   * - Slew repair after the tree and on global routes
+     - ``41250b4``
+     - top
+     - route
+     - +49.4
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 33,969 placed cells (7,773 repeaters)
+   * - Route-stage repair of failing paths alone
+     - ``e337a3e``
+     - top
+     - route; sign-off slack and electrical pass
+     - +56.9 (+57.0 sign-off)
+     - 0
+     - +13.0 (+12.9 sign-off)
+     - 0
+     - 0
+     - 26,516 placed cells
+   * - Global placement keeps no buffers, hold aim 10 ps
+     - ``4a8d044`` + change
+     - top
+     - route
+     - +54.2
+     - 0
+     - +17.2
+     - 0
+     - 0
+     - 24,882 placed cells
+   * - FLL and paths in the RTL
+     - ``8d58552`` + change
+     - top
+     - route; sign-off electrical fails on one clock-gate enable
+     - +45.3 (+45.2 sign-off)
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 24,237 placed cells
+   * - Spare cells, enable nets
+     - ``4e42a87``
+     - top
+     - route
+     - +53.0
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - rst_ring_n without a port buffer
+   * - Release 2.0 layouts
+     - ``1b6447b``
+     - tile
+     - route; whole sign-off runs
+     - +49.1
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 30,561 placed cells, 320 spares
+   * - Release 2.0 layouts
+     - ``1b6447b``
+     - top
+     - route; sign-off slack and electrical pass
+     - +53.2 (+53.3 sign-off)
+     - 0
+     - +8.7 (+8.9 sign-off)
+     - 0
+     - 0
+     - 24,598 placed cells, 280 spares
