@@ -317,6 +317,7 @@ help:
 	@echo "make scan-sim-NAME         scan shift through every chain of a placed level"
 	@echo "make test-scan-sim         the scan shift fails on a tile netlist with a broken chain"
 	@echo "make spare-report-NAME     spare groups, places and counts of a routed level in runs/spares_NAME.rst"
+	@echo "make hold-trace-NAME       hold buffers of a routed level by the pins that their chains end on"
 	@echo "make handoff               views for chip integration in $(HANDOFF), each read back (readback.rpt)"
 	@echo "make check-handoff         the views and their read-back, without a new Vt-mix report"
 	@echo "make test-handoff          the read-back fails on SDCs in tests/cases/handoff and on missing views"

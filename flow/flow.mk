@@ -181,6 +181,19 @@ endef
 
 $(foreach block,$(BLOCKS),$(eval $(call spare_report_rule,$(block))))
 
+# HOLD BUFFERS
+# The hold buffers of a level's routed DEF by the pins that their chains end on.
+define hold_trace_rule
+.PHONY: hold-trace-$(1)
+hold-trace-$(1): $(FINAL_DB_$(1))
+	$(PYTHON) scripts/hold_trace.py --def $(FINAL_DIR_$(1))/6_final.def \
+	  $(foreach lef,$(wildcard $(BUILD)/tech/cells_*.lef $(BUILD)/tech/macros/*.lef),--lef $(lef)) \
+	  $(foreach master,fakeram7_256x256 fakeram7_128x64 fakeram_256x64,--block $(master) SRAM) \
+	  $(if $(filter l2c_corr,$(1)),--lef $(TILE_VIEWS)/corr_tile.lef --block corr_tile tile)
+endef
+
+$(foreach block,$(BLOCKS),$(eval $(call hold_trace_rule,$(block))))
+
 # TILE VIEWS
 # The abstract and one timing view a corner come from the routed tile. Each
 # corner has a session of its own, and the SDC drops its driving cells, which
