@@ -315,28 +315,29 @@ Clocks
      - 1.111 ns (900 MHz)
      - 10 ns
      - 33.4 ps
-     - 234.4 to 318.8
+     - 251.2 to 291.9
    * - ``clk_smp``
      - sample clock of the RF front end
      - west, M4
      - 61.095 ns (16.368 MHz)
      - 10 ns
      - 1,833 ps
-     - 180.6 to 225.6
+     - 251.2 to 264.3
    * - ``clk_ring``
      - register ring clock
      - west, M4
      - 20 ns (50 MHz)
      - 10 ns
      - 600 ps
-     - 248.8 to 287.4
+     - 315.9 to 329.2
 
 The hold uncertainty is 8 ps on every clock. The three clocks are
 asynchronous to each other, and every crossing inside the block is bounded by
-a 1 ns maximum delay with no hold check. The latencies are those of the
-routed trees at the typical corner, rising edges, from the clock pin to the
-registers (``5_route_clock.rpt`` of ``l2c_corr``). For ``clk_core`` they
-include the tiles' registers through the tile's timing view. The port budgets
+a 1 ns maximum delay with no hold check. The latencies are the arrivals of
+rising edges at the top's own registers at the typical corner, from the
+sign-off run of release 2.0 at 900 MHz. The tiles' registers are clocked
+through each tile's own tree, whose delay the tile's timing view carries
+(153 ps on average at TT). The port budgets
 below count from the mean of these arrivals, so the chip's tree should
 deliver ``clk_core`` to the block pin balanced against that insertion delay,
 which the timing views carry.
@@ -405,11 +406,11 @@ chain.
    * - ``scan_in[11:0]`` to ``scan_in[47:36]``, same ``scan_out``
      - 0 to 11 of ``u_tile0`` to ``u_tile3``
      - ``clk_core``
-     - 559 or 560
+     - 561 or 562
    * - ``scan_in[59:48]``, ``scan_out[59:48]``
      - the top's registers on ``clk_core``
      - ``clk_core``
-     - 517 or 518
+     - 523 or 524
    * - ``scan_in[60]``, ``scan_out[60]``
      - the top's registers on ``clk_smp``
      - ``clk_smp``
