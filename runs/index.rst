@@ -426,3 +426,33 @@ sign-off excerpts are in
      - 0
      - 0
      - 24,598 placed cells, 280 spares
+   * - Release 2.0 release run
+     - ``1b6447b``
+     - tile
+     - whole and release sign-off runs, both grades
+     - +156.8 (900 MHz), +49.2 (1 GHz), sign-off
+     - 0
+     - +6.4, sign-off
+     - 0
+     - 0
+     - 30,561 placed cells, ``SIGNOFF PASS``
+   * - Release 2.0 release run
+     - ``1b6447b``
+     - top
+     - whole and release sign-off runs, both grades
+     - +160.9 (900 MHz), +53.3 (1 GHz), sign-off
+     - 0
+     - +8.9, sign-off
+     - 0
+     - 0
+     - 24,598 placed cells, ``SIGNOFF PASS``
+   * - SRAM clock feed trial
+     - ``b0d6e8b`` with a changed ``cts.tcl``
+     - both
+     - route (not released, not read for setup)
+     - 
+     - 
+     - +8.9 (top)
+     - 
+     - 
+     - top 2,031 hold buffers against 2,045

@@ -1,6 +1,140 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 lays out both levels anew from the folded RTL
+(``runs/respin_2_0.rst``). It was built in one fresh clone at commit
+``1b6447b``, with an empty ``build/`` (a link to an empty cache folder)
+and an empty HOME, and the clone stayed at that commit from the first step
+to the last. The steps, in order:
+
+.. code-block:: text
+
+   make signoff SIGNOFF_FLAGS=--record                                   4,785 s
+   make handoff                                                            126 s
+   make pins-compare                                                         1 s
+   make handoff-sums                                                        12 s
+   signoff run signoff/corr_tile.toml --release --out ...                1,078 s
+   signoff run signoff/corr_tile_1ghz.toml --release --out ...           1,066 s
+   signoff run signoff/l2c_corr.toml --release --out ...                 1,260 s
+   signoff run signoff/l2c_corr_1ghz.toml --release --out ...            1,328 s
+
+``make signoff`` synthesized and laid out both levels from RTL, ran the four
+whole sign-off runs, which wrote their figures to ``runs/signoff.csv``, and
+the project's own checks at both grades. The tile's two release runs went
+side by side, then the top's two one after the other. ``make
+correlation`` ran in the same clone beside the tile's release runs. It reads
+the routed databases and the whole runs' reports and builds nothing, and its
+two tables equal ``runs/correlation_*_2_0.csv``. Two earlier attempts
+at the same commit did not finish. The first filled the disk during the
+top's whole run, whose bench then failed to compile, and was stopped. The
+second was cut off by a restart of the machine while it ran the project's
+own checks, after its four whole runs had passed. Neither left a result
+that this record uses.
+
+.. code-block:: text
+
+   SIGNOFF PASS corr_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS l2c_corr: 30 passed; not applicable: frozen, antenna, rebuilt, record
+   SIGNOFF PASS corr_tile_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS l2c_corr_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, record
+   SIGNOFF PASS corr_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS corr_tile_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS l2c_corr: 31 passed; not applicable: frozen, antenna, rebuilt
+   SIGNOFF PASS l2c_corr_1ghz: 31 passed; not applicable: frozen, antenna, rebuilt
+
+The first four lines are the whole runs of ``make signoff``, the last four
+the ``--release`` runs, and ``signoff/pending`` is empty. The excerpts of
+all eight are in ``runs/signoff/``. The project's own checks in the same
+run:
+
+.. code-block:: text
+
+   targets: 11 passed, 0 failed, 0 not measured                  (900 MHz)
+   targets: 11 passed, 0 failed, 0 not measured                  (1 GHz)
+   PASS no SLVT or SRAM-Vt cell
+   fourstate: PASS 3318 checks, no unknown output
+   reset_domains: PASS 40 registers with an asynchronous control, 0 cleared from another domain, 0 not traced
+   SS setup 156.79 ps hold 29.98 ps                              (flat, 900 MHz)
+   FF setup 386.55 ps hold 10.18 ps
+   SS setup 49.19 ps hold 29.98 ps                               (flat, 1 GHz)
+   FF setup 278.95 ps hold 10.18 ps
+   scan: 12 passed, 0 failed
+   scan: 62 passed, 0 failed
+   resets at 0.5, 0.75, 0.95, 1.0, 1.001, 1.05, 1.111, 1.25, 1.5 and 2.0 ns: BENCH PASS in both simulators
+
+The read-back of the hand-off passed 61 checks with 4 notes, all on setup
+at SS, where the router's timer without the project's timer setting reads
+5.2 to 5.7 ps below sign-off on the functional constraints (21.7 ps on the
+tile's ``shift`` constraints), with the project's constraints giving the same
+figure. Hold at FF agreed within 0.8 ps. ``make pins-compare`` printed:
+
+.. code-block:: text
+
+   PASS build/handoff/corr_tile/corr_tile.lef: outline, 390 pins, their order, directions, layers and shapes as in tests/cases/pins_1_2_1_corr_tile.txt
+   PASS build/handoff/l2c_corr/l2c_corr.lef: outline, 289 pins, their order, directions, layers and shapes as in flow/l2c_corr/ports.txt
+
+The checksums of every handed-off view are in ``runs/handoff_2_0.sha256``
+(``make handoff-sums``). Every view is new, since both layouts are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``corr_tile``, 900 MHz
+     - ``corr_tile``, 1 GHz
+     - ``l2c_corr``, 900 MHz
+     - ``l2c_corr``, 1 GHz
+   * - Setup at SS, hold at FF
+     - +156.8, +6.4 ps
+     - +49.2, +6.4 ps
+     - +160.9, +8.9 ps
+     - +53.3, +8.9 ps
+   * - Coverage, lines and branches
+     - 98.6%, 98.5%
+     - 98.9%, 98.7%
+     - 99.1%, 98.6%
+     - 99.2%, 98.7%
+   * - Mutants caught, main draw and controls
+     - 90% (27 of 30), 95% (19 of 20)
+     - 90% (27 of 30), 95% (19 of 20)
+     - 93% (28 of 30), 90% (18 of 20)
+     - 93% (28 of 30), 90% (18 of 20)
+   * - ``faults``
+     - 
+     - 
+     - release 1.0's ``SMP_OVERFLOW`` and 1.2.1's FLL arithmetic caught
+     - the same
+   * - Bench ``workload``: cycles, steady state from
+     - 35,527, 2,992 ns
+     - 35,549, 2,712 ns
+     - 35,527, 2,992 ns
+     - 35,549, 2,712 ns
+   * - Worst loop update (bench ``track``)
+     - 176 cycles
+     - 176 cycles
+     - 176 cycles
+     - 176 cycles
+   * - Power on the workload at TT
+     - 25.1 mW
+     - 27.3 mW
+     - 136.2 mW
+     - 146.7 mW
+   * - Static IR drop
+     - 0.34%
+     - 0.37%
+     - 1.52%
+     - 1.63%
+
+``.ci/run``, in another fresh clone at ``1b6447b`` with an empty HOME and
+beside the release run, printed ``ci: 20 passed, 0 failed`` after 1,281 s.
+The commits after ``1b6447b`` add the hold-buffer trace
+(``scripts/hold_trace.py``, ``make hold-trace-NAME``), which builds
+nothing, and change ``README.rst``, ``doc/`` and ``runs/``
+(``git diff --stat 1b6447b``).
+
 Release 1.2.1
 -------------
 
