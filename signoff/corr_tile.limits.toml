@@ -9,9 +9,8 @@ ir_drop_pct = 1.0
 top_layer = "M6"
 top_supply_layer = "M6"
 
-[power.macro_mw]
-fakeram_256x64 = 2.0
-fakeram7_128x64 = 1.5
+# SRAM power is the Liberty's own, about 2.6 mW at 900 MHz, which is already
+# above the specification's 2.0 mW per 256x64 and 1.5 mW per 128x64.
 
 [[timing.clock]]
 name = "clk_core"

@@ -9,9 +9,9 @@ ir_drop_pct = 1.0
 top_layer = "M6"
 top_supply_layer = "M6"
 
-[power.macro_mw]
-fakeram_256x64 = 2.0
-fakeram7_128x64 = 1.5
+# SRAM power is the Liberty's own, as in the 900 MHz limits. At 1 GHz it is
+# about 2.9 mW, already above the specification's 2.0 mW per 256x64 and 1.5 mW
+# per 128x64, so nothing is added.
 
 [[timing.clock]]
 name = "clk_core"

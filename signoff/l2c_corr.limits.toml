@@ -9,9 +9,11 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# Sign-off adds this to the Liberty's own 2.6 mW at 900 MHz, to reach the
+# specification's 4 mW per 256x256. The 128x64's Liberty figure is already
+# above its 1.5 mW.
 [power.macro_mw]
-fakeram7_256x256 = 4.0
-fakeram7_128x64 = 1.5
+fakeram7_256x256 = 1.4
 
 [timing]
 max_delay_ns = 1.0

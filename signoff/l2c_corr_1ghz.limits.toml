@@ -9,9 +9,12 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# The same 1.4 mW as in the 900 MHz limits is added to each 256x256, so the
+# SRAM power is counted once at both grades. With the Liberty's own power,
+# about 2.9 mW at 1 GHz, each 256x256 is above the specification's 4 mW. The
+# 128x64's Liberty figure is already above its 1.5 mW.
 [power.macro_mw]
-fakeram7_256x256 = 4.0
-fakeram7_128x64 = 1.5
+fakeram7_256x256 = 1.4
 
 [timing]
 max_delay_ns = 1.0
