@@ -59,7 +59,9 @@ layout_sdc_inputs = constraints/$(1)_func.sdc constraints/$(1)_func_1ghz.sdc
 # else a black box with the tile's ports.
 TILE_VIEW_LIB = $(wildcard $(BUILD)/corr_tile/views/corr_tile_ss.lib)
 
-SYNTH_SOURCES_corr_tile = $(COMMON_RTL) $(TILE_RTL)
+# The reset handshake is the top's alone, so a change to it leaves the tile's
+# synthesis and layout as they are.
+SYNTH_SOURCES_corr_tile = $(filter-out rtl/common/rst_handshake.sv,$(COMMON_RTL)) $(TILE_RTL)
 SYNTH_SOURCES_l2c_corr = $(COMMON_RTL) $(if $(TILE_VIEW_LIB),,$(TILE_RTL)) $(TOP_RTL)
 SYNTH_BLACKBOXES_l2c_corr = $(if $(TILE_VIEW_LIB),,corr_tile)
 SYNTH_EXTRA_LIBS_l2c_corr = $(TILE_VIEW_LIB)
