@@ -18,13 +18,13 @@ module rst_handshake #(
   output logic ack                  // to the other half
 );
 
-  logic set_n;
+  logic port_n;
   logic ack_seen;
   logic ready;
   logic req_stage;
-  logic cleared;
+  logic req_meta;
 
-  assign set_n = test_mode | rst_port_n;
+  assign port_n = test_mode | rst_port_n;
 
   cdc_sync #(.WIDTH(1)) u_ack_sync (
     .clk       (clk),
@@ -34,13 +34,12 @@ module rst_handshake #(
     .q         (ack_seen)
   );
 
-  cdc_sync #(.WIDTH(1)) u_req_sync (
-    .clk       (clk),
-    .rst_n     (rst_port_n),
-    .test_mode (test_mode),
-    .d         (other_req),
-    .q         (other_reset)
-  );
+  // The request synchronizer has no clear, so a half in reset still sees the other half's reset
+  // and clears what it publishes before it acknowledges.
+  always_ff @(posedge clk) begin
+    req_meta <= other_req;
+    other_reset <= req_meta;
+  end
 
   // RUN
   assign ready = rst_n && (ack_seen || !req);
@@ -63,8 +62,8 @@ module rst_handshake #(
   // The port raises the request at once, so the other half learns of the reset even while this
   // clock is stopped. It falls two edges after this half starts to run, one edge after the half
   // has put its published pointer back to its reset value.
-  always_ff @(posedge clk or negedge set_n) begin
-    if (!set_n) begin
+  always_ff @(posedge clk or negedge port_n) begin
+    if (!port_n) begin
       req_stage <= 1'b1;
       req <= 1'b1;
     end else begin
@@ -74,11 +73,15 @@ module rst_handshake #(
   end
 
   // ACKNOWLEDGE
-  // Also given while this domain is in reset, since a half in reset reads nothing from the other.
-  assign cleared = !run || other_reset;
-
-  always_ff @(posedge clk) begin
-    ack <= cleared;
+  // Given on the edge that clears this half for the other's reset, also while this half is itself
+  // in reset. The port holds it at 0, so a half whose clock has not run since power-up never
+  // acknowledges, and the other half waits for that clock.
+  always_ff @(posedge clk or negedge port_n) begin
+    if (!port_n) begin
+      ack <= 1'b0;
+    end else begin
+      ack <= other_reset;
+    end
   end
 
 endmodule

@@ -114,8 +114,9 @@ module buf_writer (
 
   // SMP_OVERFLOW
   // The write half's Gray count returns to 0 in a core reset before the acknowledge that lets
-  // this half run, so it is taken over only while running. Its binary value takes four levels
-  // of XOR, where a chain of fifteen would fill the clock period.
+  // this half run, and is not read while the write half is in reset, so it is taken over only
+  // while active. Its binary value takes four levels of XOR, where a chain of fifteen would fill
+  // the clock period.
   logic [15:0] drop_gray_sync;
   logic [15:0] drop_half;
   logic [15:0] drop_quarter;
@@ -138,7 +139,7 @@ module buf_writer (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       overflow <= '0;
-    end else if (run) begin
+    end else if (active) begin
       overflow <= drop_count;
     end
   end

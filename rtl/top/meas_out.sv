@@ -174,40 +174,59 @@ module meas_out
   end
 
   // PORT
-  // meas_ready is registered at the port, so a word is shown for one cycle and the next cycle
-  // learns whether it was taken. A word stays in the store until then, so the store plus the
-  // port register hold 16 words.
-  logic        valid_q;
-  logic        shown_q;
-  logic        ready_q;
-  logic        taken;
-  logic [3:0]  rd_next;
+  // Two entries at the port hold the words shown. meas_ready reaches only the port's own flops,
+  // and a word moves up from the store while an entry is free before this cycle's transfer, so a
+  // word taken in every cycle leaves one entry filled. count covers the store and the port and
+  // falls one cycle after a transfer.
+  logic [1:0][63:0] slot;
+  logic [1:0]       held;
+  logic             head;                     // entry shown
+  logic             tail;                     // entry filled next
+  logic [4:0]       queued;                   // words in the store not yet at the port
+  logic             fill;
+  logic             taken;
+  logic             taken_q;
 
-  assign taken = shown_q && ready_q;
-  assign rd_next = rd_ptr + 4'(taken);
+  assign fill = queued != 5'd0 && held != 2'b11;
+  assign taken = meas_valid && meas_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid_q <= 1'b0;
-      shown_q <= 1'b0;
-      ready_q <= 1'b0;
-      rd_ptr <= '0;
-      count <= '0;
+      held <= '0;
+      head <= 1'b0;
+      tail <= 1'b0;
+      taken_q <= 1'b0;
     end else begin
-      valid_q <= !valid_q && count != 5'(taken);
-      shown_q <= valid_q;
-      ready_q <= meas_ready;
-      rd_ptr <= rd_next;
-      count <= count + 5'(write) - 5'(taken);
+      for (int i = 0; i < 2; i++) begin
+        held[i] <= (held[i] && !(taken && head == 1'(i))) || (fill && tail == 1'(i));
+      end
+      head <= head ^ taken;
+      tail <= tail ^ fill;
+      taken_q <= taken;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!valid_q) begin
-      meas_data <= store[rd_next];
+    if (!rst_n) begin
+      rd_ptr <= '0;
+      queued <= '0;
+      count <= '0;
+    end else begin
+      rd_ptr <= rd_ptr + 4'(fill);
+      queued <= queued + 5'(write) - 5'(fill);
+      count <= count + 5'(write) - 5'(taken_q);
     end
   end
 
-  assign meas_valid = valid_q;
+  for (genvar i = 0; i < 2; i++) begin : g_slot
+    always_ff @(posedge clk) begin
+      if (fill && tail == 1'(i)) begin
+        slot[i] <= store[rd_ptr];
+      end
+    end
+  end
+
+  assign meas_valid = held[head];
+  assign meas_data = slot[head];
 
 endmodule

@@ -125,16 +125,26 @@ module ring_if (
   assign data_byte = position >= 3'd3 && position <= 3'd6;
   assign data_index = 2'(position - 3'd3);
 
+  // The answer's value is taken with its code on byte 0, so a core reset seen while the data
+  // bytes pass cannot tear it.
+  logic [31:0] answer;
+
+  always_ff @(posedge clk) begin
+    if (read_packet) begin
+      answer <= core_alive ? result : '0;
+    end
+  end
+
   // Byte lanes are selected by case, not by a computed part-select, which one
   // of our RTL readers folded to the lowest byte.
-  logic [7:0] result_byte;
+  logic [7:0] answer_byte;
 
   always_comb begin
     case (data_index)
-      2'd0: result_byte = result[7:0];
-      2'd1: result_byte = result[15:8];
-      2'd2: result_byte = result[23:16];
-      default: result_byte = result[31:24];
+      2'd0: answer_byte = answer[7:0];
+      2'd1: answer_byte = answer[15:8];
+      2'd2: answer_byte = answer[23:16];
+      default: answer_byte = answer[31:24];
     endcase
   end
 
@@ -147,7 +157,7 @@ module ring_if (
       out_byte[7:4] = read_busy ? OP_BUSY : OP_DATA;
     end
     if (packet_answer && data_byte) begin
-      out_byte = result_byte;
+      out_byte = answer_byte;
     end
   end
 
