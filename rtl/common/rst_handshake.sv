@@ -22,7 +22,6 @@ module rst_handshake #(
   logic ack_seen;
   logic ready;
   logic req_stage;
-  logic req_meta;
 
   assign port_n = test_mode | rst_port_n;
 
@@ -36,10 +35,13 @@ module rst_handshake #(
 
   // The request synchronizer has no clear, so a half in reset still sees the other half's reset
   // and clears what it publishes before it acknowledges.
-  always_ff @(posedge clk) begin
-    req_meta <= other_req;
-    other_reset <= req_meta;
-  end
+  cdc_sync #(.WIDTH(1)) u_req_sync (
+    .clk       (clk),
+    .rst_n     (1'b1),
+    .test_mode (test_mode),
+    .d         (other_req),
+    .q         (other_reset)
+  );
 
   // RUN
   assign ready = rst_n && (ack_seen || !req);

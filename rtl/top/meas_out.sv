@@ -174,34 +174,34 @@ module meas_out
   end
 
   // PORT
-  // Two entries at the port hold the words shown. meas_ready reaches only the port's own flops,
-  // and a word moves up from the store while an entry is free before this cycle's transfer, so a
-  // word taken in every cycle leaves one entry filled. count covers the store and the port and
+  // The port register and a skid entry behind it. meas_ready reaches only their flops, and a word
+  // moves up from the store while either is free before this cycle's transfer, so the skid entry
+  // catches it when the port register is not emptied. count covers the store and both entries and
   // falls one cycle after a transfer.
-  logic [1:0][63:0] slot;
-  logic [1:0]       held;
-  logic             head;                     // entry shown
-  logic             tail;                     // entry filled next
-  logic [4:0]       queued;                   // words in the store not yet at the port
-  logic             fill;
-  logic             taken;
-  logic             taken_q;
+  logic        skid_valid;
+  logic [63:0] skid_data;
+  logic [63:0] store_word;
+  logic [4:0]  queued;                        // words in the store not yet at the port
+  logic        fill;
+  logic        port_free;
+  logic        taken;
+  logic        taken_q;
 
-  assign fill = queued != 5'd0 && held != 2'b11;
+  assign store_word = store[rd_ptr];
+  assign fill = queued != 5'd0 && !skid_valid;
+  assign port_free = !meas_valid || meas_ready;
   assign taken = meas_valid && meas_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      held <= '0;
-      head <= 1'b0;
-      tail <= 1'b0;
+      meas_valid <= 1'b0;
+      skid_valid <= 1'b0;
       taken_q <= 1'b0;
     end else begin
-      for (int i = 0; i < 2; i++) begin
-        held[i] <= (held[i] && !(taken && head == 1'(i))) || (fill && tail == 1'(i));
+      if (port_free) begin
+        meas_valid <= skid_valid || fill;
       end
-      head <= head ^ taken;
-      tail <= tail ^ fill;
+      skid_valid <= !port_free && (skid_valid || fill);
       taken_q <= taken;
     end
   end
@@ -218,15 +218,16 @@ module meas_out
     end
   end
 
-  for (genvar i = 0; i < 2; i++) begin : g_slot
-    always_ff @(posedge clk) begin
-      if (fill && tail == 1'(i)) begin
-        slot[i] <= store[rd_ptr];
-      end
+  always_ff @(posedge clk) begin
+    if (fill && meas_valid) begin
+      skid_data <= store_word;
     end
   end
 
-  assign meas_valid = held[head];
-  assign meas_data = slot[head];
+  always_ff @(posedge clk) begin
+    if (port_free) begin
+      meas_data <= skid_valid ? skid_data : store_word;
+    end
+  end
 
 endmodule
