@@ -301,28 +301,38 @@ passes unchanged. A packet for node 1 passes with its operation replaced:
    * - 2 read
      - 11 data, or 12 busy
      - the data bytes are replaced by the result of the previous read
-       (11), or are passed unchanged while that read has not finished (12);
-       the new read is taken in either case unless one is still running
+       (11), or are passed unchanged while that read has not finished (12).
+       A read answered 11 is taken, unless a write taken before it is still
+       waiting to be handed to the core, and one answered 12 is not
    * - other
      - unchanged
      - 
 
-So a read is answered by the next read packet that reaches the node. While
-the core is in reset, from the second ``clk_ring`` edge after ``rst_core_n``
-falls until the reset handshake with the core has ended, writes are refused,
-and a read that is taken finishes at once with data 0, as does a read lost to
-a core reset. After any reset the previous result is 0. A read that arrives
-while a write is running waits behind it. The core side serves one access at
-a time, in the order taken.
+So a read is answered by the next read packet that reaches the node. The
+answer carries a single value, taken with its code as byte 0 passes. It is
+the previous read's result, or 0 if the ring side sees the core in reset
+then, and a core reset while the data bytes pass does not change it.
+While the core is in reset, from the second ``clk_ring`` edge after
+``rst_core_n`` falls until the reset handshake with the core has ended,
+writes are refused, and a read that is taken finishes at once with data 0, as
+does a read lost to a core reset. After any reset the previous result is 0.
+A read that arrives while a write is running waits behind it. The core side
+serves one access at a time, in the order taken.
 
-A write or read whose seven bytes have entered is handed to the core within
-three ``clk_ring`` cycles of its last byte. While ``rst_ring_n`` is asserted
+An access is handed to the core on the fourth ``clk_ring`` edge after the
+edge on which its last byte entered. It is pending from the first edge,
+requested at the second, staged at the third and published to the core at
+the fourth. The request is raised only once the ring side no longer sees the
+acknowledge of the previous access, so a read that waits behind a write goes
+once that write has finished. While ``rst_ring_n`` is asserted
 ``ring_out_valid`` is 0 and input bytes are dropped. A ring reset alone drops
-the packet in flight and a pending read result. An access already handed to
-the core finishes there. After a ring reset, packets for node 1 are answered
-as in a core reset until the ring side has seen the core's acknowledge, which
-comes on the third ``clk_core`` edge after the assertion and takes two
-``clk_ring`` edges to cross.
+the packet in flight, an access not yet handed to the core, even a write
+answered 9, and a pending read result. An access already handed to the core
+finishes there. After a ring reset, packets for node 1 are answered as in a
+core reset until the ring side has seen the core's acknowledge. It comes on
+the third ``clk_core`` edge after the assertion, or on the first edge after
+the release of ``rst_core_n`` if that is later, and takes two ``clk_ring``
+edges to cross.
 
 Top registers
 -------------
