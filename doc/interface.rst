@@ -564,9 +564,12 @@ The tile shows an event word with ``evt_valid`` 1 for one cycle. It registers
 ``evt_ready``, so it learns in the next cycle whether the word was taken, and
 ``evt_valid`` is 0 in that cycle. A word that was not taken is shown again in
 the cycle after. ``evt_valid`` is therefore 1 at most every other cycle, no word is
-taken twice and none is lost. The receiver needs only the usual rule that a
-word is transferred in a cycle in which ``evt_valid`` and ``evt_ready`` are
-both 1.
+taken twice and none is lost. A word is transferred in a cycle in which
+``evt_valid`` and ``evt_ready`` are both 1, so a waiting word is taken in any
+two consecutive cycles with ``evt_ready`` 1. A receiver whose ``evt_ready`` is
+1 only in cycles in which ``evt_valid`` is 0 never takes it. The top's event
+router lowers ``evt_ready`` only while its tracking queue for the tile is
+full.
 A tile holds one ``READ`` answer; a read that arrives while it waits is not
 answered.
 
