@@ -679,7 +679,9 @@ the context SRAM.
    * - 6
      - ``[7:0]``, ``[15:8]``, ``[16]``, ``[17]``
      - millisecond and bin of the window's next pass, window done, window
-       stale; a window starts from millisecond 0 and bin 0
+       stale; a window starts from millisecond 0 and bin 0, and after its
+       last pass word 6 holds millisecond ``N`` (0 when ``N`` is 256) and
+       bin 0, with done set
      - ``SEARCH``, pass write-back
    * - 7
      - ``[31:0]``, ``[53:32]``
@@ -698,7 +700,8 @@ Search commands
 A ``SEARCH`` command writes words 0, 1, 2, 3, 5, 6 and 7 of its channel
 (word 6 to 0, carrier phase 0, mode 1, the assignment number kept) unless
 that channel's window is the one running, in which case it is dropped whole and counted in
-``SEARCH_DROPS``. A channel that was tracking stops tracking. Windows of
+``SEARCH_DROPS``. Word 1 takes aid word 3, the carrier frequency of the
+window centre and the code frequency. A channel that was tracking stops tracking. Windows of
 several channels wait in channel order behind the running one.
 
 Where requests meet
