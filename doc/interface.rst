@@ -389,7 +389,9 @@ The register bus has 16-bit addresses and 32-bit data.
 
 A 64-bit word (loop state or context) is written low half first: a write of
 the low half is held at the top, and a write of the high half writes both
-halves. A read of either half reads the word afresh. Reads of unmapped
+halves. One holding register serves every word, so a high half is written
+with the low half that was last written to any word. A read of either half
+reads the word afresh. Reads of unmapped
 addresses return 0 and writes to them are ignored.
 
 Loop state words, per channel:
@@ -637,7 +639,8 @@ Tile registers
      - R
      - passes that met a stale word
 
-Counters wrap at 2^32, except the drop counters, which saturate.
+Counters wrap at 2^32, except ``SEARCH_DROPS``, which saturates at
+``0xFFFFFFFF``.
 
 Channel context
 ~~~~~~~~~~~~~~~
