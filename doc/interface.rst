@@ -178,7 +178,10 @@ the first cycle after it.
 record for a channel above 47 is dropped and counted in ``AID_DROPS``. What
 the tile does with a window for a busy channel is in *Search commands* below.
 The CM and CL initial states (for the short cycle) are not in the aid record:
-they are context word 4, written through the register ring.
+they are context word 4, written through the register ring. The aid port is
+not ordered with the ring, and a ring write is answered as taken before it
+reaches the tile. The host therefore reads word 4 back, which shows that its
+write has finished, before it sends an aid record that needs it.
 
 The record gives the code state at the window's first replica sample, so the
 window can start at any point of the 1.5 s CL period without the block
@@ -212,7 +215,8 @@ and the stream runs at up to one word every two cycles.
    * - ``[59:54]``
      - global channel, 0 to 47
    * - ``[53:46]``
-     - reset epoch (``STATUS[7:0]``)
+     - reset epoch (``STATUS[7:0]``) in force when the record enters the
+       measurement FIFO
    * - ``[45:30]``
      - records dropped since the last record that went out, saturating at 65,535
    * - ``[29]``
@@ -737,6 +741,9 @@ Where requests meet
      - Dropped at the tile and counted in ``SEARCH_DROPS``.
    * - Aid record for a tracking channel, or one waiting to search
      - Applied: the channel searches with the new window.
+   * - Host sets a searching channel idle during the window's last pass
+     - The pass's write-back is cancelled, and the window's result is still
+       sent.
    * - ``LOOP`` for a channel that has switched to search or idle, or has
        another assignment number
      - Consumed without effect.
