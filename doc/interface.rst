@@ -64,14 +64,20 @@ Top ports
      - scan chains (table below)
 
 Every top input goes to a flop on its own clock, and every top output comes
-from one. While a domain's reset is asserted its outputs are 0 from the first
-clock edge after the assertion, so a word offered at that edge is dropped and
-no transfer is accepted afterwards until the reset has been released through
-the synchronizer. A reset port clears its own domain only. The other side of
-the sample FIFO and of the register ring learns of the reset through a
-synchronizer on its own clock, and each side of these crossings leaves reset
-only after the other side has acknowledged, so it stays in reset while the
-other side's clock is stopped. A reset port must stay released for at least
+from one, except at the measurement port (*Measurements* below).
+
+A reset may be asserted for any time, even between two edges of its clock,
+and still resets its whole domain, because the port clears its reset
+synchronizer, raises its domain's handshake requests and holds their
+acknowledges at 0 at once. While a domain's reset is asserted its outputs are
+0 from the first clock edge after the assertion, so a word offered at that
+edge is dropped and no transfer is accepted afterwards until the reset has
+been released through the synchronizer. A reset port clears its own domain
+only. The other side of the sample FIFO and of the register ring learns of
+the reset through a synchronizer on its own clock, and each side of these
+crossings leaves reset only after the other side has acknowledged. A side
+therefore stays in reset while the other side's reset port is asserted or its
+clock is stopped. A reset port must stay released for at least
 eight periods of the slowest clock of its crossings (``clk_smp`` for
 ``rst_core_n``) before it is asserted again. A valid/ready pair transfers a
 word in each cycle in which both are 1 at the clock edge.
@@ -198,12 +204,15 @@ Records on ``meas_`` are sequences of 64-bit words. Word 0 of every record is
 the header. The words of one record are contiguous in the stream, but the
 stream may pause (``meas_valid`` 0) inside a record.
 
-``meas_ready`` goes to a flop at the port, so the block shows each word with
-``meas_valid`` 1 for one cycle and learns in the next whether it was taken.
-``meas_valid`` is 0 in that cycle, and a word that was not taken is shown
-again in the cycle after. A word is transferred in each cycle in which
-``meas_valid`` and ``meas_ready`` are both 1, so none is taken twice or lost,
-and the stream runs at up to one word every two cycles.
+The port is ordinary valid/ready. Once ``meas_valid`` is 1 it stays 1, with
+``meas_data`` constant, until a cycle in which ``meas_ready`` is 1, and the
+word is transferred in that cycle. The receiver may raise ``meas_ready`` in
+answer to ``meas_valid``. Two entries at the port hold the words shown.
+``meas_valid`` and ``meas_data`` are selected from them, and ``meas_ready``
+reaches only their flops, within the port budget of 555 ps.
+With ``meas_ready`` held at 1 the port gives one word per ``clk_core`` cycle.
+``meas_valid`` is 0 while the core is in reset and for at least the first
+four cycles after it.
 
 .. list-table:: Header word
    :header-rows: 1
@@ -264,7 +273,8 @@ and the stream runs at up to one word every two cycles.
 
 A tracking measurement goes out after each loop update that is not
 discarded (*Channel assignment* below), and a search result after each search
-window. The measurement FIFO holds 16 words. A record that
+window. The measurement FIFO holds 16 words in all, the port's two entries
+included. A record that
 does not fit in the free space when it is offered is dropped whole and
 counted; tracking updates are applied to the tile all the same. The count
 goes out in the header of the next record that is written, and then starts
