@@ -50,7 +50,11 @@ passes it through a 4-entry asynchronous FIFO with Gray-coded pointers into
 ``clk_core``. An entry completed while the FIFO is full is lost and steps a
 16-bit Gray count on ``clk_smp``, which ``buf_writer`` takes through a
 two-flop synchronizer as ``SMP_OVERFLOW``. The count keeps its value through
-a sample reset and returns to 0 in a core reset, like the write pointer. ``buf_writer`` places eight entries into a 256-bit word (entry
+a sample reset and returns to 0 in every core reset, whatever the order and
+overlap of the resets, power-up included, and ``buf_writer`` takes it over
+only while it runs and does not see the sample half's reset request.
+
+``buf_writer`` places eight entries into a 256-bit word (entry
 ``e`` at bits ``[32e+31:32e]``) and writes it into the buffer in the next odd
 slot. The buffer holds 1,024 words in four ``fakeram7_256x256``: word ``w``
 is at row ``w[9:2]`` of bank ``w[1:0]``.
@@ -439,36 +443,44 @@ either domain: ``smp_front`` and ``buf_writer`` for the FIFO, ``ring_if`` and
 four-phase handshake, with an ``rst_handshake`` at each end:
 
 1. The reset port sets the request flop of its half at once, so the request
-   crosses even while that half's clock is stopped.
-2. The other half takes the request through a two-flop synchronizer on its
-   own clock. While it sees the request it holds its half cleared and ignores
+   crosses even while that half's clock is stopped. While it is asserted it
+   holds the half's acknowledge at 0.
+2. The other half takes the request through two flops that no reset clears,
+   so it sees the request also while in its own reset, as long as its clock
+   runs. While it sees the request it holds its half cleared and ignores
    what the resetting half publishes.
-3. The other half raises its acknowledge in the cycle in which it clears its
-   published pointer or level. A half whose own domain is in reset also
-   acknowledges, since it reads nothing from the other side.
+3. On the edge on which it sees the request, the third edge of its clock
+   after the request rises, the other half clears its published pointer or
+   level and raises its acknowledge. The sample half also clears its count
+   of lost entries then. If the other half's own reset port is still
+   asserted at that edge, the acknowledge rises on the first edge after that
+   port's release.
 4. The resetting half takes the acknowledge through its own synchronizer. It
    leaves reset once its ``rst_sync`` has released and the acknowledge is
    seen, and drops the request two cycles later. A half on ``clk_core``
    reads the other half's pointer or request as soon as it runs, so it waits
    one more cycle for that synchronizer to catch up.
-5. The other half sees the request fall, restarts from its reset state and
-   drops its acknowledge.
+5. The other half sees the request fall, drops its acknowledge and resumes
+   from its reset state.
 
-A published Gray pointer, request or acknowledge keeps its value through its
-own domain's reset until the other half has acknowledged, and only then
-returns to its reset value. A clear at once could reach the other half before
-the request does, and a pointer that jumps to 0 under a synchronizer is not a
-Gray step, so the read half could take entries that were never written.
+A half whose reset port is asserted, or whose clock is stopped, thus holds
+the other half in reset until that port is released and that clock runs.
+This is harmless, because there are no samples while ``clk_smp`` is stopped
+or ``rst_smp_n`` is asserted, no register accesses while ``clk_ring`` is
+stopped or ``rst_ring_n`` is asserted, and the core is itself in reset while
+``rst_core_n`` is asserted.
 
-The acknowledge of a half on ``clk_core`` comes on the third ``clk_core``
-edge after the request rises, and that of a half on ``clk_smp`` or
-``clk_ring`` on the third edge of its own clock. A half that waits for an
-acknowledge stays in reset while the other clock is stopped. This is
-harmless: with ``clk_smp`` stopped there are no samples, and with
-``clk_ring`` stopped there are no register accesses. A reset port must stay
-released for at least eight periods of the slowest clock of its crossings
-before it is asserted again, so that the previous handshake has ended. After
-a shorter gap a half can restart on the previous acknowledge.
+A published Gray pointer, or the request or acknowledge of a ring access,
+keeps its value through its own domain's reset until the other half has
+acknowledged, and only then returns to its reset value. A clear at once
+could reach the other half before the request does, and a pointer that jumps
+to 0 under a synchronizer is not a Gray step, so the read half could take
+entries that were never written.
+
+A reset port must stay released for at least eight periods of the slowest
+clock of its crossings before it is asserted again, so that the previous
+handshake has ended. After a shorter gap a half can restart on the previous
+acknowledge.
 
 A reset of one domain alone does this at the ports:
 
@@ -484,18 +496,20 @@ A reset of one domain alone does this at the ports:
        been released through the synchronizer. Samples are dropped from the
        assertion until the third ``clk_smp`` edge after the FIFO's read half
        drops its request, which is five ``clk_core`` edges after both the
-       release and the sample half's acknowledge. Ring packets for this node
-       are refused or answered busy from the second ``clk_ring`` edge after
-       the assertion until the second after the register bus drops its
-       request. The buffer, contexts and loop state keep their contents but
-       are not relied on.
+       release and the sample half's acknowledge. Ring writes for this node
+       are refused, and reads are answered with data 0, from the second
+       ``clk_ring`` edge after the assertion until the second after the
+       register bus drops its request. The buffer, contexts and loop state
+       keep their contents but are not relied on.
    * - ``rst_smp_n``
      - The sample FIFO empties and the packed samples in flight are lost.
        The buffer writer drops its partial word, so the sample count returns
        to ``64 x`` the word count, and adds one to the reset epoch. Samples
        are taken again from the third ``clk_smp`` edge after both the release
-       and the core's acknowledge. Written words and every other port are
-       unaffected.
+       and the core's acknowledge, and, while a core reset's handshake is
+       still in progress, not before the third ``clk_smp`` edge after the
+       core's read half drops its request. Written words and every other
+       port are unaffected.
    * - ``rst_ring_n``
      - ``ring_out_valid`` is 0 and bytes in flight are lost. The core side
        finishes an access it has taken, and its result is not returned.
@@ -510,8 +524,9 @@ acknowledge, and otherwise they may start one edge late.
 
 The reset epoch (``STATUS[7:0]``) counts the sample-domain resets seen since
 the core reset, so a host can tell that the sample count has lost real time.
-A sample reset still in force when the core leaves reset belongs to the core
-reset and is not counted. The epoch is in every measurement header.
+A sample reset still in force when the core's reset has been released
+through its synchronizer belongs to the core reset and is not counted. The
+epoch is in every measurement header.
 
 Modes
 -----
