@@ -347,15 +347,19 @@ Resets
 
 ``rst_core_n``, ``rst_smp_n`` and ``rst_ring_n`` are active low. Each asserts
 the flops of its own domain at once, asynchronously, and is released through
-a two-flop synchronizer in that domain, so the chip may release them at any
-time. A reset clears its own domain only. The two halves of the sample FIFO
-and of the ring interface tell each other of a reset by a four-phase
-handshake, and a half leaves reset only once the other half has
-acknowledged.
+a two-flop synchronizer in that domain, so the chip may assert them for any
+time, even between two clock edges, and release them at any time. A reset
+clears its own domain only. The two halves of the sample FIFO and of the ring
+interface tell each other of a reset by a four-phase handshake, and a half
+leaves reset only once the other half has acknowledged.
 
-- A half that waits for the other's acknowledge stays in reset while the
-  other clock is stopped. This is harmless, because without ``clk_smp``
-  there are no samples and without ``clk_ring`` no register accesses.
+- A half acknowledges only while its own reset port is released and its
+  clock runs, so a half that waits for the other's acknowledge stays in
+  reset while the other reset port is asserted or the other clock is
+  stopped. This is harmless, because without ``clk_smp`` or with
+  ``rst_smp_n`` asserted there are no samples, without ``clk_ring`` or with
+  ``rst_ring_n`` asserted no register accesses, and with ``rst_core_n``
+  asserted the core is in reset itself.
 - A reset port must stay released for at least eight periods of the slowest
   clock of its crossings before it is asserted again (``clk_smp`` for
   ``rst_core_n``).
@@ -506,11 +510,13 @@ Port budgets
 ------------
 
 Every input of the block goes to a flop on its own clock and every output
-comes from one. The block takes the share below of each path across its
-pins, counted from the mean clock arrival at its registers. Hold is left to
-each side: the minimum delay is 0 on every port, which gives the block no
-credit for the chip's clock-to-output time, and the chip's own hold is timed
-against the block's timing views. Each input is taken as driven by a
+comes from one, except at the measurement port. There ``meas_ready`` reaches
+only the flops of the port's two entries, and ``meas_valid`` and
+``meas_data`` are selected from them. The block takes the share below of
+each path across its pins, counted from the mean clock arrival at its
+registers. Hold is left to each side: the minimum delay is 0 on every port,
+which gives the block no credit for the chip's clock-to-output time, and the
+chip's own hold is timed against the block's timing views. Each input is taken as driven by a
 ``BUFx4_ASAP7_75t_R`` and each output as loaded with 4 fF.
 
 .. list-table::
