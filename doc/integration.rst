@@ -13,6 +13,28 @@ Ports, records and registers are described in *Interface of the L2C
 correlator*, and the floorplan, budgets and grids are derived in *L2C
 correlator: specification* (Floorplan, Tile port budgets).
 
+Release 2.0.1
+-------------
+
+Release 2.0.1 mends three faults of release 2.0's top RTL:
+
+- The measurement port is now ordinary valid/ready, and holds a word until
+  it is taken. A consumer written for release 2.0 still works, since it
+  took words only in cycles with ``meas_valid`` and ``meas_ready`` both 1.
+- ``SMP_OVERFLOW`` reads 0 after every core reset, whatever the order of the
+  resets, and after power-up.
+- A ring read answer no longer mixes two values when a core reset comes
+  during its data bytes.
+
+The reset handshake now also holds a half in reset while the other domain's
+reset port is asserted (*L2C correlator: specification*, Clocks and resets).
+
+The tile's layout and views are release 2.0's. The top is laid out again, so
+integration takes the top's views again (GDS, both netlists, SPEF, the
+Liberty views at SS and FF and the SDCs) and keeps the tile's. Both LEFs are
+unchanged, which ``make pins-compare`` checks again against the same
+listings. The top's figures are in the README, Targets and results.
+
 Release 2.0
 -----------
 
