@@ -538,8 +538,9 @@ only the flops of the port's two entries, and ``meas_valid`` and
 each path across its pins, counted from the mean clock arrival at its
 registers. Hold is left to each side: the minimum delay is 0 on every port,
 which gives the block no credit for the chip's clock-to-output time, and the
-chip's own hold is timed against the block's timing views. Each input is taken as driven by a
-``BUFx4_ASAP7_75t_R`` and each output as loaded with 4 fF.
+chip's own hold is timed against the block's timing views. Each input is
+taken as driven by a ``BUFx4_ASAP7_75t_R`` and each output as loaded with
+4 fF.
 
 .. list-table::
    :header-rows: 1

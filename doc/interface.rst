@@ -142,10 +142,10 @@ the clock periods of the specification the FIFO never fills; it fills only
 while ``clk_core`` is stopped or much slower than ``clk_smp``. A lost entry
 reaches ``SMP_OVERFLOW`` within four ``clk_core`` edges, or once ``clk_core``
 runs again. ``SMP_OVERFLOW`` follows the count only while the core's half of
-the FIFO runs and does not see the sample half's reset request. Entries lost before
-a sample reset are still counted after it, and a core reset clears the count,
-whatever the order and overlap of the resets, power-up included. Samples
-dropped during a reset are not counted.
+the FIFO runs and does not see the sample half's reset request. Entries lost
+before a sample reset are still counted after it, and a core reset clears
+the count, whatever the order and overlap of the resets, power-up included.
+Samples dropped during a reset are not counted.
 
 L1 aid
 ------
@@ -727,8 +727,9 @@ A ``SEARCH`` command writes words 0, 1, 2, 3, 5, 6 and 7 of its channel
 (word 6 to 0, carrier phase 0, mode 1, the assignment number kept) unless
 that channel's window is the one running, in which case it is dropped whole and counted in
 ``SEARCH_DROPS``. Word 1 takes aid word 3, the carrier frequency of the
-window centre and the code frequency. A channel that was tracking stops tracking. Windows of
-several channels wait in channel order behind the running one.
+window centre and the code frequency. A channel that was tracking stops
+tracking. Windows of several channels wait in channel order behind the
+running one.
 
 Where requests meet
 -------------------
