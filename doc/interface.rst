@@ -68,8 +68,8 @@ from one, except at the measurement port (*Measurements* below).
 
 A reset may be asserted for any time, even between two edges of its clock,
 and still resets its whole domain, because the port clears its reset
-synchronizer, raises its domain's handshake requests and holds their
-acknowledges at 0 at once. While a domain's reset is asserted its outputs are
+synchronizer, raises the handshake requests of its domain's halves and holds
+their acknowledges at 0 at once. While a domain's reset is asserted its outputs are
 0 from the first clock edge after the assertion, so a word offered at that
 edge is dropped and no transfer is accepted afterwards until the reset has
 been released through the synchronizer. A reset port clears its own domain
@@ -344,9 +344,9 @@ serves one access at a time, in the order taken.
 An access is handed to the core on the fourth ``clk_ring`` edge after the
 edge on which its last byte entered. It is pending from the first edge,
 requested at the second, staged at the third and published to the core at
-the fourth. The request is raised only once the ring side no longer sees the
-acknowledge of the previous access, so a read that waits behind a write goes
-once that write has finished. While ``rst_ring_n`` is asserted
+the fourth. The request waits while the ring side still sees the acknowledge
+of the previous access, so a read that waits behind a write goes once that
+write has finished. While ``rst_ring_n`` is asserted
 ``ring_out_valid`` is 0 and input bytes are dropped. A ring reset alone drops
 the packet in flight, an access not yet handed to the core, even a write
 answered 9, and a pending read result. An access already handed to the core
