@@ -64,14 +64,20 @@ Top ports
      - scan chains (table below)
 
 Every top input goes to a flop on its own clock, and every top output comes
-from one. While a domain's reset is asserted its outputs are 0 from the first
-clock edge after the assertion, so a word offered at that edge is dropped and
-no transfer is accepted afterwards until the reset has been released through
-the synchronizer. A reset port clears its own domain only. The other side of
-the sample FIFO and of the register ring learns of the reset through a
-synchronizer on its own clock, and each side of these crossings leaves reset
-only after the other side has acknowledged, so it stays in reset while the
-other side's clock is stopped. A reset port must stay released for at least
+from one, except at the measurement port (*Measurements* below).
+
+A reset may be asserted for any time, even between two edges of its clock,
+and still resets its whole domain, because the port clears its reset
+synchronizer, raises the handshake requests of its domain's halves and holds
+their acknowledges at 0 at once. While a domain's reset is asserted its outputs are
+0 from the first clock edge after the assertion, so a word offered at that
+edge is dropped and no transfer is accepted afterwards until the reset has
+been released through the synchronizer. A reset port clears its own domain
+only. The other side of the sample FIFO and of the register ring learns of
+the reset through a synchronizer on its own clock, and each side of these
+crossings leaves reset only after the other side has acknowledged. A side
+therefore stays in reset while the other side's reset port is asserted or its
+clock is stopped. A reset port must stay released for at least
 eight periods of the slowest clock of its crossings (``clk_smp`` for
 ``rst_core_n``) before it is asserted again. A valid/ready pair transfers a
 word in each cycle in which both are 1 at the clock edge.
@@ -124,14 +130,22 @@ count (``rpl_wptr`` at the tiles) is the number of words written to the
 buffer. A word is written once its 64 samples are in.
 
 While ``rst_smp_n`` or ``rst_core_n`` is asserted, and until the reset
-handshake of the sample FIFO has ended, strobed samples are dropped. Samples
-are also dropped, eight at a time, when an entry is complete while the
-crossing FIFO is full. ``SMP_OVERFLOW`` counts every such lost entry. At the
-clock periods of the specification the FIFO never fills; it fills only while
-``clk_core`` is stopped or much slower than ``clk_smp``. A lost entry reaches
-``SMP_OVERFLOW`` within four ``clk_core`` edges, or once ``clk_core`` runs
-again. Entries lost before a sample reset are still counted after it, and a
-core reset clears the count. Samples dropped during a reset are not counted.
+handshake of the sample FIFO has ended, strobed samples are dropped. After a
+sample reset, samples are taken again from the third ``clk_smp`` edge after
+both the release and the core's acknowledge. While a core reset's handshake
+is still in progress, they are taken no earlier than the third ``clk_smp``
+edge after the core's half of the FIFO drops its request.
+
+Samples are also dropped, eight at a time, when an entry is complete while
+the crossing FIFO is full. ``SMP_OVERFLOW`` counts every such lost entry. At
+the clock periods of the specification the FIFO never fills; it fills only
+while ``clk_core`` is stopped or much slower than ``clk_smp``. A lost entry
+reaches ``SMP_OVERFLOW`` within four ``clk_core`` edges, or once ``clk_core``
+runs again. ``SMP_OVERFLOW`` follows the count only while the core's half of
+the FIFO runs and does not see the sample half's reset request. Entries lost
+before a sample reset are still counted after it, and a core reset clears
+the count, whatever the order and overlap of the resets, power-up included.
+Samples dropped during a reset are not counted.
 
 L1 aid
 ------
@@ -178,7 +192,10 @@ the first cycle after it.
 record for a channel above 47 is dropped and counted in ``AID_DROPS``. What
 the tile does with a window for a busy channel is in *Search commands* below.
 The CM and CL initial states (for the short cycle) are not in the aid record:
-they are context word 4, written through the register ring.
+they are context word 4, written through the register ring. The aid port is
+not ordered with the ring, and a ring write is answered as taken before it
+reaches the tile. The host therefore reads word 4 back, which shows that its
+write has finished, before it sends an aid record that needs it.
 
 The record gives the code state at the window's first replica sample, so the
 window can start at any point of the 1.5 s CL period without the block
@@ -195,12 +212,15 @@ Records on ``meas_`` are sequences of 64-bit words. Word 0 of every record is
 the header. The words of one record are contiguous in the stream, but the
 stream may pause (``meas_valid`` 0) inside a record.
 
-``meas_ready`` goes to a flop at the port, so the block shows each word with
-``meas_valid`` 1 for one cycle and learns in the next whether it was taken.
-``meas_valid`` is 0 in that cycle, and a word that was not taken is shown
-again in the cycle after. A word is transferred in each cycle in which
-``meas_valid`` and ``meas_ready`` are both 1, so none is taken twice or lost,
-and the stream runs at up to one word every two cycles.
+The port is ordinary valid/ready. Once ``meas_valid`` is 1 it stays 1, with
+``meas_data`` constant, until a cycle in which ``meas_ready`` is 1, and the
+word is transferred in that cycle. The receiver may raise ``meas_ready`` in
+answer to ``meas_valid``. Two entries at the port hold the words shown.
+``meas_valid`` and ``meas_data`` are selected from them, and ``meas_ready``
+reaches only their flops, within the port budget of 555 ps.
+With ``meas_ready`` held at 1 the port gives one word per ``clk_core`` cycle.
+``meas_valid`` is 0 while the core is in reset and for at least the first
+four cycles after it.
 
 .. list-table:: Header word
    :header-rows: 1
@@ -212,7 +232,8 @@ and the stream runs at up to one word every two cycles.
    * - ``[59:54]``
      - global channel, 0 to 47
    * - ``[53:46]``
-     - reset epoch (``STATUS[7:0]``)
+     - reset epoch (``STATUS[7:0]``) in force when the record enters the
+       measurement FIFO
    * - ``[45:30]``
      - records dropped since the last record that went out, saturating at 65,535
    * - ``[29]``
@@ -260,7 +281,8 @@ and the stream runs at up to one word every two cycles.
 
 A tracking measurement goes out after each loop update that is not
 discarded (*Channel assignment* below), and a search result after each search
-window. The measurement FIFO holds 16 words. A record that
+window. The measurement FIFO holds 16 words in all, the port's two entries
+included. A record that
 does not fit in the free space when it is offered is dropped whole and
 counted; tracking updates are applied to the tile all the same. The count
 goes out in the header of the next record that is written, and then starts
@@ -301,28 +323,38 @@ passes unchanged. A packet for node 1 passes with its operation replaced:
    * - 2 read
      - 11 data, or 12 busy
      - the data bytes are replaced by the result of the previous read
-       (11), or are passed unchanged while that read has not finished (12);
-       the new read is taken in either case unless one is still running
+       (11), or are passed unchanged while that read has not finished (12).
+       A read answered 11 is taken, unless a write taken before it is still
+       waiting to be handed to the core, and one answered 12 is not
    * - other
      - unchanged
      - 
 
-So a read is answered by the next read packet that reaches the node. While
-the core is in reset, from the second ``clk_ring`` edge after ``rst_core_n``
-falls until the reset handshake with the core has ended, writes are refused,
-and a read that is taken finishes at once with data 0, as does a read lost to
-a core reset. After any reset the previous result is 0. A read that arrives
-while a write is running waits behind it. The core side serves one access at
-a time, in the order taken.
+So a read is answered by the next read packet that reaches the node. The
+answer carries a single value, taken with its code as byte 0 passes. It is
+the previous read's result, or 0 if the ring side sees the core in reset
+then, and a core reset while the data bytes pass does not change it.
+While the core is in reset, from the second ``clk_ring`` edge after
+``rst_core_n`` falls until the reset handshake with the core has ended,
+writes are refused, and a read that is taken finishes at once with data 0, as
+does a read lost to a core reset. After any reset the previous result is 0.
+A read that arrives while a write is running waits behind it. The core side
+serves one access at a time, in the order taken.
 
-A write or read whose seven bytes have entered is handed to the core within
-three ``clk_ring`` cycles of its last byte. While ``rst_ring_n`` is asserted
+An access is handed to the core on the fourth ``clk_ring`` edge after the
+edge on which its last byte entered. It is pending from the first edge,
+requested at the second, staged at the third and published to the core at
+the fourth. The request waits while the ring side still sees the acknowledge
+of the previous access, so a read that waits behind a write goes once that
+write has finished. While ``rst_ring_n`` is asserted
 ``ring_out_valid`` is 0 and input bytes are dropped. A ring reset alone drops
-the packet in flight and a pending read result. An access already handed to
-the core finishes there. After a ring reset, packets for node 1 are answered
-as in a core reset until the ring side has seen the core's acknowledge, which
-comes on the third ``clk_core`` edge after the assertion and takes two
-``clk_ring`` edges to cross.
+the packet in flight, an access not yet handed to the core, even a write
+answered 9, and a pending read result. An access already handed to the core
+finishes there. After a ring reset, packets for node 1 are answered as in a
+core reset until the ring side has seen the core's acknowledge. It comes on
+the third ``clk_core`` edge after the assertion, or on the first edge after
+the release of ``rst_core_n`` if that is later, and takes two ``clk_ring``
+edges to cross.
 
 Top registers
 -------------
@@ -359,7 +391,8 @@ The register bus has 16-bit addresses and 32-bit data.
    * - ``0x0006``
      - ``SMP_OVERFLOW``
      - R
-     - FIFO entries lost while the FIFO was full, saturating at ``0xFFFF``
+     - FIFO entries lost while the FIFO was full (*Samples* above),
+       saturating at ``0xFFFF``
    * - ``0x0007``
      - ``AID_DROPS``
      - R
@@ -379,7 +412,9 @@ The register bus has 16-bit addresses and 32-bit data.
 
 A 64-bit word (loop state or context) is written low half first: a write of
 the low half is held at the top, and a write of the high half writes both
-halves. A read of either half reads the word afresh. Reads of unmapped
+halves. One holding register serves every word, so a high half is written
+with the low half that was last written to any word. A read of either half
+reads the word afresh. Reads of unmapped
 addresses return 0 and writes to them are ignored.
 
 Loop state words, per channel:
@@ -554,9 +589,12 @@ The tile shows an event word with ``evt_valid`` 1 for one cycle. It registers
 ``evt_ready``, so it learns in the next cycle whether the word was taken, and
 ``evt_valid`` is 0 in that cycle. A word that was not taken is shown again in
 the cycle after. ``evt_valid`` is therefore 1 at most every other cycle, no word is
-taken twice and none is lost. The receiver needs only the usual rule that a
-word is transferred in a cycle in which ``evt_valid`` and ``evt_ready`` are
-both 1.
+taken twice and none is lost. A word is transferred in a cycle in which
+``evt_valid`` and ``evt_ready`` are both 1, so a waiting word is taken in any
+two consecutive cycles with ``evt_ready`` 1. A receiver whose ``evt_ready`` is
+1 only in cycles in which ``evt_valid`` is 0 never takes it. The top's event
+router lowers ``evt_ready`` only while its tracking queue for the tile is
+full.
 A tile holds one ``READ`` answer; a read that arrives while it waits is not
 answered.
 
@@ -624,7 +662,8 @@ Tile registers
      - R
      - passes that met a stale word
 
-Counters wrap at 2^32, except the drop counters, which saturate.
+Counters wrap at 2^32, except ``SEARCH_DROPS``, which saturates at
+``0xFFFFFFFF``.
 
 Channel context
 ~~~~~~~~~~~~~~~
@@ -666,7 +705,9 @@ the context SRAM.
    * - 6
      - ``[7:0]``, ``[15:8]``, ``[16]``, ``[17]``
      - millisecond and bin of the window's next pass, window done, window
-       stale; a window starts from millisecond 0 and bin 0
+       stale; a window starts from millisecond 0 and bin 0, and after its
+       last pass word 6 holds millisecond ``N`` (0 when ``N`` is 256) and
+       bin 0, with done set
      - ``SEARCH``, pass write-back
    * - 7
      - ``[31:0]``, ``[53:32]``
@@ -685,8 +726,10 @@ Search commands
 A ``SEARCH`` command writes words 0, 1, 2, 3, 5, 6 and 7 of its channel
 (word 6 to 0, carrier phase 0, mode 1, the assignment number kept) unless
 that channel's window is the one running, in which case it is dropped whole and counted in
-``SEARCH_DROPS``. A channel that was tracking stops tracking. Windows of
-several channels wait in channel order behind the running one.
+``SEARCH_DROPS``. Word 1 takes aid word 3, the carrier frequency of the
+window centre and the code frequency. A channel that was tracking stops
+tracking. Windows of several channels wait in channel order behind the
+running one.
 
 Where requests meet
 -------------------
@@ -718,6 +761,9 @@ Where requests meet
      - Dropped at the tile and counted in ``SEARCH_DROPS``.
    * - Aid record for a tracking channel, or one waiting to search
      - Applied: the channel searches with the new window.
+   * - Host sets a searching channel idle during the window's last pass
+     - The pass's write-back is cancelled, and the window's result is still
+       sent.
    * - ``LOOP`` for a channel that has switched to search or idle, or has
        another assignment number
      - Consumed without effect.
