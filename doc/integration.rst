@@ -532,9 +532,9 @@ Port budgets
 ------------
 
 Every input of the block goes to a flop on its own clock and every output
-comes from one, except at the measurement port. There ``meas_ready`` reaches
-only the flops of the port's two entries, and ``meas_valid`` and
-``meas_data`` are selected from them. The block takes the share below of
+comes from one. The exception is ``meas_ready``, which goes to the enables
+of the measurement port's output register and skid entry. The block takes
+the share below of
 each path across its pins, counted from the mean clock arrival at its
 registers. Hold is left to each side: the minimum delay is 0 on every port,
 which gives the block no credit for the chip's clock-to-output time, and the

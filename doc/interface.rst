@@ -64,7 +64,8 @@ Top ports
      - scan chains (table below)
 
 Every top input goes to a flop on its own clock, and every top output comes
-from one, except at the measurement port (*Measurements* below).
+from one. The one exception is ``meas_ready``, which goes to the enables of
+the measurement port's two entries (*Measurements* below).
 
 A reset may be asserted for any time, even between two edges of its clock,
 and still resets its whole domain, because the port clears its reset
@@ -215,9 +216,10 @@ stream may pause (``meas_valid`` 0) inside a record.
 The port is ordinary valid/ready. Once ``meas_valid`` is 1 it stays 1, with
 ``meas_data`` constant, until a cycle in which ``meas_ready`` is 1, and the
 word is transferred in that cycle. The receiver may raise ``meas_ready`` in
-answer to ``meas_valid``. Two entries at the port hold the words shown.
-``meas_valid`` and ``meas_data`` are selected from them, and ``meas_ready``
-reaches only their flops, within the port budget of 555 ps.
+answer to ``meas_valid``. The port has two entries: the output register
+that drives ``meas_valid`` and ``meas_data``, and a skid entry that takes the
+next word while the output register is held. ``meas_ready`` reaches only
+their enables, within the port budget of 555 ps.
 With ``meas_ready`` held at 1 the port gives one word per ``clk_core`` cycle.
 ``meas_valid`` is 0 while the core is in reset and for at least the first
 four cycles after it.

@@ -431,10 +431,13 @@ Clocks and resets
 
 The three clocks are asynchronous to each other. Each reset port asserts its
 own domain at once and is released through a two-flop synchronizer
-(``rst_sync``) in that domain. Every other control flop has a synchronous
-reset, and datapath registers that are always loaded before use have none. A
-reset port clears flops of its own domain only, which ``make reset-domains``
-checks on the flattened RTL.
+(``rst_sync``) in that domain. The port also acts at once on the flops of
+the reset handshake below and clears the crossing synchronizers of its
+domain, except those that take the other half's reset request, which have
+no reset. Every other control flop has a synchronous reset, and datapath
+registers that are always loaded before use have none. A reset port clears
+flops of its own domain only, which ``make reset-domains`` checks on the
+flattened RTL.
 
 The crossings are the sample FIFO (``clk_smp`` to ``clk_core``) and the ring
 handshake (``clk_ring`` to ``clk_core`` and back). Each crossing has a half in

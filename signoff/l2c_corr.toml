@@ -106,7 +106,7 @@ reason = "reset request and acknowledge levels of the four-phase reset handshake
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_ring_n", "rst_smp_n"]
-reason = "each reset port asserts its own domain at once and is released through a two-flop bridge there. It also clears the synchronizers and sets the handshake request flops of its own domain, and reaches no flop of another domain"
+reason = "each reset port asserts its own domain at once and is released through a two-flop bridge there. It also clears the synchronizers of its own domain other than those of the reset requests, sets its handshake request flops and clears its acknowledge flops, and reaches no flop of another domain"
 
 [[crossing]]
 scheme = "qualified"
