@@ -86,7 +86,16 @@ proc driver_distance {buffer_name} {
     set units [expr {double([$odb_block getDbUnitsPerMicron])}]
     set buffer [$odb_block findInst $buffer_name]
     lassign [[$buffer findITerm A] getAvgXY] found x1 y1
-    lassign [[[[$buffer findITerm A] getNet] getFirstOutput] getAvgXY] found x2 y2
+    set net [[$buffer findITerm A] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        lassign [$driver getAvgXY] found x2 y2
+    } else {
+        # driven straight from a port
+        set box [[lindex [$net getBTerms] 0] getBBox]
+        set x2 [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y2 [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
     set middle_x [expr {($x1 + $x2) / 2}]
     set middle_y [expr {($y1 + $y2) / 2}]
     set place {}
