@@ -112,7 +112,7 @@ module ring_if (
     end else if (first) begin
       packet_write <= take_write;
       packet_read <= take_read;
-      packet_answer <= read_packet && !read_busy;
+      packet_answer <= take_read;
     end
   end
 
@@ -154,7 +154,7 @@ module ring_if (
       out_byte[7:4] = take_write ? OP_TAKEN : OP_REFUSED;
     end
     if (read_packet) begin
-      out_byte[7:4] = read_busy ? OP_BUSY : OP_DATA;
+      out_byte[7:4] = take_read ? OP_DATA : OP_BUSY;
     end
     if (packet_answer && data_byte) begin
       out_byte = answer_byte;
