@@ -325,23 +325,23 @@ passes unchanged. A packet for node 1 passes with its operation replaced:
    * - 2 read
      - 11 data, or 12 busy
      - the data bytes are replaced by the result of the previous read
-       (11), or are passed unchanged while that read has not finished (12).
-       A read answered 11 is taken, unless a write taken before it is still
-       waiting to be handed to the core, and one answered 12 is not
+       (11), or are passed unchanged while that read has not finished or a
+       write taken before it still waits to be handed to the core (12).
+       A read answered 11 is taken, and one answered 12 is not
    * - other
      - unchanged
      - 
 
-So a read is answered by the next read packet that reaches the node. The
-answer carries a single value, taken with its code as byte 0 passes. It is
-the previous read's result, or 0 if the ring side sees the core in reset
+So a read is answered by the next read that is taken. The answer carries a
+single value, taken with its code as byte 0 passes. It is the previous
+read's result, or 0 if the ring side sees the core in reset
 then, and a core reset while the data bytes pass does not change it.
 While the core is in reset, from the second ``clk_ring`` edge after
 ``rst_core_n`` falls until the reset handshake with the core has ended,
 writes are refused, and a read that is taken finishes at once with data 0, as
 does a read lost to a core reset. After any reset the previous result is 0.
-A read that arrives while a write is running waits behind it. The core side
-serves one access at a time, in the order taken.
+A read that is taken while a write is running at the core waits behind it.
+The core side serves one access at a time, in the order taken.
 
 An access is handed to the core on the fourth ``clk_ring`` edge after the
 edge on which its last byte entered. It is pending from the first edge,
