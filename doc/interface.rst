@@ -334,14 +334,20 @@ passes unchanged. A packet for node 1 passes with its operation replaced:
 
 So a read is answered by the next read that is taken. The answer carries a
 single value, taken with its code as byte 0 passes. It is the previous
-read's result, or 0 if the ring side sees the core in reset
-then, and a core reset while the data bytes pass does not change it.
+read's result, or 0 if the ring side sees the core in reset then, and a core
+reset while the data bytes pass does not change it. A read that is taken
+while a write is running at the core waits behind it. The core side serves
+one access at a time, in the order taken.
+
 While the core is in reset, from the second ``clk_ring`` edge after
 ``rst_core_n`` falls until the reset handshake with the core has ended,
 writes are refused, and a read that is taken finishes at once with data 0, as
 does a read lost to a core reset. After any reset the previous result is 0.
-A read that is taken while a write is running at the core waits behind it.
-The core side serves one access at a time, in the order taken.
+An access whose byte 0 passes within two ``clk_ring`` edges after
+``rst_core_n`` falls is taken or refused as the ring side sees the core at
+that edge. A taken access is applied after the reset if the ring side sees
+the core leave reset before the packet's last byte has passed, and is lost
+with the reset otherwise, so the outcome depends on the length of the reset.
 
 An access is handed to the core on the fourth ``clk_ring`` edge after the
 edge on which its last byte entered. It is pending from the first edge,
@@ -352,11 +358,14 @@ write has finished. While ``rst_ring_n`` is asserted
 ``ring_out_valid`` is 0 and input bytes are dropped. A ring reset alone drops
 the packet in flight, an access not yet handed to the core, even a write
 answered 9, and a pending read result. An access already handed to the core
-finishes there. After a ring reset, packets for node 1 are answered as in a
-core reset until the ring side has seen the core's acknowledge. It comes on
-the third ``clk_core`` edge after the assertion, or on the first edge after
-the release of ``rst_core_n`` if that is later, and takes two ``clk_ring``
-edges to cross.
+finishes there, unless the ring reset is asserted less than about two
+``clk_core`` cycles after the hand-over edge. The core can then see the
+access and the reset request on the same edge, and it ignores the access.
+After a ring reset, packets for node 1 are answered as in a core reset until
+the ring side has seen the core's acknowledge. It comes on the third
+``clk_core`` edge after the assertion, or on the first edge after the
+release of ``rst_core_n`` if that is later, and takes two ``clk_ring`` edges
+to cross.
 
 Top registers
 -------------
