@@ -130,8 +130,8 @@ count is the number of samples that have entered the buffer writer. The word
 count (``rpl_wptr`` at the tiles) is the number of words written to the
 buffer. A word is written once its 64 samples are in.
 
-While ``rst_smp_n`` or ``rst_core_n`` is asserted, and until the reset
-handshake of the sample FIFO has ended, strobed samples are dropped. After a
+While ``rst_smp_n`` or ``rst_core_n`` is asserted, and until the sample
+half of the FIFO has left reset, strobed samples are dropped. After a
 sample reset, samples are taken again from the third ``clk_smp`` edge after
 both the release and the core's acknowledge. While a core reset's handshake
 is still in progress, they are taken no earlier than the third ``clk_smp``
@@ -140,11 +140,13 @@ edge after the core's half of the FIFO drops its request.
 Samples are also dropped, eight at a time, when an entry is complete while
 the crossing FIFO is full. ``SMP_OVERFLOW`` counts every such lost entry. At
 the clock periods of the specification the FIFO never fills; it fills only
-while ``clk_core`` is stopped or much slower than ``clk_smp``. A lost entry
-reaches ``SMP_OVERFLOW`` within four ``clk_core`` edges, or once ``clk_core``
-runs again. ``SMP_OVERFLOW`` follows the count only while the core's half of
-the FIFO runs and does not see the sample half's reset request. Entries lost
-before a sample reset are still counted after it, and a core reset clears
+while ``clk_core`` is stopped or much slower than ``clk_smp``. Outside a
+sample reset's handshake, a lost entry reaches ``SMP_OVERFLOW`` within four
+``clk_core`` edges, or once ``clk_core`` runs again. ``SMP_OVERFLOW``
+follows the count only while the core's half of the FIFO runs and does not
+see the sample half's reset request, so an entry lost just before a sample
+reset reaches it once that reset's handshake has ended. Entries lost before
+a sample reset are still counted after it, and a core reset clears
 the count, whatever the order and overlap of the resets, power-up included.
 Samples dropped during a reset are not counted.
 
