@@ -64,24 +64,31 @@ Top ports
      - scan chains (table below)
 
 Every top input goes to a flop on its own clock, and every top output comes
-from one. The one exception is ``meas_ready``, which goes to the enables of
-the measurement port's two entries (*Measurements* below).
+from one. The one exception is ``meas_ready``, which passes a gate or two
+before it reaches flops of the measurement port (*Measurements* below).
 
 A reset may be asserted for any time, even between two edges of its clock,
 and still resets its whole domain, because the port clears its reset
 synchronizer, raises the handshake requests of its domain's halves and holds
-their acknowledges at 0 at once. While a domain's reset is asserted its outputs are
-0 from the first clock edge after the assertion, so a word offered at that
-edge is dropped and no transfer is accepted afterwards until the reset has
-been released through the synchronizer. A reset port clears its own domain
-only. The other side of the sample FIFO and of the register ring learns of
-the reset through a synchronizer on its own clock, and each side of these
-crossings leaves reset only after the other side has acknowledged. A side
-therefore stays in reset while the other side's reset port is asserted or its
+their acknowledges at 0 at once. While a domain's reset is asserted its
+outputs are 0 from the first clock edge after the assertion, and no transfer
+is accepted afterwards until the reset has been released through the
+synchronizer. A word offered to the block at that first edge is lost, even
+where a ready output is still 1 there and the sender counts it as
+transferred. A reset port clears its own domain only. The other side of the
+sample FIFO and of the register ring learns of the reset through a
+synchronizer on its own clock, and each side of these crossings leaves reset
+only after the other side has acknowledged. A side therefore stays in reset while the other side's reset port is asserted or its
 clock is stopped. A reset port must stay released for at least
 eight periods of the slowest clock of its crossings (``clk_smp`` for
 ``rst_core_n``) before it is asserted again. A valid/ready pair transfers a
 word in each cycle in which both are 1 at the clock edge.
+
+A core reset cuts the record that is passing on ``aid_`` or ``meas_``. After
+the reset the block takes the next aid word as word 0 of a record, and the
+next measurement word is a header, so the aid producer and the measurement
+receiver restart their framing at every core reset. A record is whole only
+if the core was not reset while it passed.
 
 A clock edge in the same instant as a change of a reset port, or as an edge
 of another clock that changes a signal crossing into this clock's domain,
@@ -221,10 +228,10 @@ word is transferred in that cycle. The receiver may raise ``meas_ready`` in
 answer to ``meas_valid``. The port has two entries: the output register
 that drives ``meas_valid`` and ``meas_data``, and a skid entry that takes the
 next word while the output register is held. ``meas_ready`` reaches only
-their enables, within the port budget of 555 ps.
-With ``meas_ready`` held at 1 the port gives one word per ``clk_core`` cycle.
-``meas_valid`` is 0 while the core is in reset and for at least the first
-four cycles after it.
+flops of these two entries and a flop that marks each transfer, within the
+port budget of 555 ps. With ``meas_ready`` held at 1 the port gives one word
+per ``clk_core`` cycle. ``meas_valid`` is 0 while the core is in reset and
+for at least the first four cycles after it.
 
 .. list-table:: Header word
    :header-rows: 1
@@ -239,7 +246,8 @@ four cycles after it.
      - reset epoch (``STATUS[7:0]``) in force when the record enters the
        measurement FIFO
    * - ``[45:30]``
-     - records dropped since the last record that went out, saturating at 65,535
+     - records dropped since the previous record was written into the
+       measurement FIFO, saturating at 65,535
    * - ``[29]``
      - stale: a word of the pass or window was answered stale
    * - ``[19:16]``
@@ -286,11 +294,18 @@ four cycles after it.
 A tracking measurement goes out after each loop update that is not
 discarded (*Channel assignment* below), and a search result after each search
 window. The measurement FIFO holds 16 words in all, the port's two entries
-included. A record that
-does not fit in the free space when it is offered is dropped whole and
-counted; tracking updates are applied to the tile all the same. The count
-goes out in the header of the next record that is written, and then starts
-again from 0. ``MEAS_DROPS`` keeps the total.
+included. A record that does not fit in the free space when it is offered is
+dropped whole and counted; tracking updates are applied to the tile all the
+same. A transferred word frees its place one cycle late, so a record offered
+in the cycle after the transfer is still judged without that place.
+
+The FIFO judges one record at a time, and the others wait while it is
+written. When the loop engine and the tiles offer records in the same cycle,
+the tracking measurement goes first and the search results follow from the
+lowest tile up. After a drop the next record is judged in the following
+cycle. The header of each record written into the FIFO counts the records
+dropped since the previous record was written into it. ``MEAS_DROPS`` keeps
+the total.
 
 Register ring
 -------------
