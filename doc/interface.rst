@@ -407,7 +407,7 @@ The register bus has 16-bit addresses and 32-bit data.
    * - ``0x0003``
      - ``STATUS``
      - R
-     - ``[7:0]`` reset epoch
+     - ``[7:0]`` reset epoch, which wraps from 255 to 0
    * - ``0x0004``
      - ``SAMPLE_COUNT``
      - R
