@@ -455,9 +455,12 @@ four-phase handshake, with an ``rst_handshake`` at each end:
 3. On the edge on which it sees the request, the third edge of its clock
    after the request rises, the other half clears its published pointer or
    level and raises its acknowledge. The sample half also clears its count
-   of lost entries then. If the other half's own reset port is still
-   asserted at that edge, the acknowledge rises on the first edge after that
-   port's release.
+   of lost entries then. The acknowledge is a level. On every edge at which
+   the half's own reset port is released it takes the request as the
+   synchronizer shows it, and while that port is asserted it is held at 0.
+   A half whose own reset comes before or during its acknowledge therefore
+   raises it on the first edge after the release, if it still sees the
+   request then.
 4. The resetting half takes the acknowledge through its own synchronizer. It
    leaves reset once its ``rst_sync`` has released and the acknowledge is
    seen, and drops the request two cycles later. A half on ``clk_core``
