@@ -78,11 +78,13 @@ where a ready output is still 1 there and the sender counts it as
 transferred. A reset port clears its own domain only. The other side of the
 sample FIFO and of the register ring learns of the reset through a
 synchronizer on its own clock, and each side of these crossings leaves reset
-only after the other side has acknowledged. A side therefore stays in reset while the other side's reset port is asserted or its
-clock is stopped. A reset port must stay released for at least
-eight periods of the slowest clock of its crossings (``clk_smp`` for
-``rst_core_n``) before it is asserted again. A valid/ready pair transfers a
-word in each cycle in which both are 1 at the clock edge.
+only after the other side has acknowledged. A side therefore stays in reset
+while the other side's reset port is asserted or its clock is stopped. After
+a reset port is released, both clocks of each of its crossings must run for
+at least eight periods of the slower one before either clock stops or the
+port is asserted again, so ``rst_core_n`` stays released for at least eight
+periods of ``clk_smp``. A valid/ready pair transfers a word in each cycle in
+which both are 1 at the clock edge.
 
 A core reset cuts the record that is passing on ``aid_`` or ``meas_``. After
 the reset the block takes the next aid word as word 0 of a record, and the

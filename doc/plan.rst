@@ -483,10 +483,14 @@ could reach the other half before the request does, and a pointer that jumps
 to 0 under a synchronizer is not a Gray step, so the read half could take
 entries that were never written.
 
-A reset port must stay released for at least eight periods of the slowest
-clock of its crossings before it is asserted again, so that the previous
-handshake has ended. After a shorter gap a half can restart on the previous
-acknowledge.
+A handshake has ended only when both halves have seen every step. After a
+reset port is released, both clocks of each of its crossings must therefore
+run for at least eight periods of the slower one before either clock stops
+or the port is asserted again, so ``rst_core_n`` stays released for at least
+eight periods of ``clk_smp``. If a half's clock stops before its
+synchronizer has passed the fall of the other half's request, that half
+keeps its acknowledge, and a later reset of the other half can restart on it
+without this half seeing the new request.
 
 A reset of one domain alone does this at the ports:
 
