@@ -476,6 +476,11 @@ or ``rst_smp_n`` is asserted, no register accesses while ``clk_ring`` is
 stopped or ``rst_ring_n`` is asserted, and the core is itself in reset while
 ``rst_core_n`` is asserted.
 
+All three reset ports must be asserted at power-up. A half whose clock has
+not yet run then holds the other half in reset until that clock runs,
+because its port has cleared its acknowledge and the acknowledge cannot rise
+without the clock.
+
 A published Gray pointer, or the request or acknowledge of a ring access,
 keeps its value through its own domain's reset until the other half has
 acknowledged, and only then returns to its reset value. A clear at once
@@ -534,9 +539,9 @@ acknowledge, and otherwise they may start one edge late.
 
 The reset epoch (``STATUS[7:0]``) counts the sample-domain resets seen since
 the core reset, so a host can tell that the sample count has lost real time.
-A sample reset still in force when the core's reset has been released
-through its synchronizer belongs to the core reset and is not counted. The
-epoch is in every measurement header.
+A sample reset whose request the core's half of the FIFO still sees when
+the core's reset synchronizer releases belongs to the core reset and is not
+counted. The epoch is in every measurement header.
 
 Modes
 -----
