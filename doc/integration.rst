@@ -382,9 +382,14 @@ leaves reset only once the other half has acknowledged.
   ``rst_smp_n`` asserted there are no samples, without ``clk_ring`` or with
   ``rst_ring_n`` asserted no register accesses, and with ``rst_core_n``
   asserted the core is in reset itself.
-- A reset port must stay released for at least eight periods of the slowest
-  clock of its crossings before it is asserted again (``clk_smp`` for
-  ``rst_core_n``).
+- All three reset ports must be asserted at power-up. A half whose clock has
+  not yet run then holds the other half in reset until that clock runs.
+- After a reset port is released, both clocks of each of its crossings must
+  run for at least eight periods of the slower one before either clock
+  stops or the port is asserted again, so ``rst_core_n`` stays released for
+  at least eight periods of ``clk_smp``. Only then have both halves seen
+  every step of the handshake. A half whose clock stops earlier can keep its
+  acknowledge, and a later reset of the other half would restart on it.
 - In ``func`` the path from each reset port to its flops is bounded to 1 ns
   and has no hold check. In ``shift`` the tester holds every reset port at
   1.
