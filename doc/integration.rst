@@ -537,11 +537,11 @@ Port budgets
 ------------
 
 Every input of the block goes to a flop on its own clock and every output
-comes from one. The exception is ``meas_ready``, which goes to the enables
-of the measurement port's output register and skid entry. The block takes
-the share below of
-each path across its pins, counted from the mean clock arrival at its
-registers. Hold is left to each side: the minimum delay is 0 on every port,
+comes from one. The exception is ``meas_ready``, which passes a few gates
+before it reaches the flops of the measurement port's output register and
+skid entry and a flop that marks each transfer. The block takes the share
+below of each path across its pins, counted from the mean clock arrival at
+its registers. Hold is left to each side: the minimum delay is 0 on every port,
 which gives the block no credit for the chip's clock-to-output time, and the
 chip's own hold is timed against the block's timing views. Each input is
 taken as driven by a ``BUFx4_ASAP7_75t_R`` and each output as loaded with

@@ -64,7 +64,7 @@ Top ports
      - scan chains (table below)
 
 Every top input goes to a flop on its own clock, and every top output comes
-from one. The one exception is ``meas_ready``, which passes a gate or two
+from one. The one exception is ``meas_ready``, which passes a few gates
 before it reaches flops of the measurement port (*Measurements* below).
 
 A reset may be asserted for any time, even between two edges of its clock,
