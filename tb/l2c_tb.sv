@@ -717,50 +717,49 @@ module l2c_tb;
   endfunction
 
   // MEASUREMENT MONITOR
-  int        meas_policy = 1;   // 0 always ready, 1 random, 2 held low, 3 stalls of random length
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_LOW = 2;
+  localparam int READY_STALLS = 3;        // low and high for random lengths
+
+  int        meas_policy = READY_RANDOM;
   bit [63:0] meas_words [5];
   int        meas_index = 0;
   int        meas_length = 0;
   int        meas_stall_left = 0;
   bit        meas_stall_low = 1'b0;
 
-  // A word is offered for one cycle. The cycle after it has valid 0, and a word that was not
-  // taken is offered again in the cycle after that.
-  bit        meas_offered = 1'b0;
-  bit        meas_refused = 1'b0;
-  bit        meas_repeat_due = 1'b0;
-  bit [63:0] meas_refused_word = '0;
-  int        meas_refusals = 0;
-  longint    meas_header_offered = 0;   // first offer of the header being received
+  // A word that is not taken stays offered, with the same data, until a cycle with meas_ready 1.
+  bit        meas_waiting = 1'b0;
+  bit [63:0] meas_waiting_word = '0;
+  int        meas_refusals = 0;           // words that waited at least one cycle
+  longint    meas_header_offered = 0;     // first offer of the header being received
+  int        meas_burst = 0;              // words taken in consecutive cycles up to this one
+  int        meas_burst_longest = 0;
 
   always @(posedge clk_core) begin
     bit [3:0] kind;
+    bit taken;
+    taken = (meas_valid === 1'b1 && meas_ready === 1'b1);
     if (judging && rst_core_n && core_since_release > 3) begin
-      if (meas_offered && meas_valid !== 1'b0) begin
-        fail("meas_valid is 1 in the cycle after a word was offered");
+      if (meas_waiting && (meas_valid !== 1'b1 || meas_data !== meas_waiting_word)) begin
+        fail($sformatf("word 0x%016h not taken, then meas_valid %b with 0x%016h in the next cycle",
+                       meas_waiting_word, meas_valid, meas_data));
       end
-      if (meas_repeat_due && (meas_valid !== 1'b1 || meas_data !== meas_refused_word)) begin
-        fail($sformatf("word 0x%016h not taken, then meas_valid %b with 0x%016h two cycles later",
-                       meas_refused_word, meas_valid, meas_data));
-      end
-      if (meas_valid === 1'b1 && meas_index == 0 && !meas_repeat_due) meas_header_offered = cycle;
-      meas_repeat_due = meas_refused;
-      meas_refused = (meas_valid === 1'b1 && meas_ready !== 1'b1);
-      meas_offered = (meas_valid === 1'b1);
-      if (meas_refused) begin
-        meas_refused_word = meas_data;
-        meas_refusals++;
-      end
+      if (meas_valid === 1'b1 && meas_index == 0 && !meas_waiting) meas_header_offered = cycle;
+      if (meas_valid === 1'b1 && !taken && !meas_waiting) meas_refusals++;
+      meas_waiting = (meas_valid === 1'b1 && !taken);
+      meas_waiting_word = meas_data;
     end else begin
-      meas_offered = 1'b0;
-      meas_refused = 1'b0;
-      meas_repeat_due = 1'b0;
+      meas_waiting = 1'b0;
     end
+    meas_burst = taken ? meas_burst + 1 : 0;
+    if (meas_burst > meas_burst_longest) meas_burst_longest = meas_burst;
 
     if (judging) begin
       if (!rst_core_n || core_since_assert == 0) begin
         meas_index = 0;
-      end else if (meas_valid === 1'b1 && meas_ready === 1'b1) begin
+      end else if (taken) begin
         if (meas_index == 0) begin
           kind = meas_data[63:60];
           meas_length = (kind == MEAS_TRACK) ? 5 : (kind == MEAS_SEARCH) ? 4 : 0;
@@ -795,9 +794,9 @@ module l2c_tb;
 
   always @(negedge clk_core) begin
     case (meas_policy)
-      0: meas_ready = 1'b1;
-      1: meas_ready = (handshake_random() % 10) < 7;
-      3: begin
+      READY_ALWAYS: meas_ready = 1'b1;
+      READY_RANDOM: meas_ready = (handshake_random() % 10) < 7;
+      READY_STALLS: begin
         if (meas_stall_left == 0) begin
           meas_stall_low = !meas_stall_low;
           meas_stall_left = meas_stall_low ? 1 + handshake_random() % 24 : 1 + handshake_random() % 6;
@@ -1720,7 +1719,7 @@ module l2c_tb;
     logged = track_log_offered.size();
     group_start(word, order);
     ring_keep = 1'b1;
-    meas_policy = 0;
+    meas_policy = READY_ALWAYS;
     while (header_seen[channel[2]] == heads[2]) begin
       @(posedge clk_core);
     end
@@ -1763,7 +1762,7 @@ module l2c_tb;
     track_loop[cancelled] = host;
     track_cancel_word[cancelled] = word;
     ring_write(state_address(cancelled, 0) + 16'd1, {host.prev_q, host.prev_i});
-    meas_policy = 1;
+    meas_policy = READY_RANDOM;
     $display("track: loop state of channel %0d written %0d cycles after the header of channel 36", cancelled,
              cycle - previous);
 
@@ -2509,7 +2508,7 @@ module l2c_tb;
     // Tile 1 starts a window that ends inside the stall, after tracking records have filled the
     // FIFO, so its result must be dropped whole
     drops_allowed = 1'b1;
-    meas_policy = 2;
+    meas_policy = READY_LOW;
     tile_run(1, 1'b1);
     core_wait(11000);
 
@@ -2531,7 +2530,22 @@ module l2c_tb;
     end else begin
       fail("search result of channel 12 went out while the FIFO was held full");
     end
-    meas_policy = 1;
+
+    // With tile 0 stopped the FIFO holds only what the stall left, 12 to 16 words, and they must
+    // leave one a cycle once meas_ready is held at 1
+    tile_run(0, 1'b0);
+    core_wait(1100);
+    meas_burst_longest = 0;
+    meas_policy = READY_ALWAYS;
+    core_wait(100);
+    $display("meas_stall: %0d stored words taken in consecutive cycles", meas_burst_longest);
+    if (meas_burst_longest < 12 || meas_burst_longest > 16) begin
+      fail($sformatf("%0d stored words taken in consecutive cycles with meas_ready held at 1, expected 12 to 16",
+                     meas_burst_longest));
+    end
+    tile_run(0, 1'b1);
+
+    meas_policy = READY_RANDOM;
 
     waited = 0;
     while ((track_ctx[0].word + 64 <= last_word || track_ctx[1].word + 64 <= last_word) && waited < 40000) begin
@@ -2945,7 +2959,7 @@ module l2c_tb;
 
     // meas_ready low for 1 to 24 cycles at a time and high for 1 to 6, while every record is
     // checked whole against the model
-    meas_policy = 3;
+    meas_policy = READY_STALLS;
     for (int k = 0; k < 3; k++) begin
       start[k] = random_code(100 * k, 1000 * k);
       add_emitter(k, k + 1, start[k], hz(-1000.0 + 900.0 * k), random32(), 0.3);
