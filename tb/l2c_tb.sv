@@ -721,13 +721,23 @@ module l2c_tb;
   localparam int READY_RANDOM = 1;
   localparam int READY_LOW = 2;
   localparam int READY_STALLS = 3;        // low and high for random lengths
+  localparam int READY_AFTER_VALID = 4;   // meas_valid of the cycle before
+  localparam int READY_EVEN = 5;          // on even cycles only
+  localparam int READY_ODD = 6;
+  localparam int READY_POLICIES = 7;
 
   int        meas_policy = READY_RANDOM;
+  int        meas_plan [$];               // policies that follow the present one
+  int        meas_plan_records = 0;       // records taken under each policy of the plan
+  int        meas_policy_records = 0;
+  int        meas_records [READY_POLICIES] = '{default: 0};
+  int        meas_record_policy = 0;      // policy in force when the header was taken
   bit [63:0] meas_words [5];
   int        meas_index = 0;
   int        meas_length = 0;
   int        meas_stall_left = 0;
   bit        meas_stall_low = 1'b0;
+  bit        meas_valid_before = 1'b0;
 
   // A word that is not taken stays offered, with the same data, until a cycle with meas_ready 1.
   bit        meas_waiting = 1'b0;
@@ -767,6 +777,7 @@ module l2c_tb;
             fail($sformatf("measurement header of type %0d", kind));
           end
           if (meas_data[59:54] < CHANNELS) header_seen[meas_data[59:54]]++;
+          meas_record_policy = meas_policy;
         end
         if (meas_length != 0) begin
           meas_words[meas_index] = meas_data;
@@ -774,6 +785,7 @@ module l2c_tb;
           if (meas_index == meas_length) begin
             handle_record();
             meas_index = 0;
+            meas_record_done();
           end
         end
       end
@@ -792,6 +804,36 @@ module l2c_tb;
     core_since_release = rst_core_n ? saturate(core_since_release) : 0;
   end
 
+  // The plan moves on between records, so that every word of a record is taken under one policy.
+  function automatic void meas_record_done();
+    if (meas_record_policy != meas_policy) return;
+    meas_records[meas_policy]++;
+    meas_policy_records++;
+    if (meas_plan.size() > 0 && meas_policy_records >= meas_plan_records) begin
+      meas_policy = meas_plan.pop_front();
+      meas_policy_records = 0;
+    end
+  endfunction
+
+  function automatic string consumer_name(int policy);
+    case (policy)
+      READY_ALWAYS: return "with meas_ready held at 1";
+      READY_RANDOM: return "with meas_ready at random";
+      READY_LOW: return "with meas_ready held at 0";
+      READY_STALLS: return "with stalls";
+      READY_AFTER_VALID: return "with meas_ready one cycle after meas_valid";
+      READY_EVEN: return "with meas_ready on even cycles";
+      default: return "with meas_ready on odd cycles";
+    endcase
+  endfunction
+
+  function automatic void meas_plan_start(int policies [$], int records);
+    meas_policy = policies.pop_front();
+    meas_plan = policies;
+    meas_plan_records = records;
+    meas_policy_records = 0;
+  endfunction
+
   always @(negedge clk_core) begin
     case (meas_policy)
       READY_ALWAYS: meas_ready = 1'b1;
@@ -804,8 +846,12 @@ module l2c_tb;
         meas_stall_left--;
         meas_ready = !meas_stall_low;
       end
+      READY_AFTER_VALID: meas_ready = meas_valid_before;
+      READY_EVEN: meas_ready = (cycle % 2 == 0);
+      READY_ODD: meas_ready = (cycle % 2 == 1);
       default: meas_ready = 1'b0;
     endcase
+    meas_valid_before = (meas_valid === 1'b1);
   end
 
   function automatic void handle_record();
@@ -2545,7 +2591,26 @@ module l2c_tb;
     end
     tile_run(0, 1'b1);
 
-    meas_policy = READY_RANDOM;
+    // One more pass of each channel, so that each consumer below takes two records
+    last_word += 64;
+    feed_start(64 * last_word);
+    meas_plan_start('{READY_AFTER_VALID, READY_EVEN, READY_ODD, READY_RANDOM}, 2);
+    waited = 0;
+    while (meas_policy != READY_RANDOM && waited < 12000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (meas_policy != READY_RANDOM) begin
+      fail($sformatf("consumer %s took %0d records in 12000 cycles, expected 2", consumer_name(meas_policy),
+                     meas_policy_records));
+      meas_plan.delete();
+      meas_policy = READY_RANDOM;
+    end
+    foreach (meas_records[policy]) begin
+      if (policy >= READY_AFTER_VALID) begin
+        $display("meas_stall: %0d records taken whole by the consumer %s", meas_records[policy], consumer_name(policy));
+      end
+    end
 
     waited = 0;
     while ((track_ctx[0].word + 64 <= last_word || track_ctx[1].word + 64 <= last_word) && waited < 40000) begin
