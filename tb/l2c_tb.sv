@@ -231,6 +231,84 @@ module l2c_tb;
     return (value < 100) ? value + 1 : 100;
   endfunction
 
+  // FIFO RESET HANDSHAKE
+  // Both halves of the sample FIFO as the handshake's rules make them, so that the bench knows
+  // the clk_smp edges that take samples and the edges that let the core half take over the
+  // count of lost entries. A request reaches the other half through two flops that no reset
+  // clears. The acknowledge is held at 0 by its own port and follows the request seen. A half
+  // leaves reset once its synchronizer has released and it has seen the acknowledge, the core
+  // half one cycle later, and drops its request two edges after that.
+  bit [1:0] smp_released = '0;
+  bit [1:0] smp_ack_seen = '0;
+  bit [1:0] smp_sees_core = '0;
+  bit       smp_request_stage = 1'b1;
+  bit       smp_request = 1'b1;
+  bit       smp_ack = 1'b0;
+  bit       smp_run;
+  bit [1:0] core_released = '0;
+  bit [1:0] core_ack_seen = '0;
+  bit [1:0] core_sees_smp = '0;
+  bit       core_settled = 1'b0;
+  bit       core_request_stage = 1'b1;
+  bit       core_request = 1'b1;
+  bit       core_ack = 1'b0;
+  bit       core_ready;
+  bit       core_run;
+  bit       core_reset_unseen = 1'b1;   // strobes are lost until the sample half sees the core's request
+
+  assign smp_run = smp_released[1] && (smp_ack_seen[1] || !smp_request);
+  assign core_ready = core_released[1] && (core_ack_seen[1] || !core_request);
+  assign core_run = core_ready && core_settled;
+
+  always @(posedge clk_smp or negedge rst_smp_n) begin
+    if (!rst_smp_n) begin
+      smp_released <= '0;
+      smp_ack_seen <= '0;
+      smp_request_stage <= 1'b1;
+      smp_request <= 1'b1;
+      smp_ack <= 1'b0;
+    end else begin
+      smp_released <= {smp_released[0], 1'b1};
+      smp_ack_seen <= {smp_ack_seen[0], core_ack};
+      smp_request_stage <= !smp_run;
+      smp_request <= smp_request_stage;
+      smp_ack <= smp_sees_core[1];
+    end
+  end
+
+  always @(posedge clk_smp) begin
+    smp_sees_core <= {smp_sees_core[0], core_request};
+  end
+
+  always @(posedge clk_smp or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      core_reset_unseen <= 1'b1;
+    end else if (smp_sees_core[0]) begin
+      core_reset_unseen <= 1'b0;
+    end
+  end
+
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      core_released <= '0;
+      core_ack_seen <= '0;
+      core_request_stage <= 1'b1;
+      core_request <= 1'b1;
+      core_ack <= 1'b0;
+    end else begin
+      core_released <= {core_released[0], 1'b1};
+      core_ack_seen <= {core_ack_seen[0], smp_ack};
+      core_request_stage <= !core_run;
+      core_request <= core_request_stage;
+      core_ack <= core_sees_smp[1];
+    end
+  end
+
+  always @(posedge clk_core) begin
+    core_sees_smp <= {core_sees_smp[0], smp_request};
+    core_settled <= core_ready;
+  end
+
   // SAMPLE DRIVER
   bit     smp_feed = 1'b0;
   bit     smp_preloaded = 1'b0;   // samples already in the array, from a case file
@@ -238,46 +316,15 @@ module l2c_tb;
   longint smp_limit = 0;
   int     smp_every = 1;
   int     smp_phase = 0;
+  bit     smp_taking;
 
-  // Strobes are made on the falling edge for the rising edge that follows. Samples are taken
-  // from the third rising edge after the sample half of the FIFO has left reset. After a sample
-  // reset that is after both the release and the core's acknowledge, on the third clk_core edge
-  // after the assertion. After a core reset the sample half acknowledges on its third edge,
-  // and the core half drops its request five clk_core edges after both that and the release.
-  int smp_since_release = 100;
-  int smp_ack_edges = 100;        // clk_core edges since rst_smp_n fell
-  int core_ack_edges = 100;       // clk_smp edges since rst_core_n fell
-  int core_request_edges = 100;   // clk_core edges since the core release and the sample half's acknowledge
-
-  // The counts change as flops do, so that a process of the other clock on the same edge reads
-  // them as the design's synchronizers read the other half: as they were before the edge.
-  always @(negedge rst_smp_n or negedge rst_core_n) begin
-    smp_since_release <= 0;
-  end
-
-  always @(negedge rst_smp_n) begin
-    smp_ack_edges <= 0;
-  end
-
-  always @(negedge rst_core_n) begin
-    core_ack_edges <= 0;
-    core_request_edges <= 0;
-  end
-
-  always @(posedge clk_core) begin
-    smp_ack_edges <= saturate(smp_ack_edges);
-    core_request_edges <= (rst_core_n && core_ack_edges >= 3) ? saturate(core_request_edges) : 0;
-  end
-
-  always @(posedge clk_smp) begin
-    core_ack_edges <= saturate(core_ack_edges);
-    smp_since_release <= (rst_smp_n && rst_core_n && smp_ack_edges >= 3 && core_request_edges >= 5)
-                         ? saturate(smp_since_release) : 0;
-  end
+  // Strobes are made on the falling edge for the rising edge that follows, which takes them while
+  // the sample half runs and does not see the core's request.
+  assign smp_taking = smp_run && !smp_sees_core[1] && !core_reset_unseen;
 
   always @(negedge clk_smp) begin
     bit [3:0] value;
-    if (!rst_smp_n || !rst_core_n || smp_since_release < 2) begin
+    if (!smp_taking) begin
       smp_strobe = smp_feed;
       smp_data = 4'(handshake_random());
     end else if (smp_active && smp_phase == 0) begin
