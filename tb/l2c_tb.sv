@@ -2434,9 +2434,19 @@ module l2c_tb;
   // boundary, so the bench knows the exact count.
   int overflow_expected = 0;
 
+  // The ring half learns of a core reset only while clk_ring runs, and a read that it takes
+  // before that handshake has ended returns 0. ID is read until it comes back, so that such a
+  // read cannot pass for a count of 0.
   task automatic check_overflow(string when);
     bit [31:0] lost;
     bit [31:0] count;
+    int tries;
+    tries = 0;
+    do begin
+      ring_read(REG_ID, lost);
+      tries++;
+    end while (lost != (32'h4C32_0000 | COLUMNS) && tries < 4);
+    expect_equal($sformatf("ID %s", when), lost, 32'h4C32_0000 | COLUMNS);
     ring_read(REG_SMP_OVERFLOW, lost);
     expect_equal($sformatf("SMP_OVERFLOW %s", when), lost, overflow_expected);
     ring_read(REG_SAMPLE_COUNT, count);
