@@ -883,20 +883,20 @@ module l2c_tb;
 
   always @(negedge clk_core) begin
     case (meas_policy)
-      READY_ALWAYS: meas_ready = 1'b1;
-      READY_RANDOM: meas_ready = (handshake_random() % 10) < 7;
+      READY_ALWAYS: meas_ready <= 1'b1;
+      READY_RANDOM: meas_ready <= (handshake_random() % 10) < 7;
       READY_STALLS: begin
         if (meas_stall_left == 0) begin
           meas_stall_low = !meas_stall_low;
           meas_stall_left = meas_stall_low ? 1 + handshake_random() % 24 : 1 + handshake_random() % 6;
         end
         meas_stall_left--;
-        meas_ready = !meas_stall_low;
+        meas_ready <= !meas_stall_low;
       end
-      READY_AFTER_VALID: meas_ready = meas_valid_before;
-      READY_EVEN: meas_ready = (cycle % 2 == 0);
-      READY_ODD: meas_ready = (cycle % 2 == 1);
-      default: meas_ready = 1'b0;
+      READY_AFTER_VALID: meas_ready <= meas_valid_before;
+      READY_EVEN: meas_ready <= (cycle % 2 == 0);
+      READY_ODD: meas_ready <= (cycle % 2 == 1);
+      default: meas_ready <= 1'b0;
     endcase
     meas_valid_before = (meas_valid === 1'b1);
   end
