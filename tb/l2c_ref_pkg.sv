@@ -597,9 +597,9 @@ package l2c_ref_pkg;
   // PSEUDO-RANDOM NUMBERS
   // Own generators, so that stimulus does not follow the simulator's seed. Stream 0 makes
   // the signals and code states and stream 1 the handshakes, so that the samples stay the
-  // same whatever the timing of a run.
+  // same whatever the timing of a run. Stream 2 makes the orders of reset releases.
   class stimulus_random;
-    static bit [63:0] state [2] = '{64'h9E37_79B9_7F4A_7C15, 64'hD1B5_4A32_D192_ED03};
+    static bit [63:0] state [3] = '{64'h9E37_79B9_7F4A_7C15, 64'hD1B5_4A32_D192_ED03, 64'h2545_F491_4F6C_DD1D};
 
     static function bit [31:0] next(int stream);
       state[stream] ^= state[stream] << 13;
@@ -615,6 +615,14 @@ package l2c_ref_pkg;
 
   function automatic bit [31:0] handshake_random();
     return stimulus_random::next(1);
+  endfunction
+
+  function automatic bit [31:0] release_random();
+    return stimulus_random::next(2);
+  endfunction
+
+  function automatic void release_seed(int seed);
+    stimulus_random::state[2] ^= {32'(seed), 32'(seed)};
   endfunction
 
   function automatic real uniform();

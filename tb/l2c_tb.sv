@@ -86,6 +86,7 @@ module l2c_tb;
   real fast_smp = 0.5;      // clk_smp period where a run needs samples quickly
   real fill_smp = 0.25;     // clk_smp period of the long fills
   real fast_ring = 1.0;
+  real loss_smp = 0.05;     // clk_smp period of the runs of lost entries
   bit  nominal = 1'b0;      // every clock at its nominal period from reset on
   bit  core_stopped = 1'b0; // clk_core held low from its next falling edge
   longint cycle = 0;
@@ -1261,6 +1262,14 @@ module l2c_tb;
   endtask
 
   // START OF A RUN
+  function automatic real reset_hold();
+    real hold;
+    hold = 40.0 * core_period;
+    if (4.0 * smp_period > hold) hold = 4.0 * smp_period;
+    if (4.0 * ring_period > hold) hold = 4.0 * ring_period;
+    return hold;
+  endfunction
+
   task automatic reset_all();
     real hold;
     bit always_before;
@@ -1271,9 +1280,7 @@ module l2c_tb;
     rst_core_n = 1'b0;
     rst_smp_n = 1'b0;
     rst_ring_n = 1'b0;
-    hold = 40.0 * core_period;
-    if (4.0 * smp_period > hold) hold = 4.0 * smp_period;
-    if (4.0 * ring_period > hold) hold = 4.0 * ring_period;
+    hold = reset_hold();
     #(hold / 2.0);
     judging = 1'b1;
     #(hold / 2.0);
@@ -2548,8 +2555,100 @@ module l2c_tb;
     check_overflow("after a core reset with clk_core stopped");
   endtask
 
+  // RESETS TOGETHER
+  // All three resets are asserted at once, held until every half has seen the others' requests,
+  // and released one after another in one of six orders, 5 to 30 ns apart. The clocks run
+  // until the handshakes have ended.
+  localparam int RELEASE_ORDERS [6][3] = '{'{0, 1, 2}, '{0, 2, 1}, '{1, 0, 2}, '{1, 2, 0}, '{2, 0, 1}, '{2, 1, 0}};
+
+  function automatic string reset_name(int index);
+    case (index)
+      0: return "rst_core_n";
+      1: return "rst_smp_n";
+      default: return "rst_ring_n";
+    endcase
+  endfunction
+
+  function automatic string release_order_name(int order);
+    return $sformatf("%s, %s, %s", reset_name(RELEASE_ORDERS[order][0]), reset_name(RELEASE_ORDERS[order][1]),
+                     reset_name(RELEASE_ORDERS[order][2]));
+  endfunction
+
+  task automatic release_resets(int order);
+    for (int k = 0; k < 3; k++) begin
+      if (k > 0) #(5.0 + real'(release_random() % 25001) / 1000.0);
+      step_off_edges();
+      case (RELEASE_ORDERS[order][k])
+        0: rst_core_n = 1'b1;
+        1: rst_smp_n = 1'b1;
+        default: rst_ring_n = 1'b1;
+      endcase
+    end
+  endtask
+
+  task automatic resets_together(int order);
+    bit always_before;
+    always_before = clocks_always;
+    clocks_always = 1'b1;
+    step_off_edges();
+    rst_core_n = 1'b0;
+    rst_smp_n = 1'b0;
+    rst_ring_n = 1'b0;
+    smp_count = 0;
+    #(reset_hold());
+    model_reset();
+    release_resets(order);
+    repeat (8) @(posedge clk_smp);
+    repeat (8) @(posedge clk_ring);
+    clocks_always = always_before;
+  endtask
+
+  // POWER-UP
+  // The run starts with every reset asserted. The order of the first release follows
+  // +release_seed, and from any state of the flops SMP_OVERFLOW, SAMPLE_COUNT and STATUS then
+  // read 0.
+  task automatic power_up();
+    int seed;
+    int order;
+    bit [31:0] value;
+    seed = 0;
+    void'($value$plusargs("release_seed=%d", seed));
+    release_seed(seed);
+    order = seed % 6;
+    set_clocks(SMP_NOMINAL, RING_NOMINAL);
+    clocks_always = 1'b1;
+    #(reset_hold() / 2.0);
+    judging = 1'b1;
+    #(reset_hold() / 2.0);
+    release_resets(order);
+    $display("power-up: resets released in the order %s", release_order_name(order));
+    repeat (8) @(posedge clk_smp);
+    clocks_always = 1'b0;
+    set_clocks(SMP_NOMINAL, fast_ring);
+    overflow_expected = 0;
+    check_overflow($sformatf("after power-up, released in the order %s", release_order_name(order)));
+    ring_read(REG_STATUS, value);
+    expect_equal("STATUS after power-up", value, 0);
+  endtask
+
+  // Entries lost before the three resets: the core reset clears the count in every order of
+  // release. Release 2.0 kept it where rst_smp_n was released after rst_core_n.
+  task automatic overflow_resets_together();
+    bit [31:0] value;
+    for (int order = 0; order < 6; order++) begin
+      set_clocks(loss_smp, fast_ring);
+      lose_entries(2 + order);
+      set_clocks(SMP_NOMINAL, fast_ring);
+      resets_together(order);
+      overflow_expected = 0;
+      check_overflow($sformatf("after the resets released in the order %s", release_order_name(order)));
+      ring_read(REG_STATUS, value);
+      expect_equal($sformatf("STATUS after the resets released in the order %s", release_order_name(order)), value, 0);
+    end
+  endtask
+
   task automatic test_overflow();
-    set_clocks(0.05, fast_ring);
+    set_clocks(loss_smp, fast_ring);
     start_run();
     signal_clear();
     check_overflow("after reset");
@@ -2566,6 +2665,7 @@ module l2c_tb;
     lose_entries(2);
     overflow_sample_reset(1'b0);
     overflow_core_reset_core_stopped();
+    overflow_resets_together();
     final_checks();
   endtask
 
@@ -3307,13 +3407,22 @@ module l2c_tb;
     final_checks();
   endtask
 
+  // The reset ports fall 1 ps into the run, before any clock edge. The simulator sees no edge in
+  // a change at time 0, and a flop that starts from a random value would keep it until its clock.
+  initial begin
+    rst_core_n = 1'b1;
+    rst_smp_n = 1'b1;
+    rst_ring_n = 1'b1;
+    #0.001;
+    rst_core_n = 1'b0;
+    rst_smp_n = 1'b0;
+    rst_ring_n = 1'b0;
+  end
+
   // MAIN
   initial begin
     int timeout_us;
     real core_ns;
-    rst_core_n = 1'b0;
-    rst_smp_n = 1'b0;
-    rst_ring_n = 1'b0;
     smp_data = '0;
     smp_strobe = 1'b0;
     ring_in_data = '0;
@@ -3361,6 +3470,7 @@ module l2c_tb;
     case (test_name)
       "many_tracks": timeout_us = 300;
       "stale": timeout_us = 150;
+      "resets": timeout_us = 250;
       "workload": timeout_us = 100 + int'($ceil(128.0 * fill_words * fill_smp / 1000.0));
       default: timeout_us = 100;
     endcase
@@ -3381,6 +3491,7 @@ module l2c_tb;
       "acquire": test_acquire();
       "track": test_track();
       "resets": begin
+        power_up();
         test_overflow();
         test_resets();
       end
