@@ -2647,6 +2647,40 @@ module l2c_tb;
     end
   endtask
 
+  // A core reset inside a sample reset, with five entries lost before: the sample half sees the
+  // core's request while in its own reset and clears the count, and the core half waits for its
+  // acknowledge until rst_smp_n is released.
+  task automatic overflow_core_reset_in_sample_reset();
+    bit [31:0] value;
+    set_clocks(loss_smp, fast_ring);
+    lose_entries(5);
+    set_clocks(SMP_NOMINAL, fast_ring);
+    clocks_always = 1'b1;
+    step_off_edges();
+    rst_smp_n = 1'b0;
+    #(3.0 * smp_period);
+    step_off_edges();
+    rst_core_n = 1'b0;
+    smp_count = 0;
+    #(10.0 * smp_period);
+    step_off_edges();
+    rst_core_n = 1'b1;
+    model_reset();
+    #(10.0 * smp_period);
+    step_off_edges();
+    rst_smp_n = 1'b1;
+    repeat (8) @(posedge clk_smp);
+    clocks_always = 1'b0;
+    overflow_expected = 0;
+    check_overflow("after a core reset inside a sample reset");
+    ring_read(REG_STATUS, value);
+    expect_equal("STATUS after a core reset inside a sample reset", value, 0);
+    feed_to(16);
+    smp_feed = 1'b0;
+    #(4.0 * smp_period);
+    check_overflow("after a core reset inside a sample reset and 16 samples");
+  endtask
+
   task automatic test_overflow();
     set_clocks(loss_smp, fast_ring);
     start_run();
@@ -2666,6 +2700,7 @@ module l2c_tb;
     overflow_sample_reset(1'b0);
     overflow_core_reset_core_stopped();
     overflow_resets_together();
+    overflow_core_reset_in_sample_reset();
     final_checks();
   endtask
 
