@@ -2681,6 +2681,56 @@ module l2c_tb;
     check_overflow("after a core reset inside a sample reset and 16 samples");
   endtask
 
+  // With clk_smp stopped, a sample and a ring reset and then a core reset. The core half waits
+  // for clk_smp and leaves reset on its first edges, while the sample half has yet to clear its
+  // count. SMP_OVERFLOW must read 0 then, read just after the first edge, and once samples
+  // flow again.
+  task automatic overflow_resets_smp_stopped();
+    bit [31:0] value;
+    set_clocks(loss_smp, fast_ring);
+    lose_entries(3);
+    set_clocks(SMP_NOMINAL, fast_ring);
+    clocks_always = 1'b0;
+    smp_feed = 1'b0;
+    smp_tail = 0;
+    #(2.0 * smp_period);
+
+    step_off_edges();
+    rst_smp_n = 1'b0;
+    rst_ring_n = 1'b0;
+    #(50.0);
+    step_off_edges();
+    rst_smp_n = 1'b1;
+    rst_ring_n = 1'b1;
+    ring_tail = 12;
+    core_wait(100);
+    step_off_edges();
+    rst_core_n = 1'b0;
+    smp_count = 0;
+    #(50.0);
+    step_off_edges();
+    rst_core_n = 1'b1;
+    model_reset();
+    ring_tail = 12;
+    core_wait(100);
+    overflow_expected = 0;
+    check_overflow("with clk_smp stopped through a sample, ring and core reset");
+
+    core_wait(200);
+    clocks_always = 1'b1;
+    @(posedge clk_smp);
+    ring_read(REG_SMP_OVERFLOW, value);
+    expect_equal("SMP_OVERFLOW just after the first clk_smp edge that follows a sample, ring and core reset",
+                 value, 0);
+    clocks_always = 1'b0;
+    feed_to(16);
+    smp_feed = 1'b0;
+    #(4.0 * smp_period);
+    check_overflow("once clk_smp runs after a sample, ring and core reset");
+    ring_read(REG_STATUS, value);
+    expect_equal("STATUS once clk_smp runs after a sample, ring and core reset", value, 0);
+  endtask
+
   task automatic test_overflow();
     set_clocks(loss_smp, fast_ring);
     start_run();
@@ -2701,6 +2751,7 @@ module l2c_tb;
     overflow_core_reset_core_stopped();
     overflow_resets_together();
     overflow_core_reset_in_sample_reset();
+    overflow_resets_smp_stopped();
     final_checks();
   endtask
 
