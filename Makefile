@@ -267,6 +267,31 @@ resets-periods: $(SIM_DIR)/Vl2c_tb
 	done | tee $(RESETS_DIR)/summary.txt
 	test "$$(grep -o 'BENCH PASS' $(RESETS_DIR)/summary.txt | wc -l)" = $$(( 2 * $(words $(RESETS_PERIODS)) ))
 
+# POWER-UP
+# The resets run from random flop values, once for each seed, which also sets the order of the
+# first release of the three resets. It fails unless every run passes.
+POWERUP_SEEDS := 1 2 3 4 5 6 7 8
+POWERUP_DIR := $(BUILD)/powerup
+
+$(STAMPS)/powerup.sha: FORCE
+	$(call stamp,$(SIM_SOURCES),$(VERILATE) $(SIM_BUILD_FLAGS) $(SIM_RANDOM_FLAGS))
+
+$(POWERUP_DIR)/Vl2c_tb: $(STAMPS)/powerup.sha
+	@mkdir -p $(POWERUP_DIR)
+	$(TOOL_ENV) $(VERILATE) $(SIM_BUILD_FLAGS) $(SIM_RANDOM_FLAGS) --top-module l2c_tb -Mdir $(POWERUP_DIR) \
+	  $(SIM_SOURCES) > $(POWERUP_DIR)/build.log 2>&1 || { tail -n 30 $(POWERUP_DIR)/build.log; exit 1; }
+
+.PHONY: resets-powerup
+resets-powerup: $(POWERUP_DIR)/Vl2c_tb
+	rm -f $(POWERUP_DIR)/seed_*.log
+	for seed in $(POWERUP_SEEDS); do \
+	    $(POWERUP_DIR)/Vl2c_tb +test=resets $(call sim_random_run_flags,$$seed) +release_seed=$$seed \
+	      > $(POWERUP_DIR)/seed_$$seed.log 2>&1; \
+	    printf '%-3s %-60s %s\n' $$seed "$$(grep -h '^power-up:' $(POWERUP_DIR)/seed_$$seed.log)" \
+	      "$$(grep -h '^BENCH\|%Error' $(POWERUP_DIR)/seed_$$seed.log | tail -n 1)"; \
+	done | tee $(POWERUP_DIR)/summary.txt
+	test "$$(grep -c 'BENCH PASS' $(POWERUP_DIR)/summary.txt)" = $(words $(POWERUP_SEEDS))
+
 # SIGN-OFF
 # Every level is rebuilt from its RTL to GDS. Each level is signed off at
 # 900 MHz and at 1 GHz on the same layout, the tile before the top, which reads its run,
@@ -312,6 +337,7 @@ help:
 	@echo "make sim                   testbench build in $(SIM_DIR)"
 	@echo "make resets-trace          the resets run at 1.000 ns with trace lines, both simulators, in $(TRACE_DIR)"
 	@echo "make resets-periods        the resets run at ten core periods from 0.5 to 2.0 ns, both simulators"
+	@echo "make resets-powerup        the resets run from random flop values, eight seeds and release orders"
 	@echo "make floorplan-NAME, gpl-NAME, place-NAME, cts-NAME, route-NAME, final-NAME, views-corr_tile"
 	@echo "make path-slack-NAME       worst slack of the level's named path groups at PATH_STAGE (3_place)"
 	@echo "make flat-timing-1ghz      flat timing of the top with the tiles' netlists at 1 GHz (flat-timing: 900 MHz)"
