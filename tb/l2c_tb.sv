@@ -2314,6 +2314,115 @@ module l2c_tb;
     expect_equal("PASS_COUNT after a core reset", value, 0);
   endtask
 
+  // A read for node 1 after a finished read whose result is `previous`, with rst_core_n falling
+  // in the middle of ring cycle `offset` counted from the one in which the first byte enters, and
+  // held for 1 to 24 clk_core cycles. The answer takes its value once, with its code on byte 0,
+  // so it carries the previous result or 0, whole.
+  int torn_previous = 0;   // answers that carried the previous result
+  int torn_zero = 0;       // answers that carried 0
+
+  task automatic read_answer_in_core_reset(bit [31:0] previous, int offset);
+    bit [55:0] bytes;
+    bit [31:0] data;
+    int hold;
+    int waited;
+
+    // The read that carried the previous result back has finished by then
+    core_wait(50);
+    hold = 1 + handshake_random() % 24;
+    bytes = {32'hA5C3_3C5A, REG_ID, 4'd2, 4'd1};
+    ring_lock = 1'b1;
+    @(negedge clk_ring);
+    ring_received.delete();
+    fork
+      begin
+        repeat (3) @(negedge clk_ring);
+        for (int k = 0; k < 7; k++) begin
+          ring_in_valid = 1'b1;
+          ring_in_data = bytes[8*k +: 8];
+          @(negedge clk_ring);
+        end
+        ring_in_valid = 1'b0;
+        ring_in_data = 8'(handshake_random());
+      end
+      begin
+        repeat (4 + offset) @(posedge clk_ring);
+        #(0.5 * ring_period);
+        step_off_edges();
+        rst_core_n = 1'b0;
+        smp_count = 0;
+        repeat (hold) @(posedge clk_core);
+        #(0.3 * core_period);
+        step_off_edges();
+        rst_core_n = 1'b1;
+      end
+    join
+    model_reset();
+    waited = 0;
+    while (ring_received.size() < 7 && waited < 16) begin
+      @(posedge clk_ring);
+      waited++;
+    end
+    ring_lock = 1'b0;
+
+    // The next core reset waits eight periods of the slowest clock, so that this one's
+    // handshakes have ended
+    repeat (8) @(posedge clk_smp);
+    repeat (8) @(posedge clk_ring);
+
+    if (ring_received.size() != 7) begin
+      fail($sformatf("read with rst_core_n falling in ring cycle %0d came back with %0d bytes", offset,
+                     ring_received.size()));
+      return;
+    end
+    data = {ring_received[6], ring_received[5], ring_received[4], ring_received[3]};
+    if (ring_received[0] != 8'hB1 || (data != previous && data != 0)) begin
+      fail($sformatf("read with rst_core_n falling in ring cycle %0d for %0d clk_core cycles answered 0x%02h with 0x%08h, expected 0xB1 with 0x%08h or 0",
+                     offset, hold, ring_received[0], data, previous));
+    end else if (data == previous) begin
+      torn_previous++;
+    end else begin
+      torn_zero++;
+    end
+  endtask
+
+  // The read before the torn one must have been served by a running core, so the result is read
+  // until it comes back.
+  task automatic read_until(bit [15:0] address, bit [31:0] expected);
+    bit [31:0] value;
+    int tries;
+    tries = 0;
+    do begin
+      ring_read(address, value);
+      tries++;
+    end while (value != expected && tries < 4);
+    expect_equal($sformatf("read of 0x%04h before a read in a core reset", address), value, expected);
+  endtask
+
+  // Reads whose answers meet a core reset, from three ring cycles before the first byte enters to
+  // two after the last leaves, once after a read of ID and once after LOOP_GAINS was written
+  // 0x1403 and read back. clk_smp runs fast and without samples, so that the resets can follow
+  // each other closely.
+  task automatic read_answers_in_core_reset();
+    smp_feed = 1'b0;
+    set_clocks(fast_smp, fast_ring);
+    for (int offset = -3; offset <= 10; offset++) begin
+      read_until(REG_ID, 32'h4C32_0000 | COLUMNS);
+      read_answer_in_core_reset(32'h4C32_0000 | COLUMNS, offset);
+    end
+    for (int offset = -3; offset <= 10; offset++) begin
+      ring_write(REG_LOOP_GAINS, 32'h0000_1403);
+      read_until(REG_LOOP_GAINS, 32'h0000_1403);
+      read_answer_in_core_reset(32'h0000_1403, offset);
+    end
+    $display("ring: %0d read answers in a core reset carried the previous result and %0d carried 0", torn_previous,
+             torn_zero);
+    if (torn_previous == 0 || torn_zero == 0) begin
+      fail("read answers in a core reset carried only one kind of value");
+    end
+    loop_gains = GAINS_RESET;
+  endtask
+
   task automatic test_resets();
     track_ctx_t ctx;
     bit [31:0] value;
@@ -2341,6 +2450,7 @@ module l2c_tb;
     sample_reset(20.0 * smp_period);
     core_reset(0.6);
     core_reset(600.0);
+    read_answers_in_core_reset();
 
     // Fast clocks: the data path after the resets, checked on tracking passes
     smp_feed = 1'b0;
