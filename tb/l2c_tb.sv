@@ -2944,25 +2944,24 @@ module l2c_tb;
     end
     tile_run(0, 1'b1);
 
-    // One more pass of each channel, so that each consumer below takes two records
+    // One more pass of each channel, so that each consumer below takes two records. A consumer
+    // that takes none in time gives way to the next.
     last_word += 64;
     feed_start(64 * last_word);
-    meas_plan_start('{READY_AFTER_VALID, READY_EVEN, READY_ODD, READY_RANDOM}, 2);
-    waited = 0;
-    while (meas_policy != READY_RANDOM && waited < 12000) begin
-      @(posedge clk_core);
-      waited++;
-    end
-    if (meas_policy != READY_RANDOM) begin
-      fail($sformatf("consumer %s took %0d records in 12000 cycles, expected 2", consumer_name(meas_policy),
-                     meas_policy_records));
-      meas_plan.delete();
-      meas_policy = READY_RANDOM;
-    end
-    foreach (meas_records[policy]) begin
-      if (policy >= READY_AFTER_VALID) begin
-        $display("meas_stall: %0d records taken whole by the consumer %s", meas_records[policy], consumer_name(policy));
+    for (int policy = READY_AFTER_VALID; policy <= READY_ODD; policy++) begin
+      meas_plan_start('{policy, READY_RANDOM}, 2);
+      waited = 0;
+      while (meas_policy != READY_RANDOM && waited < 6000) begin
+        @(posedge clk_core);
+        waited++;
       end
+      if (meas_policy != READY_RANDOM) begin
+        fail($sformatf("consumer %s took %0d records in 6000 cycles, expected 2", consumer_name(policy),
+                       meas_policy_records));
+        meas_plan.delete();
+        meas_policy = READY_RANDOM;
+      end
+      $display("meas_stall: %0d records taken whole by the consumer %s", meas_records[policy], consumer_name(policy));
     end
 
     waited = 0;
