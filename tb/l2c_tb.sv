@@ -233,12 +233,10 @@ module l2c_tb;
   endfunction
 
   // FIFO RESET HANDSHAKE
-  // Both halves of the sample FIFO as the handshake's rules make them, so that the bench knows
-  // the clk_smp edges that take samples and the edges that let the core half take over the
-  // count of lost entries. A request reaches the other half through two flops that no reset
-  // clears. The acknowledge is held at 0 by its own port and follows the request seen. A half
-  // leaves reset once its synchronizer has released and it has seen the acknowledge, the core
-  // half one cycle later, and drops its request two edges after that.
+  // Both halves of the sample FIFO's reset handshake, followed by its rules so that the bench
+  // knows which clk_smp edges take samples. A request reaches the other half through two flops
+  // that no reset clears, and an acknowledge follows the request seen but is held at 0 by its
+  // own port.
   bit [1:0] smp_released = '0;
   bit [1:0] smp_ack_seen = '0;
   bit [1:0] smp_sees_core = '0;
