@@ -86,6 +86,7 @@ module l2c_tb;
   real fast_smp = 0.5;      // clk_smp period where a run needs samples quickly
   real fill_smp = 0.25;     // clk_smp period of the long fills
   real fast_ring = 1.0;
+  real loss_smp = 0.05;     // clk_smp period of the runs of lost entries
   bit  nominal = 1'b0;      // every clock at its nominal period from reset on
   bit  core_stopped = 1'b0; // clk_core held low from its next falling edge
   longint cycle = 0;
@@ -231,6 +232,82 @@ module l2c_tb;
     return (value < 100) ? value + 1 : 100;
   endfunction
 
+  // FIFO RESET HANDSHAKE
+  // Both halves of the sample FIFO's reset handshake, followed by its rules so that the bench
+  // knows which clk_smp edges take samples. A request reaches the other half through two flops
+  // that no reset clears, and an acknowledge follows the request seen but is held at 0 by its
+  // own port.
+  bit [1:0] smp_released = '0;
+  bit [1:0] smp_ack_seen = '0;
+  bit [1:0] smp_sees_core = '0;
+  bit       smp_request_stage = 1'b1;
+  bit       smp_request = 1'b1;
+  bit       smp_ack = 1'b0;
+  bit       smp_run;
+  bit [1:0] core_released = '0;
+  bit [1:0] core_ack_seen = '0;
+  bit [1:0] core_sees_smp = '0;
+  bit       core_settled = 1'b0;
+  bit       core_request_stage = 1'b1;
+  bit       core_request = 1'b1;
+  bit       core_ack = 1'b0;
+  bit       core_ready;
+  bit       core_run;
+  bit       core_reset_unseen = 1'b1;   // strobes are lost until the sample half sees the core's request
+
+  assign smp_run = smp_released[1] && (smp_ack_seen[1] || !smp_request);
+  assign core_ready = core_released[1] && (core_ack_seen[1] || !core_request);
+  assign core_run = core_ready && core_settled;
+
+  always @(posedge clk_smp or negedge rst_smp_n) begin
+    if (!rst_smp_n) begin
+      smp_released <= '0;
+      smp_ack_seen <= '0;
+      smp_request_stage <= 1'b1;
+      smp_request <= 1'b1;
+      smp_ack <= 1'b0;
+    end else begin
+      smp_released <= {smp_released[0], 1'b1};
+      smp_ack_seen <= {smp_ack_seen[0], core_ack};
+      smp_request_stage <= !smp_run;
+      smp_request <= smp_request_stage;
+      smp_ack <= smp_sees_core[1];
+    end
+  end
+
+  always @(posedge clk_smp) begin
+    smp_sees_core <= {smp_sees_core[0], core_request};
+  end
+
+  always @(posedge clk_smp or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      core_reset_unseen <= 1'b1;
+    end else if (smp_sees_core[0]) begin
+      core_reset_unseen <= 1'b0;
+    end
+  end
+
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      core_released <= '0;
+      core_ack_seen <= '0;
+      core_request_stage <= 1'b1;
+      core_request <= 1'b1;
+      core_ack <= 1'b0;
+    end else begin
+      core_released <= {core_released[0], 1'b1};
+      core_ack_seen <= {core_ack_seen[0], smp_ack};
+      core_request_stage <= !core_run;
+      core_request <= core_request_stage;
+      core_ack <= core_sees_smp[1];
+    end
+  end
+
+  always @(posedge clk_core) begin
+    core_sees_smp <= {core_sees_smp[0], smp_request};
+    core_settled <= core_ready;
+  end
+
   // SAMPLE DRIVER
   bit     smp_feed = 1'b0;
   bit     smp_preloaded = 1'b0;   // samples already in the array, from a case file
@@ -238,46 +315,15 @@ module l2c_tb;
   longint smp_limit = 0;
   int     smp_every = 1;
   int     smp_phase = 0;
+  bit     smp_taking;
 
-  // Strobes are made on the falling edge for the rising edge that follows. Samples are taken
-  // from the third rising edge after the sample half of the FIFO has left reset. After a sample
-  // reset that is after both the release and the core's acknowledge, on the third clk_core edge
-  // after the assertion. After a core reset the sample half acknowledges on its third edge,
-  // and the core half drops its request five clk_core edges after both that and the release.
-  int smp_since_release = 100;
-  int smp_ack_edges = 100;        // clk_core edges since rst_smp_n fell
-  int core_ack_edges = 100;       // clk_smp edges since rst_core_n fell
-  int core_request_edges = 100;   // clk_core edges since the core release and the sample half's acknowledge
-
-  // The counts change as flops do, so that a process of the other clock on the same edge reads
-  // them as the design's synchronizers read the other half: as they were before the edge.
-  always @(negedge rst_smp_n or negedge rst_core_n) begin
-    smp_since_release <= 0;
-  end
-
-  always @(negedge rst_smp_n) begin
-    smp_ack_edges <= 0;
-  end
-
-  always @(negedge rst_core_n) begin
-    core_ack_edges <= 0;
-    core_request_edges <= 0;
-  end
-
-  always @(posedge clk_core) begin
-    smp_ack_edges <= saturate(smp_ack_edges);
-    core_request_edges <= (rst_core_n && core_ack_edges >= 3) ? saturate(core_request_edges) : 0;
-  end
-
-  always @(posedge clk_smp) begin
-    core_ack_edges <= saturate(core_ack_edges);
-    smp_since_release <= (rst_smp_n && rst_core_n && smp_ack_edges >= 3 && core_request_edges >= 5)
-                         ? saturate(smp_since_release) : 0;
-  end
+  // Strobes are made on the falling edge for the rising edge that follows, which takes them while
+  // the sample half runs and does not see the core's request.
+  assign smp_taking = smp_run && !smp_sees_core[1] && !core_reset_unseen;
 
   always @(negedge clk_smp) begin
     bit [3:0] value;
-    if (!rst_smp_n || !rst_core_n || smp_since_release < 2) begin
+    if (!smp_taking) begin
       smp_strobe = smp_feed;
       smp_data = 4'(handshake_random());
     end else if (smp_active && smp_phase == 0) begin
@@ -717,50 +763,59 @@ module l2c_tb;
   endfunction
 
   // MEASUREMENT MONITOR
-  int        meas_policy = 1;   // 0 always ready, 1 random, 2 held low, 3 stalls of random length
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_LOW = 2;
+  localparam int READY_STALLS = 3;        // low and high for random lengths
+  localparam int READY_AFTER_VALID = 4;   // meas_valid of the cycle before
+  localparam int READY_EVEN = 5;          // on even cycles only
+  localparam int READY_ODD = 6;
+  localparam int READY_POLICIES = 7;
+
+  int        meas_policy = READY_RANDOM;
+  int        meas_plan [$];               // policies that follow the present one
+  int        meas_plan_records = 0;       // records taken under each policy of the plan
+  int        meas_policy_records = 0;
+  int        meas_records [READY_POLICIES] = '{default: 0};
+  int        meas_record_policy = 0;      // policy in force when the header was taken
   bit [63:0] meas_words [5];
   int        meas_index = 0;
   int        meas_length = 0;
   int        meas_stall_left = 0;
   bit        meas_stall_low = 1'b0;
+  bit        meas_valid_before = 1'b0;
 
-  // A word is offered for one cycle. The cycle after it has valid 0, and a word that was not
-  // taken is offered again in the cycle after that.
-  bit        meas_offered = 1'b0;
-  bit        meas_refused = 1'b0;
-  bit        meas_repeat_due = 1'b0;
-  bit [63:0] meas_refused_word = '0;
-  int        meas_refusals = 0;
-  longint    meas_header_offered = 0;   // first offer of the header being received
+  // A word that is not taken stays offered, with the same data, until a cycle with meas_ready 1.
+  bit        meas_waiting = 1'b0;
+  bit [63:0] meas_waiting_word = '0;
+  int        meas_refusals = 0;           // words that waited at least one cycle
+  longint    meas_header_offered = 0;     // first offer of the header being received
+  int        meas_burst = 0;              // words taken in consecutive cycles up to this one
+  int        meas_burst_longest = 0;
 
   always @(posedge clk_core) begin
     bit [3:0] kind;
+    bit taken;
+    taken = (meas_valid === 1'b1 && meas_ready === 1'b1);
     if (judging && rst_core_n && core_since_release > 3) begin
-      if (meas_offered && meas_valid !== 1'b0) begin
-        fail("meas_valid is 1 in the cycle after a word was offered");
+      if (meas_waiting && (meas_valid !== 1'b1 || meas_data !== meas_waiting_word)) begin
+        fail($sformatf("word 0x%016h not taken, then meas_valid %b with 0x%016h in the next cycle",
+                       meas_waiting_word, meas_valid, meas_data));
       end
-      if (meas_repeat_due && (meas_valid !== 1'b1 || meas_data !== meas_refused_word)) begin
-        fail($sformatf("word 0x%016h not taken, then meas_valid %b with 0x%016h two cycles later",
-                       meas_refused_word, meas_valid, meas_data));
-      end
-      if (meas_valid === 1'b1 && meas_index == 0 && !meas_repeat_due) meas_header_offered = cycle;
-      meas_repeat_due = meas_refused;
-      meas_refused = (meas_valid === 1'b1 && meas_ready !== 1'b1);
-      meas_offered = (meas_valid === 1'b1);
-      if (meas_refused) begin
-        meas_refused_word = meas_data;
-        meas_refusals++;
-      end
+      if (meas_valid === 1'b1 && meas_index == 0 && !meas_waiting) meas_header_offered = cycle;
+      if (meas_valid === 1'b1 && !taken && !meas_waiting) meas_refusals++;
+      meas_waiting = (meas_valid === 1'b1 && !taken);
+      meas_waiting_word = meas_data;
     end else begin
-      meas_offered = 1'b0;
-      meas_refused = 1'b0;
-      meas_repeat_due = 1'b0;
+      meas_waiting = 1'b0;
     end
+    meas_burst = taken ? meas_burst + 1 : 0;
+    if (meas_burst > meas_burst_longest) meas_burst_longest = meas_burst;
 
     if (judging) begin
       if (!rst_core_n || core_since_assert == 0) begin
         meas_index = 0;
-      end else if (meas_valid === 1'b1 && meas_ready === 1'b1) begin
+      end else if (taken) begin
         if (meas_index == 0) begin
           kind = meas_data[63:60];
           meas_length = (kind == MEAS_TRACK) ? 5 : (kind == MEAS_SEARCH) ? 4 : 0;
@@ -768,6 +823,7 @@ module l2c_tb;
             fail($sformatf("measurement header of type %0d", kind));
           end
           if (meas_data[59:54] < CHANNELS) header_seen[meas_data[59:54]]++;
+          meas_record_policy = meas_policy;
         end
         if (meas_length != 0) begin
           meas_words[meas_index] = meas_data;
@@ -775,6 +831,7 @@ module l2c_tb;
           if (meas_index == meas_length) begin
             handle_record();
             meas_index = 0;
+            meas_record_done();
           end
         end
       end
@@ -793,20 +850,54 @@ module l2c_tb;
     core_since_release = rst_core_n ? saturate(core_since_release) : 0;
   end
 
+  // The plan moves on between records, so that every word of a record is taken under one policy.
+  function automatic void meas_record_done();
+    if (meas_record_policy != meas_policy) return;
+    meas_records[meas_policy]++;
+    meas_policy_records++;
+    if (meas_plan.size() > 0 && meas_policy_records >= meas_plan_records) begin
+      meas_policy = meas_plan.pop_front();
+      meas_policy_records = 0;
+    end
+  endfunction
+
+  function automatic string consumer_name(int policy);
+    case (policy)
+      READY_ALWAYS: return "with meas_ready held at 1";
+      READY_RANDOM: return "with meas_ready at random";
+      READY_LOW: return "with meas_ready held at 0";
+      READY_STALLS: return "with stalls";
+      READY_AFTER_VALID: return "with meas_ready one cycle after meas_valid";
+      READY_EVEN: return "with meas_ready on even cycles";
+      default: return "with meas_ready on odd cycles";
+    endcase
+  endfunction
+
+  function automatic void meas_plan_start(int policies [$], int records);
+    meas_policy = policies.pop_front();
+    meas_plan = policies;
+    meas_plan_records = records;
+    meas_policy_records = 0;
+  endfunction
+
   always @(negedge clk_core) begin
     case (meas_policy)
-      0: meas_ready = 1'b1;
-      1: meas_ready = (handshake_random() % 10) < 7;
-      3: begin
+      READY_ALWAYS: meas_ready <= 1'b1;
+      READY_RANDOM: meas_ready <= (handshake_random() % 10) < 7;
+      READY_STALLS: begin
         if (meas_stall_left == 0) begin
           meas_stall_low = !meas_stall_low;
           meas_stall_left = meas_stall_low ? 1 + handshake_random() % 24 : 1 + handshake_random() % 6;
         end
         meas_stall_left--;
-        meas_ready = !meas_stall_low;
+        meas_ready <= !meas_stall_low;
       end
-      default: meas_ready = 1'b0;
+      READY_AFTER_VALID: meas_ready <= meas_valid_before;
+      READY_EVEN: meas_ready <= (cycle % 2 == 0);
+      READY_ODD: meas_ready <= (cycle % 2 == 1);
+      default: meas_ready <= 1'b0;
     endcase
+    meas_valid_before = (meas_valid === 1'b1);
   end
 
   function automatic void handle_record();
@@ -1169,6 +1260,14 @@ module l2c_tb;
   endtask
 
   // START OF A RUN
+  function automatic real reset_hold();
+    real hold;
+    hold = 40.0 * core_period;
+    if (4.0 * smp_period > hold) hold = 4.0 * smp_period;
+    if (4.0 * ring_period > hold) hold = 4.0 * ring_period;
+    return hold;
+  endfunction
+
   task automatic reset_all();
     real hold;
     bit always_before;
@@ -1179,9 +1278,7 @@ module l2c_tb;
     rst_core_n = 1'b0;
     rst_smp_n = 1'b0;
     rst_ring_n = 1'b0;
-    hold = 40.0 * core_period;
-    if (4.0 * smp_period > hold) hold = 4.0 * smp_period;
-    if (4.0 * ring_period > hold) hold = 4.0 * ring_period;
+    hold = reset_hold();
     #(hold / 2.0);
     judging = 1'b1;
     #(hold / 2.0);
@@ -1720,7 +1817,7 @@ module l2c_tb;
     logged = track_log_offered.size();
     group_start(word, order);
     ring_keep = 1'b1;
-    meas_policy = 0;
+    meas_policy = READY_ALWAYS;
     while (header_seen[channel[2]] == heads[2]) begin
       @(posedge clk_core);
     end
@@ -1763,7 +1860,7 @@ module l2c_tb;
     track_loop[cancelled] = host;
     track_cancel_word[cancelled] = word;
     ring_write(state_address(cancelled, 0) + 16'd1, {host.prev_q, host.prev_i});
-    meas_policy = 1;
+    meas_policy = READY_RANDOM;
     $display("track: loop state of channel %0d written %0d cycles after the header of channel 36", cancelled,
              cycle - previous);
 
@@ -2215,6 +2312,115 @@ module l2c_tb;
     expect_equal("PASS_COUNT after a core reset", value, 0);
   endtask
 
+  // A read for node 1 after a finished read whose result is `previous`, with rst_core_n falling
+  // in the middle of ring cycle `offset` counted from the one in which the first byte enters, and
+  // held for 1 to 24 clk_core cycles. The answer takes its value once, with its code on byte 0,
+  // so it carries the previous result or 0, whole.
+  int torn_previous = 0;   // answers that carried the previous result
+  int torn_zero = 0;       // answers that carried 0
+
+  task automatic read_answer_in_core_reset(bit [31:0] previous, int offset);
+    bit [55:0] bytes;
+    bit [31:0] data;
+    int hold;
+    int waited;
+
+    // The read that carried the previous result back has finished by then
+    core_wait(50);
+    hold = 1 + handshake_random() % 24;
+    bytes = {32'hA5C3_3C5A, REG_ID, 4'd2, 4'd1};
+    ring_lock = 1'b1;
+    @(negedge clk_ring);
+    ring_received.delete();
+    fork
+      begin
+        repeat (3) @(negedge clk_ring);
+        for (int k = 0; k < 7; k++) begin
+          ring_in_valid = 1'b1;
+          ring_in_data = bytes[8*k +: 8];
+          @(negedge clk_ring);
+        end
+        ring_in_valid = 1'b0;
+        ring_in_data = 8'(handshake_random());
+      end
+      begin
+        repeat (4 + offset) @(posedge clk_ring);
+        #(0.5 * ring_period);
+        step_off_edges();
+        rst_core_n = 1'b0;
+        smp_count = 0;
+        repeat (hold) @(posedge clk_core);
+        #(0.3 * core_period);
+        step_off_edges();
+        rst_core_n = 1'b1;
+      end
+    join
+    model_reset();
+    waited = 0;
+    while (ring_received.size() < 7 && waited < 16) begin
+      @(posedge clk_ring);
+      waited++;
+    end
+    ring_lock = 1'b0;
+
+    // The next core reset waits eight periods of the slowest clock, so that this one's
+    // handshakes have ended
+    repeat (8) @(posedge clk_smp);
+    repeat (8) @(posedge clk_ring);
+
+    if (ring_received.size() != 7) begin
+      fail($sformatf("read with rst_core_n falling in ring cycle %0d came back with %0d bytes", offset,
+                     ring_received.size()));
+      return;
+    end
+    data = {ring_received[6], ring_received[5], ring_received[4], ring_received[3]};
+    if (ring_received[0] != 8'hB1 || (data != previous && data != 0)) begin
+      fail($sformatf("read with rst_core_n falling in ring cycle %0d for %0d clk_core cycles answered 0x%02h with 0x%08h, expected 0xB1 with 0x%08h or 0",
+                     offset, hold, ring_received[0], data, previous));
+    end else if (data == previous) begin
+      torn_previous++;
+    end else begin
+      torn_zero++;
+    end
+  endtask
+
+  // The read before the torn one must have been served by a running core, so the result is read
+  // until it comes back.
+  task automatic read_until(bit [15:0] address, bit [31:0] expected);
+    bit [31:0] value;
+    int tries;
+    tries = 0;
+    do begin
+      ring_read(address, value);
+      tries++;
+    end while (value != expected && tries < 4);
+    expect_equal($sformatf("read of 0x%04h before a read in a core reset", address), value, expected);
+  endtask
+
+  // Reads whose answers meet a core reset, from three ring cycles before the first byte enters to
+  // two after the last leaves, once after a read of ID and once after LOOP_GAINS was written
+  // 0x1403 and read back. clk_smp runs fast and without samples, so that the resets can follow
+  // each other closely.
+  task automatic read_answers_in_core_reset();
+    smp_feed = 1'b0;
+    set_clocks(fast_smp, fast_ring);
+    for (int offset = -3; offset <= 10; offset++) begin
+      read_until(REG_ID, 32'h4C32_0000 | COLUMNS);
+      read_answer_in_core_reset(32'h4C32_0000 | COLUMNS, offset);
+    end
+    for (int offset = -3; offset <= 10; offset++) begin
+      ring_write(REG_LOOP_GAINS, 32'h0000_1403);
+      read_until(REG_LOOP_GAINS, 32'h0000_1403);
+      read_answer_in_core_reset(32'h0000_1403, offset);
+    end
+    $display("ring: %0d read answers in a core reset carried the previous result and %0d carried 0", torn_previous,
+             torn_zero);
+    if (torn_previous == 0 || torn_zero == 0) begin
+      fail("read answers in a core reset carried only one kind of value");
+    end
+    loop_gains = GAINS_RESET;
+  endtask
+
   task automatic test_resets();
     track_ctx_t ctx;
     bit [31:0] value;
@@ -2242,6 +2448,7 @@ module l2c_tb;
     sample_reset(20.0 * smp_period);
     core_reset(0.6);
     core_reset(600.0);
+    read_answers_in_core_reset();
 
     // Fast clocks: the data path after the resets, checked on tracking passes
     smp_feed = 1'b0;
@@ -2342,9 +2549,19 @@ module l2c_tb;
   // boundary, so the bench knows the exact count.
   int overflow_expected = 0;
 
+  // The ring half learns of a core reset only while clk_ring runs, and a read that it takes
+  // before that handshake has ended returns 0. ID is read until it comes back, so that such a
+  // read cannot pass for a count of 0.
   task automatic check_overflow(string when);
     bit [31:0] lost;
     bit [31:0] count;
+    int tries;
+    tries = 0;
+    do begin
+      ring_read(REG_ID, lost);
+      tries++;
+    end while (lost != (32'h4C32_0000 | COLUMNS) && tries < 4);
+    expect_equal($sformatf("ID %s", when), lost, 32'h4C32_0000 | COLUMNS);
     ring_read(REG_SMP_OVERFLOW, lost);
     expect_equal($sformatf("SMP_OVERFLOW %s", when), lost, overflow_expected);
     ring_read(REG_SAMPLE_COUNT, count);
@@ -2446,8 +2663,184 @@ module l2c_tb;
     check_overflow("after a core reset with clk_core stopped");
   endtask
 
+  // RESETS TOGETHER
+  // All three resets are asserted at once, held until every half has seen the others' requests,
+  // and released one after another in one of six orders, 5 to 30 ns apart. The clocks run
+  // until the handshakes have ended.
+  localparam int RELEASE_ORDERS [6][3] = '{'{0, 1, 2}, '{0, 2, 1}, '{1, 0, 2}, '{1, 2, 0}, '{2, 0, 1}, '{2, 1, 0}};
+
+  function automatic string reset_name(int index);
+    case (index)
+      0: return "rst_core_n";
+      1: return "rst_smp_n";
+      default: return "rst_ring_n";
+    endcase
+  endfunction
+
+  function automatic string release_order_name(int order);
+    return $sformatf("%s, %s, %s", reset_name(RELEASE_ORDERS[order][0]), reset_name(RELEASE_ORDERS[order][1]),
+                     reset_name(RELEASE_ORDERS[order][2]));
+  endfunction
+
+  task automatic release_resets(int order);
+    for (int k = 0; k < 3; k++) begin
+      if (k > 0) #(5.0 + real'(release_random() % 25001) / 1000.0);
+      step_off_edges();
+      case (RELEASE_ORDERS[order][k])
+        0: rst_core_n = 1'b1;
+        1: rst_smp_n = 1'b1;
+        default: rst_ring_n = 1'b1;
+      endcase
+    end
+  endtask
+
+  task automatic resets_together(int order);
+    bit always_before;
+    always_before = clocks_always;
+    clocks_always = 1'b1;
+    step_off_edges();
+    rst_core_n = 1'b0;
+    rst_smp_n = 1'b0;
+    rst_ring_n = 1'b0;
+    smp_count = 0;
+    #(reset_hold());
+    model_reset();
+    release_resets(order);
+    repeat (8) @(posedge clk_smp);
+    repeat (8) @(posedge clk_ring);
+    clocks_always = always_before;
+  endtask
+
+  // POWER-UP
+  // The run starts with every reset asserted. The order of the first release follows
+  // +release_seed, and from any state of the flops SMP_OVERFLOW, SAMPLE_COUNT and STATUS then
+  // read 0.
+  task automatic power_up();
+    int seed;
+    int order;
+    bit [31:0] value;
+    seed = 0;
+    void'($value$plusargs("release_seed=%d", seed));
+    release_seed(seed);
+    order = seed % 6;
+    set_clocks(SMP_NOMINAL, RING_NOMINAL);
+    clocks_always = 1'b1;
+    #(reset_hold() / 2.0);
+    judging = 1'b1;
+    #(reset_hold() / 2.0);
+    release_resets(order);
+    $display("power-up: resets released in the order %s", release_order_name(order));
+    repeat (8) @(posedge clk_smp);
+    clocks_always = 1'b0;
+    set_clocks(SMP_NOMINAL, fast_ring);
+    overflow_expected = 0;
+    check_overflow($sformatf("after power-up, released in the order %s", release_order_name(order)));
+    ring_read(REG_STATUS, value);
+    expect_equal("STATUS after power-up", value, 0);
+  endtask
+
+  // Entries lost before the three resets: the core reset clears the count in every order of
+  // release. Release 2.0 kept it where rst_smp_n was released after rst_core_n.
+  task automatic overflow_resets_together();
+    bit [31:0] value;
+    for (int order = 0; order < 6; order++) begin
+      set_clocks(loss_smp, fast_ring);
+      lose_entries(2 + order);
+      set_clocks(SMP_NOMINAL, fast_ring);
+      resets_together(order);
+      overflow_expected = 0;
+      check_overflow($sformatf("after the resets released in the order %s", release_order_name(order)));
+      ring_read(REG_STATUS, value);
+      expect_equal($sformatf("STATUS after the resets released in the order %s", release_order_name(order)), value, 0);
+    end
+  endtask
+
+  // A core reset inside a sample reset, with five entries lost before: the sample half sees the
+  // core's request while in its own reset and clears the count, and the core half waits for its
+  // acknowledge until rst_smp_n is released.
+  task automatic overflow_core_reset_in_sample_reset();
+    bit [31:0] value;
+    set_clocks(loss_smp, fast_ring);
+    lose_entries(5);
+    set_clocks(SMP_NOMINAL, fast_ring);
+    clocks_always = 1'b1;
+    step_off_edges();
+    rst_smp_n = 1'b0;
+    #(3.0 * smp_period);
+    step_off_edges();
+    rst_core_n = 1'b0;
+    smp_count = 0;
+    #(10.0 * smp_period);
+    step_off_edges();
+    rst_core_n = 1'b1;
+    model_reset();
+    #(10.0 * smp_period);
+    step_off_edges();
+    rst_smp_n = 1'b1;
+    repeat (8) @(posedge clk_smp);
+    clocks_always = 1'b0;
+    overflow_expected = 0;
+    check_overflow("after a core reset inside a sample reset");
+    ring_read(REG_STATUS, value);
+    expect_equal("STATUS after a core reset inside a sample reset", value, 0);
+    feed_to(16);
+    smp_feed = 1'b0;
+    #(4.0 * smp_period);
+    check_overflow("after a core reset inside a sample reset and 16 samples");
+  endtask
+
+  // With clk_smp stopped, a sample and a ring reset and then a core reset. The core half waits
+  // for clk_smp and leaves reset on its first edges, while the sample half has yet to clear its
+  // count. SMP_OVERFLOW must read 0 then, read just after the first edge, and once samples
+  // flow again.
+  task automatic overflow_resets_smp_stopped();
+    bit [31:0] value;
+    set_clocks(loss_smp, fast_ring);
+    lose_entries(3);
+    set_clocks(SMP_NOMINAL, fast_ring);
+    clocks_always = 1'b0;
+    smp_feed = 1'b0;
+    smp_tail = 0;
+    #(2.0 * smp_period);
+
+    step_off_edges();
+    rst_smp_n = 1'b0;
+    rst_ring_n = 1'b0;
+    #(50.0);
+    step_off_edges();
+    rst_smp_n = 1'b1;
+    rst_ring_n = 1'b1;
+    ring_tail = 12;
+    core_wait(100);
+    step_off_edges();
+    rst_core_n = 1'b0;
+    smp_count = 0;
+    #(50.0);
+    step_off_edges();
+    rst_core_n = 1'b1;
+    model_reset();
+    ring_tail = 12;
+    core_wait(100);
+    overflow_expected = 0;
+    check_overflow("with clk_smp stopped through a sample, ring and core reset");
+
+    core_wait(200);
+    clocks_always = 1'b1;
+    @(posedge clk_smp);
+    ring_read(REG_SMP_OVERFLOW, value);
+    expect_equal("SMP_OVERFLOW just after the first clk_smp edge that follows a sample, ring and core reset",
+                 value, 0);
+    clocks_always = 1'b0;
+    feed_to(16);
+    smp_feed = 1'b0;
+    #(4.0 * smp_period);
+    check_overflow("once clk_smp runs after a sample, ring and core reset");
+    ring_read(REG_STATUS, value);
+    expect_equal("STATUS once clk_smp runs after a sample, ring and core reset", value, 0);
+  endtask
+
   task automatic test_overflow();
-    set_clocks(0.05, fast_ring);
+    set_clocks(loss_smp, fast_ring);
     start_run();
     signal_clear();
     check_overflow("after reset");
@@ -2464,6 +2857,9 @@ module l2c_tb;
     lose_entries(2);
     overflow_sample_reset(1'b0);
     overflow_core_reset_core_stopped();
+    overflow_resets_together();
+    overflow_core_reset_in_sample_reset();
+    overflow_resets_smp_stopped();
     final_checks();
   endtask
 
@@ -2509,7 +2905,7 @@ module l2c_tb;
     // Tile 1 starts a window that ends inside the stall, after tracking records have filled the
     // FIFO, so its result must be dropped whole
     drops_allowed = 1'b1;
-    meas_policy = 2;
+    meas_policy = READY_LOW;
     tile_run(1, 1'b1);
     core_wait(11000);
 
@@ -2531,7 +2927,40 @@ module l2c_tb;
     end else begin
       fail("search result of channel 12 went out while the FIFO was held full");
     end
-    meas_policy = 1;
+
+    // With tile 0 stopped the FIFO holds only what the stall left, 12 to 16 words, and they must
+    // leave one a cycle once meas_ready is held at 1
+    tile_run(0, 1'b0);
+    core_wait(1100);
+    meas_burst_longest = 0;
+    meas_policy = READY_ALWAYS;
+    core_wait(100);
+    $display("meas_stall: %0d stored words taken in consecutive cycles", meas_burst_longest);
+    if (meas_burst_longest < 12 || meas_burst_longest > 16) begin
+      fail($sformatf("%0d stored words taken in consecutive cycles with meas_ready held at 1, expected 12 to 16",
+                     meas_burst_longest));
+    end
+    tile_run(0, 1'b1);
+
+    // One more pass of each channel, so that each consumer below takes two records. A consumer
+    // that takes none in time gives way to the next.
+    last_word += 64;
+    feed_start(64 * last_word);
+    for (int policy = READY_AFTER_VALID; policy <= READY_ODD; policy++) begin
+      meas_plan_start('{policy, READY_RANDOM}, 2);
+      waited = 0;
+      while (meas_policy != READY_RANDOM && waited < 6000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (meas_policy != READY_RANDOM) begin
+        fail($sformatf("consumer %s took %0d records in 6000 cycles, expected 2", consumer_name(policy),
+                       meas_policy_records));
+        meas_plan.delete();
+        meas_policy = READY_RANDOM;
+      end
+      $display("meas_stall: %0d records taken whole by the consumer %s", meas_records[policy], consumer_name(policy));
+    end
 
     waited = 0;
     while ((track_ctx[0].word + 64 <= last_word || track_ctx[1].word + 64 <= last_word) && waited < 40000) begin
@@ -2945,7 +3374,7 @@ module l2c_tb;
 
     // meas_ready low for 1 to 24 cycles at a time and high for 1 to 6, while every record is
     // checked whole against the model
-    meas_policy = 3;
+    meas_policy = READY_STALLS;
     for (int k = 0; k < 3; k++) begin
       start[k] = random_code(100 * k, 1000 * k);
       add_emitter(k, k + 1, start[k], hz(-1000.0 + 900.0 * k), random32(), 0.3);
@@ -3171,13 +3600,22 @@ module l2c_tb;
     final_checks();
   endtask
 
+  // The reset ports fall 1 ps into the run, before any clock edge. The simulator sees no edge in
+  // a change at time 0, and a flop that starts from a random value would keep it until its clock.
+  initial begin
+    rst_core_n = 1'b1;
+    rst_smp_n = 1'b1;
+    rst_ring_n = 1'b1;
+    #0.001;
+    rst_core_n = 1'b0;
+    rst_smp_n = 1'b0;
+    rst_ring_n = 1'b0;
+  end
+
   // MAIN
   initial begin
     int timeout_us;
     real core_ns;
-    rst_core_n = 1'b0;
-    rst_smp_n = 1'b0;
-    rst_ring_n = 1'b0;
     smp_data = '0;
     smp_strobe = 1'b0;
     ring_in_data = '0;
@@ -3225,6 +3663,7 @@ module l2c_tb;
     case (test_name)
       "many_tracks": timeout_us = 300;
       "stale": timeout_us = 150;
+      "resets": timeout_us = 250;
       "workload": timeout_us = 100 + int'($ceil(128.0 * fill_words * fill_smp / 1000.0));
       default: timeout_us = 100;
     endcase
@@ -3245,6 +3684,7 @@ module l2c_tb;
       "acquire": test_acquire();
       "track": test_track();
       "resets": begin
+        power_up();
         test_overflow();
         test_resets();
       end
