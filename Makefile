@@ -302,7 +302,7 @@ resets-powerup: $(POWERUP_DIR)/Vl2c_tb
 # runs/signoff.csv.
 SIGNOFF_CONFIGS := corr_tile l2c_corr corr_tile_1ghz l2c_corr_1ghz
 SIGNOFF_CHECKS := targets targets-1ghz vt-mix fourstate reset-domains flat-timing flat-timing-1ghz \
-                  scan-sim-corr_tile scan-sim-l2c_corr resets-periods
+                  scan-sim-corr_tile scan-sim-l2c_corr resets-periods resets-powerup
 
 .PHONY: signoff
 signoff: final-corr_tile final-l2c_corr
