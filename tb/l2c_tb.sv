@@ -2421,6 +2421,72 @@ module l2c_tb;
     loop_gains = GAINS_RESET;
   endtask
 
+  // READ BEHIND A WAITING WRITE
+  // The bench follows the reads answered 11: each is taken, so the next one answered 11 must carry
+  // the value of its register, and a read answered 12 changes nothing.
+  bit [31:0] taken_read_value;   // value of the register of the last read answered 11
+
+  task automatic read_once(bit [15:0] address, bit [31:0] register_value, output bit [3:0] answer);
+    bit [31:0] answer_data;
+    ring_send(4'd2, 4'd1, address, 32'h0F0F_F0F0, answer, answer_data);
+    if (answer == 4'd11) begin
+      if (answer_data != taken_read_value) begin
+        fail($sformatf("read of 0x%04h answered 11 with 0x%08h, expected 0x%08h from the read answered 11 before it",
+                       address, answer_data, taken_read_value));
+      end
+      taken_read_value = register_value;
+    end else if (answer != 4'd12) begin
+      fail($sformatf("read of 0x%04h answered %0d", address, answer));
+    end
+  endtask
+
+  task automatic read_taken(bit [15:0] address, bit [31:0] register_value);
+    bit [3:0] answer;
+    int tries;
+    tries = 0;
+    do begin
+      read_once(address, register_value, answer);
+      tries++;
+    end while (answer != 4'd11 && tries < 20);
+    if (answer != 4'd11) begin
+      fail($sformatf("read of 0x%04h not taken in 20 tries", address));
+    end
+  endtask
+
+  // clk_core stops while the core still acknowledges a read of ID, so the ring side keeps seeing
+  // that acknowledge after the read has finished. A write to LOOP_GAINS is then taken and waits to
+  // be handed to the core, and a read of LOOP_GAINS that meets it must be answered 12. The ring
+  // runs at its own period, so that the core has acknowledged by the fourth ring edge after the
+  // read's answer has come back and sees the request fall no earlier than the ninth.
+  task automatic read_behind_waiting_write();
+    localparam bit [31:0] ID_VALUE = 32'h4C32_0000 | COLUMNS;
+    bit [3:0] answer;
+    bit [31:0] answer_data;
+
+    smp_feed = 1'b0;
+    set_clocks(smp_period, RING_NOMINAL);
+    ring_keep = 1'b1;
+    ring_read(REG_ID, answer_data);
+    taken_read_value = ID_VALUE;
+    repeat (4) @(posedge clk_ring);
+    stop_core_clock();
+
+    ring_send(4'd1, 4'd1, REG_LOOP_GAINS, 32'h0000_2413, answer, answer_data);
+    expect_equal("answer to a write after a read whose acknowledge the stopped core still holds", answer, 4'd9);
+    read_once(REG_LOOP_GAINS, 32'h0000_2413, answer);
+    if (answer != 4'd12) begin
+      fail($sformatf("read of LOOP_GAINS behind a write waiting to be handed to the core answered %0d, expected 12",
+                     answer));
+    end
+
+    core_stopped = 1'b0;
+    read_taken(REG_LOOP_GAINS, 32'h0000_2413);
+    read_taken(REG_ID, ID_VALUE);
+    loop_gains = 16'h2413;
+    ring_keep = 1'b0;
+    set_clocks(smp_period, fast_ring);
+  endtask
+
   task automatic test_resets();
     track_ctx_t ctx;
     bit [31:0] value;
@@ -2493,6 +2559,7 @@ module l2c_tb;
     end
     track_on[0] = 1'b0;
     channels_after_core_reset();
+    read_behind_waiting_write();
   endtask
 
   // A core reset leaves every channel idle, whatever its word 5 held: with the tiles stopped,
