@@ -2487,6 +2487,78 @@ module l2c_tb;
     set_clocks(smp_period, fast_ring);
   endtask
 
+  // ACKNOWLEDGE AS A LEVEL
+  // A sample or ring reset inside a long core reset, after the half on that side has acknowledged
+  // the core's request. Its port drops that acknowledge, and the half must raise it again on its
+  // first edge after the release, or neither half of the crossing leaves reset.
+  task automatic sample_reset_in_core_reset(real periods);
+    bit [31:0] value;
+    string when;
+
+    when = $sformatf("after a sample reset of %0.1f clk_smp periods inside a core reset", periods);
+    smp_feed = 1'b0;
+    set_clocks(SMP_NOMINAL, fast_ring);
+    clocks_always = 1'b1;
+    step_off_edges();
+    rst_core_n = 1'b0;
+    smp_count = 0;
+    #(4.0 * smp_period);
+    step_off_edges();
+    rst_smp_n = 1'b0;
+    #(periods * smp_period);
+    step_off_edges();
+    rst_smp_n = 1'b1;
+    #(3.0 * smp_period);
+    step_off_edges();
+    rst_core_n = 1'b1;
+    model_reset();
+    repeat (8) @(posedge clk_smp);
+    clocks_always = 1'b0;
+
+    // The core half still sees the sample half's request when its reset synchronizer releases, so
+    // the sample reset is not counted in the epoch.
+    overflow_expected = 0;
+    check_overflow(when);
+    ring_read(REG_STATUS, value);
+    expect_equal($sformatf("STATUS %s", when), value, 0);
+    set_clocks(fast_smp, fast_ring);
+    feed_to(16);
+    smp_feed = 1'b0;
+    #(4.0 * smp_period);
+    check_overflow($sformatf("%s and 16 samples", when));
+  endtask
+
+  task automatic ring_reset_in_core_reset(real periods);
+    bit [31:0] value;
+    string reset;
+
+    reset = $sformatf("ring reset of %0.1f clk_ring periods inside a core reset", periods);
+    smp_feed = 1'b0;
+    set_clocks(fast_smp, RING_NOMINAL);
+    clocks_always = 1'b1;
+    step_off_edges();
+    rst_core_n = 1'b0;
+    smp_count = 0;
+    #(4.0 * ring_period);
+    step_off_edges();
+    rst_ring_n = 1'b0;
+    #(periods * ring_period);
+    step_off_edges();
+    rst_ring_n = 1'b1;
+    #(3.0 * ring_period);
+    step_off_edges();
+    rst_core_n = 1'b1;
+    model_reset();
+    repeat (8) @(posedge clk_ring);
+    clocks_always = 1'b0;
+
+    set_clocks(fast_smp, fast_ring);
+    first_read_after_reset(reset);
+    ring_write(REG_LOOP_GAINS, 32'h0000_2413);
+    ring_read(REG_LOOP_GAINS, value);
+    expect_equal($sformatf("LOOP_GAINS after a %s", reset), value, 32'h2413);
+  endtask
+
   task automatic test_resets();
     track_ctx_t ctx;
     bit [31:0] value;
@@ -2560,6 +2632,10 @@ module l2c_tb;
     track_on[0] = 1'b0;
     channels_after_core_reset();
     read_behind_waiting_write();
+    sample_reset_in_core_reset(0.4);
+    sample_reset_in_core_reset(3.0);
+    ring_reset_in_core_reset(0.4);
+    ring_reset_in_core_reset(3.0);
   endtask
 
   // A core reset leaves every channel idle, whatever its word 5 held: with the tiles stopped,
