@@ -220,14 +220,19 @@ include flow/handoff.mk
 # RESETS TRACE
 # The resets run at a core period of 1.000 ns in both simulators, with trace
 # lines from the processes of three time steps in the order in which they ran
-# (runs/resets_trace.rst).
+# (runs/resets_trace.rst). The windows hold the core half's acknowledge of the
+# sample reset held by the stopped clk_core and the first sample after it, the
+# fall of the core half's request after the core reset with clk_core stopped
+# and the first sample after it, and the short core reset with the two
+# clk_core edges after its assertion. They are times of the present run, so a
+# change of the bench ahead of them moves them.
 TRACE_DIR := $(BUILD)/trace
 TRACE_PERIOD := 1.0
-TRACE_WINDOWS := 526.99:527.16 27795.87:27795.88 32847.87:32849.88
+TRACE_WINDOWS := 1597.99:1598.16 29146.87:29147.03 51759.34:51760.72
 TRACE_FILES = tb/trace_window.sv $(SIM_SOURCES)
 
 $(STAMPS)/trace.sha: FORCE
-	$(call stamp,$(SIM_SOURCES) scripts/trace_resets.py,)
+	$(call stamp,$(SIM_SOURCES) scripts/trace_resets.py,$(TRACE_PERIOD) $(TRACE_WINDOWS))
 
 $(TRACE_DIR)/done: $(STAMPS)/trace.sha
 	rm -rf $(TRACE_DIR)
@@ -247,7 +252,11 @@ $(TRACE_DIR)/done: $(STAMPS)/trace.sha
 .PHONY: resets-trace
 resets-trace: $(TRACE_DIR)/done
 	! grep -L 'BENCH [PF]' $(TRACE_DIR)/*_*.log | grep .
-	grep -c 'BENCH FAIL resets: [^0-9]' $(TRACE_DIR)/*_*.log
+	! grep -L ' ns  \[tb ' $(TRACE_DIR)/*_*.log | grep .
+	! grep -L ' ns  \[rtl\] ' $(TRACE_DIR)/*_*.log | grep .
+	for log in $(TRACE_DIR)/*_*.log; do \
+	    printf '%-40s %6s trace lines  %s\n' $$log "$$(grep -c ' ns  \[' $$log)" "$$(grep -h '^BENCH' $$log | tail -n 1)"; \
+	done
 
 # The resets run at core periods from 0.5 to 2.0 ns in both simulators; it
 # fails if any run does.

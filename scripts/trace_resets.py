@@ -49,14 +49,16 @@ def trace_bench(path):
                   lambda m: line('[tb clock]', f'{m.group(1)}=%b', m.group(1)), count=3)
     text = insert(text, r"^[ \t]*(rst_core_n|rst_smp_n|rst_ring_n|core_stopped) = 1'b([01]);$",
                   lambda m: line('[tb stimulus]', f'{m.group(1)}={m.group(2)}, blocking'))
-    text = insert(text, r'^[ \t]*always @\(posedge clk_core\) begin\n(?=\s*smp_ack_edges)',
-                  lambda m: line('[tb model]', '@clk_core reads core_ack_edges=%0d, smp_ack_edges=%0d '
-                                 'core_request_edges=%0d before this edge',
-                                 'core_ack_edges, smp_ack_edges, core_request_edges'), count=1)
-    text = insert(text, r'^[ \t]*always @\(posedge clk_smp\) begin\n(?=\s*core_ack_edges)',
-                  lambda m: line('[tb model]', '@clk_smp reads smp_ack_edges=%0d core_request_edges=%0d, '
-                                 'smp_since_release=%0d before this edge',
-                                 'smp_ack_edges, core_request_edges, smp_since_release'), count=1)
+    text = insert(text, r'^[ \t]*always @\(posedge clk_core or negedge rst_core_n\) begin\n(?=.*\n\s*core_released <= )',
+                  lambda m: line('[tb model]', '@clk_core or rst_core_n reads rst_core_n=%b core_released=%b core_ack_seen=%b '
+                                 'core_request=%b core_ack=%b core_sees_smp=%b smp_ack=%b before this edge',
+                                 'rst_core_n, core_released, core_ack_seen, core_request, core_ack, core_sees_smp, '
+                                 'smp_ack'), count=1)
+    text = insert(text, r'^[ \t]*always @\(posedge clk_smp or negedge rst_smp_n\) begin\n(?=.*\n\s*smp_released <= )',
+                  lambda m: line('[tb model]', '@clk_smp or rst_smp_n reads rst_smp_n=%b smp_released=%b smp_ack_seen=%b '
+                                 'smp_request=%b smp_ack=%b smp_sees_core=%b core_ack=%b before this edge',
+                                 'rst_smp_n, smp_released, smp_ack_seen, smp_request, smp_ack, smp_sees_core, '
+                                 'core_ack'), count=1)
     text = insert(text, r"^[ \t]*smp_strobe = 1'b1;$",
                   lambda m: line('[tb driver]', 'strobe counted, smp_count=%0d before it', 'smp_count'),
                   count=1)
