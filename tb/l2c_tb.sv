@@ -2456,8 +2456,8 @@ module l2c_tb;
   // clk_core stops while the core still acknowledges a read of ID, so the ring side keeps seeing
   // that acknowledge after the read has finished. A write to LOOP_GAINS is then taken and waits to
   // be handed to the core, and a read of LOOP_GAINS that meets it must be answered 12. The ring
-  // runs at its own period, so that the core has acknowledged by the fourth ring edge after the
-  // read's answer has come back and sees the request fall no earlier than the ninth.
+  // runs at its own period, which gives the core about 40 ns from the hand-over edge to acknowledge
+  // and stops its clock at least two ring edges before the ring side drops the request.
   task automatic read_behind_waiting_write();
     localparam bit [31:0] ID_VALUE = 32'h4C32_0000 | COLUMNS;
     bit [3:0] answer;
