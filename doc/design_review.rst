@@ -12,7 +12,9 @@ the 1 GHz grade of release 1.2 (``runs/speed_1ghz.rst``, ``runs/eco_1_2.rst``),
 and R22 and R23 with the resets run at 1.000 ns (``runs/resets_trace.rst``).
 S1 to S5 came from one reading of the release 2.0 plan against the project
 as released at 1.2.1, and R24 is the FLL change of that release
-(``runs/respin_2_0.rst``).
+(``runs/respin_2_0.rst``). R25 to R27 are faults of release 2.0 at the top's
+ports, and T1 to T13 came from one reading of the plan as changed for them
+(``runs/fix_2_0_1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -358,3 +360,138 @@ as released at 1.2.1, and R24 is the FLL change of that release
        model's case file and ``track`` against the bench's reference; the
        ``loop_update_cycles`` figure; the fault
        ``tests/cases/faults/release_1_2_1_fll.patch`` at both top grades.
+   * - R25
+     - A consumer whose ``meas_ready`` was the ``meas_valid`` of the cycle
+       before never took a word: each word was shown for one cycle, with
+       ``meas_valid`` 0 in the next and the word shown again two cycles
+       later, so ready and valid stayed in opposite phases. In 12,000
+       cycles the header was shown about 2,450 times and later records were
+       dropped.
+     - serious
+     - Ordinary valid/ready: an output register with a skid entry behind
+       it holds a word until it is taken, and ``meas_ready`` reaches only
+       their flops and the flop that marks a transfer.
+     - ``meas_stall``: consumers ready one cycle after valid and on even and
+       on odd cycles, each taking its records whole; every word not taken
+       is checked held; a drain of 12 to 16 words in consecutive cycles.
+   * - R26
+     - ``SMP_OVERFLOW`` kept a count that a core reset should clear: after
+       power-up with ``rst_smp_n`` released after ``rst_core_n`` it read the
+       sample half's random count, it read 5 after a core reset inside a
+       sample reset, and with ``clk_smp`` stopped it showed the power-up
+       value. A half in reset could not see the other half's request and
+       acknowledged anyway, and the acknowledge flop had no reset.
+     - minor
+     - The request synchronizer has no clear, the acknowledge is a level
+       that the half's own port holds at 0, and the core takes the count
+       only while active.
+     - ``resets``: a power-up step in a release order set by
+       ``+release_seed``, six orders of release after lost entries, a core
+       reset inside a sample reset, a core reset with ``clk_smp`` stopped;
+       ``make resets-powerup`` from random flop values at eight seeds.
+   * - R27
+     - A core reset that fell one to three ``clk_ring`` cycles after byte 0
+       of a read answered 11 tore its data: the previous result
+       0x4C320018 came back as 0x00000018 or 0x00320018.
+     - serious
+     - The answer's value is taken once, with its code, on byte 0.
+     - ``resets``: reads whose answers meet a core reset in each ring cycle
+       from three before byte 0 to two after byte 6, after a read of
+       ``ID`` and after ``LOOP_GAINS`` 0x1403.
+   * - T1
+     - A read for node 1 that met a write still waiting to be handed to the
+       core was answered 11 and not taken, so the next read returned the
+       older result and the host took it for this read's value.
+     - serious
+     - A read is answered 11 exactly when it is taken, else 12.
+     - ``resets``: with ``clk_core`` stopped while the core still holds the
+       acknowledge of a read, a write to ``LOOP_GAINS`` is answered 9 and
+       waits, a read behind it must be answered 12, and every read answered
+       11 after the restart must carry the value of the read before it.
+   * - T2
+     - A read taken while the ring side sees the core in reset is answered
+       11 with data 0, and the next read returns 0 for it.
+     - minor
+     - No change. The specification answers such reads with data 0 and
+       makes 0 the previous result after any reset (Clocks and resets).
+     - ``resets``: ``write_lost_to_core_reset`` and the reads around core
+       resets.
+   * - T3
+     - Read as an edge, step 3 deadlocked a sample reset that came after
+       the sample half had acknowledged a core reset: the acknowledge was
+       cleared and never raised again.
+     - serious (text)
+     - The acknowledge is a level: on every edge with its own port
+       released it follows the request as the synchronizer shows it.
+     - ``resets``: a sample reset and a ring reset of 0.4 and 3 periods of
+       their clocks inside a long core reset; both halves must leave reset.
+   * - T4
+     - A clock that stopped just after a handshake kept that half's
+       acknowledge, so a later reset of the other half restarted on it
+       without this half seeing the new request.
+     - minor
+     - A rule for the chip: after a reset is released, both clocks of its
+       crossings run for eight periods of the slower one before either
+       stops or the port is asserted again.
+     - Not covered by a test: the bench keeps the rule.
+   * - T5
+     - With ``rst_smp_n`` not asserted at power-up and ``clk_smp`` not yet
+       running, the sample half's random acknowledge let the core leave
+       reset on a random count.
+     - minor
+     - A rule for the chip: all three reset ports are asserted at power-up.
+     - ``resets`` power-up step; ``make resets-powerup``.
+   * - T6
+     - A ring reset less than about two ``clk_core`` cycles after the
+       hand-over edge could still lose the access, which the interface
+       said would finish at the core.
+     - minor
+     - The interface states the window.
+     - Not covered by a test.
+   * - T7
+     - Two sentences gave two different first samples after a sample
+       reset.
+     - minor
+     - One rule: samples are taken once the sample half has left reset.
+     - ``resets``: the bench's model of both halves of the handshake against
+       ``SAMPLE_COUNT``.
+   * - T8
+     - "Still in force" in the epoch rule could be read as the port or as
+       the request, with epochs 1 and 0 for the same case.
+     - minor
+     - The rule is stated by what the core's half sees when its reset
+       synchronizer releases.
+     - ``resets``: ``STATUS`` after each reset case.
+   * - T9
+     - A core reset cut a record in flight at the aid and measurement ports
+       with no rule for the framing after it.
+     - minor
+     - The producer and the receiver restart their framing at every core
+       reset, and the word at the asserting edge may be lost.
+     - ``resets``: the bench restarts its record count at each core reset.
+   * - T10
+     - An access whose byte 0 passed just after ``rst_core_n`` fell had no
+       stated outcome.
+     - minor
+     - The interface states both outcomes and what decides them.
+     - Not covered by a test.
+   * - T11
+     - Records offered to the measurement FIFO in the same cycle had no
+       stated order.
+     - minor
+     - Tracking first, then search results from the lowest tile.
+     - ``many_tracks`` and ``meas_stall`` check every record; the order is
+       not checked.
+   * - T12
+     - The header's drop count was "since the last record that went out" in
+       one place and "the next record written" in another.
+     - minor
+     - Since the previous record written into the FIFO.
+     - ``meas_stall``: the headers' drop counts against the records
+       missing.
+   * - T13
+     - The free count after a transfer, the epoch's wrap and a loss just
+       before a sample reset were not stated.
+     - note
+     - The interface states each.
+     - Not covered by a test.
