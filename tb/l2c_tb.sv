@@ -235,8 +235,8 @@ module l2c_tb;
   // FIFO RESET HANDSHAKE
   // Both halves of the sample FIFO's reset handshake, followed by its rules so that the bench
   // knows which clk_smp edges take samples. A request reaches the other half through two flops
-  // that no reset clears, and an acknowledge follows the request seen but is held at 0 by its
-  // own port.
+  // that no reset clears, and an acknowledge follows the request seen but is held at 0 until its
+  // own reset synchronizer has released.
   bit [1:0] smp_released = '0;
   bit [1:0] smp_ack_seen = '0;
   bit [1:0] smp_sees_core = '0;
@@ -271,7 +271,7 @@ module l2c_tb;
       smp_ack_seen <= {smp_ack_seen[0], core_ack};
       smp_request_stage <= !smp_run;
       smp_request <= smp_request_stage;
-      smp_ack <= smp_sees_core[1];
+      smp_ack <= smp_released[1] && smp_sees_core[1];
     end
   end
 
@@ -299,7 +299,7 @@ module l2c_tb;
       core_ack_seen <= {core_ack_seen[0], smp_ack};
       core_request_stage <= !core_run;
       core_request <= core_request_stage;
-      core_ack <= core_sees_smp[1];
+      core_ack <= core_released[1] && core_sees_smp[1];
     end
   end
 

@@ -76,10 +76,15 @@ module rst_handshake #(
 
   // ACKNOWLEDGE
   // Given on the edge that clears this half for the other's reset, also while this half is itself
-  // in reset. The port holds it at 0, so a half whose clock has not run since power-up never
-  // acknowledges, and the other half waits for that clock.
-  always_ff @(posedge clk or negedge port_n) begin
-    if (!port_n) begin
+  // in reset. The reset bridge's output holds it at 0, so a half whose clock has not run since
+  // power-up never acknowledges, and the other half waits for that clock. The clear comes from
+  // the bridge and not from the port, since the flop feeds the other domain.
+  logic ack_clear_n;
+
+  assign ack_clear_n = test_mode | rst_n;
+
+  always_ff @(posedge clk or negedge ack_clear_n) begin
+    if (!ack_clear_n) begin
       ack <= 1'b0;
     end else begin
       ack <= other_reset;
