@@ -79,7 +79,7 @@ def trace_rtl(root):
     edits = [
         ('rtl/common/rst_sync.sv', r'^[ \t]*if \(!clear_n\) begin$',
          lambda m: line('[rtl]', '%m reads rst_in_n=%b stage1=%b stage2=%b', 'rst_in_n, stage1, stage2')),
-        ('rtl/common/rst_handshake.sv', r'^[ \t]*ack <= other_reset;$',
+        ('rtl/common/rst_handshake.sv', r'^[ \t]*ack_stage <= other_reset;$',
          lambda m: line('[rtl]', '%m @clk reads rst_n=%b ack_seen=%b req=%b run=%b other_reset=%b ack=%b',
                         'rst_n, ack_seen, req, run, other_reset, ack')),
         ('rtl/top/smp_front.sv', r'^[ \t]*if \(!active\) begin\n(?=\s*strobe_q <= )',

@@ -235,13 +235,14 @@ module l2c_tb;
   // FIFO RESET HANDSHAKE
   // Both halves of the sample FIFO's reset handshake, followed by its rules so that the bench
   // knows which clk_smp edges take samples. A request reaches the other half through two flops
-  // that no reset clears, and an acknowledge follows the request seen but is held at 0 until its
-  // own reset synchronizer has released.
+  // that no reset clears, and an acknowledge follows the request seen through a stage of its
+  // own, both held at 0 by its own port.
   bit [1:0] smp_released = '0;
   bit [1:0] smp_ack_seen = '0;
   bit [1:0] smp_sees_core = '0;
   bit       smp_request_stage = 1'b1;
   bit       smp_request = 1'b1;
+  bit       smp_ack_stage = 1'b0;
   bit       smp_ack = 1'b0;
   bit       smp_run;
   bit [1:0] core_released = '0;
@@ -250,6 +251,7 @@ module l2c_tb;
   bit       core_settled = 1'b0;
   bit       core_request_stage = 1'b1;
   bit       core_request = 1'b1;
+  bit       core_ack_stage = 1'b0;
   bit       core_ack = 1'b0;
   bit       core_ready;
   bit       core_run;
@@ -265,13 +267,15 @@ module l2c_tb;
       smp_ack_seen <= '0;
       smp_request_stage <= 1'b1;
       smp_request <= 1'b1;
+      smp_ack_stage <= 1'b0;
       smp_ack <= 1'b0;
     end else begin
       smp_released <= {smp_released[0], 1'b1};
       smp_ack_seen <= {smp_ack_seen[0], core_ack};
       smp_request_stage <= !smp_run;
       smp_request <= smp_request_stage;
-      smp_ack <= smp_released[1] && smp_sees_core[1];
+      smp_ack_stage <= smp_sees_core[1];
+      smp_ack <= smp_ack_stage;
     end
   end
 
@@ -293,13 +297,15 @@ module l2c_tb;
       core_ack_seen <= '0;
       core_request_stage <= 1'b1;
       core_request <= 1'b1;
+      core_ack_stage <= 1'b0;
       core_ack <= 1'b0;
     end else begin
       core_released <= {core_released[0], 1'b1};
       core_ack_seen <= {core_ack_seen[0], smp_ack};
       core_request_stage <= !core_run;
       core_request <= core_request_stage;
-      core_ack <= core_released[1] && core_sees_smp[1];
+      core_ack_stage <= core_sees_smp[1];
+      core_ack <= core_ack_stage;
     end
   end
 

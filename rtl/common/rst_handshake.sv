@@ -75,19 +75,19 @@ module rst_handshake #(
   end
 
   // ACKNOWLEDGE
-  // Given on the edge that clears this half for the other's reset, also while this half is itself
-  // in reset. The reset bridge's output holds it at 0, so a half whose clock has not run since
-  // power-up never acknowledges, and the other half waits for that clock. The clear comes from
-  // the bridge and not from the port, since the flop feeds the other domain.
-  logic ack_clear_n;
+  // Follows the request seen, also while this half is itself in reset. The port holds it at 0, so
+  // a half whose clock has not run since power-up never acknowledges, and the other half waits
+  // for that clock. A stage comes first, as in the request, so that the flop cleared by the port
+  // that feeds the other domain is the second of two.
+  logic ack_stage;
 
-  assign ack_clear_n = test_mode | rst_n;
-
-  always_ff @(posedge clk or negedge ack_clear_n) begin
-    if (!ack_clear_n) begin
+  always_ff @(posedge clk or negedge port_n) begin
+    if (!port_n) begin
+      ack_stage <= 1'b0;
       ack <= 1'b0;
     end else begin
-      ack <= other_reset;
+      ack_stage <= other_reset;
+      ack <= ack_stage;
     end
   end
 
