@@ -383,8 +383,8 @@ ports, and T1 to T13 came from one reading of the plan as changed for them
        acknowledged anyway, and the acknowledge flop had no reset.
      - minor
      - The request synchronizer has no clear, the acknowledge is a level
-       that the half's reset synchronizer holds at 0, and the core takes
-       the count only while active.
+       that the half's own port holds at 0, and the core takes the count
+       only while active.
      - ``resets``: a power-up step in a release order set by
        ``+release_seed``, six orders of release after lost entries, a core
        reset inside a sample reset, a core reset with ``clk_smp`` stopped;
@@ -421,8 +421,8 @@ ports, and T1 to T13 came from one reading of the plan as changed for them
        the sample half had acknowledged a core reset: the acknowledge was
        cleared and never raised again.
      - serious (text)
-     - The acknowledge is a level: on every edge after its own reset has
-       been released it follows the request as the synchronizer shows it.
+     - The acknowledge is a level: while its own port is released it
+       follows the request as the synchronizer shows it.
      - ``resets``: a sample reset and a ring reset of 0.4 and 3 periods of
        their clocks inside a long core reset; both halves must leave reset.
    * - T4

@@ -375,8 +375,8 @@ clears its own domain only. The two halves of the sample FIFO and of the ring
 interface tell each other of a reset by a four-phase handshake, and a half
 leaves reset only once the other half has acknowledged.
 
-- A half acknowledges only once its own reset has been released through
-  its synchronizer and while its clock runs, so a half that waits for the other's acknowledge stays in
+- A half acknowledges only while its own reset port is released and its
+  clock runs, so a half that waits for the other's acknowledge stays in
   reset while the other reset port is asserted or the other clock is
   stopped. This is harmless, because without ``clk_smp`` or with
   ``rst_smp_n`` asserted there are no samples, without ``clk_ring`` or with

@@ -69,8 +69,8 @@ before it reaches flops of the measurement port (*Measurements* below).
 
 A reset may be asserted for any time, even between two edges of its clock,
 and still resets its whole domain, because the port clears its reset
-synchronizer, which holds the handshake acknowledges of its domain's halves
-at 0, and raises their handshake requests at once. While a domain's reset is asserted its
+synchronizer and the handshake acknowledges of its domain's halves and
+raises their handshake requests at once. While a domain's reset is asserted its
 outputs are 0 from the first clock edge after the assertion, and no transfer
 is accepted afterwards until the reset has been released through the
 synchronizer. A word offered to the block at that first edge is lost, even
@@ -381,8 +381,8 @@ finishes there, unless the ring reset is asserted less than about two
 ``clk_core`` cycles after the hand-over edge. The core can then see the
 access and the reset request on the same edge, and it ignores the access.
 After a ring reset, packets for node 1 are answered as in a core reset until
-the ring side has seen the core's acknowledge. It comes on the third
-``clk_core`` edge after the assertion, or on the third edge after the
+the ring side has seen the core's acknowledge. It comes on the fourth
+``clk_core`` edge after the assertion, or on the second edge after the
 release of ``rst_core_n`` if that is later, and takes two ``clk_ring`` edges
 to cross.
 

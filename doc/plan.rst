@@ -446,21 +446,22 @@ either domain: ``smp_front`` and ``buf_writer`` for the FIFO, ``ring_if`` and
 four-phase handshake, with an ``rst_handshake`` at each end:
 
 1. The reset port sets the request flop of its half at once, so the request
-   crosses even while that half's clock is stopped. It also clears the
-   half's ``rst_sync`` at once, whose output holds the half's acknowledge
-   at 0 until it has released.
+   crosses even while that half's clock is stopped. While it is asserted it
+   holds the half's acknowledge at 0.
 2. The other half takes the request through two flops that no reset clears,
    so it sees the request also while in its own reset, as long as its clock
    runs. While it sees the request it holds its half cleared and ignores
    what the resetting half publishes.
 3. On the edge on which it sees the request, the third edge of its clock
    after the request rises, the other half clears its published pointer or
-   level and raises its acknowledge. The sample half also clears its count
-   of lost entries then. The acknowledge is a level. On every edge after
-   the half's own ``rst_sync`` has released it takes the request as the
-   synchronizer shows it, and until then it is held at 0. A half whose own
-   reset comes before or during its acknowledge therefore raises it on the
-   third edge after the release, if it still sees the request then.
+   level, and it raises its acknowledge on the next edge, through a stage
+   as for the request. The sample half also clears its count
+   of lost entries then. The acknowledge is a level. While the half's own
+   reset port is released it follows the request as the synchronizer shows
+   it, one edge later, and while that port is asserted it is held at 0. A
+   half whose own reset comes before or during its acknowledge therefore
+   raises it on the second edge after the release, if it still sees the
+   request then.
 4. The resetting half takes the acknowledge through its own synchronizer. It
    leaves reset once its ``rst_sync`` has released and the acknowledge is
    seen, and drops the request two cycles later. A half on ``clk_core``
@@ -478,8 +479,8 @@ stopped or ``rst_ring_n`` is asserted, and the core is itself in reset while
 
 All three reset ports must be asserted at power-up. A half whose clock has
 not yet run then holds the other half in reset until that clock runs,
-because its reset has cleared its acknowledge and the acknowledge cannot
-rise without the clock.
+because its port has cleared its acknowledge and the acknowledge cannot rise
+without the clock.
 
 A published Gray pointer, or the request or acknowledge of a ring access,
 keeps its value through its own domain's reset until the other half has
@@ -531,9 +532,9 @@ A reset of one domain alone does this at the ports:
        Until the ring side has seen the core's acknowledge, packets for this
        node are answered as in a core reset.
 
-At the nominal clocks a sample or ring reset longer than four ``clk_core``
+At the nominal clocks a sample or ring reset longer than five ``clk_core``
 cycles ends at its port as it would without the handshake, because the core's
-acknowledge is there before the release. After a core reset shorter than three
+acknowledge is there before the release. After a core reset shorter than four
 periods of the other clock, sampling and the ring node wait for that clock's
 acknowledge, and otherwise they may start one edge late.
 
