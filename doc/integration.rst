@@ -305,11 +305,11 @@ block spends all of it between its M9 pins and the cells:
    * - ``corr_tile``
      - 1.0% (7 mV)
      - its M6 pins to its cells
-     - 0.34% (sign-off of the tile)
+     - 0.24% (sign-off of the tile)
    * - ``l2c_corr``, own grid
      - 2.0% (14 mV)
      - its M9 pins to the tiles' M6 pins and the top's cells
-     - 1.38% on VDD and 1.52% on VSS, worst at the loop SRAM (sign-off of
+     - 0.87% on VDD and 0.97% on VSS, worst at the loop SRAM (sign-off of
        the top, workload power)
 
 The top's figure was found with the mesh fed on every M9 strap, so the drop
@@ -330,34 +330,34 @@ Clocks
      - ``func``
      - ``shift``
      - Setup uncertainty
-     - Latency at TT (ps)
+     - Mean latency at TT (ps)
    * - ``clk_core``
      - core clock of the chip
      - south, M5
      - 1.111 ns (900 MHz)
      - 10 ns
      - 33.4 ps
-     - 251.2 to 291.9
+     - 291.7
    * - ``clk_smp``
      - sample clock of the RF front end
      - west, M4
      - 61.095 ns (16.368 MHz)
      - 10 ns
      - 1,833 ps
-     - 251.2 to 264.3
+     - 297.5
    * - ``clk_ring``
      - register ring clock
      - west, M4
      - 20 ns (50 MHz)
      - 10 ns
      - 600 ps
-     - 315.9 to 329.2
+     - 296.8
 
 The hold uncertainty is 8 ps on every clock. The three clocks are
 asynchronous to each other, and every crossing inside the block is bounded by
-a 1 ns maximum delay with no hold check. The latencies are the arrivals of
-rising edges at the top's own registers at the typical corner, from the
-sign-off run of release 2.0 at 900 MHz. The tiles' registers are clocked
+a 1 ns maximum delay with no hold check. The latencies are the mean arrivals
+of rising edges at the top's own registers at the typical corner, from the
+whole sign-off run of release 2.0.1 at 900 MHz. The tiles' registers are clocked
 through each tile's own tree, whose delay the tile's timing view carries
 (153 ps on average at TT). The port budgets
 below count from the mean of these arrivals, so the chip's tree should
@@ -441,15 +441,15 @@ chain.
    * - ``scan_in[59:48]``, ``scan_out[59:48]``
      - the top's registers on ``clk_core``
      - ``clk_core``
-     - 523 or 524
+     - 529 or 530
    * - ``scan_in[60]``, ``scan_out[60]``
      - the top's registers on ``clk_smp``
      - ``clk_smp``
-     - 190
+     - 191
    * - ``scan_in[61]``, ``scan_out[61]``
      - the top's registers on ``clk_ring``
      - ``clk_ring``
-     - 160
+     - 193
 
 The lengths are those of the current layout (``scan_chains.rpt`` of each
 level), and they change when the layout is rebuilt. No chain mixes clock
@@ -623,20 +623,23 @@ Estimates
 ---------
 
 The SRAMs have a timing view at the typical corner only, and their power is
-taken from the specification, not from a model. The following figures rest
-on either and are therefore estimates:
+their Liberty's own, with 1.4 mW added to each ``fakeram7_256x256`` to reach
+the specification's 4 mW. The following figures rest on either and are
+therefore estimates:
 
 - every slack of a path that starts or ends at an SRAM pin, at every corner.
   The typical view is used at SS and FF with a derate of 10% on the SRAM
   cells in place of the 5% of the other cells, and the hold buffers at the
   SRAM inputs were inserted against it,
 - the SRAMs' minimum period and pulse-width checks,
-- the tile's power (25.4 mW on the workload at TT) and its IR drop (0.34%),
-  in which each ``fakeram_256x64`` counts 2 mW and the ``fakeram7_128x64``
-  1.5 mW,
-- the top's power (137.6 mW on the workload at TT) and IR drop (1.38% and
-  1.52%), with 4 mW for each ``fakeram7_256x256`` and 1.5 mW for the loop
-  SRAM, besides the tiles at their own sign-off power.
+- the tile's power (19.6 mW on the workload at TT) and its IR drop (0.24%),
+  in which each SRAM counts its Liberty power, about 2.6 mW at 900 MHz and
+  above the specification's 2 mW and 1.5 mW,
+- the whole block's power (102.4 mW on the workload at TT) and the top's IR
+  drop (0.87% and 0.97%), with 4 mW for each ``fakeram7_256x256`` and the
+  loop SRAM's Liberty power, besides the tiles at their own sign-off power.
+  These figures are from the whole sign-off runs of release 2.0.1 at
+  900 MHz.
 
 Timing with the views
 ---------------------
