@@ -35,6 +35,14 @@ Liberty views at SS and FF and the SDCs) and keeps the tile's. Both LEFs are
 unchanged, which ``make pins-compare`` checks again against the same
 listings. The top's figures are in the README, Targets and results.
 
+The top's worst path now starts at a port (``meas_ready``). Its handed-off
+SDCs name one register as the reference of the port budgets, chosen with
+every corner loaded, and in the router's timer they give 3.3 ps less setup
+slack at SS than sign-off (151.8 against 155.1 ps at 900 MHz, 44.2 against
+47.5 ps at 1 GHz), where the project's constraints give 154.7 and 47.1 ps.
+The hand-off read-back fails on this gap, which leaves the handed-off
+budgets slightly pessimistic.
+
 Release 2.0
 -----------
 
