@@ -9,7 +9,7 @@ run did not reach that stage. Records: ``synth_columns.rst``,
 ``signoff_first.rst``, ``review_cases.rst``, ``scan_hold.rst``,
 ``closure.rst``, ``vt_mix.rst``, ``tech_setup.rst``, ``handoff.rst``,
 ``release.rst``, ``eco_1_1.rst``, ``speed_1ghz.rst``, ``eco_1_2.rst``,
-``resets_trace.rst`` and ``respin_2_0.rst``;
+``resets_trace.rst``, ``respin_2_0.rst`` and ``fix_2_0_1.rst``;
 sign-off excerpts are in
 ``signoff/``.
 
@@ -456,3 +456,53 @@ sign-off excerpts are in
      - 
      - 
      - top 2,031 hold buffers against 2,045
+   * - Release 2.0.1 top layout
+     - ``eb1e25c``
+     - top
+     - route
+     - +52.4 (1 GHz, flow); +160.2 / +52.6 sign-off
+     - 0
+     - +4.4, sign-off
+     - 
+     - 0
+     - sign-off ``electrical`` failed: 65 ports driven through the port multiplexer
+   * - Release 2.0.1 top layout
+     - ``258e6f0``
+     - top
+     - route (stopped)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - route stage stopped on a port-driven ``scan_en`` net
+   * - Release 2.0.1 top layout
+     - ``47794a5``
+     - top
+     - route
+     - +63.3 (1 GHz, flow); +172.9 / +65.3 sign-off
+     - 0
+     - +6.8, sign-off
+     - 
+     - 0
+     - passed ``slack`` and ``electrical``
+   * - Release 2.0.1 top layout
+     - ``c3ff290``
+     - top
+     - route
+     - +41.7 (1 GHz, flow); +146.7 / +39.1 sign-off
+     - 0
+     - +11.7, sign-off
+     - 
+     - 0
+     - sign-off ``crossings`` failed on the acknowledge flops
+   * - Release 2.0.1 top layout
+     - ``ea8d4d5``
+     - top
+     - route
+     - +62.2 (1 GHz, flow)
+     - 0
+     - +9.4, flow
+     - 
+     - 0
+     - sign-off ``crossings`` failed on the reset bridge's output
