@@ -159,7 +159,7 @@ figures are from ``--only slack,electrical`` runs of both grades.
      - ``crossings`` failed on the reset bridge's output reaching logic
    * - ``9f9dea4``
      - +51.0 / +11.0
-     - release run below
+     - sign-off in ``runs/release.rst``
      - released
 
 The tile was rebuilt from scratch in the same build folder. Its LEF, SS and

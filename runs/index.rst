@@ -506,3 +506,23 @@ sign-off excerpts are in
      - 
      - 0
      - sign-off ``crossings`` failed on the reset bridge's output
+   * - Release 2.0.1 release run, first clone
+     - ``9f9dea4``
+     - both
+     - whole sign-off runs, both grades; release runs of the tile and of the top at 900 MHz
+     - tile +156.8 / +49.2, top +155.1 / +47.5, sign-off
+     - 0
+     - tile +6.4, top +11.1, sign-off
+     - 0
+     - 0
+     - tile 30,561, top 25,261 placed cells; ``SIGNOFF PASS`` but the two 1 GHz whole runs (memory, and the failed tile report); cut off by the machine's shutdown
+   * - Release 2.0.1 release run, second clone
+     - ``886321b``
+     - both
+     - layouts rebuilt, all four release runs
+     - the same figures, sign-off
+     - 0
+     - the same, sign-off
+     - 0
+     - 0
+     - four ``SIGNOFF PASS`` (29, 29, 31, 31 checks)

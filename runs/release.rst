@@ -1,6 +1,166 @@
 Releases
 ========
 
+Release 2.0.1
+-------------
+
+Release 2.0.1 keeps release 2.0's tile and lays the top out again from its
+mended RTL (``runs/fix_2_0_1.rst``). Its release run was made twice, each
+time in a fresh clone with an empty ``build/`` (a link to an empty cache
+folder) and an empty HOME, the clone staying at one commit from its first
+step to its last.
+
+The first, at commit ``9f9dea4``, ran ``make signoff SIGNOFF_FLAGS=--record``
+(10,188 s, exit 1), the tile's 900 MHz release run (2,374 s), the tile's
+1 GHz whole run again with ``--record`` (1,830 s), ``make handoff``
+(252 s, exit 2), ``make pins-compare``, ``make handoff-sums`` and the
+release runs of the top at 900 MHz (4,367 s) and of the tile at 1 GHz
+(1,851 s). The machine was shut down while the top's 1 GHz release run was
+going, and the clone's build folder and logs were lost with it. Its whole
+runs' figures are the ones recorded in ``runs/signoff.csv``, and their
+excerpts are ``runs/signoff/NAME.txt``. To save time, the tile's two release
+runs had been started beside ``make signoff``'s 1 GHz runs. Three sign-off
+runs at once then ran out of memory, and the kernel killed two router
+processes of the routing check in the tile's 1 GHz whole run and in its
+first 1 GHz release run:
+
+.. code-block:: text
+
+   ERROR routing      5 of 6 items passed, 581 s
+           error rules: openroad exited with -9: [INFO DRT-0177] GCELLGRID Y 0 DO 29 STEP 3042 ;; see .../corr_tile_1ghz/routing/tile21.log
+   SIGNOFF FAIL corr_tile_1ghz (not signed off): 27 passed; failed: routing; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+That release run was stopped, and the whole run was repeated alone, which
+passed. The top's 1 GHz whole run had read the failed tile report for its
+``levels`` check before that and failed on it alone
+(``build/signoff/corr_tile_1ghz/report.json says FAIL``); it was not
+repeated. The verdicts of the first clone:
+
+.. code-block:: text
+
+   SIGNOFF PASS corr_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS l2c_corr: 30 passed; not applicable: frozen, antenna, rebuilt, record
+   SIGNOFF FAIL corr_tile_1ghz (not signed off): 27 passed; failed: routing; ...          (out of memory)
+   SIGNOFF FAIL l2c_corr_1ghz (not signed off): 29 passed; failed: levels; ...            (the failed tile report)
+   SIGNOFF PASS corr_tile_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record   (repeated)
+   SIGNOFF PASS corr_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS l2c_corr: 31 passed; not applicable: frozen, antenna, rebuilt
+   SIGNOFF PASS corr_tile_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The second, on a new machine, at commit ``886321b``, whose changes since
+``9f9dea4`` are documents and run records only, built both layouts and made
+all four release runs, at most two sign-off runs at a time, each tile run
+writing its report where the top's ``levels`` check reads it. The steps,
+with their wall times:
+
+.. code-block:: text
+
+   make final-corr_tile final-l2c_corr                                          234 s
+   signoff run signoff/corr_tile.toml --release --out build/signoff/corr_tile            796 s
+   signoff run signoff/corr_tile_1ghz.toml --release --out build/signoff/corr_tile_1ghz  826 s (beside the last)
+   signoff run signoff/l2c_corr.toml --release --out build/signoff/l2c_corr              1,751 s
+   signoff run signoff/l2c_corr_1ghz.toml --release --out build/signoff/l2c_corr_1ghz    1,765 s (beside the last)
+   make targets ... make resets-powerup (the list of make signoff)         about 8 min
+   make handoff                                                            118 s (exit 2, beside the last)
+   make pins-compare                                                         1 s
+   make handoff-sums                                                        10 s
+
+.. code-block:: text
+
+   SIGNOFF PASS corr_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS corr_tile_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS l2c_corr: 31 passed; not applicable: frozen, antenna, rebuilt
+   SIGNOFF PASS l2c_corr_1ghz: 31 passed; not applicable: frozen, antenna, rebuilt
+
+Every figure that the four release runs print equals the first clone's
+recorded one to the digits printed, their ``record`` checks passed, and ``signoff/pending`` is empty. The
+release excerpts in ``runs/signoff/NAME_release.txt`` are the second clone's.
+The project's own checks, run in the second clone after the release runs:
+
+.. code-block:: text
+
+   targets: 11 passed, 0 failed, 0 not measured                  (900 MHz; IR 0.24 + 0.97 = 1.21 %)
+   targets: 11 passed, 0 failed, 0 not measured                  (1 GHz; IR 0.27 + 1.07 = 1.34 %)
+   PASS no SLVT or SRAM-Vt cell
+   fourstate: PASS 3318 checks, no unknown output
+   reset_domains: PASS 40 registers with an asynchronous control, 0 cleared from another domain, 0 not traced
+   SS setup 137.86 ps hold 30.35 ps                              (flat, 900 MHz)
+   FF setup 326.77 ps hold 10.18 ps
+   SS setup 30.26 ps hold 30.35 ps                               (flat, 1 GHz)
+   FF setup 219.17 ps hold 10.18 ps
+   scan: 12 passed, 0 failed
+   scan: 62 passed, 0 failed
+   resets at 0.5, 0.75, 0.95, 1.0, 1.001, 1.05, 1.111, 1.25, 1.5 and 2.0 ns: BENCH PASS in both simulators
+   power-up from random flop values, eight seeds and release orders: BENCH PASS
+
+The flat worst path at both grades is new: ``meas_ready`` to the enable of
+the measurement port's output register, through three hold buffers and a
+43-load buffer. Flat timing counts the port budget from the mean clock
+arrival of the whole block, tiles included, which is later than the top's
+own (458 ps against 413 ps at SS), so it reads 17 ps below the top's
+sign-off at 1 GHz.
+
+In both clones the read-back of the hand-off passed 61 checks with 2 notes and failed 2.
+The notes are the tile's, as in release 2.0 (the router's timer reads 5.7 ps
+and 21.7 ps below sign-off on setup at SS with the project's constraints
+too). The failures are the top's setup at SS with the handed-off SDCs:
+
+.. code-block:: text
+
+   FAIL build/handoff/l2c_corr/l2c_corr_func.sdc [router timer] func setup SS 151.8 ps, sign-off 155.1 ps, -3.3 ps is more than 3.0 ps
+   FAIL build/handoff/l2c_corr/l2c_corr_func_1ghz.sdc [router timer] func_1ghz setup SS 44.2 ps, sign-off 47.5 ps, -3.3 ps is more than 3.0 ps
+
+The project's own constraints give 154.7 ps and 47.1 ps in the same timer.
+The worst path of the top now starts at a port (``meas_ready``), so it
+shows the port budgets' reference pin. The handed-off SDC names one fixed
+register, chosen with every corner loaded, whose arrival at SS is 2.9 ps
+later than that of the register that a session of SS alone chooses. The
+handed-off budgets are therefore 3.3 ps pessimistic at SS on port paths,
+which the failing check reports and which stays open. ``make pins-compare``
+printed:
+
+.. code-block:: text
+
+   PASS build/handoff/corr_tile/corr_tile.lef: outline, 390 pins, their order, directions, layers and shapes as in tests/cases/pins_1_2_1_corr_tile.txt
+   PASS build/handoff/l2c_corr/l2c_corr.lef: outline, 289 pins, their order, directions, layers and shapes as in flow/l2c_corr/ports.txt
+
+The checksums of every handed-off view are in ``runs/handoff_2_0_1.sha256``
+(first clone); the second clone's views have the same sums but for the two
+dated SPEFs.
+Every tile view has release 2.0's sum except the SPEF, whose sum includes
+its date line (the rest of the file equals the tile SPEF of the layout that
+was rebuilt in the working build folder). Both LEFs and the top's other
+views are new files; the LEFs' pins are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``corr_tile``, 900 MHz
+     - ``corr_tile``, 1 GHz
+     - ``l2c_corr``, 900 MHz
+     - ``l2c_corr``, 1 GHz
+   * - Setup at SS, hold at FF
+     - +156.8, +6.4 ps
+     - +49.2, +6.4 ps
+     - +155.1, +11.1 ps
+     - +47.5, +11.1 ps
+   * - Power on the workload at TT
+     - 19.6 mW
+     - 21.8 mW
+     - 102.4 mW, whole block
+     - 113.0 mW, whole block
+   * - Static IR drop
+     - 0.24%
+     - 0.27%
+     - 0.97%
+     - 1.07%
+   * - Cells placed (synthesis)
+     - 30,561 (27,957)
+     - the same
+     - 25,261 (17,909)
+     - the same
+
 Release 2.0
 -----------
 
@@ -65,7 +225,7 @@ run:
    scan: 62 passed, 0 failed
    resets at 0.5, 0.75, 0.95, 1.0, 1.001, 1.05, 1.111, 1.25, 1.5 and 2.0 ns: BENCH PASS in both simulators
 
-The read-back of the hand-off passed 61 checks with 4 notes, all on setup
+In both clones the read-back of the hand-off passed 61 checks with 4 notes, all on setup
 at SS, where the router's timer without the project's timer setting reads
 5.2 to 5.7 ps below sign-off on the functional constraints (21.7 ps on the
 tile's ``shift`` constraints), with the project's constraints giving the same
