@@ -186,7 +186,7 @@ test-tech:
 
 # SIMULATION
 SIM_DIR := $(BUILD)/sim
-SIM_SOURCES = $(RELEASE_RTL) $(sort $(wildcard tb/macros/*.sv tb/cells/*.sv)) $(sort $(wildcard tb/*.sv))
+SIM_SOURCES = $(RELEASE_RTL) $(sort $(wildcard tb/macros/*.sv tb/cells/*.sv)) $(sort $(wildcard tb/*.sv tb/monitors/*.sv))
 
 .PHONY: sim
 sim: $(SIM_DIR)/Vl2c_tb
@@ -259,7 +259,8 @@ resets-trace: $(TRACE_DIR)/done
 	done
 
 # The resets run at core periods from 0.5 to 2.0 ns in both simulators; it
-# fails if any run does.
+# fails if any run does, or if a monitor of tb/monitors reports an error,
+# which the four-state simulator prints without ending the run.
 RESETS_PERIODS := 0.5 0.75 0.95 1.0 1.001 1.05 1.111 1.25 1.5 2.0
 RESETS_DIR := $(BUILD)/resets
 
@@ -274,6 +275,7 @@ resets-periods: $(SIM_DIR)/Vl2c_tb
 	    printf '%-6s %-40s %s\n' $$period "$$(grep -h '^BENCH' $(RESETS_DIR)/verilated_$$period.log | tail -n 1)" \
 	      "$$(grep -h '^BENCH' $(RESETS_DIR)/fourstate_$$period.log | tail -n 1)"; \
 	done | tee $(RESETS_DIR)/summary.txt
+	! grep '^ERROR\|^%Error' $(RESETS_DIR)/*_*.log
 	test "$$(grep -o 'BENCH PASS' $(RESETS_DIR)/summary.txt | wc -l)" = $$(( 2 * $(words $(RESETS_PERIODS)) ))
 
 # POWER-UP

@@ -2534,6 +2534,49 @@ module l2c_tb;
     check_overflow($sformatf("%s and 16 samples", when));
   endtask
 
+  // A core reset asserted `delay` ns after the release of a sample reset of `smp_periods`
+  // clk_smp periods, and held `core_periods` clk_smp periods, with no sample strobed. The only
+  // sample reset came before the core reset, so STATUS reads 0 after it. Every reset port has
+  // been released for more than eight clk_smp periods when it is asserted.
+  task automatic core_reset_after_sample_release(real delay, int smp_periods, int core_periods);
+    bit [31:0] value;
+    string when;
+
+    when = $sformatf("after a core reset asserted %0.1f ns after the release of a sample reset", delay);
+    smp_feed = 1'b0;
+    set_clocks(SMP_NOMINAL, RING_NOMINAL);
+    clocks_always = 1'b1;
+    #(9.0 * smp_period);
+    step_off_edges();
+    rst_smp_n = 1'b0;
+    #(smp_periods * smp_period);
+    step_off_edges();
+    rst_smp_n = 1'b1;
+    #(delay);
+    step_off_edges();
+    rst_core_n = 1'b0;
+    smp_count = 0;
+    #(core_periods * smp_period);
+    step_off_edges();
+    rst_core_n = 1'b1;
+    model_reset();
+    #(12.0 * smp_period);
+    clocks_always = 1'b0;
+
+    overflow_expected = 0;
+    check_overflow(when);
+    ring_read(REG_STATUS, value);
+    expect_equal($sformatf("STATUS %s", when), value, 0);
+  endtask
+
+  // Core resets asserted at steps of a twelfth of a clk_smp period, from 0 to 2 periods after the
+  // release of a sample reset, with reset lengths from 4 to 9 clk_smp periods.
+  task automatic core_resets_after_sample_release();
+    for (int k = 0; k <= 24; k++) begin
+      core_reset_after_sample_release(k * SMP_NOMINAL / 12.0, 4 + k % 6, 4 + (k / 6 + k) % 6);
+    end
+  endtask
+
   task automatic ring_reset_in_core_reset(real periods);
     bit [31:0] value;
     string reset;
@@ -2642,6 +2685,7 @@ module l2c_tb;
     sample_reset_in_core_reset(3.0);
     ring_reset_in_core_reset(0.4);
     ring_reset_in_core_reset(3.0);
+    core_resets_after_sample_release();
   endtask
 
   // A core reset leaves every channel idle, whatever its word 5 held: with the tiles stopped,

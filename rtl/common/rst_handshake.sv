@@ -63,13 +63,14 @@ module rst_handshake #(
   // REQUEST
   // The port raises the request at once, so the other half learns of the reset even while this
   // clock is stopped. It falls two edges after this half starts to run, one edge after the half
-  // has put its published pointer back to its reset value.
+  // has put its published pointer back to its reset value, and only the port raises it again: a
+  // half that has run no longer needs the acknowledge, which the other half's port may clear.
   always_ff @(posedge clk or negedge port_n) begin
     if (!port_n) begin
       req_stage <= 1'b1;
       req <= 1'b1;
     end else begin
-      req_stage <= !run;
+      req_stage <= req_stage && !run;
       req <= req_stage;
     end
   end
