@@ -442,7 +442,7 @@ ports, and T1 to T13 came from one reading of the plan as changed for them
      - A rule for the chip: all three reset ports are asserted at power-up.
      - ``resets`` power-up step; ``make resets-powerup``.
    * - T6
-     - A ring reset less than about two ``clk_core`` cycles after the
+     - A ring reset less than two ``clk_core`` periods after the
        hand-over edge could still lose the access, which the interface
        said would finish at the core.
      - minor

@@ -377,8 +377,8 @@ write has finished. While ``rst_ring_n`` is asserted
 ``ring_out_valid`` is 0 and input bytes are dropped. A ring reset alone drops
 the packet in flight, an access not yet handed to the core, even a write
 answered 9, and a pending read result. An access already handed to the core
-finishes there, unless the ring reset is asserted less than about two
-``clk_core`` cycles after the hand-over edge. The core can then see the
+finishes there, unless the ring reset is asserted less than two
+``clk_core`` periods after the hand-over edge. The core can then see the
 access and the reset request on the same edge, and it ignores the access.
 After a ring reset, packets for node 1 are answered as in a core reset until
 the ring side has seen the core's acknowledge. It comes on the fourth
