@@ -398,6 +398,23 @@ ports, and T1 to T13 came from one reading of the plan as changed for them
      - ``resets``: reads whose answers meet a core reset in each ring cycle
        from three before byte 0 to two after byte 6, after a read of
        ``ID`` and after ``LOOP_GAINS`` 0x1403.
+   * - R28
+     - A core reset asserted up to about two ``clk_smp`` periods after the
+       release of a sample reset, while the sample half had begun to run
+       and still raised its request, cleared the core's acknowledge. The
+       sample half, having lost it, raised its request again, and its two
+       request flops then swapped on every ``clk_smp`` edge until the core
+       acknowledged after its own release. ``STATUS`` read 1 or 2 where only
+       0 was right.
+     - serious
+     - Only a half's own reset port raises its request; a half that has
+       left reset no longer reads the acknowledge, so the request rises
+       once and falls once for each reset, at all four ends.
+     - ``resets``: core resets asserted at 25 steps from 0 to 2 ``clk_smp``
+       periods after the release of a sample reset, with ``STATUS`` 0 after
+       each; a monitor bound into every ``rst_handshake`` for ``make
+       resets-periods`` and ``make resets-powerup`` fails a run in which a
+       request rises with its port released.
    * - T1
      - A read for node 1 that met a write still waiting to be handed to the
        core was answered 11 and not taken, so the next read returned the

@@ -464,9 +464,13 @@ four-phase handshake, with an ``rst_handshake`` at each end:
    request then.
 4. The resetting half takes the acknowledge through its own synchronizer. It
    leaves reset once its ``rst_sync`` has released and the acknowledge is
-   seen, and drops the request two cycles later. A half on ``clk_core``
-   reads the other half's pointer or request as soon as it runs, so it waits
-   one more cycle for that synchronizer to catch up.
+   seen, and drops the request two cycles later. From then on only its
+   reset port raises the request again, so the request rises once and falls
+   once for each reset of its domain. The acknowledge may fall first, when
+   the other domain's reset port is asserted, and a half that has left
+   reset no longer reads it. A half on ``clk_core`` reads the other half's
+   pointer or request as soon as it runs, so it waits one more cycle for
+   that synchronizer to catch up.
 5. The other half sees the request fall, drops its acknowledge and resumes
    from its reset state.
 
