@@ -2534,46 +2534,83 @@ module l2c_tb;
     check_overflow($sformatf("%s and 16 samples", when));
   endtask
 
-  // A core reset asserted `delay` ns after the release of a sample reset of `smp_periods`
-  // clk_smp periods, and held `core_periods` clk_smp periods, with no sample strobed. The only
-  // sample reset came before the core reset, so STATUS reads 0 after it. Every reset port has
-  // been released for more than eight clk_smp periods when it is asserted.
-  task automatic core_reset_after_sample_release(real delay, int smp_periods, int core_periods);
+  // RESET AFTER A RELEASE
+  // Reset `second` is asserted `delay` ns after the release of reset `first`, one of them the core
+  // reset, while the half of `first`'s domain may have begun to run and still raise its request.
+  // Reset indexes are those of reset_name(). No sample is strobed. The only sample reset, if any,
+  // is the first reset, which the core reset then clears from the epoch, or the second, which the
+  // epoch counts if the core half sees its request after leaving reset, so STATUS is 0, or at most
+  // 1 after a sample reset that follows the core reset.
+  task automatic set_reset(int index, bit value);
+    case (index)
+      0: rst_core_n = value;
+      1: rst_smp_n = value;
+      default: rst_ring_n = value;
+    endcase
+  endtask
+
+  task automatic reset_after_release(int first, int second, real first_ns, real delay, real second_ns,
+                                     real wait_periods);
     bit [31:0] value;
     string when;
 
-    when = $sformatf("after a core reset asserted %0.1f ns after the release of a sample reset", delay);
+    when = $sformatf("after %s asserted %0.2f ns after the release of %s", reset_name(second), delay,
+                     reset_name(first));
     smp_feed = 1'b0;
     set_clocks(SMP_NOMINAL, RING_NOMINAL);
     clocks_always = 1'b1;
-    #(9.0 * smp_period);
     step_off_edges();
-    rst_smp_n = 1'b0;
-    #(smp_periods * smp_period);
+    set_reset(first, 1'b0);
+    if (first == 0) smp_count = 0;
+    #(first_ns);
     step_off_edges();
-    rst_smp_n = 1'b1;
+    set_reset(first, 1'b1);
+    if (first == 0) model_reset();
     #(delay);
     step_off_edges();
-    rst_core_n = 1'b0;
-    smp_count = 0;
-    #(core_periods * smp_period);
+    set_reset(second, 1'b0);
+    if (second == 0) smp_count = 0;
+    #(second_ns);
     step_off_edges();
-    rst_core_n = 1'b1;
-    model_reset();
-    #(12.0 * smp_period);
+    set_reset(second, 1'b1);
+    if (second == 0) model_reset();
+    #(wait_periods * smp_period);
     clocks_always = 1'b0;
 
+    set_clocks(SMP_NOMINAL, fast_ring);
+    first_read_after_reset(when);
     overflow_expected = 0;
     check_overflow(when);
     ring_read(REG_STATUS, value);
-    expect_equal($sformatf("STATUS %s", when), value, 0);
+    if (!(value == 0 || (first == 0 && second == 1 && value == 1))) begin
+      fail($sformatf("STATUS %s is %0d", when, value));
+    end
   endtask
 
-  // Core resets asserted at steps of a twelfth of a clk_smp period, from 0 to 2 periods after the
-  // release of a sample reset, with reset lengths from 4 to 9 clk_smp periods.
-  task automatic core_resets_after_sample_release();
+  // Each reset pair at steps over the window in which the first reset's half may have begun to
+  // run with its request still raised: the core reset from 0 to 2 clk_smp periods after a sample
+  // reset's release in 25 steps, with resets of 4 to 9 clk_smp periods and STATUS read twelve
+  // clk_smp periods after the release; then in 13 steps each, with shorter resets and waits, the
+  // core reset from 0 to 2 clk_ring periods after a ring reset's release, and the sample or ring
+  // reset from 0 to 8 clk_core periods after the core reset's release. Every reset port has been
+  // released for more than eight clk_smp periods when it is asserted.
+  task automatic resets_after_release();
+    #(9.0 * smp_period);
     for (int k = 0; k <= 24; k++) begin
-      core_reset_after_sample_release(k * SMP_NOMINAL / 12.0, 4 + k % 6, 4 + (k / 6 + k) % 6);
+      reset_after_release(1, 0, (4 + k % 6) * SMP_NOMINAL, k * SMP_NOMINAL / 12.0,
+                          (4 + (k / 6 + k) % 6) * SMP_NOMINAL, 12.0);
+    end
+    for (int k = 0; k <= 12; k++) begin
+      reset_after_release(2, 0, (4 + k % 3) * RING_NOMINAL, k * RING_NOMINAL / 6.0,
+                          (4 + (k + 1) % 3) * SMP_NOMINAL, 9.0);
+    end
+    for (int k = 0; k <= 12; k++) begin
+      reset_after_release(0, 1, (4 + k % 3) * SMP_NOMINAL, k * core_period * 2.0 / 3.0,
+                          (4 + (k + 1) % 3) * SMP_NOMINAL, 9.0);
+    end
+    for (int k = 0; k <= 12; k++) begin
+      reset_after_release(0, 2, (4 + k % 3) * SMP_NOMINAL, k * core_period * 2.0 / 3.0,
+                          (4 + (k + 1) % 3) * RING_NOMINAL, 9.0);
     end
   endtask
 
@@ -2685,7 +2722,7 @@ module l2c_tb;
     sample_reset_in_core_reset(3.0);
     ring_reset_in_core_reset(0.4);
     ring_reset_in_core_reset(3.0);
-    core_resets_after_sample_release();
+    resets_after_release();
   endtask
 
   // A core reset leaves every channel idle, whatever its word 5 held: with the tiles stopped,
