@@ -21,6 +21,7 @@ module rst_handshake #(
   logic port_n;
   logic ack_seen;
   logic ready;
+  logic ran;
   logic req_stage;
 
   assign port_n = test_mode | rst_port_n;
@@ -44,7 +45,13 @@ module rst_handshake #(
   );
 
   // RUN
-  assign ready = rst_n && (ack_seen || !req);
+  // Once this half has run it runs until its own reset, and no longer reads the acknowledge, which
+  // the other half's port may clear.
+  assign ready = rst_n && (ack_seen || !req || ran);
+
+  always_ff @(posedge clk) begin
+    ran <= run;
+  end
 
   // The other half clears its published pointer in the cycle in which it acknowledges, so a half
   // that reads that pointer as soon as it runs waits one more cycle for its synchronizer.
@@ -63,14 +70,15 @@ module rst_handshake #(
   // REQUEST
   // The port raises the request at once, so the other half learns of the reset even while this
   // clock is stopped. It falls two edges after this half starts to run, one edge after the half
-  // has put its published pointer back to its reset value, and only the port raises it again: a
-  // half that has run no longer needs the acknowledge, which the other half's port may clear.
+  // has put its published pointer back to its reset value, and only the port raises it again,
+  // since the half runs until its own reset. The stage feeds the request flop alone, so the two
+  // form a reset bridge into the other domain.
   always_ff @(posedge clk or negedge port_n) begin
     if (!port_n) begin
       req_stage <= 1'b1;
       req <= 1'b1;
     end else begin
-      req_stage <= req_stage && !run;
+      req_stage <= !run;
       req <= req_stage;
     end
   end
