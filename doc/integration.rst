@@ -13,6 +13,20 @@ Ports, records and registers are described in *Interface of the L2C
 correlator*, and the floorplan, budgets and grids are derived in *L2C
 correlator: specification* (Floorplan, Tile port budgets).
 
+Release 2.0.2
+-------------
+
+Release 2.0.2 mends one fault of release 2.0.1's top RTL: a core reset
+asserted up to about two ``clk_smp`` periods after the release of a sample
+reset made ``STATUS`` count sample resets that never happened. Only a half's
+own reset port now raises its reset request, so the request rises once and
+falls once for each reset (*L2C correlator: specification*, Clocks and
+resets). Nothing else changes at the ports.
+
+The tile's layout and views are release 2.0's. The top is laid out again on
+the same floorplan, so integration takes the top's views again and keeps the
+tile's, as for release 2.0.1.
+
 Release 2.0.1
 -------------
 

@@ -9,7 +9,8 @@ run did not reach that stage. Records: ``synth_columns.rst``,
 ``signoff_first.rst``, ``review_cases.rst``, ``scan_hold.rst``,
 ``closure.rst``, ``vt_mix.rst``, ``tech_setup.rst``, ``handoff.rst``,
 ``release.rst``, ``eco_1_1.rst``, ``speed_1ghz.rst``, ``eco_1_2.rst``,
-``resets_trace.rst``, ``respin_2_0.rst`` and ``fix_2_0_1.rst``;
+``resets_trace.rst``, ``respin_2_0.rst``, ``fix_2_0_1.rst`` and
+``fix_2_0_2.rst``;
 sign-off excerpts are in
 ``signoff/``.
 
@@ -526,3 +527,23 @@ sign-off excerpts are in
      - 0
      - 0
      - four ``SIGNOFF PASS`` (29, 29, 31, 31 checks)
+   * - Release 2.0.2 top layout, first mend
+     - ``df37044``
+     - top
+     - route
+     - +42.0 (1 GHz, flow); +149.6 / +42.0 sign-off
+     - 0
+     - +7.2, sign-off
+     - 
+     - 0
+     - sign-off ``crossings`` failed on the request stage's feedback
+   * - Release 2.0.2 top layout
+     - ``ee92be2``
+     - top
+     - route, whole sign-off runs of the top at both grades
+     - +46.3 (1 GHz, flow); +154.0 / +46.4 sign-off
+     - 0
+     - +11.0, sign-off
+     - 0
+     - 0
+     - 25,865 placed cells (17,814 after synthesis); ``SIGNOFF PASS`` (30 checks each)
