@@ -24,8 +24,19 @@ falls once for each reset (*L2C correlator: specification*, Clocks and
 resets). Nothing else changes at the ports.
 
 The tile's layout and views are release 2.0's. The top is laid out again on
-the same floorplan, so integration takes the top's views again and keeps the
-tile's, as for release 2.0.1.
+the same floorplan, so integration takes the top's views again (GDS, both
+netlists, SPEF, the Liberty views at SS and FF and the SDCs) and keeps the
+tile's. Both LEFs are unchanged (``make pins-compare``). The top's chains 60
+and 61 are one flop longer each (Modes and scan, below).
+
+The handed-off SDCs name one register as the reference of the port budgets,
+chosen with every corner loaded. The top's worst path now starts inside the
+block, and in the router's timer both the handed-off SDCs and the project's
+constraints give 146.6 ps of setup slack at SS at 900 MHz and 39.0 ps at
+1 GHz, against 154.0 and 46.4 ps in sign-off, a gap of the two timers that
+the read-back reports as a note. On a path from a port the handed-off
+budgets may still read a few picoseconds pessimistic at SS, since that
+reference register is not the one that a session of SS alone chooses.
 
 Release 2.0.1
 -------------
@@ -49,13 +60,8 @@ Liberty views at SS and FF and the SDCs) and keeps the tile's. Both LEFs are
 unchanged, which ``make pins-compare`` checks again against the same
 listings. The top's figures are in the README, Targets and results.
 
-The top's worst path now starts at a port (``meas_ready``). Its handed-off
-SDCs name one register as the reference of the port budgets, chosen with
-every corner loaded, and in the router's timer they give 3.3 ps less setup
-slack at SS than sign-off (151.8 against 155.1 ps at 900 MHz, 44.2 against
-47.5 ps at 1 GHz), where the project's constraints give 154.7 and 47.1 ps.
-The hand-off read-back fails on this gap, which leaves the handed-off
-budgets slightly pessimistic.
+In release 2.0.1 the top's worst path started at a port (``meas_ready``),
+and its handed-off SDCs gave 3.3 ps less setup slack at SS than sign-off.
 
 Release 2.0
 -----------
@@ -331,7 +337,7 @@ block spends all of it between its M9 pins and the cells:
    * - ``l2c_corr``, own grid
      - 2.0% (14 mV)
      - its M9 pins to the tiles' M6 pins and the top's cells
-     - 0.87% on VDD and 0.97% on VSS, worst at the loop SRAM (sign-off of
+     - 0.88% on VDD and 0.97% on VSS, worst at the loop SRAM (sign-off of
        the top, workload power)
 
 The top's figure was found with the mesh fed on every M9 strap, so the drop
@@ -359,27 +365,27 @@ Clocks
      - 1.111 ns (900 MHz)
      - 10 ns
      - 33.4 ps
-     - 291.7
+     - 282.5
    * - ``clk_smp``
      - sample clock of the RF front end
      - west, M4
      - 61.095 ns (16.368 MHz)
      - 10 ns
      - 1,833 ps
-     - 297.5
+     - 272.8
    * - ``clk_ring``
      - register ring clock
      - west, M4
      - 20 ns (50 MHz)
      - 10 ns
      - 600 ps
-     - 296.8
+     - 314.0
 
 The hold uncertainty is 8 ps on every clock. The three clocks are
 asynchronous to each other, and every crossing inside the block is bounded by
 a 1 ns maximum delay with no hold check. The latencies are the mean arrivals
 of rising edges at the top's own registers at the typical corner, from the
-whole sign-off run of release 2.0.1 at 900 MHz. The tiles' registers are clocked
+whole sign-off run of release 2.0.2 at 900 MHz. The tiles' registers are clocked
 through each tile's own tree, whose delay the tile's timing view carries
 (153 ps on average at TT). The port budgets
 below count from the mean of these arrivals, so the chip's tree should
@@ -467,11 +473,11 @@ chain.
    * - ``scan_in[60]``, ``scan_out[60]``
      - the top's registers on ``clk_smp``
      - ``clk_smp``
-     - 191
+     - 192
    * - ``scan_in[61]``, ``scan_out[61]``
      - the top's registers on ``clk_ring``
      - ``clk_ring``
-     - 193
+     - 194
 
 The lengths are those of the current layout (``scan_chains.rpt`` of each
 level), and they change when the layout is rebuilt. No chain mixes clock
@@ -658,9 +664,9 @@ therefore estimates:
   in which each SRAM counts its Liberty power, about 2.6 mW at 900 MHz and
   above the specification's 2 mW and 1.5 mW,
 - the whole block's power (102.4 mW on the workload at TT) and the top's IR
-  drop (0.87% and 0.97%), with 4 mW for each ``fakeram7_256x256`` and the
+  drop (0.88% and 0.97%), with 4 mW for each ``fakeram7_256x256`` and the
   loop SRAM's Liberty power, besides the tiles at their own sign-off power.
-  These figures are from the whole sign-off runs of release 2.0.1 at
+  These figures are from the whole sign-off runs of release 2.0.2 at
   900 MHz.
 
 Timing with the views

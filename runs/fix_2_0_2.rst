@@ -94,9 +94,12 @@ most one core period after the access request reaches its synchronizer. In
 the routed top at SS that request arrives 130.2 ps after its ``clk_ring``
 edge at the launching flop (843.1 ps of slack on the 1 ns bound of the
 crossing, ``make path-slack-l2c_corr PATH_STAGE=5_route`` on the layout of
-``ee92be2``; 119.6 ps on the first mend's layout), and the mean latencies of the ``clk_ring`` and ``clk_core``
-trees differed by 5 ps at TT in release 2.0.1, so the access request is
-taken within about 1.25 core periods of the hand-over edge at both grades.
+``ee92be2``; 119.6 ps on the first mend's layout), and the mean clock
+arrival at the top's ``clk_ring`` registers is 40.2 ps later than at its
+``clk_core`` registers at SS (433.2 against 393.0 ps, sign-off ``clocks``
+of the 900 MHz release run). The access request thus reaches the core's
+synchronizer about 0.17 ns after the hand-over edge on the core's time
+base, and is taken within about 1.2 core periods of it at both grades.
 No test was written for it (T6 of ``doc/design_review.rst``).
 
 Layouts of the top
@@ -131,6 +134,6 @@ which the tile's bench runs) wrote the same 17 figures each to
 wrote 19 figures each; setup at SS moved from +155.1 to +154.0 ps at 900 MHz
 and from +47.5 to +46.4 ps at 1 GHz, hold at FF from +11.1 to +11.0 ps, the
 top's cells from 17,909 to 17,814 after synthesis and from 25,261 to 25,865
-placed, and the whole block's power from 102.4 to 102.4 mW (102.35) and from
-113.0 to 112.9 mW. The excerpts ``runs/signoff/NAME.txt`` are these four
+placed, and the whole block's power from 102.42 to 102.35 mW at 900 MHz and
+from 113.00 to 112.92 mW at 1 GHz. The excerpts ``runs/signoff/NAME.txt`` are these four
 whole runs.

@@ -547,3 +547,13 @@ sign-off excerpts are in
      - 0
      - 0
      - 25,865 placed cells (17,814 after synthesis); ``SIGNOFF PASS`` (30 checks each)
+   * - Release 2.0.2 release run
+     - ``d789005``
+     - both
+     - layouts rebuilt in a fresh clone, all four release runs
+     - tile +156.8 / +49.2, top +154.0 / +46.4, sign-off
+     - 0
+     - tile +6.4, top +11.0, sign-off
+     - 0
+     - 0
+     - four ``SIGNOFF PASS`` (29, 29, 31, 31 checks); figures equal to the whole runs'

@@ -1,6 +1,122 @@
 Releases
 ========
 
+Release 2.0.2
+-------------
+
+Release 2.0.2 keeps release 2.0's tile and lays the top out again from its
+mended RTL (``runs/fix_2_0_2.rst``). The whole runs of both levels were made
+in the working checkout with ``--record`` (the tile's at ``11d6034``, the
+top's at ``ee92be2``; ``runs/signoff/NAME.txt``). The release run was made in
+a fresh clone at commit ``d789005`` with an empty ``build/`` (a link to an
+empty cache folder) and an empty HOME, the clone staying at that commit from
+its first sign-off run to its last; its layouts had been built at
+``11d6034`` and the top's again at ``ee92be2``, the commit of the last RTL
+change. At most two sign-off runs went at a time, each with ``-j 6``, each
+tile run writing its report where the top's ``levels`` check reads it. The
+steps, with their wall times:
+
+.. code-block:: text
+
+   make final-corr_tile, make final-l2c_corr                                    360 s (the top again: 227 s)
+   make vt-mix fourstate reset-domains scan-sim-corr_tile scan-sim-l2c_corr    41 s (at ee92be2)
+   signoff run signoff/corr_tile.toml --release -j 6 --out build/signoff/corr_tile             955 s
+   signoff run signoff/corr_tile_1ghz.toml --release -j 6 --out build/signoff/corr_tile_1ghz   978 s (beside the last)
+   signoff run signoff/l2c_corr.toml --release -j 6 --out build/signoff/l2c_corr               1,964 s
+   signoff run signoff/l2c_corr_1ghz.toml --release -j 6 --out build/signoff/l2c_corr_1ghz     1,978 s (beside the last)
+   make resets-periods resets-powerup resets-trace flat-timing flat-timing-1ghz                 539 s (beside the top's runs)
+   make targets targets-1ghz                                                   a few seconds
+   make handoff                                                                104 s (exit 0)
+   make pins-compare, make handoff-sums                                        a few seconds
+
+.. code-block:: text
+
+   SIGNOFF PASS corr_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS corr_tile_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS l2c_corr: 31 passed; not applicable: frozen, antenna, rebuilt
+   SIGNOFF PASS l2c_corr_1ghz: 31 passed; not applicable: frozen, antenna, rebuilt
+
+Every figure that the four release runs print equals the one of the whole
+run of the same configuration, their ``record`` checks passed, and
+``signoff/pending`` is empty. The excerpts in
+``runs/signoff/NAME_release.txt`` are the release runs'. The layouts in the
+clone equal those of the working checkout (the same sums of both DEFs, the
+top's netlist and the tile's LEF). The project's own checks in the clone:
+
+.. code-block:: text
+
+   targets: 11 passed, 0 failed, 0 not measured                  (900 MHz; IR 0.24 + 0.97 = 1.21 %)
+   targets: 11 passed, 0 failed, 0 not measured                  (1 GHz; IR 0.27 + 1.07 = 1.34 %)
+   PASS no SLVT or SRAM-Vt cell
+   fourstate: PASS 3318 checks, no unknown output
+   reset_domains: PASS 40 registers with an asynchronous control, 0 cleared from another domain, 0 not traced
+   SS setup 154.03 ps hold 30.35 ps                              (flat, 900 MHz)
+   FF setup 363.35 ps hold 10.18 ps
+   SS setup 46.43 ps hold 30.35 ps                               (flat, 1 GHz)
+   FF setup 255.75 ps hold 10.18 ps
+   scan: 12 passed, 0 failed
+   scan: 62 passed, 0 failed
+   resets at 0.5, 0.75, 0.95, 1.0, 1.001, 1.05, 1.111, 1.25, 1.5 and 2.0 ns: BENCH PASS in both simulators, no monitor error
+   power-up from random flop values, eight seeds and release orders: BENCH PASS
+   resets trace: four windows with trace lines, BENCH PASS
+
+The flat worst setup path now equals the top's own sign-off slack at both
+grades; the port path from ``meas_ready`` that set release 2.0.1's flat
+figure is no longer the worst.
+
+The read-back of the hand-off passed 62 checks with 4 notes and failed
+none. The notes are the tile's two, as in releases 2.0 and 2.0.1, and two of
+the top, where the router's timer reads 7.4 ps below sign-off on setup at SS
+at both grades with the project's constraints as with the handed-off SDCs:
+
+.. code-block:: text
+
+   NOTE build/handoff/l2c_corr/l2c_corr_func.sdc [router timer] func setup SS 146.6 ps, sign-off 154.0 ps (-7.4); the project's constraints give 146.6 ps in this timer, so the gap is the timers'
+   NOTE build/handoff/l2c_corr/l2c_corr_func_1ghz.sdc [router timer] func_1ghz setup SS 39.0 ps, sign-off 46.4 ps (-7.4); the project's constraints give 39.0 ps in this timer, so the gap is the timers'
+
+The writer of the handed-off SDCs is unchanged, so their port budgets still
+count from a reference register chosen with every corner loaded; the
+read-back compares worst paths only, and no port path is the worst now.
+``make pins-compare`` printed:
+
+.. code-block:: text
+
+   PASS build/handoff/corr_tile/corr_tile.lef: outline, 390 pins, their order, directions, layers and shapes as in tests/cases/pins_1_2_1_corr_tile.txt
+   PASS build/handoff/l2c_corr/l2c_corr.lef: outline, 289 pins, their order, directions, layers and shapes as in flow/l2c_corr/ports.txt
+
+The checksums of every handed-off view are in ``runs/handoff_2_0_2.sha256``.
+Every tile view has release 2.0.1's sum except the SPEF, whose sum includes
+its date line, and so has the top's LEF; the top's other views are new.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``corr_tile``, 900 MHz
+     - ``corr_tile``, 1 GHz
+     - ``l2c_corr``, 900 MHz
+     - ``l2c_corr``, 1 GHz
+   * - Setup at SS, hold at FF
+     - +156.8, +6.4 ps
+     - +49.2, +6.4 ps
+     - +154.0, +11.0 ps
+     - +46.4, +11.0 ps
+   * - Power on the workload at TT
+     - 19.6 mW
+     - 21.8 mW
+     - 102.4 mW, whole block
+     - 112.9 mW, whole block
+   * - Static IR drop
+     - 0.24%
+     - 0.27%
+     - 0.97%
+     - 1.07%
+   * - Cells placed (synthesis)
+     - 30,561 (27,957)
+     - the same
+     - 25,865 (17,814)
+     - the same
+
 Release 2.0.1
 -------------
 
