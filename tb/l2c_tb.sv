@@ -609,6 +609,11 @@ module l2c_tb;
         && ring_out_valid !== 1'b0) begin
       fail("ring_out_valid is 1 in ring reset or for bytes that entered before its end");
     end
+    // A read's answer code holds for its own data bytes only, so it is cleared with every byte 0,
+    // also one dropped in a ring reset.
+    if (ring_pipe_valid[2] && ring_pipe_index[2] == 0) begin
+      ring_answer = 4'd0;
+    end
     if (judging && rst_ring_n && ring_since_release >= 4) begin
       expected_valid = ring_pipe_valid[2];
       expected = ring_pipe_data[2];
@@ -2614,6 +2619,77 @@ module l2c_tb;
     end
   endtask
 
+  // A ring reset that ends while a packet passes, released at steps from before its byte 0 to
+  // after its byte 6, for packets for node 1 and for node 3 whose address and data bytes would
+  // read as byte 0 of a node 1 read (0x21) or write (0x11). The reset is asserted between the
+  // sixth and fifth clk_ring edges before byte 0 enters on edge E0, and released in the cycle
+  // before edge Ek, k from -3 to 7. The bytes that enter up to the second edge after the release
+  // are dropped; every later one must leave unchanged, apart from byte 0 of a node 1 packet,
+  // which is taken when it enters after that edge. The ring monitor judges each byte and this
+  // task counts them. After each step a read of ID must be answered 11 with the previous
+  // result, 0 after the reset unless the step's packet was a node 1 read that was taken, and
+  // after each packet's steps the next read answered 11 must return the ID.
+  task automatic ring_reset_in_packet();
+    bit [7:0] headers [4] = '{8'h13, 8'h13, 8'h21, 8'h11};
+    bit [7:0] fills [4] = '{8'h21, 8'h11, 8'h21, 8'h11};
+    bit [31:0] value;
+    bit answered;
+    int expected;
+    string step;
+
+    smp_feed = 1'b0;
+    clocks_always = 1'b0;
+    set_clocks(smp_period, RING_NOMINAL);
+    ring_keep = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      for (int k = -3; k <= 7; k++) begin
+        step = $sformatf("packet 0x%02h with bytes 0x%02h, ring reset released before edge E%0d (byte 0 on E0)",
+                         headers[p], fills[p], k);
+        ring_lock = 1'b1;
+        ring_received.delete();
+        for (int c = -5; c <= 9; c++) begin
+          @(negedge clk_ring);
+          ring_in_valid = (c >= 0 && c <= 6);
+          ring_in_data = (c == 0) ? headers[p] : (c <= 6 ? fills[p] : 8'(handshake_random()));
+          if (c == -5 || c == k) begin
+            #(0.2 * ring_period);
+            step_off_edges();
+            rst_ring_n = (c == k);
+          end
+        end
+        ring_lock = 1'b0;
+        expected = (k + 2 <= 0) ? 7 : (k + 2 >= 7 ? 0 : 7 - (k + 2));
+        if (ring_received.size() != expected) begin
+          fail($sformatf("%s: %0d bytes left, not %0d", step, ring_received.size(), expected));
+        end
+        read_id_answer(step, value, answered);
+        if (answered && !(headers[p] == 8'h21 && k + 2 <= 0)) begin
+          expect_equal($sformatf("%s: previous read result", step), value, 0);
+        end
+      end
+      read_id_answer(step, value, answered);
+      if (answered) begin
+        expect_equal($sformatf("%s: ID", step), value, 32'h4C32_0000 | COLUMNS);
+      end
+    end
+    ring_keep = 1'b0;
+  endtask
+
+  // A read of ID, sent until it is answered 11 or 16 times, returns the previous result.
+  task automatic read_id_answer(string step, output bit [31:0] value, output bit answered);
+    bit [3:0] answer;
+    int tries;
+    tries = 0;
+    do begin
+      ring_send(4'd2, 4'd1, REG_ID, 32'hFFFF_FFFF, answer, value);
+      tries++;
+    end while (answer == 4'd12 && tries < 16);
+    answered = (answer == 4'd11);
+    if (!answered) begin
+      fail($sformatf("%s: read of ID answered %0d", step, answer));
+    end
+  endtask
+
   task automatic ring_reset_in_core_reset(real periods);
     bit [31:0] value;
     string reset;
@@ -2723,6 +2799,7 @@ module l2c_tb;
     ring_reset_in_core_reset(0.4);
     ring_reset_in_core_reset(3.0);
     resets_after_release();
+    ring_reset_in_packet();
   endtask
 
   // A core reset leaves every channel idle, whatever its word 5 held: with the tiles stopped,
