@@ -55,11 +55,14 @@ module ring_if (
   assign core_alive = run && !core_reset;
 
   // INPUT FLOPS
+  // in_valid drops the bytes that enter in reset; in_seen is the ring's valid in reset too.
   logic [7:0] in_data;
   logic       in_valid;
+  logic       in_seen;
 
   always_ff @(posedge clk) begin
     in_data <= ring_in_data;
+    in_seen <= ring_in_valid;
   end
 
   always_ff @(posedge clk) begin
@@ -71,12 +74,17 @@ module ring_if (
   end
 
   // PACKET POSITION
-  logic [2:0] position;                   // byte number, 7 for any byte past the packet
+  // Counted from the ring's valid, also in reset, so that only a byte after an idle cycle starts a
+  // packet: the rest of a packet whose byte 0 was dropped in reset is never taken for one.
+  logic [2:0] position;                   // byte number, 7 for any byte past the packet or of a
+                                          // packet that entered in reset
   logic       first;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !in_valid) begin
+    if (!in_seen) begin
       position <= '0;
+    end else if (!rst_n) begin
+      position <= 3'd7;
     end else if (position != 3'd7) begin
       position <= position + 3'd1;
     end
