@@ -14,7 +14,8 @@ S1 to S5 came from one reading of the release 2.0 plan against the project
 as released at 1.2.1, and R24 is the FLL change of that release
 (``runs/respin_2_0.rst``). R25 to R27 are faults of release 2.0 at the top's
 ports, and T1 to T13 came from one reading of the plan as changed for them
-(``runs/fix_2_0_1.rst``).
+(``runs/fix_2_0_1.rst``). R28 and R29 are faults of releases 2.0.1 and 2.0.2
+(``runs/fix_2_0_2.rst``, ``runs/fix_2_0_3.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -415,6 +416,19 @@ ports, and T1 to T13 came from one reading of the plan as changed for them
        each; a monitor bound into every ``rst_handshake`` for ``make
        resets-periods`` and ``make resets-powerup`` fails a run in which a
        request rises with its port released.
+   * - R29
+     - A ring reset that ended while a packet passed made the node take the
+       rest of that packet for a packet: a byte 0x21 left as 0xB1 (a node 1
+       read answered with data) and the following data bytes as the
+       previous result, a byte 0x11 as 0x91, and a read fragment, which has
+       no byte 6, left every later read answered 12 until the next reset.
+     - serious
+     - The node counts packet positions from the ring's valid also in
+       reset, so only a byte after an idle cycle starts a packet.
+     - ``resets``: ring resets released in each cycle from three edges
+       before byte 0 to after byte 6 of packets for node 1 and node 3 with
+       bytes 0x21 or 0x11, every byte that leaves judged by the ring
+       monitor, and a read of ``ID`` after each step.
    * - T1
      - A read for node 1 that met a write still waiting to be handed to the
        core was answered 11 and not taken, so the next read returned the

@@ -373,9 +373,12 @@ edge on which its last byte entered. It is pending from the first edge,
 requested at the second, staged at the third and published to the core at
 the fourth. The request waits while the ring side still sees the acknowledge
 of the previous access, so a read that waits behind a write goes once that
-write has finished. While ``rst_ring_n`` is asserted
-``ring_out_valid`` is 0 and input bytes are dropped. A ring reset alone drops
-the packet in flight, an access not yet handed to the core, even a write
+write has finished. While ``rst_ring_n`` is asserted, and for the bytes that
+enter up to the second ``clk_ring`` edge after its release,
+``ring_out_valid`` is 0 and input bytes are dropped. The rest of a packet
+that is passing when the reset ends leaves unchanged and is not taken, since
+a packet starts only with a byte that follows an idle cycle. A ring reset
+alone drops the packet in flight, an access not yet handed to the core, even a write
 answered 9, and a pending read result. An access already handed to the core
 finishes there, unless the ring reset is asserted less than two
 ``clk_core`` periods after the hand-over edge. The core can then see the
