@@ -13,6 +13,29 @@ Ports, records and registers are described in *Interface of the L2C
 correlator*, and the floorplan, budgets and grids are derived in *L2C
 correlator: specification* (Floorplan, Tile port budgets).
 
+Release 2.0.3
+-------------
+
+Release 2.0.3 mends one fault of release 2.0.2's register ring node: after
+a ring reset that ended while a packet was passing, the node took the rest
+of that packet for a packet of its own. It now passes it unchanged
+(*Interface of the L2C correlator*, Register ring). Nothing else changes at
+the ports.
+
+The tile's layout and views are release 2.0's. The top is laid out again on
+the same floorplan, so integration takes the top's views again (GDS, both
+netlists, SPEF, the Liberty views at SS and FF and the SDCs) and keeps the
+tile's. Both LEFs are unchanged (``make pins-compare``). The top's chain 61
+is one flop longer (Modes and scan, below).
+
+The top's worst setup path at SS starts at the input ``meas_ready`` again.
+The handed-off SDCs count the port budgets from one reference register
+chosen with every corner loaded, and with them the router's timer gives
+3.1 ps less setup at SS than sign-off (149.0 against 152.1 ps at 900 MHz,
+41.4 against 44.5 ps at 1 GHz), 1.0 ps of it the two timers' gap; hold at
+FF reads as in sign-off. Port budgets in these SDCs therefore read up to
+about 2 ps pessimistic at SS.
+
 Release 2.0.2
 -------------
 
@@ -477,7 +500,7 @@ chain.
    * - ``scan_in[61]``, ``scan_out[61]``
      - the top's registers on ``clk_ring``
      - ``clk_ring``
-     - 194
+     - 195
 
 The lengths are those of the current layout (``scan_chains.rpt`` of each
 level), and they change when the layout is rebuilt. No chain mixes clock

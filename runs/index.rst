@@ -9,8 +9,8 @@ run did not reach that stage. Records: ``synth_columns.rst``,
 ``signoff_first.rst``, ``review_cases.rst``, ``scan_hold.rst``,
 ``closure.rst``, ``vt_mix.rst``, ``tech_setup.rst``, ``handoff.rst``,
 ``release.rst``, ``eco_1_1.rst``, ``speed_1ghz.rst``, ``eco_1_2.rst``,
-``resets_trace.rst``, ``respin_2_0.rst``, ``fix_2_0_1.rst`` and
-``fix_2_0_2.rst``;
+``resets_trace.rst``, ``respin_2_0.rst``, ``fix_2_0_1.rst``,
+``fix_2_0_2.rst`` and ``fix_2_0_3.rst``;
 sign-off excerpts are in
 ``signoff/``.
 
@@ -557,3 +557,23 @@ sign-off excerpts are in
      - 0
      - 0
      - four ``SIGNOFF PASS`` (29, 29, 31, 31 checks); figures equal to the whole runs'
+   * - Release 2.0.3 top layout, whole runs before the tile's
+     - ``30a1cfc``
+     - top
+     - route, whole sign-off runs of the top at both grades
+     - +40.2 (1 GHz, flow); +152.1 / +44.5 sign-off
+     - 0
+     - +8.2, flow; +6.0, sign-off
+     - 0
+     - 0
+     - 24,681 placed cells (17,936 after synthesis); ``SIGNOFF FAIL`` on ``levels`` only (the tile's reports predated the RTL change)
+   * - Release 2.0.3 whole runs
+     - ``30a1cfc``
+     - both
+     - whole sign-off runs, the tile's first, both grades
+     - tile +156.8 / +49.2, top +152.1 / +44.5, sign-off
+     - 0
+     - tile +6.4, top +6.0, sign-off
+     - 0
+     - 0
+     - four ``SIGNOFF PASS`` (28, 28, 30, 30 checks); hand-off read-back fails on the top's setup at SS (-3.1 ps)

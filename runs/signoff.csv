@@ -38,36 +38,36 @@ l2c_corr,bench_cycles,35524
 l2c_corr,bench_loop_update_cycles,176
 l2c_corr,bench_pass_cycles,512
 l2c_corr,bench_steady_start_ns,2992
-l2c_corr,cell_area_um2,4488.18
+l2c_corr,cell_area_um2,4409.5
 l2c_corr,core_area_um2,85548.4
 l2c_corr,die_area_um2,86894.5
 l2c_corr,excepted_endpoints,1642
 l2c_corr,exceptions,23
-l2c_corr,hold_slack_ns,0.010955
+l2c_corr,hold_slack_ns,0.006036
 l2c_corr,hypothesis_ms_per_kcycle,187.5
 l2c_corr,max_delays_ns,1
 l2c_corr,period_ns,1.111
-l2c_corr,power_mw,102.351
-l2c_corr,setup_slack_ns,0.154029
-l2c_corr,synth_cells,17814
-l2c_corr,timed_endpoints,32554
-l2c_corr,wire_length_um,501448
+l2c_corr,power_mw,102.532
+l2c_corr,setup_slack_ns,0.152121
+l2c_corr,synth_cells,17936
+l2c_corr,timed_endpoints,32558
+l2c_corr,wire_length_um,488295
 l2c_corr_1ghz,bench_columns,24
 l2c_corr_1ghz,bench_cycles,35544
 l2c_corr_1ghz,bench_loop_update_cycles,176
 l2c_corr_1ghz,bench_pass_cycles,512
 l2c_corr_1ghz,bench_steady_start_ns,2712
-l2c_corr_1ghz,cell_area_um2,4488.18
+l2c_corr_1ghz,cell_area_um2,4409.5
 l2c_corr_1ghz,core_area_um2,85548.4
 l2c_corr_1ghz,die_area_um2,86894.5
 l2c_corr_1ghz,excepted_endpoints,1642
 l2c_corr_1ghz,exceptions,23
-l2c_corr_1ghz,hold_slack_ns,0.010955
+l2c_corr_1ghz,hold_slack_ns,0.006036
 l2c_corr_1ghz,hypothesis_ms_per_kcycle,187.5
 l2c_corr_1ghz,max_delays_ns,1
 l2c_corr_1ghz,period_ns,1
-l2c_corr_1ghz,power_mw,112.921
-l2c_corr_1ghz,setup_slack_ns,0.046429
-l2c_corr_1ghz,synth_cells,17814
-l2c_corr_1ghz,timed_endpoints,32554
-l2c_corr_1ghz,wire_length_um,501448
+l2c_corr_1ghz,power_mw,113.123
+l2c_corr_1ghz,setup_slack_ns,0.044521
+l2c_corr_1ghz,synth_cells,17936
+l2c_corr_1ghz,timed_endpoints,32558
+l2c_corr_1ghz,wire_length_um,488295
