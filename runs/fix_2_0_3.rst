@@ -143,8 +143,9 @@ Hand-off read-back
 ------------------
 
 ``make handoff`` wrote every view and failed its read-back on two items of
-61: with the handed-off SDCs the router's timer gives 3.1 ps less setup at
-SS than sign-off, over the 3.0 ps allowed.
+64 (60 passed, the tile's two ended with a note): with the handed-off SDCs
+the router's timer gives 3.1 ps less setup at SS than sign-off, over the
+3.0 ps allowed.
 
 .. code-block:: text
 

@@ -577,3 +577,13 @@ sign-off excerpts are in
      - 0
      - 0
      - four ``SIGNOFF PASS`` (28, 28, 30, 30 checks); hand-off read-back fails on the top's setup at SS (-3.1 ps)
+   * - Release 2.0.3 release run
+     - ``14b45fc``
+     - both
+     - layouts rebuilt in a fresh clone, all four release runs
+     - tile +156.8 / +49.2, top +152.1 / +44.5, sign-off
+     - 0
+     - tile +6.4, top +6.0, sign-off
+     - 0
+     - 0
+     - four ``SIGNOFF PASS`` (29, 29, 31, 31 checks); figures equal to the whole runs'; hand-off read-back fails on the top's setup at SS (-3.1 ps)

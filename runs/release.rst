@@ -1,6 +1,120 @@
 Releases
 ========
 
+Release 2.0.3
+-------------
+
+Release 2.0.3 keeps release 2.0's tile and lays the top out again from its
+mended RTL (``runs/fix_2_0_3.rst``). The whole runs of both levels were made
+in the working checkout at ``30a1cfc`` with ``--record``, the tile's before
+the top's (``runs/signoff/NAME.txt``). The release run was made in a fresh
+clone with an empty ``build/`` (a link to an empty cache folder) and an
+empty HOME. Its layouts were built at ``30a1cfc``; the clone then moved to
+``14b45fc``, which adds only records and documents, and stayed there from
+its first sign-off run to its last. At most two sign-off runs went at a
+time, each with ``-j 6``, the tile's before the top's. The steps, with their
+wall times:
+
+.. code-block:: text
+
+   make final-corr_tile, make final-l2c_corr                                    90 s, 164 s
+   make vt-mix fourstate reset-domains scan-sim-corr_tile scan-sim-l2c_corr    47 s
+   make resets-periods resets-powerup resets-trace                             245 s
+   signoff run signoff/corr_tile.toml --release -j 6 --out build/signoff/corr_tile             905 s
+   signoff run signoff/corr_tile_1ghz.toml --release -j 6 --out build/signoff/corr_tile_1ghz   895 s (beside the last)
+   signoff run signoff/l2c_corr.toml --release -j 6 --out build/signoff/l2c_corr               2,137 s
+   signoff run signoff/l2c_corr_1ghz.toml --release -j 6 --out build/signoff/l2c_corr_1ghz     2,136 s (beside the last)
+   make targets targets-1ghz flat-timing flat-timing-1ghz                      161 s (side by side)
+   make handoff                                                                118 s (exit 2: read-back FAIL)
+   make pins-compare, make handoff-sums                                        a few seconds
+
+.. code-block:: text
+
+   SIGNOFF PASS corr_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS corr_tile_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS l2c_corr: 31 passed; not applicable: frozen, antenna, rebuilt
+   SIGNOFF PASS l2c_corr_1ghz: 31 passed; not applicable: frozen, antenna, rebuilt
+
+Every figure that the four release runs print equals the one of the whole
+run of the same configuration (``record``: 19 of 19 items at the tile, 21
+of 21 at the top), and ``signoff/pending`` is empty. The excerpts in
+``runs/signoff/NAME_release.txt`` are the release runs'. The layouts in the
+clone equal those of the working checkout (the same sums of both DEFs, the
+top's netlist and the tile's LEF). The project's own checks in the clone:
+
+.. code-block:: text
+
+   targets: 11 passed, 0 failed, 0 not measured                  (900 MHz; IR 0.24 + 0.97 = 1.21 %)
+   targets: 11 passed, 0 failed, 0 not measured                  (1 GHz; IR 0.27 + 1.07 = 1.34 %)
+   PASS no SLVT or SRAM-Vt cell
+   fourstate: PASS 3318 checks, no unknown output
+   reset_domains: PASS 40 registers with an asynchronous control, 0 cleared from another domain, 0 not traced
+   SS setup 111.44 ps hold 30.35 ps                              (flat, 900 MHz)
+   FF setup 314.23 ps hold 10.18 ps
+   SS setup 3.84 ps hold 30.35 ps                                (flat, 1 GHz)
+   FF setup 206.63 ps hold 10.18 ps
+   scan: 12 passed, 0 failed
+   scan: 62 passed, 0 failed
+   resets at 0.5, 0.75, 0.95, 1.0, 1.001, 1.05, 1.111, 1.25, 1.5 and 2.0 ns: BENCH PASS in both simulators, no monitor error
+   power-up from random flop values, eight seeds and release orders: BENCH PASS
+   resets trace: four windows with trace lines, BENCH PASS
+
+The flat worst setup path at both grades is ``meas_ready`` to the
+measurement output register, read against a tile register as the port
+reference (``runs/fix_2_0_3.rst``, Whole runs).
+
+The read-back of the hand-off failed 2 of its 64 items; 60 passed and the
+tile's two ended with the notes of the earlier releases. Both failures are
+the top's setup at SS with the handed-off SDCs, whose port budgets count
+from a reference register chosen with every corner loaded:
+
+.. code-block:: text
+
+   FAIL build/handoff/l2c_corr/l2c_corr_func.sdc [router timer] func setup SS 149.0 ps, sign-off 152.1 ps, -3.1 ps is more than 3.0 ps
+   FAIL build/handoff/l2c_corr/l2c_corr_func_1ghz.sdc [router timer] func_1ghz setup SS 41.4 ps, sign-off 44.5 ps, -3.1 ps is more than 3.0 ps
+
+The project's constraints give 151.1 and 43.5 ps in that timer, and hold at
+FF reads 6.6 ps with the handed-off SDCs, as in sign-off. ``make
+pins-compare`` printed:
+
+.. code-block:: text
+
+   PASS build/handoff/corr_tile/corr_tile.lef: outline, 390 pins, their order, directions, layers and shapes as in tests/cases/pins_1_2_1_corr_tile.txt
+   PASS build/handoff/l2c_corr/l2c_corr.lef: outline, 289 pins, their order, directions, layers and shapes as in flow/l2c_corr/ports.txt
+
+The checksums of every handed-off view are in ``runs/handoff_2_0_3.sha256``.
+Every tile view has release 2.0.2's sum except the SPEF, whose sum includes
+its date line, and so has the top's LEF; the top's other views are new.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``corr_tile``, 900 MHz
+     - ``corr_tile``, 1 GHz
+     - ``l2c_corr``, 900 MHz
+     - ``l2c_corr``, 1 GHz
+   * - Setup at SS, hold at FF
+     - +156.8, +6.4 ps
+     - +49.2, +6.4 ps
+     - +152.1, +6.0 ps
+     - +44.5, +6.0 ps
+   * - Power on the workload at TT
+     - 19.6 mW
+     - 21.8 mW
+     - 102.5 mW, whole block
+     - 113.1 mW, whole block
+   * - Static IR drop
+     - 0.24%
+     - 0.27%
+     - 0.97%
+     - 1.07%
+   * - Cells placed (synthesis)
+     - 30,561 (27,957)
+     - the same
+     - 24,681 (17,936)
+     - the same
+
 Release 2.0.2
 -------------
 
