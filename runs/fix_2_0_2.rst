@@ -31,7 +31,7 @@ with ``rst_n`` low, which the reset synchronizer holds for two edges after
 any release.
 
 The first mend (``cb0f969``) held the request stage at 0 through its own
-feedback, ``req_stage <= req_stage && !run``, as the issue sketched. It
+feedback, ``req_stage <= req_stage && !run``. It
 passed the bench, but sign-off's ``crossings`` check failed it at both
 grades on its first layout, since the stage that the port sets then feeds
 itself as well as the request flop:
@@ -74,8 +74,8 @@ The four-state simulator reports its errors without ending the run, so
    2.0.2          resets BENCH PASS; make resets-periods 20 of 20 (ten core periods, both simulators,
                   no monitor error); make resets-powerup 8 of 8
 
-The issue's own points (``STATUS`` 2 at 8.6 ns, 1 at 54 ns) fall at other
-phases of ``clk_smp`` than the bench's release; the bench's steps find the
+The failing points first reported (``STATUS`` 2 at 8.6 ns, 1 at 54 ns) fall
+at other phases of ``clk_smp`` than the bench's release; the bench's steps find the
 same window, 35.6 to 91.6 ns after its release, at 1.111 ns.
 
 The ``resets`` run takes 7.5 s at 1.111 ns against 4.0 s with release
