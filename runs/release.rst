@@ -86,6 +86,11 @@ The checksums of every handed-off view are in ``runs/handoff_2_0_3.sha256``.
 Every tile view has release 2.0.2's sum except the SPEF, whose sum includes
 its date line, and so has the top's LEF; the top's other views are new.
 
+``bash .ci/run`` in another fresh clone at ``14b45fc``, with an empty
+``build/`` and an empty HOME, beside the last steps of the release run:
+``ci: 21 passed, 0 failed`` in 924 s. Later commits change ``README.rst``
+and ``runs/`` only.
+
 .. list-table::
    :header-rows: 1
 
